@@ -29,9 +29,9 @@ scenarios:
 	tests/run_scenarios.sh
 
 # Long scenarios of tests/cases/long, side by side, each in its own build
-# folder; about 35 min for xga_steady, 90 min for xga_disturbed and 15 min
-# for bitmap_tall
-FULL_RUNS := xga_steady xga_disturbed bitmap_tall
+# folder; about 35 min for xga_steady, 90 min for xga_disturbed, 15 min
+# for bitmap_tall and 11 min for tall_lock
+FULL_RUNS := xga_steady xga_disturbed bitmap_tall tall_lock
 full-runs:
 	for name in $(FULL_RUNS); do \
 	  tests/run_scenarios.sh --out $(BUILD)/full/$$name --timeout 14400 long/$$name > $(BUILD)/full-$$name.log 2>&1 & \
@@ -81,6 +81,8 @@ release:
 	$(MAKE) crossings floorplan
 	$(MAKE) ooc UNIT=link_path OOC_FREQ=141 OOC_PREPACK=flow/link_path_clocks.py \
 	  OOC_CLOCKS="link_clk=141 pix_clk=87 reg_clk=67"
+	$(MAKE) ooc UNIT=reg_domain OOC_FREQ=67 OOC_PREPACK=flow/reg_domain_clocks.py \
+	  OOC_CLOCKS="reg_clk=67 link_clk=141x8 pix_clk=87x4"
 	$(MAKE) model
 	$(MAKE) xcheck
 	$(MAKE) netlist-smoke

@@ -70,31 +70,37 @@ module event_log (
   logic [7:0]       link_request;
   logic [3:0]       display_request;
   logic [PORTS-1:0] grant;
-  logic [3:0]       pointer;
   logic [3:0]       granted;
   logic             accept;
 
   assign request = {display_request, link_request};
 
   // The first request at or above the pointer wins, else the lowest request.
-  logic [PORTS-1:0] upper;
-  logic [PORTS-1:0] candidates;
+  // The pointer is held as the mask of the ports at or above it, and both
+  // winners are found side by side.
+  logic [PORTS-1:0] upper, upper_next;
+  logic [PORTS-1:0] masked;
 
   always_comb begin
-    for (int i = 0; i < PORTS; i++) upper[i] = i >= int'(pointer);
-    candidates = (request & upper) != '0 ? request & upper : request;
-    accept     = candidates != '0;
-    grant      = candidates & -candidates;
-    granted    = '0;
+    masked = request & upper;
+    accept = request != '0;
+    grant  = masked != '0 ? masked & -masked : request & -request;
+
+    granted = '0;
     for (int i = 0; i < PORTS; i++)
-      if (grant[i]) granted = 4'(i);
+      if (grant[i]) granted |= 4'(i);
+
+    upper_next = '0;
+    for (int i = 1; i < PORTS; i++) upper_next[i] = upper_next[i - 1] || grant[i - 1];
   end
 
+  // After the last port no port is above the pointer, which picks the lowest
+  // request just as a pointer back at port 0 would.
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      pointer <= '0;
+      upper <= '1;
     else if (accept)
-      pointer <= granted == 4'(PORTS - 1) ? 4'd0 : granted + 4'd1;
+      upper <= upper_next;
 
   // link ports
   // A held-back report goes first, then reset records, then sync records, then
@@ -166,28 +172,32 @@ module event_log (
 
   // Only one port is granted per cycle, so the counts of the granted port pass
   // one shared incrementer, and each port's flops just load its output.
-  logic [2:0]      link;
   logic            over;
-  logic            count_sync, count_reset, count_foreign;
+  logic [7:0]      count_sync, count_reset, count_foreign;
   logic [7:0][7:0] held_sync, held_reset;
   logic [7:0]      held_foreign, held_any;
   logic [7:0]      sync_held, reset_held;
   logic [7:0]      sync_next, reset_next;
   logic [7:0]      counting;
 
-  assign link          = granted[2:0];
-  assign over          = !granted[3] && accept && window_full[link];
-  assign count_reset   = over && (pend_on[link] || pend_off[link]) && !pend_report[link];
-  assign count_sync    = over && (pend_lost[link] || pend_gained[link]) && !pend_on[link] && !pend_off[link]
-                         && !pend_report[link];
-  assign count_foreign = over && !count_sync && !count_reset && !pend_report[link];
-  assign sync_held     = held_sync[link];
-  assign reset_held    = held_reset[link];
-  assign sync_next     = sync_held == '1 ? sync_held : sync_held + 8'd1;
-  assign reset_next    = reset_held == '1 ? reset_held : reset_held + 8'd1;
+  always_comb begin
+    sync_held  = '0;
+    reset_held = '0;
+    for (int k = 0; k < 8; k++) begin
+      counting[k]      = grant[k] && window_full[k];
+      count_reset[k]   = (pend_on[k] || pend_off[k]) && !pend_report[k];
+      count_sync[k]    = (pend_lost[k] || pend_gained[k]) && !pend_on[k] && !pend_off[k] && !pend_report[k];
+      count_foreign[k] = !count_sync[k] && !count_reset[k] && !pend_report[k];
+      if (grant[k]) begin
+        sync_held  |= held_sync[k];
+        reset_held |= held_reset[k];
+      end
+    end
+  end
 
-  always_comb
-    for (int k = 0; k < 8; k++) counting[k] = over && link == 3'(k);
+  assign over       = counting != '0;
+  assign sync_next  = sync_held == '1 ? sync_held : sync_held + 8'd1;
+  assign reset_next = reset_held == '1 ? reset_held : reset_held + 8'd1;
 
   // The counts have a synchronous reset, so that it shares the flops' reset
   // input with the clear of a report.
@@ -199,9 +209,9 @@ module event_log (
         held_foreign[k] <= 1'b0;
         held_any[k]     <= 1'b0;
       end else if (counting[k]) begin
-        if (count_sync)    held_sync[k]    <= sync_next;
-        if (count_reset)   held_reset[k]   <= reset_next;
-        if (count_foreign) held_foreign[k] <= 1'b1;
+        if (count_sync[k])    held_sync[k]    <= sync_next;
+        if (count_reset[k])   held_reset[k]   <= reset_next;
+        if (count_foreign[k]) held_foreign[k] <= 1'b1;
         held_any[k] <= 1'b1;
       end
 
@@ -234,31 +244,23 @@ module event_log (
       end
     end
 
-  // link record of the granted port
-  logic [3:0]  link_type;
-  logic [9:0]  link_aux;
-  logic [31:0] link_payload;
+  // type of each port's next record, decided before the grant
+  logic [7:0][3:0] port_type;
 
-  always_comb begin
-    link_aux     = '0;
-    link_payload = '0;
-    if (pend_report[link]) begin
-      link_type    = T_HELD_BACK;
-      link_payload = {8'h0, 7'h0, held_foreign[link], reset_held, sync_held};
-    end else if (pend_on[link]) begin
-      link_type    = T_RESET_ON;
-      link_payload = {29'h0, cause[link]};
-    end else if (pend_off[link]) begin
-      link_type = T_RESET_OFF;
-    end else if (pend_gained[link] && (gained_first[link] || !pend_lost[link])) begin
-      link_type = T_SYNC_GAINED;
-    end else if (pend_lost[link]) begin
-      link_type = T_SYNC_LOST;
-    end else begin
-      link_type = T_FOREIGN;
-      link_aux  = {2'b00, reasons[link]};
-    end
-  end
+  always_comb
+    for (int k = 0; k < 8; k++)
+      if (pend_report[k])
+        port_type[k] = T_HELD_BACK;
+      else if (pend_on[k])
+        port_type[k] = T_RESET_ON;
+      else if (pend_off[k])
+        port_type[k] = T_RESET_OFF;
+      else if (pend_gained[k] && (gained_first[k] || !pend_lost[k]))
+        port_type[k] = T_SYNC_GAINED;
+      else if (pend_lost[k])
+        port_type[k] = T_SYNC_LOST;
+      else
+        port_type[k] = T_FOREIGN;
 
   // display ports
   logic [3:0]  pend_display;
@@ -287,14 +289,24 @@ module event_log (
       if (display_valid[d] && (!pend_display[d] || grant[8 + d]))
         display_record[d] <= display_data[46*d +: 46];
 
-  // record
+  // record of the granted port
+  logic [2:0]  link;
+  logic [3:0]  link_type;
+  logic [45:0] link_body;
   logic [71:0] record;
 
+  assign link      = granted[2:0];
+  assign link_type = port_type[link];
+
   always_comb
-    if (granted >= 4'd8)
-      record = {usec, granted, display_record[granted[1:0]]};
-    else
-      record = {usec, granted, link_type, link_aux, link_payload};
+    case (link_type)
+      T_HELD_BACK: link_body = {link_type, 10'h0, 15'h0, held_foreign[link], held_reset[link], held_sync[link]};
+      T_RESET_ON:  link_body = {link_type, 10'h0, 29'h0, cause[link]};
+      T_FOREIGN:   link_body = {link_type, 2'b00, reasons[link], 32'h0};
+      default:     link_body = {link_type, 42'h0};
+    endcase
+
+  assign record = {usec, granted, granted[3] ? display_record[granted[1:0]] : link_body};
 
   // storage
   // The full test uses the count before this cycle, so a record that meets a
@@ -303,10 +315,28 @@ module event_log (
   logic [35:0] ram_high [512];
   logic [8:0]  write_ptr, read_ptr, read_addr;
   logic        write, drop_full;
+  logic        full, empty, single;
+  logic        meet_now, meet_next;
+  logic        stored_next;
 
-  assign write     = accept && !over && count != 10'd512;
-  assign drop_full = accept && !over && count == 10'd512;
+  assign full      = count == 10'd512;
+  assign write     = accept && !over && !full;
+  assign drop_full = accept && !over && full;
   assign read_addr = pop ? read_ptr + 9'd1 : read_ptr;
+
+  // Write and pop come late in the cycle, so they only choose between terms
+  // formed from the flops.
+  assign empty     = count == '0;
+  assign single    = count == 10'd1;
+  assign meet_now  = write_ptr == read_ptr;
+  assign meet_next = write_ptr == read_ptr + 9'd1;
+
+  always_comb
+    case ({write, pop})
+      2'b10:   stored_next = 1'b1;
+      2'b01:   stored_next = !single;
+      default: stored_next = !empty;
+    endcase
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -327,8 +357,12 @@ module event_log (
     end else begin
       if (write) write_ptr <= write_ptr + 9'd1;
       if (pop)   read_ptr  <= read_ptr + 9'd1;
-      count      <= count + 10'(write) - 10'(pop);
-      head_valid <= (count + 10'(write) - 10'(pop)) != '0 && !(write && write_ptr == read_addr);
+      case ({write, pop})
+        2'b10:   count <= count + 10'd1;
+        2'b01:   count <= count - 10'd1;
+        default: ;
+      endcase
+      head_valid <= stored_next && !(write && (pop ? meet_next : meet_now));
     end
 
   // losses

@@ -427,6 +427,12 @@ module reg_bank #(
   // link blocks
   // Raw fields pass the read multiplexer, and the signed and masked words are
   // formed once after it, which keeps the multiplexer small.
+  //
+  // The link and display words come from all over the die, so they are picked
+  // from the address that the SPI port holds in the cycle before each word
+  // fetch and registered every cycle. A fetch therefore returns them one
+  // register clock old. The status fetch at the end of the address byte has no
+  // such cycle ahead, but it uses only the busy flags, taken at the fetch.
   logic [31:0] link_word [8][16];
   logic [31:0] link_raw;
   logic        pick_busy, pick_empty;
@@ -463,7 +469,9 @@ module reg_bank #(
         link_tree[i] = bus_addr[level] ? link_tree[2*i + 1] : link_tree[2*i];
   end
 
-  assign link_raw   = link_tree[0];
+  always_ff @(posedge clk)
+    link_raw <= link_tree[0];
+
   assign pick_busy  = display_busy[link_index[1:0]];
   assign pick_empty = skew_empty[link_index];
 
@@ -484,6 +492,7 @@ module reg_bank #(
 
   // display blocks
   logic [STATUS_W-1:0] status;
+  logic [31:0]         display_word;
 
   always_comb
     case (display_index)
@@ -495,17 +504,20 @@ module reg_bank #(
 
   always_comb
     case (offset)
-      4'h0:    display_value = {27'h0, status[F_ADMITTED +: 2], status[F_COPY], status[F_LOCK +: 2]};
-      4'h1:    display_value = 32'(signed'(status[F_PHASE +: 16]));
-      4'h2:    display_value = 32'(signed'(status[F_LAG +: 16]));
-      4'h3:    display_value = status[F_COUNTERS +: 32];
-      4'h4:    display_value = status[F_COUNTERS + 32 +: 32];
-      4'h5:    display_value = status[F_COUNTERS + 64 +: 32];
-      4'h6:    display_value = status[F_COUNTERS + 96 +: 32];
-      4'h7:    display_value = status[F_COUNTERS + 128 +: 32];
-      4'h8:    display_value = status[F_COUNTERS + 160 +: 32];
-      default: display_value = '0;
+      4'h0:    display_word = {27'h0, status[F_ADMITTED +: 2], status[F_COPY], status[F_LOCK +: 2]};
+      4'h1:    display_word = 32'(signed'(status[F_PHASE +: 16]));
+      4'h2:    display_word = 32'(signed'(status[F_LAG +: 16]));
+      4'h3:    display_word = status[F_COUNTERS +: 32];
+      4'h4:    display_word = status[F_COUNTERS + 32 +: 32];
+      4'h5:    display_word = status[F_COUNTERS + 64 +: 32];
+      4'h6:    display_word = status[F_COUNTERS + 96 +: 32];
+      4'h7:    display_word = status[F_COUNTERS + 128 +: 32];
+      4'h8:    display_word = status[F_COUNTERS + 160 +: 32];
+      default: display_word = '0;
     endcase
+
+  always_ff @(posedge clk)
+    display_value <= display_word;
 
   always_comb begin
     read_busy  = 1'b0;

@@ -125,10 +125,13 @@ module spi_port (
   assign bus_write     = word_done && !is_read && !frame_busy;
   assign bus_wdata     = rx_next;
 
+  // The address follows the frame position, not the detected edge, so the
+  // decode behind it does not wait for the edge detection. It holds the address
+  // of every word fetch from the cycle before, which the register bank relies on.
   always_comb
-    if (addr_done)
+    if (!in_data && header_count == 5'd15)
       bus_addr = rx_next[14:0];
-    else if (word_done && is_read)
+    else if (in_data && is_read)
       bus_addr = addr_next;
     else
       bus_addr = addr;
