@@ -4,8 +4,8 @@
 // released two words late so that the CRC words can be dropped once the EOF shows where the
 // frame ended. The CRC runs over all frame data and the residue is checked at the EOF.
 // The header is also checked against the profile and the link's expected values. A frame that
-// fails a header field is never passed on as a header, and one with a good CRC that fails any
-// check is reported as foreign at its end.
+// fails a check decided inside its header is never passed on as a header, and one with a good
+// CRC that fails any check is reported as foreign at its end.
 
 module fc_deframer (
   input  logic        clk, rst,
@@ -193,11 +193,14 @@ module fc_deframer (
   // Bits as in the header-check table: 0 R_CTL, 1 D_ID, 2 S_ID, 3 TYPE, 4 CS_CTL and DF_CTL,
   // 5 F_CTL, 6 SEQ_ID, 7 geometry.
   logic [7:0] reasons;
-  logic       count_high_match, seq_id_match, seq_id_bad, known_valid;
+  logic       count_high_match, seq_id_match, seq_id_differs, seq_id_bad, known_valid;
   logic [7:0] frame_seq_id;
 
-  assign seq_id_bad = !frame_sof_i && known_valid && count_high_match && count_low_ok
-                      && !seq_id_match;
+  // The count of a container header is payload word 0 (words 12 and 13), which follows the
+  // header, so a container header that fails only this check is still passed on as a header,
+  // as one that fails its geometry is.
+  assign seq_id_differs = known_valid && count_high_match && count_low_ok && !seq_id_match;
+  assign seq_id_bad     = !frame_sof_i && seq_id_differs;
 
   always_ff @(posedge clk) begin
     if (frame_open) begin
@@ -221,6 +224,7 @@ module fc_deframer (
         12'd6:  reasons[4] <= reasons[4] | !high_zero;
         12'd7:  reasons[7] <= reasons[7] | (!frame_sof_i && !seq_cnt_ok);
         12'd11: reasons[6] <= reasons[6] | seq_id_bad;
+        12'd13: reasons[6] <= reasons[6] | (frame_sof_i && seq_id_differs);
         12'd42: reasons[7] <= reasons[7] | (frame_sof_i && !size_high_ok);
         12'd43: reasons[7] <= reasons[7] | (frame_sof_i && (!size_low_ok || size_factor != '0));
         default: ;
@@ -233,7 +237,7 @@ module fc_deframer (
       frame_seq_id <= in_data[7:0];
       seq_id_match <= seq_id_ok;
     end
-    if (data_word && word_count == 12'd10)
+    if (data_word && word_count == (frame_sof_i ? 12'd12 : 12'd10))
       count_high_match <= count_high_ok;
   end
 

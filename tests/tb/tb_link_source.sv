@@ -12,6 +12,7 @@ module tb_link_source #(
 
   localparam int DISPLAY = K % 4;
   localparam int COPY = K / 4;
+  localparam int FOREIGN_HEADER_SEQ_ID = 10;
 
   // recovered clock
   real edge_time;
@@ -149,6 +150,7 @@ module tb_link_source #(
     int count = container_count(K, frame);
     int half_pixels = h_active / 2;
     bit faulted = 0;
+    bit seq_id_header = 0;
 
     frame_line = i;
     line_scheduled[K][i] = 1;
@@ -165,6 +167,10 @@ module tb_link_source #(
       bit last = half == 1 && line == v_active - 1;
 
       if (seq_fault >= 0) sent_seq_cnt = 1 + 2 * actions[seq_fault].arg[4] + half;
+      if (foreign == FOREIGN_HEADER_SEQ_ID) begin
+        seq_id_header = 1;
+        foreign = -1;
+      end
       faulted = faulted | crc_error | dropped | (seq_fault >= 0);
       if (foreign >= 0 && !(break_mode != "" && scenario_break == "foreign")) faulted = 1;
       for (int p = 0; p < half_pixels; p++) begin
@@ -178,6 +184,7 @@ module tb_link_source #(
       else put_frame(0, seq_cnt, count, payload, last, tag, crc_error, sent_seq_cnt);
     end
     if (foreign_header_after(K, frame, line)) put_foreign_header(frame);
+    if (seq_id_header) put_seq_id_header(frame);
     line_faulted[K][i] = faulted;
   endfunction
 
@@ -316,6 +323,15 @@ module tb_link_source #(
     {payload[60], payload[61], payload[62], payload[63]} = 32'(3 * 1024 * 768);
     foreign_now = FOREIGN_HEADER_GEOMETRY;
     put_frame(1, 0, count, payload, 0, -1, 0, 0);
+    foreign_now = -1;
+  endfunction
+
+  // A container header of the scenario's own geometry, with the container's own
+  // count and another SEQ_ID, sent between two lines. It fails the SEQ_ID check
+  // alone, so it goes out and is logged as kind 6.
+  function automatic void put_seq_id_header(int frame);
+    foreign_now = 6;
+    put_container_header(frame);
     foreign_now = -1;
   endfunction
 

@@ -585,13 +585,14 @@ package tb_pkg;
   localparam logic [31:0] HDR_EXPECT_VALUE = 32'h00036144;
 
   // Foreign frame kinds of the `foreign` keyword; kinds 0 to 6 fail the
-  // header check of the same bit, 7 to 9 the geometry check (bit 7).
+  // header check of the same bit, 7 to 9 the geometry check (bit 7), and
+  // kind 7 also the SEQ_ID check (bit 6).
   localparam int FOREIGN_HEADER_GEOMETRY = 7;
   localparam int FOREIGN_WIDTH = 8;
   localparam int FOREIGN_LINE = 9;
 
   function automatic int foreign_reasons(int kind);
-    return kind < 7 ? 1 << kind : 'h80;
+    return kind < 7 ? 1 << kind : kind == FOREIGN_HEADER_GEOMETRY ? 'hC0 : 'h80;
   endfunction
 
   // Foreign kind of one line frame, or -1; kind 7 is a container header

@@ -353,6 +353,7 @@ module tb_linkcheck;
   bit          plan_extra_crc_bad;
   int          plan_line_seq_id_offset;
   int          plan_header_count_offset;
+  int          plan_header_again[2*V + 2];  // fault of a header of the same count after frame i, or -1
 
   task automatic clear_plan();
     for (int i = 0; i < 2*V + 2; i++) begin
@@ -360,6 +361,7 @@ module tb_linkcheck;
       plan_crc_bad[i] = 0;
       plan_drop[i] = 0;
       plan_busy[i] = 0;
+      plan_header_again[i] = -1;
     end
     plan_lines = geometry_v;
     plan_extra_fault = -1;
@@ -412,6 +414,17 @@ module tb_linkcheck;
         expected_delta[9]++;
       end
       send_idles(6);
+
+      // container header again, between two lines
+      if (plan_header_again[seq] >= 0) begin
+        send_frame(16'd0, count, seq_id, plan_header_again[seq], 0, 0);
+        frames_queued++;
+        if (plan_header_again[seq] != F_NONE) begin
+          expected_foreign.push_back(fault_reasons(plan_header_again[seq]));
+          expected_delta[9]++;
+        end
+        send_idles(6);
+      end
     end
     if (plan_extra_fault >= 0) begin
       send_frame(16'(last_seq + 1), count, seq_id, plan_extra_fault, plan_extra_crc_bad, 0);
@@ -664,7 +677,7 @@ module tb_linkcheck;
   // one, so the lines after the frame under test show whether they were disturbed.
   // The frame under test is the last frame of its container unless the case places
   // it elsewhere.
-  localparam int CASES = 64;
+  localparam int CASES = 68;
   localparam int HEADER_CASES = 8;
 
   int    header_fault [HEADER_CASES] = '{F_R_CTL, F_R_CTL, F_TYPE, F_F_CTL_TOP, F_WORD15, F_WORD15, F_LONG, F_LONG};
@@ -809,6 +822,27 @@ module tb_linkcheck;
           case_name = "gap: CRC error on half 0 of line 5";
         end
         62: begin plan_busy[9] = 1; case_name = "overrun on line 4"; end
+        64: begin
+          plan_header_again[8] = F_SEQ_ID;
+          case_name = "container header of the same count with another SEQ_ID after line 3";
+        end
+        // A repeated container header takes part in the order with SEQ_CNT 0, so the line
+        // after it shows a gap.
+        65: begin
+          plan_header_again[12] = F_NONE;
+          case_gaps = 1;
+          case_name = "container header repeated after line 5";
+        end
+        66: begin
+          plan_header_again[0] = F_SEQ_ID;
+          case_name = "container header of the same count with another SEQ_ID before line 0";
+        end
+        67: begin
+          plan_header_again[4] = F_SEQ_ID;
+          plan_header_again[14] = F_NONE;
+          case_gaps = 1;
+          case_name = "another SEQ_ID after line 1, the real header again after line 6";
+        end
         default: begin
           plan_drop[1] = 1;
           plan_drop[2] = 1;
