@@ -249,7 +249,7 @@ committed with this table and the place-and-route runs recorded under runs/.
        can touch two windows per link (128 records for eight links), and a
        poll 25 ms late can find 546 records in a log of 512.
      - The backlog is bounded with the window count, and the host reads the
-       log empty every 15 ms (at most 234 records, 340 for a late poll).
+       log empty every 15 ms (at most 236 records, 344 for a late poll).
      - specification, Event log rate and capacity; scenario dr6_load
        polls at 15 ms
      - derivation corrected; the short-frame run cannot load the log as

@@ -362,7 +362,11 @@ of the wrong length is only known at the EOF, so such a frame may have filled
 a slot, but that slot is never posted complete and is reused by the next
 line. It is counted in the link's COUNTERS5, its reasons
 are kept in FOREIGN_LAST, and it is logged as a type 7 record at most once per
-log window (32.768 ms, about two frame periods) of its link.
+log window (32.768 ms, about two frame periods) of its link. The SEQ_ID and
+geometry checks of a container header frame need its payload, so they are
+decided after its header has been passed on. A container header frame that
+fails only these checks therefore still abandons a line left open, as any
+container header frame does.
 
 .. list-table:: Header checks on frames with a good CRC
    :header-rows: 1
@@ -392,9 +396,10 @@ log window (32.768 ms, about two frame periods) of its link.
        last sequence of its exchange); the other bits are not checked
    * - 6
      - SEQ_ID (byte 12)
-     - on a line frame, the SEQ_ID of the last good container header frame
-       whose count equals the frame's Parameter; not checked when no such
-       header was received
+     - the SEQ_ID of the last good container header frame, when that header
+       has the same container count (all 32 bits of the Parameter of a line
+       frame or of word 0 of a container header); not checked otherwise, so
+       a good container header of another count sets the SEQ_ID of its count
    * - 7
      - geometry
      - a container header frame has an 88-byte payload and word 15 of its
@@ -985,6 +990,14 @@ timing generator trims each line's horizontal blanking by at most one pixel
 clock. That is a range of plus or minus 744 ppm against a worst case of
 350 ppm between a source and the oscillator.
 
+In LOCKED the proportional gain is KP = 724, a correction of 0.011 pixel
+clock on the next line for each pixel clock of error, and the integral gain
+is KI = 1000 in units of 2^-24 pixel clock per line. In SLEW the loop runs at
+twice the proportional and four times the integral gain. The damping stays
+at about 0.5 and the natural frequency doubles, so the integrator learns the
+rate in about half the lines, and LOCKED goes back to the quieter gains with
+the rate already learnt.
+
 In LOCKED the loop takes a sample only while the sample lies within the gate
 of 64 pixel clocks and the filtered error lies inside the lock window. An
 error beyond either means that the reference has moved, and the loop must not
@@ -1030,11 +1043,13 @@ States
        record), with nothing left to slew
    * - SLEW
      - LOCKED
-     - at a frame end, after two whole frames in which the filtered error was
+     - at a frame end, after whole frames in which the filtered error was
        inside the window at every line end and at least one sample was used,
-       with no slew step left at the end of either frame, and with the
-       filtered error ending each frame within 2 pixel clocks of its value at
-       the start of the frame (or just after that frame's slew step)
+       with no slew step left at the end of any of them, and with the
+       filtered error at every line end within 2 pixel clocks of its value at
+       the start of the frame (or just after that frame's slew step) and
+       within 4 pixel clocks of zero; one such frame when V_TOTAL is 768
+       lines or more, two otherwise
    * - SLEW
      - HOLDOVER
      - no copy admitted, if the display has been LOCKED since its reset
@@ -1043,7 +1058,9 @@ States
      - no copy admitted, if the display has never been LOCKED since its reset
    * - LOCKED
      - SLEW
-     - the filtered error outside the window at 16 consecutive line ends
+     - the filtered error outside the window at 16 consecutive line ends, or
+       the first lag after an admission moving the filtered error outside the
+       window
    * - LOCKED
      - HOLDOVER
      - no copy admitted
@@ -1051,16 +1068,36 @@ States
      - SLEW
      - a copy admitted, with the filter seeded from its first sample
 
-LOCKED is never left on one sample. An admission that moves the reference
-while LOCKED leaves LOCKED in this way, 16 lines after its first lag was
-measured, and video is shown at the old phase until then. The loop runs in
+LOCKED is never left on one sample. The one exception is an admission that
+moves the reference while LOCKED. The first lag after it shifts the filtered
+error by the exact move, and when that lands outside the window the display
+goes to SLEW in the same clock, so that no line is shown at the old phase.
+For example, a copy B that returns 4 T before the reference A while LOCKED
+ends LOCKED at its first lag, and the lines after it show the fail pattern
+until the slew has taken the display to 6 T after B. The loop runs in
 SLEW and LOCKED only. In ACQUIRE the line length is nominal, and in HOLDOVER
 it is the line length held in the integrator.
 
 The settling condition on the way to LOCKED matters with sources off
-nominal. After a restart the integrator has to learn the rate, which can take
-longer than two short frames, and LOCKED must not be declared while the phase
-still moves.
+nominal. After a restart the integrator has to learn the rate, and LOCKED
+must not be declared while the phase still moves. While it learns, the
+proportional part carries the rest of the rate and the error can stay steady
+several pixel clocks away from zero. A steady error alone would then pass for
+a settled loop, and the panel would move by that error once the integrator
+had caught up, which is why the error must also be near zero. The bound of
+4 pixel clocks leaves room within the spread limit of 6 for the detector's
+jitter of about 1.5 pixel clocks and the rounding of the filtered error.
+
+A line-by-line model of the loop with the gains of LOCKED gives a damping of
+about 0.5 and a settling within 500 to 900 lines for source rates up to
+350 ppm off. With the gains of SLEW and nothing left to slew, the same model
+keeps the error within 3.5 pixel clocks at the short-frame geometry and
+within 3 pixel clocks of zero after about 210 lines at XGA, for rates up to
+350 ppm and one sample per line. One XGA frame (806 lines) that passes the settling test at
+every line end therefore shows a settled loop, so frames of 768 lines or more
+need only one. A short test frame of 52 lines is far shorter than the
+settling time, and there the test, not the frame count, sets the time to
+LOCKED.
 
 The restart from ACQUIRE cuts the current frame short. Until the next line 0
 the timing shows no active line and prepares none. If the jump lands in the
@@ -1074,7 +1111,10 @@ of one clock, so that line 0 is a whole line.
 
 The filtered error is the one reported in PHASE_ERROR. Each sample moves it
 by an eighth of the difference, clamped to 64 pixel clocks, and a phase
-sample is taken at most once every 16 pixel clocks.
+sample is taken at most once every 16 pixel clocks. The filter keeps three
+fraction bits and rounds, so it follows an error of a few pixel clocks. A
+filter of whole pixel clocks would not move on a difference of under 8, and
+it read zero while the loop still pulled the panel by up to 7 pixel clocks.
 
 Slew
 ----
@@ -1091,10 +1131,13 @@ the new phase:
 
 The last step is the remaining fraction of a line, so SLEW always ends with
 nothing left to remove and cannot stall on a fraction. The loop keeps
-tracking the source rate during SLEW, with its proportional part limited to
-1/16 pixel clock per line (50 pixel clocks per frame at XGA), which the
-margin of 128 covers. A slew of 4 T (5376 pixel clocks) takes five frames
-at XGA. Every slew is logged, and every line due during it shows the fail
+tracking the source rate during SLEW. While a step remains, its proportional
+part is limited to 1/16 pixel clock per line (50 pixel clocks per frame at
+XGA), which the margin of 128 covers. With no step left it runs free, because
+a limited proportional part holds the error steady away from zero until the
+integrator has caught up. A step waits for the next frame when the free part
+went beyond the limit since the last step point, so that no frame carries
+both. A slew of 4 T (5376 pixel clocks) takes five frames at XGA. Every slew is logged, and every line due during it shows the fail
 pattern and is logged as failed.
 
 Holdover
@@ -1263,12 +1306,13 @@ The other display records come with changes of state, each of which takes
 time. A copy is admitted only after ADMIT_FRAMES + 1 whole containers (at
 least two frames), and is taken out at most once per admission, so each copy
 gives at most two records per two frames, 60 per second, or 480 for the eight
-copies. A lock-state change back to SLEW needs 16 lines out of the window and
-the way back to LOCKED two whole frames, so a display gives at most three
-lock-state records per two frames, 90 per second, or 360 for four displays.
-A type 12 record follows a drop in the display's own queue, which the rates
-above never fill. The display records together come to at most 7,080 per
-second.
+copies. A lock-state change back to SLEW needs 16 lines out of the window or
+an admission that moves the reference, and the way back to LOCKED at least
+one whole frame. With two admissions at most in two frames, a display gives
+at most four lock-state records per two frames, 120 per second, or 480 for
+four displays. A type 12 record follows a drop in the display's own queue,
+which the rates above never fill. The display records together come to at
+most 7,200 per second.
 
 Every link port is limited by its own rule. The log's microsecond time is
 divided into windows of 32,768 us (timestamp bits [21:15]), and a link port
@@ -1281,7 +1325,7 @@ records per window, 244 per second, or 1,953 for the eight links. A normal
 disturbance (a stopped clock gives reset asserted, sync lost, reset released
 and sync acquired) fits easily inside one window.
 
-The worst case of every source together is therefore 7,080 + 1,953 = 9,033
+The worst case of every source together is therefore 7,200 + 1,953 = 9,153
 records per second. Reading one record takes a frame of 3 header bytes
 and three words, 15 bytes or 24 us at 5 MHz, so the port drains about 41,000
 records per second, more than four times the worst case.
@@ -1294,9 +1338,9 @@ example, eight links that start toggling 1 ms before a window ends can write
 therefore bounded with this window count, not with the average.
 
 The host must read the log empty at least every 15 ms. The worst backlog is
-then 7,080 x 0.015 + 8 x 8 x 2 = 106 + 128 = 234 records, under half the log.
+then 7,200 x 0.015 + 8 x 8 x 2 = 108 + 128 = 236 records, under half the log.
 A single poll that comes up to 15 ms late covers 30 ms, still inside two
-windows per link, and finds at most 212 + 128 = 340 records, so the log of 512
+windows per link, and finds at most 216 + 128 = 344 records, so the log of 512
 still has room. The 22-bit microsecond timestamp wraps after 4.19 s, so this
 polling also lets the host extend it.
 

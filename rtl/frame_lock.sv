@@ -18,7 +18,9 @@ module frame_lock #(
   parameter int V_SYNC        = 6,
   parameter int LOSS_LINES    = 16,
   parameter int LOCK_FRAMES   = 2,
+  parameter int LOCK_LINES    = 768,
   parameter int SETTLE        = 2,
+  parameter int SETTLE_ERROR  = 4,
   parameter int SLEW_MARGIN   = 128,
   parameter int LOOP_GATE     = 64,
   parameter int KP            = 724,
@@ -119,7 +121,8 @@ module frame_lock #(
 
   // A step waits a frame if a new reference arrives in its clock, so the two share one adder.
   logic take_step;
-  assign take_step = adjust_point && step_enable && offset_moved == 2'b00 && !relearn;
+  logic p_beyond;                   // free proportional part beyond the slew limit, see the loop
+  assign take_step = adjust_point && step_enable && offset_moved == 2'b00 && !relearn && !p_beyond;
 
   // restart straight at the right phase, only from ACQUIRE
   logic        restart;
@@ -478,21 +481,24 @@ module frame_lock #(
   // loop filter
 
   logic signed [20:0] filtered;     // error seen by the lock decisions
-  logic signed [21:0] loop_error, filter_error;
+  logic signed [23:0] filtered_fine; // the same in eighths of a pixel clock
+  logic signed [21:0] loop_error;
+  logic signed [24:0] filter_error;
   logic signed [17:0] loop_in, filter_in;
   logic               gate_ok;
   localparam logic signed [21:0] GATE = 22'(LOOP_GATE);
+  localparam logic signed [24:0] GATE_FINE = 25'(LOOP_GATE * 8);
   assign loop_error   = 22'(error) - 22'(offset);
-  assign filter_error = 22'(error) - 22'(filtered);
+  assign filter_error = (25'(error) <<< 3) - 25'(filtered_fine);
   assign gate_ok      = loop_error <= GATE && loop_error >= -GATE;
 
   always_comb begin
     if (loop_error > GATE)       loop_in = 18'(GATE);
     else if (loop_error < -GATE) loop_in = -18'(GATE);
     else                         loop_in = 18'(loop_error);
-    if (filter_error > GATE)       filter_in = 18'(GATE);
-    else if (filter_error < -GATE) filter_in = -18'(GATE);
-    else                           filter_in = 18'(filter_error);
+    if (filter_error > GATE_FINE)       filter_in = 18'(GATE_FINE);
+    else if (filter_error < -GATE_FINE) filter_in = -18'(GATE_FINE);
+    else                                filter_in = 18'(filter_error);
   end
 
   // one register stage between the detector and the loop
@@ -532,11 +538,26 @@ module frame_lock #(
   logic signed [25:0] integral_sum;
   logic signed [21:0] rate_raw;
   logic signed [20:0] p_limited;
-  assign integral_sum = 26'(integral) + 26'(i_product);
+
+  // SLEW runs at twice the proportional and four times the integral gain, with the same
+  // damping, so that the integrator learns a source rate of 300 ppm in about a hundred lines
+  // instead of several hundred. LOCKED goes back to the quieter gains with the rate learnt.
+  logic signed [25:0] i_term;
+  logic signed [20:0] p_term;
+  assign i_term       = state == SLEW ? 26'(i_product) <<< 2 : 26'(i_product);
+  assign p_term       = state == SLEW ? 21'(p_product) <<< 1 : 21'(p_product);
+  assign integral_sum = 26'(integral) + i_term;
+
+  // While a slew step remains the proportional part is limited to a sixteenth of a pixel clock
+  // per line, which the step margin covers. With nothing left to slew it runs free, or it would
+  // hold the error away from zero until the integrator caught up. A step then waits for the next
+  // frame if the free part went beyond the limit since the last step point, so that no frame
+  // carries both.
+  logic p_over;
+  assign p_over = proportional[20:12] != {9{proportional[20]}};
 
   always_comb begin
-    // a sixteenth of a pixel clock per line at most while slewing
-    if (state == SLEW && proportional[20:12] != {9{proportional[20]}})
+    if (state == SLEW && offset != 21'sd0 && p_over)
       p_limited = proportional[20] ? -21'sd4096 : 21'sd4095;
     else
       p_limited = proportional;
@@ -568,14 +589,27 @@ module frame_lock #(
                         && filtered_low <= window && filtered_low >= -window;
   assign step_enable = state == SLEW && !reseed && offset != 21'sd0;
 
-  // A frame counts towards LOCKED only if the filtered error ends it within SETTLE of where it
-  // started, or of where the last step put it. Off-nominal sources need the integrator to
-  // settle, which can take longer than two short frames, and the panel must not see that.
+  // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
+  // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
+  // zero. Off-nominal sources need the integrator to learn the rate, which takes several hundred
+  // lines. Until it has, the clipped proportional part of SLEW holds the error steady away from
+  // zero, and entering LOCKED would let the full loop move the panel by that error.
+  // A frame of LOCK_LINES or more is long enough on its own, shorter frames need LOCK_FRAMES.
   logic signed [9:0]  settle_start;
   logic signed [10:0] settle_drift;
-  logic               settled;
-  assign settle_drift = 11'(filtered_low) - 11'(settle_start);
-  assign settled      = settle_drift <= 11'(SETTLE) && settle_drift >= -11'(SETTLE);
+  logic               settled, frame_settled;
+  logic [1:0]         frames_needed;
+  assign settle_drift  = 11'(filtered_low) - 11'(settle_start);
+  assign settled       = settle_drift <= 11'(SETTLE) && settle_drift >= -11'(SETTLE)
+                         && filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR);
+  assign frames_needed = v_total >= 13'(LOCK_LINES) ? 2'd0 : 2'(LOCK_FRAMES - 1);
+
+  // An admission that moves the reference by more than the window ends LOCKED in the clock of
+  // its first lag, so that no line is shown at the old phase.
+  logic signed [21:0] relearn_filtered;
+  logic               relearn_leaves;
+  assign relearn_filtered = 22'(filtered) + 22'(relearn_shift);
+  assign relearn_leaves   = relearn && (relearn_filtered > 22'(window) || relearn_filtered < -22'(window));
 
   always_comb begin
     next_state = state;
@@ -585,13 +619,13 @@ module frame_lock #(
       SLEW:
         if (admitted == 2'b00)
           next_state = ever_locked ? HOLDOVER : ACQUIRE;
-        else if (frame_end && frame_good && in_window && settled && frame_seen && offset == 21'sd0
-                 && !reseed && frames_in == 2'(LOCK_FRAMES - 1))
+        else if (frame_end && frame_good && in_window && settled && frame_settled && frame_seen
+                 && offset == 21'sd0 && !reseed && frames_in == frames_needed)
           next_state = LOCKED;
       LOCKED:
         if (admitted == 2'b00)
           next_state = HOLDOVER;
-        else if (line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
+        else if (relearn_leaves || line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
           next_state = SLEW;
       default:
         if (admitted != 2'b00) next_state = SLEW;
@@ -610,27 +644,43 @@ module frame_lock #(
 
   // a slew step moves the timing, the offset and the filter together, and a new reference
   // moves the offset and the filter
-  logic signed [20:0] offset_next, filtered_next, move;
-  assign move = relearn ? 21'(relearn_shift) : 21'(step);
+  // The filter keeps three fraction bits and rounds its step, because a whole-clock filter
+  // moved by an eighth of the difference cannot follow an error of under 8 pixel clocks and
+  // reads zero while the loop still pulls the panel.
+  logic signed [20:0] offset_next, move;
+  logic signed [23:0] filtered_fine_next;
+  logic signed [17:0] filter_sum, filter_step;
+  logic signed [9:0]  settle_next;
+  assign move        = relearn ? 21'(relearn_shift) : 21'(step);
+  assign filter_sum  = sample_filter_in + 18'sd4;
+  assign filter_step = filter_sum >>> 3;
 
   always_comb begin
-    offset_next   = offset;
-    filtered_next = filtered;
+    offset_next        = offset;
+    filtered_fine_next = filtered_fine;
     if (sample_used && reseed) begin
-      offset_next   = sample_error;
-      filtered_next = sample_error;
+      offset_next        = sample_error;
+      filtered_fine_next = 24'(sample_error) <<< 3;
     end else if (sample_used) begin
-      filtered_next = filtered + 21'(sample_filter_in >>> 3);
+      filtered_fine_next = filtered_fine + 24'(filter_step);
     end
     if (take_step || relearn && state == SLEW)
       offset_next = offset_next + move;
     if (take_step || relearn && (state == SLEW || state == LOCKED))
-      filtered_next = filtered_next + move;
+      filtered_fine_next = filtered_fine_next + (24'(move) <<< 3);
     if (restart) begin
-      offset_next   = '0;
-      filtered_next = '0;
+      offset_next        = '0;
+      filtered_fine_next = '0;
     end
   end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] filtered_sum, filtered_next_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign filtered_sum      = filtered_fine + 24'sd4;
+  assign filtered_next_sum = filtered_fine_next + 24'sd4;
+  assign filtered          = filtered_sum[23:3];
+  assign settle_next       = filtered_next_sum[12:3];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -638,11 +688,13 @@ module frame_lock #(
       ever_locked     <= 1'b0;
       offset_moved    <= '0;
       offset          <= '0;
-      filtered        <= '0;
+      filtered_fine   <= '0;
       reseed          <= 1'b0;
       lines_out       <= '0;
       frames_in       <= '0;
       settle_start    <= '0;
+      frame_settled   <= 1'b0;
+      p_beyond        <= 1'b0;
       frame_good      <= 1'b0;
       frame_seen      <= 1'b0;
       proportional    <= '0;
@@ -656,7 +708,7 @@ module frame_lock #(
       if (next_state == LOCKED) ever_locked <= 1'b1;
 
       offset       <= offset_next;
-      filtered     <= filtered_next;
+      filtered_fine <= filtered_fine_next;
       offset_moved <= {offset_moved[0], offset_next != offset};
 
       // entering a state
@@ -686,7 +738,7 @@ module frame_lock #(
       // loop update, held in ACQUIRE and HOLDOVER
       if (line_end) proportional <= '0;
       if (product_valid && (state == SLEW || state == LOCKED) && !reseed && !locked_hold) begin
-        proportional <= 21'(p_product);
+        proportional <= p_term;
         if (product_gate_ok) begin
           if (integral_sum[25] != integral_sum[24])
             integral <= integral_sum[25] ? 25'sh1000000 : 25'sh0FFFFFF;
@@ -700,17 +752,22 @@ module frame_lock #(
         if (in_window) lines_out <= '0;
         else if (lines_out != 5'd31) lines_out <= lines_out + 5'd1;
         if (!in_window || reseed) frame_good <= 1'b0;
+        if (!settled) frame_settled <= 1'b0;
       end
       if (frame_end && next_state == state) begin
-        if (frame_good && in_window && settled && frame_seen && offset == 21'sd0 && !reseed
-            && frames_in != 2'd3)
+        if (frame_good && in_window && settled && frame_settled && frame_seen && offset == 21'sd0
+            && !reseed && frames_in != 2'd3)
           frames_in <= frames_in + 2'd1;
         else
           frames_in <= '0;
-        frame_good <= 1'b1;
-        frame_seen <= 1'b0;
+        frame_good    <= 1'b1;
+        frame_settled <= 1'b1;
+        frame_seen    <= 1'b0;
       end
-      if (frame_end || take_step) settle_start <= filtered_next[9:0];
+      if (frame_end || take_step) settle_start <= settle_next;
+
+      if (adjust_point)                                                  p_beyond <= 1'b0;
+      else if (line_end && state == SLEW && offset == 21'sd0 && p_over) p_beyond <= 1'b1;
     end
 
   assign lock_state = state;

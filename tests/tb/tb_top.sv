@@ -610,19 +610,7 @@ module tb_top;
   // -----------------------------------------------------------------------
   // scoreboard
 
-  int first_established[8];
   int matched_panel[4][MAX_LINES];
-
-  function automatic void find_first_established();
-    for (int link = 0; link < 8; link++) begin
-      first_established[link] = MAX_LINES;
-      for (int i = 0; i < MAX_LINES; i += v_total)
-        if (established(link, i)) begin
-          first_established[link] = i;
-          break;
-        end
-    end
-  endfunction
 
   // End of line i on the reference copy (see build_reference)
   function automatic real reference_end(int display, int i);
@@ -817,6 +805,11 @@ module tb_top;
           if (delta > latency_tolerance || delta < -latency_tolerance)
             error($sformatf("%s: latency off by %0.1f pixel clocks", where, delta));
           else video_ok[dd]++;
+        end else if (state < 0 && (delta > latency_tolerance || delta < -latency_tolerance)) begin
+          // Only LOCKED shows video, so a video line is judged even where the
+          // polls around it disagree, as when LOCKED ends between two polls.
+          error($sformatf("%s: latency off by %0.1f pixel clocks, polls around it not both LOCKED",
+                          where, delta));
         end
         if (lost_on_both(dd, i))
           error($sformatf("%s: video shown for a line lost on both copies", where));
@@ -1037,8 +1030,22 @@ module tb_top;
   // have ended it.
   real reference_time[4][MAX_LINES];
 
+  // A returning copy is admitted with line 0 of the frame that completes
+  // admit_frames clean containers, and the frame lock moves its reference at
+  // that admission. established() allows one container more for the decision,
+  // which would keep the old reference for a whole frame after the move.
   function automatic bit present(int link, int i);
-    return first_established[link] <= i && established(link, i);
+    foreach (disturbances[link][j])
+      if (slot_time(link, i) + line_period() > disturbances[link][j].start) begin
+        int first_frame = -1;
+        for (int n = 0; n < MAX_FRAMES - 1; n++)
+          if (slot_time(link, n * v_total) - line_period() >= disturbances[link][j].clear) begin
+            first_frame = n;
+            break;
+          end
+        if (first_frame < 0 || i < (first_frame + admit_frames) * v_total) return 0;
+      end
+    return 1;
   endfunction
 
   function automatic void build_reference();
@@ -1440,7 +1447,6 @@ module tb_top;
     check_slot_order(g_monitor[1].monitor.full_lines, 1);
     check_slot_order(g_monitor[2].monitor.full_lines, 2);
     check_slot_order(g_monitor[3].monitor.full_lines, 3);
-    find_first_established();
     build_reference();
     judge_panel_lines();
     judge_frame_steps();

@@ -69,9 +69,10 @@ truth counts such a line as not delivered by that copy.
 | 4 | DF_CTL 0x20 (a network header announced) | 0x10 |
 | 5 | F_CTL 0x200000 | 0x20 |
 | 6 | another SEQ_ID | 0x40 |
-| 7 | container header of the XGA geometry, another SEQ_ID and the container's own count, sent after the line and replacing nothing | 0x80 |
+| 7 | container header of the XGA geometry, another SEQ_ID and the container's own count, sent after the line and replacing nothing | 0xC0 |
 | 8 | half 0 eight pixels wider, half 1 eight pixels narrower | 0x80 |
 | 9 | line number 256 higher, so its low eight bits are unchanged | 0x80 |
+| 10 | container header of the scenario's own geometry, another SEQ_ID and the container's own count, sent after the line and replacing nothing | 0x40 |
 
 ## Short-frame geometry
 
@@ -157,12 +158,20 @@ panel line, less 6 T. On every admission the reference copy becomes the earlier
 of the copies present, and a drop keeps it. While both copies are present the
 earlier end of the two is taken, and while the reference copy is out the line
 is timed from its planned end on that copy (slot start plus 50 + 1.5 x H_ACTIVE
-link words), so the phase it sets does not move.
+link words), so the phase it sets does not move. A returning copy is present
+for the reference from line 0 of the container that completes ADMIT_FRAMES clean
+containers after the disturbance has cleared, because the frame lock admits it
+there and moves its reference with the first lag after that. This is one
+container earlier than the copy counts again for delivered lines (below), so a
+line shown at the old phase after the move is judged against the new reference.
 
 A display counts as LOCKED for a panel line when the last STATUS poll before the
 line and the first one after it both read LOCKED and the log holds no lock-state
 record of that display between the two polls. It counts as slewing when both
-polls read SLEW.
+polls read SLEW. Only LOCKED shows video, so a video line whose polls do not
+both read LOCKED is still held to the latency tolerance, for example when
+LOCKED ends between two polls. Such a line does not count towards the spread of
+the display's latency.
 
 A copy delivers a line intact when both FC frames left the source untouched and
 the link carried them to the end. After any disturbance of a link (a stopped
@@ -175,7 +184,7 @@ The checks are:
 
 | Check | Rule |
 | --- | --- |
-| Intact line while LOCKED | video of exactly that line, at 6 T within +-24 pixel clocks |
+| Intact line while LOCKED | video of exactly that line, at 6 T within +-16 pixel clocks |
 | Constant latency | every locked line within +-6 pixel clocks of the display's mean latency |
 | Line lost on both copies, or shown while slewing | fail pattern, and a failed-line record (type 9) with its bit set, stamped within 40 line periods of the line. A register-domain reset or `reset_n` clears the log, so lines shown within 40 line periods before such a reset ends are exempt from the record check |
 | Fail pattern in ACQUIRE or HOLDOVER | a failed-line record as above |
@@ -209,13 +218,10 @@ specification leaves open whether a foreign frame opens a line or continues the
 SEQ_CNT order. A snapshot interval with a reset of the link or of the register
 domain is not judged.
 
-The tolerance of +-24 pixel clocks is `LATENCY_TOLERANCE` in `tb_pkg.sv`. The image
-does not remove its own fixed pipeline delays, which the specification lists under
-Frame lock, Latency: 12 link clocks from the pins to the frame verdict (7.3 pixel
-clocks), a few clocks through the writer and the record FIFO, 4 to 5 pixel clocks
-to the phase sample, 2 pixel clocks to the serializer and less than one more to
-the pins. That is about 19 pixel clocks, and the window leaves 5 for the loop
-error and the 0.6 pixel clock step of the source word timing.
+The tolerance of +-16 pixel clocks is `LATENCY_TOLERANCE` in `tb_pkg.sv`, the
+specification's bound of half the default lock window. The image takes its own
+fixed pipeline delays out with RECORD_DELAY (specification, Frame lock,
+Latency), so the latency is judged at the pins against 6 T directly.
 
 Event timestamps count microseconds from the register domain reset. The
 scoreboard fixes their origin from the first reset-released record after the
