@@ -117,13 +117,15 @@ committed with this table and the place-and-route runs recorded under runs/.
        lines per frame. A display in SLEW that loses both links returns to
        nominal timing.
      - In SLEW the proportional part of the loop is limited to 1/16 pixel
-       clock per line and the phase steps by at most H_TOTAL - 128 per frame,
-       so the total stays within one line per frame. The loop is off in
+       clock per line while a step remains and the phase steps by at most
+       H_TOTAL - 128 per frame, so the total stays within one line per
+       frame. A step waits a frame when the free proportional part went
+       beyond the limit since the last step point. The loop is off in
        ACQUIRE. HOLDOVER is entered from SLEW too and keeps the line length
        held in the integrator.
      - scenarios skew_plus4, skew_minus4, both_lost, both_lost_in_slew,
-       holdover
-     - passed, holdover except its latency spread (FL-3)
+       holdover, reference_move
+     - passed, holdover except its lock before the loss (FL-6)
    * - DR-10
      - minor
      - A 53 MHz toggle of the link clock sampled at 50 MHz aliases to
@@ -219,10 +221,13 @@ committed with this table and the place-and-route runs recorded under runs/.
      - In power_up_orders, a line just after the slew lay 6.4 pixel clocks
        from the display's mean latency, because LOCKED was declared while
        the integrator was still learning the source rate.
-     - LOCKED needs, in each of the two frames, the filtered error to end
-       within 2 pixel clocks of its value at the start of the frame.
-     - scenarios power_up_orders, holdover
-     - passed in power_up_orders; holdover misses the spread limit by 0.7 pixel clocks at +300 ppm, in the known issues
+     - LOCKED needs whole frames in which the filtered error stays within
+       2 pixel clocks of its start value and within 4 of zero at every line
+       end, one frame from 768 lines and two below. FL-6 was the rest of
+       this fault.
+     - scenarios power_up_orders, holdover, dr8, tall_lock (outside CI)
+     - passed; holdover's spread is 5.4 and 3.0 pixel clocks on the
+       displays at +300 and -300 ppm
    * - FL-4
      - minor
      - With a skew of 4 lines and the display about half a frame from the
@@ -242,6 +247,24 @@ committed with this table and the place-and-route runs recorded under runs/.
        foreign frames at most once per window.
      - unit testbench records, scenario dr6_load
      - passed
+   * - FL-6
+     - serious
+     - In holdover at +300 ppm the filtered error read 0 on every line
+       while the loop's error was 5 to 7 pixel clocks. The filter added an
+       eighth of the difference in whole pixel clocks, so a positive
+       difference under 8 never moved it, and the lock test passed a loop
+       that then moved the panel by 6.7 pixel clocks. With the filter fixed,
+       the error sat steady at 7 with the proportional part at its SLEW
+       limit, which a drift test alone still passes.
+     - The filter keeps three fraction bits and rounds its step. The lock
+       test also asks for the error within 4 pixel clocks of zero. SLEW runs
+       at twice KP and four times KI with its proportional part free once
+       nothing is left to slew, so that a 300 ppm source still locks within
+       a few short frames.
+     - scenarios holdover, both_lost_in_slew, dr8, power_up_orders
+     - passed except holdover, where the -300 ppm display locks at frame 6
+       and no whole LOCKED frame precedes the loss in frame 8, in the known
+       issues
    * - AR-1
      - minor
      - The first derivation of the log's worst backlog used the link
@@ -260,18 +283,22 @@ committed with this table and the place-and-route runs recorded under runs/.
        with the address checks off, becomes the last good header, and every
        later line frame of the real stream for that count fails the SEQ_ID
        check, so the copy loses the container.
-     - Not fixed. Accept a new SEQ_ID only after two consecutive containers,
-       or make SEQ_ID a host-set expected value.
-     - none
-     - open, in the known issues
+     - The first good container header of a count sets the SEQ_ID of that
+       count, and a later one with another SEQ_ID is foreign. A foreign
+       header that comes between the two halves of a line still abandons
+       that line, because its SEQ_ID is known only after its header.
+     - unit testbench linkcheck cases 64 to 67, scenario foreign_seq_id
+     - passed
    * - AR-3
      - minor
      - The earlier copy returns 4 T before the reference while the display
        is LOCKED. The reference moves at once, but LOCKED is kept for 16
        lines at the old phase, 10 T after the earlier copy, which breaks
        the fixed latency for those lines.
-     - Not fixed. Leave LOCKED for SLEW in the clock of the move when the
-       shift exceeds the lock window.
-     - scenario skew_return passes, without showing why those lines are
-       not judged
-     - open, in the known issues
+     - LOCKED is left for SLEW in the clock of the first lag when the shift
+       takes the filtered error outside the window. The testbench now times a
+       returning copy from its admission frame and judges video lines
+       between a LOCKED and a SLEW poll, which it skipped before.
+     - scenarios reference_move and skew_return, which fail on the previous
+       RTL with lines shown 1,344 pixel clocks late
+     - passed

@@ -1071,7 +1071,10 @@ States
 LOCKED is never left on one sample. The one exception is an admission that
 moves the reference while LOCKED. The first lag after it shifts the filtered
 error by the exact move, and when that lands outside the window the display
-goes to SLEW in the same clock, so that no line is shown at the old phase.
+goes to SLEW, so that no line is shown at the old phase. The decision is
+taken in the clock after the lag from the moved filter, and the state reads
+SLEW one clock later, so a line whose DE rises in those two pixel clocks is
+still shown as video.
 For example, a copy B that returns 4 T before the reference A while LOCKED
 ends LOCKED at its first lag, and the lines after it show the fail pattern
 until the slew has taken the display to 6 T after B. The loop runs in

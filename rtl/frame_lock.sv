@@ -335,16 +335,26 @@ module frame_lock #(
   // filter by that amount in the same clock rather than wait for a sample.
   // Taken as B minus A, the new lag of that copy is the measurement if it names it the later
   // one and zero otherwise, and its old lag is zero if it was the reference and lag_diff if not.
+  // One subtractor takes new minus old for copy B and old minus new for copy A, which keeps
+  // this path short, because the shift still passes the filter and the lock decision.
   logic               known_copy, known_later;
-  logic signed [16:0] lag_change, relearn_shift;
+  logic signed [16:0] new_lag, old_lag, shift_to, shift_from, relearn_shift;
   assign known_copy  = lag_known == 2'b10;
   assign known_later = known_copy ? !measurement[15] : measurement[15];
-  assign lag_change  = (known_later ? 17'(measurement) : '0)
-                       - (reference_first || known_copy == reference ? '0 : 17'(lag_diff));
+  assign new_lag     = known_later ? 17'(measurement) : '0;
+  assign old_lag     = reference_first || known_copy == reference ? '0 : 17'(lag_diff);
   always_comb
-    if ((lag_known & admitted) == 2'b00) relearn_shift = '0;
-    else if (known_copy)                 relearn_shift = lag_change;
-    else                                 relearn_shift = -lag_change;
+    if ((lag_known & admitted) == 2'b00) begin
+      shift_to   = '0;
+      shift_from = '0;
+    end else if (known_copy) begin
+      shift_to   = new_lag;
+      shift_from = old_lag;
+    end else begin
+      shift_to   = old_lag;
+      shift_from = new_lag;
+    end
+  assign relearn_shift = shift_to - shift_from;
 
   logic usable;
   assign usable = ph_valid && admitted[ph_copy] && (lag_known[ph_copy] || reference_first);
@@ -604,12 +614,11 @@ module frame_lock #(
                          && filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR);
   assign frames_needed = v_total >= 13'(LOCK_LINES) ? 2'd0 : 2'(LOCK_FRAMES - 1);
 
-  // An admission that moves the reference by more than the window ends LOCKED in the clock of
-  // its first lag, so that no line is shown at the old phase.
-  logic signed [21:0] relearn_filtered;
-  logic               relearn_leaves;
-  assign relearn_filtered = 22'(filtered) + 22'(relearn_shift);
-  assign relearn_leaves   = relearn && (relearn_filtered > 22'(window) || relearn_filtered < -22'(window));
+  // An admission that moves the reference by more than the window ends LOCKED in the clock
+  // after its first lag, when the filter already holds the move, so that no line is shown at
+  // the old phase. Deciding it in the clock of the lag put three adders before the state.
+  logic relearn_q, relearn_leaves;
+  assign relearn_leaves = relearn_q && !in_window;
 
   always_comb begin
     next_state = state;
@@ -650,7 +659,7 @@ module frame_lock #(
   logic signed [20:0] offset_next, move;
   logic signed [23:0] filtered_fine_next;
   logic signed [17:0] filter_sum, filter_step;
-  logic signed [9:0]  settle_next;
+  logic               settle_capture;
   assign move        = relearn ? 21'(relearn_shift) : 21'(step);
   assign filter_sum  = sample_filter_in + 18'sd4;
   assign filter_step = filter_sum >>> 3;
@@ -675,12 +684,10 @@ module frame_lock #(
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [23:0] filtered_sum, filtered_next_sum;
+  logic signed [23:0] filtered_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign filtered_sum      = filtered_fine + 24'sd4;
-  assign filtered_next_sum = filtered_fine_next + 24'sd4;
-  assign filtered          = filtered_sum[23:3];
-  assign settle_next       = filtered_next_sum[12:3];
+  assign filtered_sum = filtered_fine + 24'sd4;
+  assign filtered     = filtered_sum[23:3];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -693,6 +700,8 @@ module frame_lock #(
       lines_out       <= '0;
       frames_in       <= '0;
       settle_start    <= '0;
+      settle_capture  <= 1'b0;
+      relearn_q       <= 1'b0;
       frame_settled   <= 1'b0;
       p_beyond        <= 1'b0;
       frame_good      <= 1'b0;
@@ -764,7 +773,10 @@ module frame_lock #(
         frame_settled <= 1'b1;
         frame_seen    <= 1'b0;
       end
-      if (frame_end || take_step) settle_start <= settle_next;
+      // the start value is taken one clock after the frame end or step, from the rounded filter
+      settle_capture <= frame_end || take_step;
+      relearn_q      <= relearn;
+      if (settle_capture) settle_start <= filtered_low;
 
       if (adjust_point)                                                  p_beyond <= 1'b0;
       else if (line_end && state == SLEW && offset == 21'sd0 && p_over) p_beyond <= 1'b1;
