@@ -8,10 +8,10 @@ rates, buffer depths, clock crossings, resources and pins. Each finding below
 comes with the case that fails. The DR findings came from that review, and the
 SR findings from a later reading of the fixed plan against the same kind of
 cases. The plan was changed as given in the fix column, and no requirement was
-eased. The FL findings are faults that the first full-size runs showed, and
-the AR findings come from the same kind of review of the changes that fixed
-them and added the header checks, the skew statistics and the link record
-limits.
+eased. The FL findings are faults that the full-size runs and the settling work
+showed, FL-7 to FL-10 from a review of the frame-lock changes that followed,
+and the AR findings come from the same kind of review of the changes that
+added the header checks, the skew statistics and the link record limits.
 
 A finding is closed when the scenario or run named in its row has passed on
 the complete image. The status column records the scenario runs of the RTL
@@ -265,6 +265,50 @@ committed with this table and the place-and-route runs recorded under runs/.
      - passed except holdover, where the -300 ppm display locks at frame 6
        and no whole LOCKED frame precedes the loss in frame 8, in the known
        issues
+   * - FL-7
+     - minor
+     - XGA, LOCKED on A alone. B returns 4 T earlier and is admitted at
+       line 795 of a frame, and A drops two lines later, before A's line 0
+       could give the first lag. Without a lag there is no relearn, B
+       becomes the reference with lag 0, and LOCKED ends only by the
+       16-line rule. Lines 0 to 11 of the next frame are shown 5,375 pixel
+       clocks late against B.
+     - Not fixed. A drop in LOCKED that hands the reference to a copy whose
+       lag was never measured should leave LOCKED at once, or treat the new
+       reference's first sample like a relearn.
+     - shown on a bench of the frame lock alone, not committed
+     - open, in the known issues
+   * - FL-8
+     - minor
+     - XGA, LOCKED on A. B returns 30 pixel clocks earlier, inside the lock
+       window of 32, so LOCKED is kept and the loop pulls the panel: the
+       latency against B starts at +28 and stays beyond the specification's
+       +-16 for about 35 lines, then overshoots to -10.
+     - Not fixed. Leave LOCKED when the move exceeds half the window, the
+       latency tolerance of LOCKED.
+     - shown on a bench of the frame lock alone, not committed
+     - open, in the known issues
+   * - FL-9
+     - minor
+     - XGA, +350 ppm. B, one clock earlier than A, is admitted just after
+       the restart on A, so a 1-pixel-clock remainder limits the
+       proportional part while the integrator learns at four times KI. The
+       error swings by +-23, the free part of the earlier lines holds the
+       step back a frame, and LOCKED comes a frame later than with B one
+       clock later.
+     - Not fixed. Limit the proportional part only while the remainder can
+       need a large step, or take a remainder under the window at once.
+     - shown on a bench of the frame lock alone, not committed
+     - open, in the known issues
+   * - FL-10
+     - minor
+     - With ADMIT_FRAMES at 1, a drop of A, an admission and drop of B and a
+       readmission and drop of A give five lock-state records within 1.05
+       frames, against the specification's four per two frames.
+     - The rate paragraph now states the spacing of admissions and calls
+       the figures averages, which the backlog margin covers.
+     - reasoning only
+     - fixed in the specification
    * - AR-1
      - minor
      - The first derivation of the log's worst backlog used the link

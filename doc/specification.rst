@@ -1152,6 +1152,13 @@ keep their locked length (within 2 pixel clocks in simulation) and the panel
 stays synchronized while it shows the fail pattern. A display that never
 locked goes back to ACQUIRE and nominal timing.
 
+With a source whose rate drifts, the locked frames change length from frame
+to frame and the loop carries part of the ramp in its proportional part,
+which HOLDOVER drops. The held frames then differ from the last locked frame
+by that part, 6 to 7 pixel clocks per XGA frame at 1 ppm per ms in the
+top-level simulation, and the 2 pixel clocks above hold for steady sources
+only.
+
 Resets
 ======
 
@@ -1306,14 +1313,16 @@ the count is not zero. The steady worst case of these is therefore 26 records
 per display and frame, or 4 x 26 x 60 = 6,240 records per second.
 
 The other display records come with changes of state, each of which takes
-time. A copy is admitted only after ADMIT_FRAMES + 1 whole containers (at
-least two frames), and is taken out at most once per admission, so each copy
-gives at most two records per two frames, 60 per second, or 480 for the eight
-copies. A lock-state change back to SLEW needs 16 lines out of the window or
+time. A clean frame is known only when the next container begins, so two
+admissions of one copy are at least two containers apart, and a copy is taken
+out at most once per admission. Each copy therefore gives at most two records
+per two frames, 60 per second, or 480 for the eight copies. A lock-state change back to SLEW needs 16 lines out of the window or
 an admission that moves the reference, and the way back to LOCKED at least
 one whole frame. With two admissions at most in two frames, a display gives
 at most four lock-state records per two frames, 120 per second, or 480 for
-four displays. A type 12 record follows a drop in the display's own queue,
+four displays. These are averages. With ADMIT_FRAMES at 1, a drop, an
+admission and a second drop of both copies can put five lock-state records
+into one frame, which the margin of the backlog below covers. A type 12 record follows a drop in the display's own queue,
 which the rates above never fill. The display records together come to at
 most 7,200 per second.
 

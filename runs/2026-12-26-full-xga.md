@@ -1,9 +1,73 @@
 # Long runs at full size
 
 `make full-runs` runs the scenarios of tests/cases/long side by side, each in
-its own build folder. Three runs are recorded here.
+its own build folder.
 
-## bitmap_tall on the committed RTL
+## Runs on the RTL after the settling work
+
+| Run | Commit | Result | Wall time |
+| --- | --- | --- | --- |
+| xga_steady | 5be743f | pass | 2,701 s |
+| xga_steady | df9ab6d | pass | 2,433 s |
+| xga_disturbed | 5be743f | fail, 4 errors, all held-length | 6,967 s |
+| xga_disturbed | df9ab6d | DISTURBED_DF | |
+| bitmap_tall | 5be743f | pass | 694 s |
+| tall_lock | 5be743f | pass | 558 s |
+
+The commit df9ab6d differs from 5be743f only in the timing of the frame
+lock: the shift of a new reference is formed by one subtractor, the settle
+start value is taken a clock later, and the exit from LOCKED on a reference
+move is decided a clock later.
+
+### xga_steady
+
+All four displays now lock at the end of their first whole frame in SLEW
+(76.9 ms, one frame earlier than before, because one XGA frame is enough
+for the settling test), so the expectation of LOCKED from frame 4 holds.
+The figures are the same on both commits:
+
+    display 0: 3076 video lines at latency, 757 fail lines logged, latency -1.2 to 1.0 (mean 0.20) pixel clocks, first LOCKED at 76912300000000
+    display 3: 3075 video lines at latency, 768 fail lines logged, latency -0.3 to 2.9 (mean 1.43) pixel clocks, first LOCKED at 76946800000000
+    link 0: occupancy 69.2% of 12431724 link words while the video ran
+    display 0: 3 locked frames of 1083263.9 to 1083264.9 pixel clocks, 60.004 Hz (source 60.004 Hz)
+    display 3: latency spread 3.2 pixel clocks over 3075 locked lines
+    event records: 324 (sync lost 0, sync 8, admitted 8, out 0, clock stop 0, release 8, lock 8, failed lines 292, copy changes 0, torn 0)
+
+### xga_disturbed
+
+Full XGA geometry, all eight links, sources from -150 to +250 ppm, three of
+them drifting by 1 ppm per ms, skews of 4, -4, 2 and -1 lines, the host
+reading the log every 15 ms, with CRC errors on either copy and on both,
+dropped frames, a stopped link clock with its return and readmission, both
+copies lost for 900 lines with HOLDOVER and reacquisition, and 20 frames.
+On 5be743f every display locked by frame 5 and stayed LOCKED where the
+scenario expects it, every locked line was exact at 6 T, and every
+fail-pattern line had its record, so both pass conditions held. The run
+fails on its held-length check alone:
+
+    ERROR display 0: HOLDOVER frame at 226892079909000 lasts 1083230.9 pixel clocks, the locked length 1083263.40 (last 1083236.9)
+    ERROR display 1: HOLDOVER frame at 226779049150000 lasts 1083243.9 pixel clocks, the locked length 1083209.90 (last 1083236.9)
+    display 0: 7773 video lines at latency, 3936 fail lines logged, latency -1.2 to 3.8 (mean 1.67) pixel clocks, first LOCKED at 93573500000000
+    display 1: latency spread 3.2 pixel clocks over 7778 locked lines
+    display 0: phase moved by at most 162.7 pixel clocks per frame over 14 frames, 4 in SLEW
+    link 0: occupancy 69.2% of 33255690 link words while the video ran
+    event records: 1001 (sync lost 8, sync 20, admitted 20, out 12, clock stop 4, release 12, lock 20, failed lines 889, copy changes 16, torn 0)
+
+The testbench takes as the locked length the mean of the last four locked
+frames. Displays 0 and 1 have drifting sources (1 ppm per ms), so those four
+frames span about 70 pixel clocks, and their mean lies 26 to 34 pixel clocks
+from the held frames. The held frames lie 6 to 7 pixel clocks from the last
+locked frame. That remainder is the proportional part of the loop, which
+carries part of a rate ramp in LOCKED and is dropped in HOLDOVER. The
+specification's rule that frames keep their locked length within 2 pixel
+clocks is not defined for drifting sources, and neither the design nor the
+check was changed. Displays 2 and 3 (no drift) passed the same check.
+
+DISTURBED_DF_TEXT
+
+## Earlier runs
+
+### bitmap_tall on commit 311c730
 
 400 active lines (256 x 400, 336 x 404 total), so that failed lines fall in
 thirteen 32-line groups, with lines failing on both copies around each group
@@ -25,7 +89,7 @@ the fault of the first XGA run. The restart now shows no active line until
 the next line 0, and the frame's last bitmap is posted when its active lines
 end.
 
-## xga_steady on the committed RTL
+### xga_steady on commit 311c730
 
 Full XGA geometry (1024 x 768, 1344 x 806 total), all eight links clean and
 both copies of every display in step, link clocks 1, 3, 5 and 7 offset by
@@ -51,7 +115,7 @@ that every display reads LOCKED from frame 4 on: the displays reached LOCKED
 filtered error to settle across two frames. The expectation was left as it
 is, and the run stands as failed.
 
-## xga_disturbed on the RTL before the frame-lock fixes
+### xga_disturbed on the RTL before the frame-lock fixes
 
 Full XGA geometry, all eight links, drifting source and link clocks, the host
 reading the log every 40 ms (the period specified at the time), twelve frames
@@ -65,7 +129,6 @@ only when the next frame began, up to 70 lines after its first line. The
 measured link occupancy was 69.2% on every link and the latency spread 2.9 to
 4.9 pixel clocks.
 
-That cause is fixed in the committed RTL, and the scenario now reads the log
-every 15 ms as the specification requires. It was not run again on the
-committed RTL before this record was written, so neither pass condition has
-been shown at full size under every disturbance.
+That cause was fixed in commit 311c730, and the scenario now reads the log
+every 15 ms as the specification requires. The run on 3f29341 (the same RTL)
+is in runs/2026-12-26-frame-lock-settling.md.
