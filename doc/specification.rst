@@ -1092,13 +1092,13 @@ had caught up, which is why the error must also be near zero. The bound of
 jitter of about 1.5 pixel clocks and the rounding of the filtered error.
 
 A line-by-line model of the loop with the gains of LOCKED gives a damping of
-about 0.5 and a settling within 500 to 900 lines for source rates up to
-350 ppm off. With the gains of SLEW and nothing left to slew, the same model
-keeps the error within 3.5 pixel clocks at the short-frame geometry and
-within 3 pixel clocks of zero after about 210 lines at XGA, for rates up to
-350 ppm and one sample per line. One XGA frame (806 lines) that passes the settling test at
-every line end therefore shows a settled loop, so frames of 768 lines or more
-need only one. A short test frame of 52 lines is far shorter than the
+about 0.5 and a settling within 500 to 900 lines for source rates up to 350
+ppm off. With the gains of SLEW and nothing left to slew, the same model keeps
+the error within 3.5 pixel clocks at the short-frame geometry and within 3
+pixel clocks of zero after about 210 lines at XGA, for rates up to 350 ppm and
+one sample per line. One XGA frame (806 lines) that passes the settling test
+at every line end therefore shows a settled loop, so frames of 768 lines or
+more need only one. A short test frame of 52 lines is far shorter than the
 settling time, and there the test, not the frame count, sets the time to
 LOCKED.
 
@@ -1133,15 +1133,15 @@ the new phase:
   one to H_TOTAL plus the step.
 
 The last step is the remaining fraction of a line, so SLEW always ends with
-nothing left to remove and cannot stall on a fraction. The loop keeps
-tracking the source rate during SLEW. While a step remains, its proportional
-part is limited to 1/16 pixel clock per line (50 pixel clocks per frame at
-XGA), which the margin of 128 covers. With no step left it runs free, because
-a limited proportional part holds the error steady away from zero until the
-integrator has caught up. A step waits for the next frame when the free part
-went beyond the limit since the last step point, so that no frame carries
-both. A slew of 4 T (5376 pixel clocks) takes five frames at XGA. Every slew is logged, and every line due during it shows the fail
-pattern and is logged as failed.
+nothing left to remove and cannot stall on a fraction. The loop keeps tracking
+the source rate during SLEW. While a step remains, its proportional part is
+limited to 1/16 pixel clock per line (50 pixel clocks per frame at XGA), which
+the margin of 128 covers. With no step left it runs free, because a limited
+proportional part holds the error steady away from zero until the integrator
+has caught up. A step waits for the next frame when the free part went beyond
+the limit since the last step point, so that no frame carries both. A slew of
+4 T (5376 pixel clocks) takes five frames at XGA. Every slew is logged, and
+every line due during it shows the fail pattern and is logged as failed.
 
 Holdover
 --------

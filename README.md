@@ -68,7 +68,7 @@ another commit. Each row names its run record in runs/.
 | Units alone, out of context, speed grade 8 | met | link path 191.6 MHz against 141 (seed 1, commit 7537273); register domain 82 to 91 MHz against 67 (seeds 1 to 3, commit 93bb499); frame lock 95.9 MHz against 87 | runs/2026-12-26-release-df9ab6d.md |
 | Top-level scenarios, short frames | 32 of 33 pass, each seen to fail under --break when it was written | holdover is a known miss (no whole LOCKED frame before the loss on its -300 ppm display) | make scenarios |
 | Unit testbenches | pass | 7 of 7, including the header checks (SEQ_ID cases 64 to 67), record limits and skew snapshot | make unit |
-| Full XGA runs | xga_steady passes on 5be743f and df9ab6d; xga_disturbed meets both pass conditions on 5be743f and fails only its held-length check (drifting sources), DF_STATE | xga_steady: every display LOCKED from frame 4, exact at 6 T within -1.2 to +2.9 pixel clocks, occupancy 69.2%, 60.004 Hz; xga_disturbed: latency spread 3.0 to 5.0 pixel clocks, 1,001 records, 889 failed-line records | runs/2026-12-26-full-xga.md |
+| Full XGA runs | xga_steady passes on 5be743f and df9ab6d; xga_disturbed meets both pass conditions on 5be743f and df9ab6d and fails only its held-length check (drifting sources) | xga_steady: every display LOCKED from frame 4, exact at 6 T within -1.2 to +2.9 pixel clocks, occupancy 69.2%, 60.004 Hz; xga_disturbed: latency spread 3.0 to 5.0 pixel clocks, 1,001 records, 889 failed-line records | runs/2026-12-26-full-xga.md |
 | Short lines at the XGA line count (tall_lock) and 400-line bitmap (bitmap_tall) | pass on commit 5be743f | tall_lock 558 s, bitmap_tall 694 s | runs/2026-12-26-full-xga.md |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a, 1,217 s of simulation after a 1,286 s build | runs/2026-12-26-release-df9ab6d.md |
 | Slot-protocol models | pass, protocol unchanged since | 24.0 M states in 121 s, 8,281 states in 0.08 s | runs/2026-12-25-slot-models.md |

@@ -10,7 +10,7 @@ its own build folder.
 | xga_steady | 5be743f | pass | 2,701 s |
 | xga_steady | df9ab6d | pass | 2,433 s |
 | xga_disturbed | 5be743f | fail, 4 errors, all held-length | 6,967 s |
-| xga_disturbed | df9ab6d | DISTURBED_DF | |
+| xga_disturbed | df9ab6d | fail, the same 4 held-length errors | 6,508 s |
 | bitmap_tall | 5be743f | pass | 694 s |
 | tall_lock | 5be743f | pass | 558 s |
 
@@ -63,7 +63,9 @@ specification's rule that frames keep their locked length within 2 pixel
 clocks is not defined for drifting sources, and neither the design nor the
 check was changed. Displays 2 and 3 (no drift) passed the same check.
 
-DISTURBED_DF_TEXT
+On df9ab6d the run gave the same 4 errors and the same figures line for line
+(first LOCKED at 93.5 to 93.6 ms on displays 0, 1 and 3 and at 76.9 ms on
+display 2, latency spread 3.0 to 5.0 pixel clocks, 1,001 records).
 
 ## Earlier runs
 
