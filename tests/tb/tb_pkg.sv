@@ -488,8 +488,9 @@ package tb_pkg;
   // First line index from which a link counts again after a disturbance:
   // admission needs admit_frames clean containers, and one more container is
   // allowed for the admission decision itself.
-  function automatic bit established(int link, int i);
-    int d = link % 4;
+  // Line i of a link comes after every disturbance before it by admit_frames
+  // clean containers and extra_frames more.
+  function automatic bit clear_after(int link, int i, int extra_frames);
     real t_line = slot_time(link, i);
     foreach (disturbances[link][j]) begin
       real clear = disturbances[link][j].clear;
@@ -500,10 +501,14 @@ package tb_pkg;
             first_frame = n;
             break;
           end
-        if (first_frame < 0 || i < (first_frame + admit_frames + 1) * v_total) return 0;
+        if (first_frame < 0 || i < (first_frame + admit_frames + extra_frames) * v_total) return 0;
       end
     end
     return 1;
+  endfunction
+
+  function automatic bit established(int link, int i);
+    return clear_after(link, i, 1);
   endfunction
 
   function automatic bit usable(int link, int i);

@@ -1035,17 +1035,7 @@ module tb_top;
   // that admission. established() allows one container more for the decision,
   // which would keep the old reference for a whole frame after the move.
   function automatic bit present(int link, int i);
-    foreach (disturbances[link][j])
-      if (slot_time(link, i) + line_period() > disturbances[link][j].start) begin
-        int first_frame = -1;
-        for (int n = 0; n < MAX_FRAMES - 1; n++)
-          if (slot_time(link, n * v_total) - line_period() >= disturbances[link][j].clear) begin
-            first_frame = n;
-            break;
-          end
-        if (first_frame < 0 || i < (first_frame + admit_frames) * v_total) return 0;
-      end
-    return 1;
+    return clear_after(link, i, 0);
   endfunction
 
   function automatic void build_reference();
