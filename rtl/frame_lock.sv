@@ -607,7 +607,7 @@ module frame_lock #(
   // A frame of LOCK_LINES or more is long enough on its own, shorter frames need LOCK_FRAMES.
   logic signed [9:0]  settle_start;
   logic signed [10:0] settle_drift;
-  logic               settled, frame_settled;
+  logic               settled;
   logic [1:0]         frames_needed;
   assign settle_drift  = 11'(filtered_low) - 11'(settle_start);
   assign settled       = settle_drift <= 11'(SETTLE) && settle_drift >= -11'(SETTLE)
@@ -628,7 +628,7 @@ module frame_lock #(
       SLEW:
         if (admitted == 2'b00)
           next_state = ever_locked ? HOLDOVER : ACQUIRE;
-        else if (frame_end && frame_good && in_window && settled && frame_settled && frame_seen
+        else if (frame_end && frame_good && in_window && settled && frame_seen
                  && offset == 21'sd0 && !reseed && frames_in == frames_needed)
           next_state = LOCKED;
       LOCKED:
@@ -702,7 +702,6 @@ module frame_lock #(
       settle_start    <= '0;
       settle_capture  <= 1'b0;
       relearn_q       <= 1'b0;
-      frame_settled   <= 1'b0;
       p_beyond        <= 1'b0;
       frame_good      <= 1'b0;
       frame_seen      <= 1'b0;
@@ -760,18 +759,16 @@ module frame_lock #(
       if (line_end) begin
         if (in_window) lines_out <= '0;
         else if (lines_out != 5'd31) lines_out <= lines_out + 5'd1;
-        if (!in_window || reseed) frame_good <= 1'b0;
-        if (!settled) frame_settled <= 1'b0;
+        if (!in_window || !settled || reseed) frame_good <= 1'b0;
       end
       if (frame_end && next_state == state) begin
-        if (frame_good && in_window && settled && frame_settled && frame_seen && offset == 21'sd0
-            && !reseed && frames_in != 2'd3)
+        if (frame_good && in_window && settled && frame_seen && offset == 21'sd0 && !reseed
+            && frames_in != 2'd3)
           frames_in <= frames_in + 2'd1;
         else
           frames_in <= '0;
-        frame_good    <= 1'b1;
-        frame_settled <= 1'b1;
-        frame_seen    <= 1'b0;
+        frame_good <= 1'b1;
+        frame_seen <= 1'b0;
       end
       // the start value is taken one clock after the frame end or step, from the rounded filter
       settle_capture <= frame_end || take_step;

@@ -53,9 +53,13 @@ Outside CI:
 
 ## Status
 
-The figures below come from the RTL of commit df9ab6d, the last RTL change
-(later commits change documents and run records only), unless a row names
-another commit. Each row names its run record in runs/.
+The figures below come from the RTL of commit df9ab6d unless a row names
+another commit. Each row names its run record in runs/. The one later RTL
+change folds the frame lock's per-frame settling flag into its frame_good
+flag, which it only ever appeared beside, with the same behaviour. That
+change was checked with lint, the display unit testbenches and the short
+suite (32 of 33, holdover listed, the same figures), and was not placed and
+routed or run at full size.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
