@@ -10,6 +10,7 @@ SR findings from a later reading of the fixed plan against the same kind of
 cases. The plan was changed as given in the fix column, and no requirement was
 eased. The FL findings are faults that the full-size runs and the settling work
 showed, FL-7 to FL-10 from a review of the frame-lock changes that followed,
+FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11,
 and the AR findings come from the same kind of review of the changes that
 added the header checks, the skew statistics and the link record limits.
 
@@ -273,21 +274,25 @@ committed with this table and the place-and-route runs recorded under runs/.
        becomes the reference with lag 0, and LOCKED ends only by the
        16-line rule. Lines 0 to 11 of the next frame are shown 5,375 pixel
        clocks late against B.
-     - Not fixed. A drop in LOCKED that hands the reference to a copy whose
-       lag was never measured should leave LOCKED at once, or treat the new
-       reference's first sample like a relearn.
-     - shown on a bench of the frame lock alone, not committed
-     - open, in the known issues
+     - The first sample captured from a reference taken over without a lag
+       is judged alone. Beyond the move limit a LOCKED display goes to SLEW
+       and a slewing one is seeded again, and within it the sample seeds
+       the remaining step.
+     - unit testbench of the frame lock, handover case (10 lines shown late
+       on the previous RTL)
+     - passed
    * - FL-8
      - minor
      - XGA, LOCKED on A. B returns 30 pixel clocks earlier, inside the lock
        window of 32, so LOCKED is kept and the loop pulls the panel: the
        latency against B starts at +28 and stays beyond the specification's
        +-16 for about 35 lines, then overshoots to -10.
-     - Not fixed. Leave LOCKED when the move exceeds half the window, the
-       latency tolerance of LOCKED.
-     - shown on a bench of the frame lock alone, not committed
-     - open, in the known issues
+     - LOCKED is left when the first lag moves the filtered error beyond
+       the move limit, half the window less the settling bound (12 pixel
+       clocks at the default window).
+     - unit testbench of the frame lock, 30 and 12 pixel clock moves (40
+       lines beyond +-16 on the previous RTL)
+     - passed
    * - FL-9
      - minor
      - XGA, +350 ppm. B, one clock earlier than A, is admitted just after
@@ -296,10 +301,11 @@ committed with this table and the place-and-route runs recorded under runs/.
        error swings by +-23, the free part of the earlier lines holds the
        step back a frame, and LOCKED comes a frame later than with B one
        clock later.
-     - Not fixed. Limit the proportional part only while the remainder can
-       need a large step, or take a remainder under the window at once.
-     - shown on a bench of the frame lock alone, not committed
-     - open, in the known issues
+     - A remainder of up to 4 pixel clocks is handed to the loop instead of
+       stepped.
+     - unit testbench of the frame lock, remainder case (2 frames against 1
+       on the previous RTL)
+     - passed
    * - FL-10
      - minor
      - With ADMIT_FRAMES at 1, a drop of A, an admission and drop of B and a
@@ -346,3 +352,77 @@ committed with this table and the place-and-route runs recorded under runs/.
      - scenarios reference_move and skew_return, which fail on the previous
        RTL with lines shown 1,344 pixel clocks late
      - passed
+   * - FL-11
+     - minor
+     - Long XGA run, sources drifting by 1 ppm per ms, both copies lost
+       while LOCKED. The proportional part carries a steady share of the
+       rate ramp, which HOLDOVER dropped, so the held frames lay 6 to 7
+       pixel clocks from the last locked frame. The testbench judged them
+       against the mean of the last four locked frames, 26 to 34 pixel
+       clocks away under the drift.
+     - A running mean of the proportional part over about 256 settled
+       lines is added into the integrator on entry to HOLDOVER. The held
+       length is defined as the source frame at the loss, which the
+       testbench now takes from its source model.
+     - long run xga_disturbed, unit testbench of the frame lock, drifting
+       holdover case (5 to 6 pixel clocks long on the previous RTL)
+     - passed on the unit testbench, long run in runs/
+   * - FL-12
+     - major
+     - The first mean of the proportional part was cleared only at a
+       restart. Lock at 1 ppm per ms, HOLDOVER, return with the drift
+       stopped, LOCKED, and loss 20 lines later added the old share again:
+       held frames 3.5 to 4.5 pixel clocks short.
+     - The mean starts from zero at each entry to SLEW.
+     - unit testbench of the frame lock, holdover after a drift change
+       (3.1 pixel clocks off on the previous RTL)
+     - passed
+   * - FL-13
+     - major
+     - LOCKED on A, B returns 16 pixel clocks earlier and the loop pulls
+       the phase, then both copies go 50 lines later. The integrator
+       still carried the pull and the mean took in the large proportional
+       part: held frames 62 pixel clocks short on the previous RTL and 82
+       with the first mean.
+     - A move within the move limit is stepped in the next first blanking
+       line instead of pulled by the loop, and the mean leaves out lines
+       beyond the settling bound. The same case now holds the source
+       length exactly.
+     - unit testbench of the frame lock, holdover after moves of 4 and 8
+       pixel clocks (up to 22 pixel clocks short on the previous RTL)
+     - passed
+   * - FL-14
+     - minor
+     - A handover to a copy without a lag is judged by the next sample out
+       of the detector, which can be one of the old reference. With CRC
+       errors that keep B's lag unknown and A dropping one clock after its
+       record, B was never judged and 16 lines were shown 5,370 pixel
+       clocks late.
+     - A flag travels with the capture through the detector, and only the
+       sample of the first capture after the handover is judged.
+     - unit testbench of the frame lock, handover judged on the right
+       sample (16 lines shown 5,370 pixel clocks late on the previous RTL)
+     - passed
+   * - FL-15
+     - minor
+     - At -300 ppm the detector reads a few pixel clocks below the latency
+       error, so a move of 16 pixel clocks kept LOCKED showed lines 17
+       pixel clocks late against the +-16 of the specification.
+     - The move limit is half the window less the settling bound of 4.
+     - unit testbench of the frame lock, moves of 12 and 16 pixel clocks
+       at -300 ppm (7 lines beyond +-16 on the previous RTL)
+     - passed
+   * - FL-16
+     - minor
+     - The specification still said that a returning copy lands inside the
+       window and nothing moves, and gave the held-length bound without
+       its limits. HOLDOVER from SLEW held the rate of the slew's
+       integrator alone, 1.8 to 2.8 pixel clocks off at 1 ppm per ms.
+     - Specification reworded and the bound stated for a settled loop. The
+       mean is also taken in SLEW and added on entry to HOLDOVER from SLEW,
+       which brings the same case within 0.9 pixel clocks. While a step
+       remains, a loss holds the rate learnt so far, 3 pixel clocks off in
+       a case at 300 ppm 100 lines after a reseed.
+     - reading, and slew-holdover cases on a bench of the frame lock alone,
+       not committed
+     - fixed, the case with a step remaining in the known issues

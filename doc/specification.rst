@@ -965,11 +965,11 @@ the later copy. A drop keeps the lags of the copies that remain, so the phase
 does not move.
 
 On each admission the reference is set again to the earliest admitted copy,
-by the first lag measured after it. When the sources kept their skew, a
-returning copy lands inside the lock window and nothing moves. When the skew
-has changed, or the earlier copy is admitted last after power-up, the
-reference moves by more than the window and the display slews to 6 T after
-the new reference.
+by the first lag measured after it. When the sources kept their skew, the
+reference moves by a pixel clock or two and the loop takes that out. When the
+skew has changed, or the earlier copy is admitted last after power-up, the
+reference moves by more than the move limit (below) and the display slews to
+6 T after the new reference.
 
 A new reference shifts every later phase sample by the new lag of the copy
 that set the phase so far. In the clock of that first measurement, the
@@ -980,7 +980,7 @@ SLEW therefore never waits for a fresh sample. When it is later than the
 reference nothing moves, and when it is earlier the slew takes the display to
 it. For example, a copy B that arrives one pixel clock before A and is
 admitted just after the restart on A adds one pixel clock to the slew, which
-the frame step of the first frame removes.
+is small enough to be handed to the loop (see Slew).
 
 Loop and trim
 -------------
@@ -1059,8 +1059,9 @@ States
    * - LOCKED
      - SLEW
      - the filtered error outside the window at 16 consecutive line ends, or
-       the first lag after an admission moving the filtered error outside the
-       window
+       the first lag after an admission moving the filtered error beyond the
+       move limit, or the first sample of a reference whose lag was never
+       measured lying beyond the move limit
    * - LOCKED
      - HOLDOVER
      - no copy admitted
@@ -1068,16 +1069,41 @@ States
      - SLEW
      - a copy admitted, with the filter seeded from its first sample
 
-LOCKED is never left on one sample. The one exception is an admission that
-moves the reference while LOCKED. The first lag after it shifts the filtered
-error by the exact move, and when that lands outside the window the display
-goes to SLEW, so that no line is shown at the old phase. The decision is
+LOCKED is never left on one sample, with two exceptions that both concern a
+new reference. Both use the move limit, which is half the lock window less the
+settling bound of 4 pixel clocks (12 pixel clocks at the default window of
+32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
+clocks leave room for the detector's bias at rates far off nominal. At -300
+ppm a move of 16 pixel clocks kept LOCKED showed lines 17 pixel clocks late.
+
+The first exception is an admission that moves the reference while LOCKED.
+The first lag after it shifts the filtered error by the exact move, and when
+that lands beyond the move limit the display goes to SLEW, so that no line is
+shown at the old phase. A smaller move stays LOCKED and is taken out by a
+step of the timing in the next first blanking line, as in SLEW, and not by the
+loop. A loop that pulled the phase would leave its integrator off the source
+rate for about a frame, and a loss of both copies in that frame held frames 13
+to 27 pixel clocks short in a frame-lock simulation (moves of 4 and 8 pixel
+clocks, loss 50 to 150 lines later). The decision is
 taken in the clock after the lag from the moved filter, and the state reads
 SLEW one clock later, so a line whose DE rises in those two pixel clocks is
 still shown as video.
 For example, a copy B that returns 4 T before the reference A while LOCKED
 ends LOCKED at its first lag, and the lines after it show the fail pattern
-until the slew has taken the display to 6 T after B. The loop runs in
+until the slew has taken the display to 6 T after B.
+
+The second exception is a reference that drops before the lag of the other
+admitted copy was measured, for example B admitted at line 795 of an XGA
+frame and A, the reference, lost two lines later. The remaining copy then
+becomes the reference with an assumed lag of zero, and nothing tells yet how
+far it lies from the old phase. The first phase sample captured from it is
+judged on its own, and a sample still in the detector from the old reference
+is not. When it lies beyond the move limit, a LOCKED display goes to SLEW and
+a display in SLEW seeds its slew again, both from the next sample. A sample
+within the move limit seeds the remaining step and the filter at once, and a
+LOCKED display steps the timing as for a small move of the reference. Without this
+rule the display would leave LOCKED only by the 16-line rule, with about 16
+lines shown 4 T late against B. The loop runs in
 SLEW and LOCKED only. In ACQUIRE the line length is nominal, and in HOLDOVER
 it is the line length held in the integrator.
 
@@ -1133,7 +1159,14 @@ the new phase:
   one to H_TOTAL plus the step.
 
 The last step is the remaining fraction of a line, so SLEW always ends with
-nothing left to remove and cannot stall on a fraction. The loop keeps tracking
+nothing left to remove and cannot stall on a fraction. A remainder of at most
+4 pixel clocks (the settling bound of LOCKED) is not stepped. It is handed to
+the loop in the clock after it has held for two clocks, so that the
+proportional part runs free at once. Otherwise a remainder of one pixel clock,
+which an earlier copy admitted just after the restart leaves, would hold the
+proportional part at its limit for a whole frame while the integrator learns
+the rate, and at 350 ppm the error swung by 23 pixel clocks and LOCKED came a
+frame later. The loop keeps tracking
 the source rate during SLEW. While a step remains, its proportional part is
 limited to 1/16 pixel clock per line (50 pixel clocks per frame at XGA), which
 the margin of 128 covers. With no step left it runs free, because a limited
@@ -1146,18 +1179,33 @@ every line due during it shows the fail pattern and is logged as failed.
 Holdover
 --------
 
-With both copies out, the display keeps the line length held in the
-integrator, which is the last locked one unless a slew refined it, so frames
-keep their locked length (within 2 pixel clocks in simulation) and the panel
-stays synchronized while it shows the fail pattern. A display that never
+With both copies out, the display keeps the line length that the loop had
+learnt when the last copy went, so frames keep their locked length and the
+panel stays synchronized while it shows the fail pattern. A display that never
 locked goes back to ACQUIRE and nominal timing.
 
-With a source whose rate drifts, the locked frames change length from frame
-to frame and the loop carries part of the ramp in its proportional part,
-which HOLDOVER drops. The held frames then differ from the last locked frame
-by that part, 6 to 7 pixel clocks per XGA frame at 1 ppm per ms in the
-top-level simulation, and the 2 pixel clocks above hold for steady sources
-only.
+In LOCKED the line length is the integrator plus the proportional part of the
+last sample. With a steady source the proportional part averages to zero, but
+with a source whose rate drifts the loop carries a steady share of the rate in
+it, and dropping it would shorten or lengthen every held frame by that share
+(6 to 7 pixel clocks per XGA frame at 1 ppm per ms). The unit therefore keeps
+a running mean of the proportional part over about 256 lines and adds it into
+the integrator in the clock after it enters HOLDOVER. The mean starts from
+zero at each entry to SLEW and takes the line ends in SLEW and LOCKED that had
+a fresh sample and a filtered error within the settling bound of 4 pixel
+clocks, because beyond it the proportional part pulls the phase rather than
+carrying the rate.
+
+A held frame then lasts V_TOTAL lines of the source's line period at the end
+of the last line that arrived on either copy, within 2 pixel clocks in
+simulation. For a steady source that is the length of the locked frames. For
+a drifting source it is the length that the locked frames had reached,
+without any later drift. The bound holds for a settled loop, that is for a
+loss in LOCKED or in SLEW with nothing left to slew. While a step remains, the
+slew's integrator, at four times KI, follows the small bias of the seeded
+offset, and a loss then holds the rate as learnt so far. A frame-lock
+simulation at 300 ppm held frames 3 pixel clocks long after a loss 100 lines
+into such a slew.
 
 Resets
 ======

@@ -5,8 +5,9 @@
 // earlier copy. Every good record gives a phase sample (its arrival minus its
 // copy's lag) against the time the display will reach that line, and a PI loop
 // turns the samples into a fractional line length that trims each line by at most
-// one pixel clock. Large errors are removed in SLEW by lengthening or shortening
-// one blanking line per frame, never by more than one line period in total.
+// one pixel clock. Large errors are removed in SLEW, and small moves of the reference
+// in LOCKED, by lengthening or shortening one blanking line per frame, never by more
+// than one line period in total.
 
 module frame_lock #(
   parameter int SEL_DELAY     = 4,
@@ -442,6 +443,12 @@ module frame_lock #(
   logic capture;
   assign capture = usable && !busy && (state == SLEW || state == LOCKED);
 
+  // marks the first capture from a reference taken over without a lag, see the lock states
+  logic unmeasured, judge;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          judge <= 1'b0;
+    else if (capture) judge <= unmeasured || reference_first;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy          <= 1'b0;
@@ -515,6 +522,7 @@ module frame_lock #(
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
   logic signed [20:0] sample_error;
+  logic               sample_judge;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -525,6 +533,7 @@ module frame_lock #(
     sample_filter_in <= filter_in;
     sample_gate_ok   <= gate_ok;
     sample_error     <= error;
+    sample_judge     <= judge;
   end
 
   // the two multipliers
@@ -592,12 +601,19 @@ module frame_lock #(
   logic        in_window;
   logic [1:0]  next_state;
   logic        sample_used;
-  logic signed [9:0] window, filtered_low;
-  assign window       = 10'($signed({1'b0, cfg_lock_window}));
-  assign filtered_low = filtered[9:0];
-  assign in_window    = filtered[20:9] == {12{filtered[20]}}
-                        && filtered_low <= window && filtered_low >= -window;
-  assign step_enable = state == SLEW && !reseed && offset != 21'sd0;
+  // A new reference may move the phase by at most half the window less the settling bound
+  // and stay LOCKED, which keeps the detector's rate bias of a few pixel clocks inside the
+  // latency tolerance of half the window.
+  logic        in_move_limit;
+  logic signed [9:0] window, move_limit, filtered_low;
+  assign window        = 10'($signed({1'b0, cfg_lock_window}));
+  assign move_limit    = cfg_lock_window[7:1] > 7'(SETTLE_ERROR) ? 10'(cfg_lock_window[7:1]) - 10'(SETTLE_ERROR) : '0;
+  assign filtered_low  = filtered[9:0];
+  assign in_window     = filtered[20:9] == {12{filtered[20]}}
+                         && filtered_low <= window && filtered_low >= -window;
+  assign in_move_limit = filtered[20:9] == {12{filtered[20]}}
+                         && filtered_low <= move_limit && filtered_low >= -move_limit;
+  assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
   // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
@@ -607,18 +623,29 @@ module frame_lock #(
   // A frame of LOCK_LINES or more is long enough on its own, shorter frames need LOCK_FRAMES.
   logic signed [9:0]  settle_start;
   logic signed [10:0] settle_drift;
-  logic               settled;
+  logic               settled_now, settled;
   logic [1:0]         frames_needed;
   assign settle_drift  = 11'(filtered_low) - 11'(settle_start);
-  assign settled       = settle_drift <= 11'(SETTLE) && settle_drift >= -11'(SETTLE)
+  assign settled_now   = settle_drift <= 11'(SETTLE) && settle_drift >= -11'(SETTLE)
                          && filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR);
   assign frames_needed = v_total >= 13'(LOCK_LINES) ? 2'd0 : 2'(LOCK_FRAMES - 1);
 
-  // An admission that moves the reference by more than the window ends LOCKED in the clock
+  // An admission that moves the reference beyond the move limit ends LOCKED in the clock
   // after its first lag, when the filter already holds the move, so that no line is shown at
   // the old phase. Deciding it in the clock of the lag put three adders before the state.
   logic relearn_q, relearn_leaves;
-  assign relearn_leaves = relearn_q && !in_window;
+  assign relearn_leaves = relearn_q && !in_move_limit;
+
+  // A copy that takes over the reference with its lag never measured is judged by its first
+  // captured sample, which can lie lines away from the old phase.
+  // That sample seeds the offset and the filter as after a reseed.
+  logic        sample_far, judged, unmeasured_far;
+  logic signed [9:0] sample_low;
+  assign sample_low     = sample_error[9:0];
+  assign sample_far     = sample_error[20:9] != {12{sample_error[20]}}
+                          || sample_low > move_limit || sample_low < -move_limit;
+  assign judged         = unmeasured && sample_ready && sample_judge;
+  assign unmeasured_far = judged && sample_far;
 
   always_comb begin
     next_state = state;
@@ -634,14 +661,16 @@ module frame_lock #(
       LOCKED:
         if (admitted == 2'b00)
           next_state = HOLDOVER;
-        else if (relearn_leaves || line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
+        else if (relearn_leaves || unmeasured_far
+                 || line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
           next_state = SLEW;
       default:
         if (admitted != 2'b00) next_state = SLEW;
     endcase
   end
 
-  assign restart = state == ACQUIRE && next_state == SLEW;
+  // taken from the ACQUIRE condition directly, which keeps the later exits out of its cone
+  assign restart = state == ACQUIRE && usable && (reference_first || ph_copy == reference);
 
   assign sample_used = sample_ready && (state == SLEW || state == LOCKED);
 
@@ -664,16 +693,26 @@ module frame_lock #(
   assign filter_sum  = sample_filter_in + 18'sd4;
   assign filter_step = filter_sum >>> 3;
 
+  // A remainder of up to SETTLE_ERROR is left to the loop rather than stepped, so that the
+  // proportional part is not held at its limit for a frame by a clock or two of slew.
+  logic remainder_small, drop_remainder;
+  assign drop_remainder = state == SLEW && remainder_small && offset_moved == 2'b00 && !take_step
+                          && !relearn && !(sample_used && reseed) && !restart;
+
+  logic offset_changes;
+  assign offset_changes = drop_remainder || sample_used && (reseed || judged) || take_step
+                          || relearn && (state == SLEW || state == LOCKED) || restart;
+
   always_comb begin
-    offset_next        = offset;
+    offset_next        = drop_remainder ? '0 : offset;
     filtered_fine_next = filtered_fine;
-    if (sample_used && reseed) begin
+    if (sample_used && (reseed || judged)) begin
       offset_next        = sample_error;
       filtered_fine_next = 24'(sample_error) <<< 3;
     end else if (sample_used) begin
       filtered_fine_next = filtered_fine + 24'(filter_step);
     end
-    if (take_step || relearn && state == SLEW)
+    if (take_step || relearn && (state == SLEW || state == LOCKED))
       offset_next = offset_next + move;
     if (take_step || relearn && (state == SLEW || state == LOCKED))
       filtered_fine_next = filtered_fine_next + (24'(move) <<< 3);
@@ -682,6 +721,16 @@ module frame_lock #(
       filtered_fine_next = '0;
     end
   end
+
+  // Running mean of the proportional part, in integrator units, over about 256 lines.
+  // HOLDOVER adds it into the integrator, because with a drifting source the loop carries a
+  // steady share of the rate in the proportional part.
+  logic               p_fresh, p_settled, fold;
+  assign p_settled = filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR)
+                     && filtered[20:9] == {12{filtered[20]}};
+  logic signed [29:0] p_mean;
+  logic signed [30:0] fold_sum;
+  assign fold_sum = 31'(integral) + 31'(p_mean);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] filtered_sum;
@@ -702,7 +751,13 @@ module frame_lock #(
       settle_start    <= '0;
       settle_capture  <= 1'b0;
       relearn_q       <= 1'b0;
+      settled         <= 1'b0;
+      unmeasured      <= 1'b0;
+      remainder_small <= 1'b0;
       p_beyond        <= 1'b0;
+      p_fresh         <= 1'b0;
+      fold            <= 1'b0;
+      p_mean          <= '0;
       frame_good      <= 1'b0;
       frame_seen      <= 1'b0;
       proportional    <= '0;
@@ -717,7 +772,8 @@ module frame_lock #(
 
       offset       <= offset_next;
       filtered_fine <= filtered_fine_next;
-      offset_moved <= {offset_moved[0], offset_next != offset};
+      // every cause of a new offset, whether or not the value changes, so no adder feeds this
+      offset_moved <= {offset_moved[0], offset_changes};
 
       // entering a state
       if (restart) reseed <= 1'b0;
@@ -735,24 +791,48 @@ module frame_lock #(
       product_gate_ok <= mult_gate_ok;
       if (sample_used) begin
         frame_seen <= 1'b1;
-        if (reseed) begin
-          reseed <= 1'b0;
-        end else begin
+        if (reseed) reseed <= 1'b0;
+        if (!reseed && !judged) begin
           mult_valid   <= 1'b1;
           mult_gate_ok <= sample_gate_ok;
         end
       end
 
+      // a reference taken over without a lag, judged by its first sample
+      if (usable && reference_first && (state == SLEW || state == LOCKED)) unmeasured <= 1'b1;
+      else if (sample_ready && sample_judge || next_state != state)           unmeasured <= 1'b0;
+
+      remainder_small <= offset != 21'sd0 && offset <= 21'(SETTLE_ERROR) && offset >= -21'(SETTLE_ERROR);
+
       // loop update, held in ACQUIRE and HOLDOVER
-      if (line_end) proportional <= '0;
+      if (line_end) begin
+        proportional <= '0;
+        p_fresh      <= 1'b0;
+      end
       if (product_valid && (state == SLEW || state == LOCKED) && !reseed && !locked_hold) begin
         proportional <= p_term;
+        p_fresh      <= 1'b1;
         if (product_gate_ok) begin
           if (integral_sum[25] != integral_sum[24])
             integral <= integral_sum[25] ? 25'sh1000000 : 25'sh0FFFFFF;
           else
             integral <= 25'(integral_sum);
         end
+      end
+
+      // Mean proportional part, added into the integrator a clock into HOLDOVER. It starts
+      // afresh at each entry to SLEW and leaves out lines beyond the settling bound, where the
+      // proportional part pulls the phase rather than carrying the rate.
+      if (next_state == SLEW && state != SLEW)
+        p_mean <= '0;
+      else if (line_end && p_fresh && (state == SLEW || state == LOCKED) && p_settled)
+        p_mean <= p_mean + 30'(proportional) - (p_mean >>> 8);
+      fold <= (state == SLEW || state == LOCKED) && next_state == HOLDOVER;
+      if (fold) begin
+        if (fold_sum[30:24] != {7{fold_sum[30]}})
+          integral <= fold_sum[30] ? 25'sh1000000 : 25'sh0FFFFFF;
+        else
+          integral <= 25'(fold_sum);
       end
 
       // window decisions
@@ -773,6 +853,8 @@ module frame_lock #(
       // the start value is taken one clock after the frame end or step, from the rounded filter
       settle_capture <= frame_end || take_step;
       relearn_q      <= relearn;
+      // judged a clock late, which keeps two adders out of the state decision
+      settled        <= settled_now;
       if (settle_capture) settle_start <= filtered_low;
 
       if (adjust_point)                                                  p_beyond <= 1'b0;
@@ -792,15 +874,19 @@ module frame_lock #(
   assign st_lag_b     = lag_diff;
   assign ev_type      = EV_LOCK_STATE;
 
-  // a newer change replaces one the log has not taken yet
+  // A newer change replaces one the log has not taken yet. The record follows the state
+  // register a clock later, so the state decision does not reach the record registers.
+  logic [1:0] state_last;
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      state_last <= ACQUIRE;
       ev_valid   <= 1'b0;
       ev_aux     <= '0;
       ev_payload <= '0;
-    end else if (next_state != state) begin
+    end else if (state != state_last) begin
+      state_last <= state;
       ev_valid   <= 1'b1;
-      ev_aux     <= {8'd0, next_state};
+      ev_aux     <= {8'd0, state};
       ev_payload <= {st_phase_err, frame};
     end else if (ev_ready) begin
       ev_valid <= 1'b0;

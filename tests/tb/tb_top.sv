@@ -1153,6 +1153,17 @@ module tb_top;
     end
   endfunction
 
+  // end of the last line that arrived on either copy of a display before time t
+  function automatic real last_arrival(int display, real t);
+    real last = -1.0;
+    for (int i = 0; i < MAX_LINES; i++)
+      for (int c = 0; c < 2; c++) begin
+        int link = display + 4 * c;
+        if (present(link, i) && end_time(link, i) < t && end_time(link, i) > last) last = end_time(link, i);
+      end
+    return last;
+  endfunction
+
   // source frame in pixel clocks at time t
   function automatic real source_frame_length(int display, real t);
     real ppm = source_ppm[display] + source_drift[display] * (t - video_start) / 1.0e9;
@@ -1178,27 +1189,27 @@ module tb_top;
       int judged = 0;
       case (a.kind)
         "expect_held_length": begin
-          // The locked length is the mean of the last four frames in LOCKED,
-          // because one frame also carries the loop's proportional trims, by
-          // up to 4 pixel clocks after an admission moves the reference.
-          real locked[$];
+          // A locked display runs at its source's rate, so a held frame must last
+          // the source frame at the loss, the end of the last line that arrived on
+          // either copy before the frame began. A drifting source is not followed
+          // past that point.
+          real locked_at = first_locked(dd);
           foreach (panel_frames[dd][m]) begin
             panel_frame_t f = panel_frames[dd][m];
-            real locked_length = 0.0;
-            if (f.states == 1 << LOCKED) begin
-              locked.push_back(f.length);
-              if (locked.size() > 4) void'(locked.pop_front());
-            end
+            real loss, source_length;
             if (f.t_start < w0 || f.t_start + f.length * PIX_PERIOD > w1 || f.states != 1 << HOLDOVER) continue;
             judged++;
-            foreach (locked[n]) locked_length += locked[n] / locked.size();
-            if (locked.size() == 0)
-              error($sformatf("display %0d: HOLDOVER frame at %0t with no LOCKED frame before it", dd,
+            loss = last_arrival(dd, f.t_start);
+            if (locked_at < 0.0 || locked_at > f.t_start || loss < 0.0) begin
+              error($sformatf("display %0d: HOLDOVER frame at %0t with no LOCKED poll or no line before it", dd,
                               longint'(f.t_start)));
+              continue;
+            end
+            source_length = source_frame_length(dd, loss);
             // lengths are whole pixel clocks taken from picosecond times
-            else if (f.length - locked_length - shift > 2.001 || f.length - locked_length - shift < -2.001)
-              error($sformatf("display %0d: HOLDOVER frame at %0t lasts %0.1f pixel clocks, the locked length %0.2f (last %0.1f)",
-                              dd, longint'(f.t_start), f.length, locked_length, locked[locked.size() - 1]));
+            if (f.length - source_length - shift > 2.001 || f.length - source_length - shift < -2.001)
+              error($sformatf("display %0d: HOLDOVER frame at %0t lasts %0.1f pixel clocks, the source frame at the loss (%0t) %0.2f",
+                              dd, longint'(f.t_start), f.length, longint'(loss), source_length));
           end
           if (judged == 0)
             error($sformatf("display %0d: no whole panel frame in HOLDOVER in frames %0d to %0d, scenario line %0d",

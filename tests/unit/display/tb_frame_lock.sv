@@ -9,6 +9,7 @@ module tb_frame_lock;
   localparam int SEL_DELAY = 4;
   localparam int WINDOW    = 32;
   localparam int LATENCY   = 6 * H_TOTAL;
+  localparam int TOLERANCE = WINDOW / 2;
   localparam longint FRAME = longint'(H_TOTAL) * V_TOTAL;
 
   localparam logic [1:0] ACQUIRE = 2'd0, SLEW = 2'd1, LOCKED = 2'd2, HOLDOVER = 2'd3;
@@ -71,9 +72,22 @@ module tb_frame_lock;
   longint lost_to[2] = '{-1, -1};
   int     queue_copy[$];
   longint queue_line[$];
+  longint last_record_line = -1;
+
+  // rate drift: from line drift_from on, each line is shorter than the one before by
+  // drift_per_line ppm of the period, and from line turn_from on by turn_per_line more
+  real    drift_per_line = 0.0;
+  longint drift_from = 0;
+  real    turn_per_line = 0.0;
+  longint turn_from = 0;
 
   function automatic real line_end_time(int c, longint n);
-    return t0 + real'(n) * period + skew[c];
+    real m = real'(n - drift_from);
+    real k = real'(n - turn_from);
+    real t = t0 + real'(n) * period + skew[c];
+    if (n > drift_from) t -= period * drift_per_line * 1.0e-6 * m * (m - 1.0) / 2.0;
+    if (n > turn_from) t -= period * turn_per_line * 1.0e-6 * k * (k - 1.0) / 2.0;
+    return t;
   endfunction
 
   // edge at which the record of line n would be sampled
@@ -95,6 +109,7 @@ module tb_frame_lock;
     real due, target;
     int s, f;
     n = longint'((real'(cycle) - t0 - skew[c]) / period) + 1;
+    while (n > 0 && line_end_time(c, n - 1) > real'(cycle)) n--;
     while (line_end_time(c, n) <= real'(cycle)) n++;
     while (n % V_TOTAL >= V_ACTIVE) n++;
     next_line[c] = n;
@@ -142,6 +157,7 @@ module tb_frame_lock;
         ph_copy  = c[0];
         ph_line  = 10'(n % V_TOTAL);
         ph_frame = 16'(n / V_TOTAL + frame_offset[c]);
+        last_record_line = n;
       end
     end
   end
@@ -160,9 +176,11 @@ module tb_frame_lock;
   int  lag_count = 0;
   int  lag_min = 0, lag_max = 0;
   int  lag_last = 0;
+  longint lag_cycle = 0;
 
   always @(posedge clk)
     if (!rst && lag_sample_valid) begin
+      lag_cycle = cycle;
       lag_last = int'(lag_sample);
       if (lag_count == 0 || lag_last < lag_min) lag_min = lag_last;
       if (lag_count == 0 || lag_last > lag_max) lag_max = lag_last;
@@ -181,6 +199,9 @@ module tb_frame_lock;
   bit     track_error = 0;
   bit     spread_on = 0;                // latency range over the lines shown while LOCKED
   real    spread_min, spread_max;
+  bit     outside_on = 0;             // lines shown while LOCKED beyond the tolerance
+  int     outside_count = 0;
+  real    outside_worst = 0.0;
   real    anchor_phase = 0.0;
   real    anchor_phase_last = 0.0;
   real    movement_max = 0.0;
@@ -192,6 +213,7 @@ module tb_frame_lock;
   logic   de_last = 1'b0;
   int     state_changes = 0;
   int     event_mismatch = 0;
+  bit     event_due = 0;
   logic [1:0] state_last = ACQUIRE;
 
   always @(negedge clk) begin
@@ -203,6 +225,11 @@ module tb_frame_lock;
       if (spread_on && lock_state == LOCKED) begin
         if (error_now < spread_min) spread_min = error_now;
         if (error_now > spread_max) spread_max = error_now;
+      end
+      if (outside_on && lock_state == LOCKED && (error_now > TOLERANCE || -error_now > TOLERANCE)) begin
+        outside_count++;
+        if (error_now > outside_worst || -error_now > outside_worst)
+          outside_worst = error_now < 0 ? -error_now : error_now;
       end
       if (tm_line == 0) begin
         automatic longint n_anchor = longint'(int'(tm_frame) - frame_offset[anchor]) * V_TOTAL;
@@ -221,9 +248,12 @@ module tb_frame_lock;
       end
     end
     de_last = tm_de;
+    // the record follows the state a clock later
+    if (event_due && !(ev_valid && ev_type == 4'd8 && ev_aux[1:0] == lock_state)) event_mismatch++;
+    event_due = 0;
     if (!rst && lock_state != state_last) begin
       state_changes++;
-      if (!(ev_valid && ev_type == 4'd8 && ev_aux[1:0] == lock_state)) event_mismatch++;
+      event_due = 1;
     end
     state_last = lock_state;
   end
@@ -305,6 +335,8 @@ module tb_frame_lock;
     period = H_TOTAL / (1.0 + ppm * 1.0e-6);
     t0 = real'(cycle) + 200000.0;
     skew = '{0.0, 0.0};
+    drift_per_line = 0.0;
+    turn_per_line = 0.0;
     lost_from = '{-1, -1};
     lost_to = '{-1, -1};
     movement_valid = 0;
@@ -313,6 +345,38 @@ module tb_frame_lock;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     wait_frames(2);
+  endtask
+
+  task automatic outside_start();
+    outside_count = 0;
+    outside_worst = 0.0;
+    outside_on = 1;
+  endtask
+
+  // waits for the end of the next source line with this number on copy c
+  task automatic wait_source_line(int c, int line);
+    longint n = longint'((real'(cycle) - t0 - skew[c]) / period);
+    n = n - n % V_TOTAL + line;
+    while (line_end_time(c, n) <= real'(cycle)) n += V_TOTAL;
+    while (line_end_time(c, n) > real'(cycle)) @(negedge clk);
+  endtask
+
+  // held frames against V_TOTAL lines of the source line period at the end of the last
+  // line that arrived, skipping the frame in which HOLDOVER began
+  task automatic check_holdover(int frames, string what);
+    int entered;
+    real source;
+    wait_state(HOLDOVER, 1, entered);
+    check(entered >= 0, $sformatf("%s: HOLDOVER when both copies go", what));
+    source = V_TOTAL * (line_end_time(0, last_record_line) - line_end_time(0, last_record_line - 1));
+    $display("%s: last line %0d, source frame then %0.1f clocks", what, last_record_line, source);
+    wait_frames(1);
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_frames(1);
+      check(lock_state == HOLDOVER && real'(frame_length) - source <= 2.0 && source - real'(frame_length) <= 2.0,
+            $sformatf("%s: held frame %0d lasts %0d clocks against %0.1f", what, frame, frame_length, source));
+      $display("%s: held frame %0d lasts %0d clocks, source frame %0.1f", what, frame, frame_length, source);
+    end
   endtask
 
   // locked latency check over a number of frames
@@ -331,6 +395,12 @@ module tb_frame_lock;
 
   int took;
   longint locked_length;
+  longint mark;
+  int     count_before, changes_before;
+  int     restart_frame, restart_line;
+  int     error_peak[3];
+  int     frames_to_lock[2];
+  real    source_frame;
 
   typedef struct { int first; int skew; int delay; } late_case_t;
   late_case_t late_cases [6] = '{
@@ -341,6 +411,26 @@ module tb_frame_lock;
     '{0, -4 * H_TOTAL, 200000},     // B four lines earlier, admitted late in the frame
     '{1, -3 * H_TOTAL, 4745}        // B first, A three lines earlier
   };
+
+  int move_cases [2] = '{30, 12};
+
+  typedef struct { real ppm; real drift; } holdover_case_t;
+  holdover_case_t holdover_cases [2] = '{
+    '{-300.0, 0.0},
+    '{250.0, 1.0}
+  };
+
+  typedef struct { real ppm; int earlier; int line; int lines; } small_move_case_t;
+  small_move_case_t small_move_cases [4] = '{
+    '{0.0, 8, 740, 50},
+    '{0.0, 8, 740, 150},
+    '{-300.0, 4, 740, 50},
+    '{0.0, 8, 100, 50}               // loss with the step still due
+  };
+
+  int bias_cases [2] = '{16, 12};
+  longint a_last;
+  int     first_lag;
 
   typedef struct { int first; int gap; int expected; } gap_case_t;
   gap_case_t gap_cases [6] = '{
@@ -530,6 +620,297 @@ module tb_frame_lock;
     admitted = 2'b00;
     manual = 0;
 
+    // reference handover with no lag measured: B back 4 T early in the vertical blanking,
+    // A lost two lines later before any line arrived on both
+    reset_all(0.0);
+    reference = 0;
+    anchor = 0;
+    admit(0, 0.0);
+    wait_state(LOCKED, 5, took);
+    check(took >= 0, $sformatf("handover: locked on A alone (took %0d frames)", took));
+    wait_frames(1);
+    skew[1] = -4.0 * H_TOTAL;
+    count_before = lag_count;
+    wait_source_line(0, 795);
+    admit(1, 0.0);
+    wait_source_line(0, 797);
+    drop(0);
+    reference = 1;
+    outside_start();
+    do @(posedge clk); while (!(ph_valid && ph_copy));
+    mark = cycle;
+    while (lock_state == LOCKED && cycle - mark <= 3 * H_TOTAL) @(negedge clk);
+    check(lock_state == SLEW && cycle - mark <= 2 * H_TOTAL,
+          $sformatf("handover: SLEW %0d clocks after the first record of B (limit %0d), state %0d",
+                    cycle - mark, 2 * H_TOTAL, lock_state));
+    $display("handover: state %0d %0d clocks after the first record of B", lock_state, cycle - mark);
+    while (lock_state == LOCKED && cycle - mark <= 32 * H_TOTAL) @(negedge clk);
+    wait_state(LOCKED, 8, took);
+    check(took >= 0, $sformatf("handover: LOCKED on B again (took %0d frames)", took));
+    check_latency(1, TOLERANCE, "handover: relocked on B");
+    outside_on = 0;
+    check(outside_count <= 1,
+          $sformatf("handover: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                    outside_count, TOLERANCE, outside_worst));
+    $display("handover: %0d lines shown while LOCKED beyond tolerance, worst %0.1f clocks",
+             outside_count, outside_worst);
+    check(lag_count == count_before, $sformatf("handover: no lag measured (%0d samples)", lag_count - count_before));
+
+    // reference moved inside the window: B back 30, then 12 clocks before A
+    foreach (move_cases[k]) begin
+      automatic int earlier = move_cases[k];
+      reset_all(0.0);
+      reference = 0;
+      anchor = 0;
+      admit(0, 0.0);
+      wait_state(LOCKED, 5, took);
+      check(took >= 0, $sformatf("B %0d clocks earlier: locked on A (took %0d frames)", earlier, took));
+      wait_frames(1);
+      skew[1] = -real'(earlier);
+      count_before = lag_count;
+      changes_before = state_changes;
+      admit(1, 0.0);
+      reference = 1;
+      if (earlier > TOLERANCE) begin
+        mark = cycle;
+        while (lag_count == count_before && cycle - mark < 50 * H_TOTAL) @(negedge clk);
+        check(lag_count > count_before, $sformatf("B %0d clocks earlier: lag measured", earlier));
+        outside_start();
+        while (lock_state == LOCKED && cycle - lag_cycle <= H_TOTAL) @(negedge clk);
+        check(lock_state != LOCKED && cycle - lag_cycle <= 4,
+              $sformatf("B %0d clocks earlier: LOCKED left %0d clocks after the first lag (limit 4)",
+                        earlier, cycle - lag_cycle));
+        $display("B %0d clocks earlier: first lag %0d, state %0d after %0d clocks",
+                 earlier, lag_last, lock_state, cycle - lag_cycle);
+        wait_state(LOCKED, 4, took);
+        check(took >= 0, $sformatf("B %0d clocks earlier: LOCKED again (took %0d frames)", earlier, took));
+        check_latency(1, TOLERANCE, $sformatf("B %0d clocks earlier: relocked", earlier));
+      end else begin
+        outside_start();
+        spread_start();
+        wait_frames(2);
+        spread_on = 0;
+        check(state_changes == changes_before && lock_state == LOCKED,
+              $sformatf("B %0d clocks earlier: LOCKED kept (%0d state changes)", earlier,
+                        state_changes - changes_before));
+        $display("B %0d clocks earlier: latency against B %0.1f to %0.1f", earlier, spread_min, spread_max);
+      end
+      outside_on = 0;
+      check(outside_count == 0,
+            $sformatf("B %0d clocks earlier: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                      earlier, outside_count, TOLERANCE, outside_worst));
+    end
+
+    // one clock left to slew at +350 ppm, B admitted just after the restart on A
+    foreach (frames_to_lock[k]) begin
+      automatic int later_by = k == 0 ? -1 : 1;
+      reset_all(350.0);
+      reference = later_by < 0 ? 1 : 0;
+      anchor = 0;
+      skew[1] = real'(later_by);
+      wait_source_line(0, 10);
+      admit(0, 0.0);
+      wait_state(SLEW, 2, took);
+      check(took >= 0, $sformatf("B %0d clock later at 350 ppm: restart on A", later_by));
+      restart_frame = frames_seen;
+      repeat (300) @(negedge clk);
+      restart_line = tm_line;
+      admit(1, later_by > 0 ? real'(later_by) : 0.0);
+      // peaks in the frame the restart cuts, the first whole frame and the frames after it
+      error_peak = '{0, 0, 0};
+      while (lock_state != LOCKED && frames_seen - restart_frame <= 8) begin
+        automatic int error = st_phase_err < 0 ? -int'(st_phase_err) : int'(st_phase_err);
+        automatic int frame = frames_seen - restart_frame > 2 ? 2 : frames_seen - restart_frame;
+        if (error > error_peak[frame]) error_peak[frame] = error;
+        @(negedge clk);
+      end
+      frames_to_lock[k] = lock_state == LOCKED ? frames_seen - restart_frame : -1;
+      check(frames_to_lock[k] >= 0 && error_peak[1] <= 8 && error_peak[2] <= 8,
+            $sformatf("B %0d clock later at 350 ppm: LOCKED %0d frames after the restart, filtered error in whole frames up to %0d (limit 8)",
+                      later_by, frames_to_lock[k], error_peak[1] > error_peak[2] ? error_peak[1] : error_peak[2]));
+      $display("B %0d clock later at 350 ppm: restart to line %0d, LOCKED %0d frames later at line %0d, filtered error up to %0d, %0d and %0d",
+               later_by, restart_line, frames_to_lock[k], tm_line, error_peak[0], error_peak[1], error_peak[2]);
+    end
+    check(frames_to_lock[0] == frames_to_lock[1],
+          $sformatf("one clock to slew: LOCKED after %0d frames with B earlier, %0d with B later",
+                    frames_to_lock[0], frames_to_lock[1]));
+
+    // holdover length: steady source, then a source drifting by 1 ppm per ms
+    foreach (holdover_cases[k]) begin
+      automatic real ppm = holdover_cases[k].ppm;
+      automatic real drift = holdover_cases[k].drift;
+      automatic string what = $sformatf("holdover at %0.0f ppm, drift %0.0f ppm/ms", ppm, drift);
+      reset_all(ppm);
+      reference = 0;
+      anchor = 0;
+      drift_from = longint'((real'(cycle) - t0) / period);
+      drift_per_line = drift * H_TOTAL / 65.0e3;
+      skew[1] = 2.0 * H_TOTAL;
+      admit(0, 0.0);
+      wait_state(SLEW, 2, took);
+      repeat (300) @(negedge clk);
+      admit(1, 2.0 * H_TOTAL);
+      wait_state(LOCKED, 6, took);
+      check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+      wait_frames(2);
+      check(lock_state == LOCKED, $sformatf("%s: two frames locked before the loss", what));
+      drop(0);
+      drop(1);
+      wait_state(HOLDOVER, 1, took);
+      check(took >= 0, $sformatf("%s: HOLDOVER when both copies go", what));
+      source_frame = V_TOTAL * (line_end_time(0, last_record_line) - line_end_time(0, last_record_line - 1));
+      $display("%s: last line %0d, source frame then %0.1f clocks", what, last_record_line, source_frame);
+      wait_frames(1);
+      for (int frame = 0; frame < 3; frame++) begin
+        wait_frames(1);
+        check(lock_state == HOLDOVER && real'(frame_length) - source_frame <= 2.0
+              && source_frame - real'(frame_length) <= 2.0,
+              $sformatf("%s: held frame %0d lasts %0d clocks against %0.1f", what, frame, frame_length, source_frame));
+        $display("%s: held frame %0d lasts %0d clocks, source frame %0.1f", what, frame, frame_length, source_frame);
+      end
+    end
+
+    // holdover just after a small move of the reference. B admitted at source line 740 has
+    // its move stepped out in the first blanking line before the loss, and at line 100 not.
+    foreach (small_move_cases[k]) begin
+      automatic real ppm = small_move_cases[k].ppm;
+      automatic int earlier = small_move_cases[k].earlier;
+      automatic int lines = small_move_cases[k].lines;
+      automatic string what = $sformatf("B %0d clocks earlier at %0.0f ppm from line %0d, loss %0d lines later",
+                                        earlier, ppm, small_move_cases[k].line, lines);
+      reset_all(ppm);
+      reference = 0;
+      anchor = 0;
+      admit(0, 0.0);
+      wait_state(LOCKED, 6, took);
+      check(took >= 0, $sformatf("%s: locked on A (took %0d frames)", what, took));
+      wait_frames(1);
+      skew[1] = -real'(earlier);
+      wait_source_line(0, small_move_cases[k].line);
+      changes_before = state_changes;
+      admit(1, 0.0);
+      reference = 1;
+      repeat (lines * H_TOTAL - 2) @(negedge clk);
+      check(state_changes == changes_before && lock_state == LOCKED,
+            $sformatf("%s: LOCKED kept up to the loss (%0d state changes)", what, state_changes - changes_before));
+      $display("%s: filtered error %0d at the loss", what, st_phase_err);
+      @(negedge clk);
+      admitted = '0;
+      check_holdover(2, what);
+    end
+
+    // holdover after the drift reverses, which the held line length must follow rather than
+    // keep the drift learnt before the first loss
+    reset_all(0.0);
+    reference = 0;
+    anchor = 0;
+    drift_from = longint'((real'(cycle) - t0) / period);
+    drift_per_line = H_TOTAL / 65.0e3;
+    admit(0, 0.0);
+    wait_state(LOCKED, 6, took);
+    check(took >= 0, $sformatf("drift reversal: locked at +1 ppm/ms (took %0d frames)", took));
+    drop(0);
+    wait_state(HOLDOVER, 1, took);
+    check(took >= 0, "drift reversal: HOLDOVER on the first loss");
+    turn_from = last_record_line;
+    while (line_end_time(0, turn_from) <= real'(cycle)) turn_from++;
+    turn_per_line = -2.0 * drift_per_line;
+    $display("drift reversal: source at %0.1f ppm when the drift turns at line %0d",
+             1.0e6 * (H_TOTAL / (line_end_time(0, turn_from + 1) - line_end_time(0, turn_from)) - 1.0), turn_from);
+    wait_frames(2);
+    admit(0, 0.0);
+    wait_state(LOCKED, 6, took);
+    check(took >= 0, $sformatf("drift reversal: locked again at -1 ppm/ms (took %0d frames)", took));
+    repeat (20 * H_TOTAL) @(negedge clk);
+    check(lock_state == LOCKED, "drift reversal: LOCKED 20 lines on");
+    $display("drift reversal: LOCKED again %0d frames after the return, source at %0.1f ppm at the loss", took,
+             1.0e6 * (H_TOTAL / (line_end_time(0, last_record_line) - line_end_time(0, last_record_line - 1)) - 1.0));
+    drop(0);
+    check_holdover(2, "drift reversal");
+
+    // reference handover judged on the first sample captured from B. B is 4 T - 5 clocks
+    // earlier, and CRC errors on line 0 of A and lines 1 to 3 of B leave no line on both, so
+    // the lag of B stays unmeasured. A goes one clock after its line 1, and the record of line 5
+    // on B comes while the detector still holds the last sample of A.
+    reset_all(0.0);
+    reference = 0;
+    anchor = 0;
+    admit(0, 0.0);
+    wait_state(LOCKED, 5, took);
+    check(took >= 0, $sformatf("busy handover: locked on A alone (took %0d frames)", took));
+    wait_frames(1);
+    skew[1] = -real'(4 * H_TOTAL - 5);
+    wait_source_line(0, 790);
+    lost_from[0] = (last_record_line / V_TOTAL + 1) * V_TOTAL;
+    lost_to[0]   = lost_from[0];
+    lost_from[1] = lost_from[0] + 1;
+    lost_to[1]   = lost_from[0] + 3;
+    count_before = lag_count;
+    admit(1, 0.0);
+    do @(posedge clk); while (!(ph_valid && !ph_copy && ph_line == 10'd1));
+    a_last = cycle;
+    drop(0);
+    reference = 1;
+    outside_start();
+    do @(posedge clk); while (!(ph_valid && ph_copy));
+    mark = cycle;
+    $display("busy handover: last record of A at %0d, record of B line %0d %0d clocks later",
+             a_last, ph_line, mark - a_last);
+    check(mark - a_last <= 14, $sformatf("busy handover: B %0d clocks after the last record of A (limit 14)",
+                                         mark - a_last));
+    while (lock_state == LOCKED && cycle - mark <= 3 * H_TOTAL) @(negedge clk);
+    check(lock_state == SLEW && cycle - mark <= 2 * H_TOTAL,
+          $sformatf("busy handover: SLEW %0d clocks after the first record of B (limit %0d), state %0d",
+                    cycle - mark, 2 * H_TOTAL, lock_state));
+    $display("busy handover: state %0d %0d clocks after the first record of B", lock_state, cycle - mark);
+    while (lock_state == LOCKED && cycle - mark <= 32 * H_TOTAL) @(negedge clk);
+    wait_state(LOCKED, 8, took);
+    check(took >= 0, $sformatf("busy handover: LOCKED on B again (took %0d frames)", took));
+    check_latency(1, TOLERANCE, "busy handover: relocked on B");
+    outside_on = 0;
+    check(outside_count <= 1,
+          $sformatf("busy handover: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                    outside_count, TOLERANCE, outside_worst));
+    $display("busy handover: %0d lines shown while LOCKED beyond tolerance, worst %0.1f clocks",
+             outside_count, outside_worst);
+    check(lag_count == count_before, $sformatf("busy handover: no lag measured (%0d samples)", lag_count - count_before));
+
+    // move limit at -300 ppm, where the detector bias adds to the move
+    foreach (bias_cases[k]) begin
+      automatic int earlier = bias_cases[k];
+      automatic string what = $sformatf("B %0d clocks earlier at -300 ppm", earlier);
+      reset_all(-300.0);
+      reference = 0;
+      anchor = 0;
+      admit(0, 0.0);
+      wait_state(LOCKED, 6, took);
+      check(took >= 0, $sformatf("%s: locked on A (took %0d frames)", what, took));
+      wait_frames(1);
+      spread_start();
+      wait_frames(1);
+      spread_on = 0;
+      $display("%s: latency against A %0.1f to %0.1f before B", what, spread_min, spread_max);
+      skew[1] = -real'(earlier);
+      count_before = lag_count;
+      admit(1, 0.0);
+      reference = 1;
+      mark = cycle;
+      while (lag_count == count_before && cycle - mark < 50 * H_TOTAL) @(negedge clk);
+      check(lag_count > count_before, $sformatf("%s: lag measured", what));
+      first_lag = lag_last;
+      changes_before = state_changes;
+      outside_start();
+      spread_start();
+      wait_frames(3);
+      spread_on = 0;
+      outside_on = 0;
+      check(lock_state == LOCKED && outside_count == 0,
+            $sformatf("%s: state %0d, %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                      what, lock_state, outside_count, TOLERANCE, outside_worst));
+      $display("%s: first lag %0d, %0d state changes, latency against B while LOCKED %0.1f to %0.1f, %0d lines beyond tolerance",
+               what, first_lag, state_changes - changes_before, spread_min, spread_max, outside_count);
+    end
+
     check(numbering_errors == 0, $sformatf("panel line numbers follow VS (%0d errors)", numbering_errors));
     check(width_errors == 0, $sformatf("every DE run a whole line unless cut by a restart (%0d errors)", width_errors));
 
@@ -538,7 +919,7 @@ module tb_frame_lock;
   end
 
   initial begin
-    #3000ms;
+    #4000ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
