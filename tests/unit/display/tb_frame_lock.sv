@@ -363,6 +363,27 @@ module tb_frame_lock;
 
   // held frames against V_TOTAL lines of the source line period at the end of the last
   // line that arrived, skipping the frame in which HOLDOVER began
+  // after a handover to B with no lag: SLEW at B's first sample, then LOCKED on B
+  task automatic handover_checks(string what, longint mark, int count_before);
+    int took;
+    while (lock_state == LOCKED && cycle - mark <= 3 * H_TOTAL) @(negedge clk);
+    check(lock_state == SLEW && cycle - mark <= 2 * H_TOTAL,
+          $sformatf("%s: SLEW %0d clocks after the first record of B (limit %0d), state %0d",
+                    what, cycle - mark, 2 * H_TOTAL, lock_state));
+    $display("%s: state %0d %0d clocks after the first record of B", what, lock_state, cycle - mark);
+    while (lock_state == LOCKED && cycle - mark <= 32 * H_TOTAL) @(negedge clk);
+    wait_state(LOCKED, 8, took);
+    check(took >= 0, $sformatf("%s: LOCKED on B again (took %0d frames)", what, took));
+    check_latency(1, TOLERANCE, $sformatf("%s: relocked on B", what));
+    outside_on = 0;
+    check(outside_count <= 1,
+          $sformatf("%s: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                    what, outside_count, TOLERANCE, outside_worst));
+    $display("%s: %0d lines shown while LOCKED beyond tolerance, worst %0.1f clocks",
+             what, outside_count, outside_worst);
+    check(lag_count == count_before, $sformatf("%s: no lag measured (%0d samples)", what, lag_count - count_before));
+  endtask
+
   task automatic check_holdover(int frames, string what);
     int entered;
     real source;
@@ -639,22 +660,7 @@ module tb_frame_lock;
     outside_start();
     do @(posedge clk); while (!(ph_valid && ph_copy));
     mark = cycle;
-    while (lock_state == LOCKED && cycle - mark <= 3 * H_TOTAL) @(negedge clk);
-    check(lock_state == SLEW && cycle - mark <= 2 * H_TOTAL,
-          $sformatf("handover: SLEW %0d clocks after the first record of B (limit %0d), state %0d",
-                    cycle - mark, 2 * H_TOTAL, lock_state));
-    $display("handover: state %0d %0d clocks after the first record of B", lock_state, cycle - mark);
-    while (lock_state == LOCKED && cycle - mark <= 32 * H_TOTAL) @(negedge clk);
-    wait_state(LOCKED, 8, took);
-    check(took >= 0, $sformatf("handover: LOCKED on B again (took %0d frames)", took));
-    check_latency(1, TOLERANCE, "handover: relocked on B");
-    outside_on = 0;
-    check(outside_count <= 1,
-          $sformatf("handover: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
-                    outside_count, TOLERANCE, outside_worst));
-    $display("handover: %0d lines shown while LOCKED beyond tolerance, worst %0.1f clocks",
-             outside_count, outside_worst);
-    check(lag_count == count_before, $sformatf("handover: no lag measured (%0d samples)", lag_count - count_before));
+    handover_checks("handover", mark, count_before);
 
     // reference moved inside the window: B back 30, then 12 clocks before A
     foreach (move_cases[k]) begin
@@ -858,22 +864,7 @@ module tb_frame_lock;
              a_last, ph_line, mark - a_last);
     check(mark - a_last <= 14, $sformatf("busy handover: B %0d clocks after the last record of A (limit 14)",
                                          mark - a_last));
-    while (lock_state == LOCKED && cycle - mark <= 3 * H_TOTAL) @(negedge clk);
-    check(lock_state == SLEW && cycle - mark <= 2 * H_TOTAL,
-          $sformatf("busy handover: SLEW %0d clocks after the first record of B (limit %0d), state %0d",
-                    cycle - mark, 2 * H_TOTAL, lock_state));
-    $display("busy handover: state %0d %0d clocks after the first record of B", lock_state, cycle - mark);
-    while (lock_state == LOCKED && cycle - mark <= 32 * H_TOTAL) @(negedge clk);
-    wait_state(LOCKED, 8, took);
-    check(took >= 0, $sformatf("busy handover: LOCKED on B again (took %0d frames)", took));
-    check_latency(1, TOLERANCE, "busy handover: relocked on B");
-    outside_on = 0;
-    check(outside_count <= 1,
-          $sformatf("busy handover: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
-                    outside_count, TOLERANCE, outside_worst));
-    $display("busy handover: %0d lines shown while LOCKED beyond tolerance, worst %0.1f clocks",
-             outside_count, outside_worst);
-    check(lag_count == count_before, $sformatf("busy handover: no lag measured (%0d samples)", lag_count - count_before));
+    handover_checks("busy handover", mark, count_before);
 
     // move limit at -300 ppm, where the detector bias adds to the move
     foreach (bias_cases[k]) begin
