@@ -6,16 +6,19 @@ The image has no floorplan constraints. The pins, and with them the I/O
 registers and clock resources, are fixed by the pin and bank plan, and
 nextpnr's heap placer decides where all other logic goes. This page
 describes where it put the units on the committed seed, why that placement
-works, and what the flow does fix. Every figure comes from the release run of
-commit 8858728, seed 1 (recorded as "Full-size place and route, four seeds"
-under runs/), measured by ``scripts/floorplan.py`` in the routed design.
+works, and what the flow does fix. Every figure comes from the routed design
+of the release run of commit b4ecab1, seed 2 (recorded as "Release runs on
+commit b4ecab1" under runs/), and ``scripts/floorplan.py`` writes the tables
+from it.
 
-.. figure:: ../runs/img/release-seed1-units.png
-   :alt: Placement of seed 1, coloured by unit
+.. figure:: ../runs/img/release4-seed2-units.png
+   :alt: Placement of seed 2, coloured by unit
 
-   Placement of the release run, seed 1, one colour per unit. The register
-   domain is red, displays 0 to 3 are green, blue, orange and purple, and the
-   eight link paths are the smaller blocks toward the edges.
+   Placement of the release run, seed 2, one colour per unit. The register
+   domain is red and fills the middle. Displays 0 to 3 are blue, orange,
+   purple and green, at the upper left, lower left, upper right and lower
+   right. The eight link paths are the smaller blocks toward the edges, and
+   magenta marks cells of the top level.
 
 What is fixed
 =============
@@ -70,31 +73,37 @@ Where the units sit
 Each display's selector, frame lock and formatter form one block in its own
 quarter of the die: displays 0 and 1 on the left, upper and lower, displays
 2 and 3 on the right, each on the side of its LVDS bank. The block reaches
-from that edge to the middle, and its median lies 38 to 54 tiles from its
-clock pair. The paths from the formatter's lane registers into the
-serializers stay short all the same (2.68 ns at worst with the serializer's
-setup, in the table of the external interface timing). The register domain fills the middle (median X58 Y38), between
-the four displays whose configuration and status it carries. The clock and
-reset unit sits at the left edge next to the PLL and the edge clock cells.
+from near that edge to about the middle, and its median lies 41 to 54 tiles
+from its clock pair. The paths from the formatter's lane registers into the
+serializers stay short all the same (2.50 ns at worst with the serializer's
+setup, in the table of the external interface timing). The register domain
+fills the middle (median X61 Y39), between the four displays whose
+configuration and status it carries. The clock and reset unit sits at the left
+edge (median X3 Y59), spread over rows Y39 to Y61 around the edge clock cells
+at Y46 and well below the PLL.
 
 A link path is the least tied to one place. Its I/O registers are on the
 pins, but most of its logic is the deframer and the line-store writer, whose
 16 block RAMs are read by the display. nextpnr therefore pulls the link's
 logic from its bank toward its display: link 0 has its pins at the top
-centre (X63) and its median at X18 Y15, 60 tiles away, near display 0. The
+centre (X63) and its median at X21 Y11, 53 tiles away, near display 0. The
 paths from the I/O registers into the fabric take this distance, and they
 are timed in the link clock like any other path. The worst link clock on the
-committed seed (``link_clk[4]``, 130.3 MHz against 106.25) is a deframer
-counter path, not the input side.
+committed seed (``link_clk[3]``, 126.07 MHz against 106.25) is limited by a
+path from the deframer to the write enable of the line store's record FIFO,
+not by the input side.
 
 Line stores
 ===========
 
-The line stores of a display's two links go to the block RAM row next to
-that display. Both copies of display 0 (links 0 and 4) fill row Y22 on the
-left, those of display 1 (links 1 and 5) fill row Y70 on the left, and the
-same holds for displays 2 and 3 on the right. Rows Y22 and Y70 are full (52
-and 51 of 52 sites), so a few stores spill into rows Y46 and Y82.
+The line stores of a display's two links go mostly to the block RAM row
+next to that display. The upper displays 0 and 2 (links 0, 4, 2 and 6) share
+row Y22, and the lower displays 1 and 3 (links 1, 5, 3 and 7) share row Y70.
+Row Y22 is full (52 of 52 sites) and row Y70 holds 50, so 16 stores of the
+upper displays spill into row Y46 and 15 of the lower ones into row Y82.
+Links 4 and 5 have eight stores in each of their two rows. The two halves of
+row Y22 also mix near the middle, where display 0 has five stores between X69
+and X78 and display 2 has seven between X49 and X62.
 
 .. include:: floorplan_tables.rst
    :start-after: .. line stores
@@ -102,10 +111,11 @@ and 51 of 52 sites), so a few stores spill into rows Y46 and Y82.
 Distances are Manhattan distances in tiles between a block RAM and the median
 of the selector's cells. The read data leave each block RAM without an output
 register, and their routes into the selector are timed in the pixel clock.
-The worst of them is 3.60 ns, and the left pixel clock reached 94.95 MHz
-against 65 MHz on this seed. The write side runs from the link logic to the
-same block RAMs and is timed in the link clock, so the distance between a
-link's pins and its line stores costs link clock margin only.
+The worst of them is 3.90 ns (link 4 into display 0), and the left pixel
+clock reached 89.45 MHz against 65 MHz on this seed. The write side runs from
+the link logic to the same block RAMs and is timed in the link clock, so the
+distance between a link's pins and its line stores costs link clock margin
+only.
 
 What nextpnr decides
 ====================
@@ -116,10 +126,10 @@ the I/O and clock cells in the table above is locked. The only placement that
 the flow changes itself is the synchronizer join after placement
 (``flow/sync_placement.py``), which moves the two flops of each synchronizer
 chain into one tile and binds the short route between them. It moves only
-single flops (172 of them on seed 1) and leaves the units where nextpnr put
-them. The clock
-and reset plan describes it. The placement picture and the tables above are
-from the release run, which predates the join.
+single flops and leaves the units where nextpnr put them. The clock and reset
+plan describes it. The placement picture and the tables above come from the
+routed design after the join, in which both flops of every synchronizer
+chain share one tile.
 
 A new seed or new RTL can therefore move the units. The tables above are
 regenerated from any routed seed with ``make floorplan SEED=n``, which writes

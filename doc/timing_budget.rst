@@ -15,10 +15,10 @@ the host are chosen. "Data sheet" means the ECP5 and ECP5-5G Family Data
 Sheet, section External Switching Characteristics, for speed grade 8. Those
 figures have not yet been checked against the document, so they are marked
 assumed as well. "Run" means the routed design of the release run of commit
-8858728, seed 1, speed grade 8 (recorded as "Full-size place and route, four
-seeds" under runs/), measured by ``scripts/io_timing.py`` from the SDF that
-nextpnr writes for it. "Derived" figures follow from the others or from the
-RTL, as the text shows.
+b4ecab1, seed 2, speed grade 8 (recorded as "Release runs on commit b4ecab1"
+under runs/), measured by ``scripts/io_timing.py`` from the SDF that nextpnr
+writes for it. "Derived" figures follow from the others or from the RTL, as
+the text shows.
 
 .. include:: io_timing_tables.rst
 
@@ -156,7 +156,7 @@ so half a unit interval is available on each side.
 
 The words reach the ODDR71B inputs from pixel-clock registers, and nextpnr
 times those paths with the rest of the pixel domain. In the run the worst of
-them takes 2.68 ns with the serializer's setup, which leaves 12.70 ns of the
+them takes 2.50 ns with the serializer's setup, which leaves 12.88 ns of the
 15.38 ns pixel clock period. Everything after those inputs is untimed: the
 serializer itself, the phase between the pixel clock and the edge clock, which
 CLKDIVF fixes, and the output buffer. The margin of 0.44 ns on each side
@@ -176,9 +176,9 @@ MOSI is sampled by its first flop at the same register clock edge at which the
 ``spi_sck`` synchronizer first sees the rising edge. Because that edge can come
 up to one register clock after the pin edge, MOSI must stay stable for one
 register clock after the rising edge, plus the difference of the two input
-paths. For example, with the run's input paths (2.05 ns for MOSI and 1.85 ns
-for SCK) MOSI is sampled between 0.20 ns before and 19.80 ns after the rising
-edge at the pins, so it needs 0.20 ns of setup and 19.80 ns of hold.
+paths. For example, with the run's input paths (2.10 ns for MOSI and 2.55 ns
+for SCK) MOSI is sampled between 0.45 ns and 20.45 ns after the rising edge at
+the pins, so it needs no setup (-0.45 ns) and 20.45 ns of hold.
 
 MISO is a register-clock flop. It takes the next bit in the cycle in which the
 port detects the falling edge of ``spi_sck``, that is 40 to 60 ns after the
@@ -208,16 +208,16 @@ up to one register clock late, the high phase must last two register clocks.
      - 10 ns
      - assumed
    * - ``spi_sck`` pin to its first synchronizer flop
-     - 1.85 ns
+     - 2.55 ns
      - run
    * - ``spi_mosi`` pin to its first synchronizer flop
-     - 2.05 ns
+     - 2.10 ns
      - run
    * - ``spi_cs_n`` pin to its first synchronizer flop
-     - 1.99 ns
+     - 1.44 ns
      - run
    * - MISO flop clock-to-out and route to the pad
-     - 2.81 ns
+     - 2.91 ns
      - run
    * - LVCMOS33 output buffer, 8 mA
      - 3.0 ns
@@ -234,33 +234,36 @@ up to one register clock late, the high phase must last two register clocks.
    * - High phase margin (100 - 10 - 40)
      - 50 ns
      - derived
-   * - MISO valid at the host after the falling edge at the host (1.0 + 1.85 + 3 T + 2.81 + 3.0 + 1.0)
-     - 69.7 ns
+   * - MISO valid at the host after the falling edge at the host (1.0 + 2.55 + 3 T + 2.91 + 3.0 + 1.0)
+     - 70.5 ns
      - derived
-   * - Minimum low phase (69.7 + 10)
-     - 79.7 ns
+   * - Minimum low phase (70.5 + 10)
+     - 80.5 ns
      - derived
-   * - Low phase margin (100 - 10 - 79.7)
-     - 10.3 ns
+   * - Low phase margin (100 - 10 - 80.5)
+     - 9.5 ns
      - derived
-   * - MOSI setup before the rising edge of ``spi_sck`` (2.05 - 1.85)
-     - 0.20 ns
+   * - MOSI setup before the rising edge of ``spi_sck`` (2.10 - 2.55)
+     - -0.45 ns
      - derived
-   * - MOSI hold after the rising edge (T + 1.85 - 2.05)
-     - 19.8 ns
+   * - MOSI hold after the rising edge (T + 2.55 - 2.10)
+     - 20.45 ns
      - derived
-   * - MOSI setup and hold margins when the host changes MOSI on the falling edge (100 - 10 - 0.20, 100 - 10 - 19.8)
-     - 89.8 ns, 70.2 ns
+   * - MOSI setup and hold margins when the host changes MOSI on the falling edge (100 - 10 + 0.45, 100 - 10 - 20.45)
+     - 90.45 ns, 69.55 ns
      - derived
-   * - ``spi_cs_n`` low before the first rising edge, and high after the last, at least
+   * - ``spi_cs_n`` low before the first rising edge of ``spi_sck``, at least (T)
      - 20 ns
+     - derived
+   * - ``spi_cs_n`` high after the last rising edge, at least (T + 2.55 - 1.44)
+     - 21.2 ns
      - derived
    * - ``spi_cs_n`` high between frames, at least (2 T)
      - 40 ns
      - derived
 
 The low phase sets the port's speed limit. With the assumed host and board
-figures the port runs at 5 MHz with 10.3 ns to spare. A host that samples MISO
+figures the port runs at 5 MHz with 9.5 ns to spare. A host that samples MISO
 late in the low phase, or one with a larger duty cycle error, needs a slower
 clock. Note that a gap of 40 ns with ``spi_cs_n`` high is the least that the
 port sees reliably, because a shorter pulse can fall between two register
@@ -296,7 +299,7 @@ their clocks have run cleanly for 2^16 register clocks (1.31 ms).
      - Figure
      - Source
    * - ``link_los`` and ``link_lock`` pin to first synchronizer flop, worst of 16
-     - 2.13 ns
+     - 2.61 ns
      - run
    * - Shortest ``link_los`` or ``link_lock`` level that is always seen (2 link clocks)
      - 18.8 ns
@@ -305,7 +308,7 @@ their clocks have run cleanly for 2^16 register clocks (1.31 ms).
      - about 3 link clocks
      - derived
    * - ``reset_n`` pin to the reset synchronizers, recovery included
-     - 2.61 ns
+     - 3.75 ns
      - run
    * - ``reset_n`` low time
      - at least 1 us, free of glitches
@@ -330,7 +333,7 @@ assumed figures:
 * the ODDR71B serializers, the phase between the pixel and edge clocks, and
   the LVDS output buffers;
 * the output buffers of ``spi_miso``, ``host_irq`` and ``panel_en`` (nextpnr
-  stops at the buffer's input, 2.81 ns after the clock for MISO and 5.87 ns
+  stops at the buffer's input, 2.91 ns after the clock for MISO and 6.33 ns
   for the slow outputs, which are levels and have no timing requirement);
 * the delays of the input pins, which nextpnr reports but checks against
   no limit;
