@@ -384,6 +384,16 @@ module tb_frame_lock;
     check(lag_count == count_before, $sformatf("%s: no lag measured (%0d samples)", what, lag_count - count_before));
   endtask
 
+  // reset, admit A alone and wait for LOCKED
+  task automatic lock_on_a(real ppm, int frames, string what, output int took);
+    reset_all(ppm);
+    reference = 0;
+    anchor = 0;
+    admit(0, 0.0);
+    wait_state(LOCKED, frames, took);
+    check(took >= 0, $sformatf("%s (took %0d frames)", what, took));
+  endtask
+
   task automatic check_holdover(int frames, string what);
     int entered;
     real source;
@@ -515,12 +525,7 @@ module tb_frame_lock;
     // drift, holdover from LOCKED, return from holdover
     for (int sign = 1; sign >= -1; sign -= 2) begin
       automatic real ppm = 350.0 * sign;
-      reset_all(ppm);
-      reference = 0;
-      anchor = 0;
-      admit(0, 0.0);
-      wait_state(LOCKED, 6, took);
-      check(took >= 0, $sformatf("lock at %0.0f ppm within 6 frames (took %0d)", ppm, took));
+      lock_on_a(ppm, 6, $sformatf("lock at %0.0f ppm within 6 frames", ppm), took);
       wait_frames(2);
       check_latency(3, 16.0, $sformatf("%0.0f ppm", ppm));
       locked_length = frame_length;
@@ -643,12 +648,7 @@ module tb_frame_lock;
 
     // reference handover with no lag measured: B back 4 T early in the vertical blanking,
     // A lost two lines later before any line arrived on both
-    reset_all(0.0);
-    reference = 0;
-    anchor = 0;
-    admit(0, 0.0);
-    wait_state(LOCKED, 5, took);
-    check(took >= 0, $sformatf("handover: locked on A alone (took %0d frames)", took));
+    lock_on_a(0.0, 5, "handover: locked on A alone", took);
     wait_frames(1);
     skew[1] = -4.0 * H_TOTAL;
     count_before = lag_count;
@@ -665,12 +665,7 @@ module tb_frame_lock;
     // reference moved inside the window: B back 30, then 12 clocks before A
     foreach (move_cases[k]) begin
       automatic int earlier = move_cases[k];
-      reset_all(0.0);
-      reference = 0;
-      anchor = 0;
-      admit(0, 0.0);
-      wait_state(LOCKED, 5, took);
-      check(took >= 0, $sformatf("B %0d clocks earlier: locked on A (took %0d frames)", earlier, took));
+      lock_on_a(0.0, 5, $sformatf("B %0d clocks earlier: locked on A", earlier), took);
       wait_frames(1);
       skew[1] = -real'(earlier);
       count_before = lag_count;
@@ -784,12 +779,7 @@ module tb_frame_lock;
       automatic int lines = small_move_cases[k].lines;
       automatic string what = $sformatf("B %0d clocks earlier at %0.0f ppm from line %0d, loss %0d lines later",
                                         earlier, ppm, small_move_cases[k].line, lines);
-      reset_all(ppm);
-      reference = 0;
-      anchor = 0;
-      admit(0, 0.0);
-      wait_state(LOCKED, 6, took);
-      check(took >= 0, $sformatf("%s: locked on A (took %0d frames)", what, took));
+      lock_on_a(ppm, 6, $sformatf("%s: locked on A", what), took);
       wait_frames(1);
       skew[1] = -real'(earlier);
       wait_source_line(0, small_move_cases[k].line);
@@ -838,12 +828,7 @@ module tb_frame_lock;
     // earlier, and CRC errors on line 0 of A and lines 1 to 3 of B leave no line on both, so
     // the lag of B stays unmeasured. A goes one clock after its line 1, and the record of line 5
     // on B comes while the detector still holds the last sample of A.
-    reset_all(0.0);
-    reference = 0;
-    anchor = 0;
-    admit(0, 0.0);
-    wait_state(LOCKED, 5, took);
-    check(took >= 0, $sformatf("busy handover: locked on A alone (took %0d frames)", took));
+    lock_on_a(0.0, 5, "busy handover: locked on A alone", took);
     wait_frames(1);
     skew[1] = -real'(4 * H_TOTAL - 5);
     wait_source_line(0, 790);
@@ -870,12 +855,7 @@ module tb_frame_lock;
     foreach (bias_cases[k]) begin
       automatic int earlier = bias_cases[k];
       automatic string what = $sformatf("B %0d clocks earlier at -300 ppm", earlier);
-      reset_all(-300.0);
-      reference = 0;
-      anchor = 0;
-      admit(0, 0.0);
-      wait_state(LOCKED, 6, took);
-      check(took >= 0, $sformatf("%s: locked on A (took %0d frames)", what, took));
+      lock_on_a(-300.0, 6, $sformatf("%s: locked on A", what), took);
       wait_frames(1);
       spread_start();
       wait_frames(1);
