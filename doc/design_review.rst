@@ -10,9 +10,10 @@ SR findings from a later reading of the fixed plan against the same kind of
 cases. The plan was changed as given in the fix column, and no requirement was
 eased. The FL findings are faults that the full-size runs and the settling work
 showed, FL-7 to FL-10 from a review of the frame-lock changes that followed,
-FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11,
-and the AR findings come from the same kind of review of the changes that
-added the header checks, the skew statistics and the link record limits.
+FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11, and FL-17 from
+the long run after them. The AR findings come from the same kind of review
+of the changes that added the header checks, the skew statistics and the
+link record limits.
 
 A finding is closed when the scenario or run named in its row has passed on
 the complete image. The status column records the scenario runs of the RTL
@@ -126,7 +127,7 @@ committed with this table and the place-and-route runs recorded under runs/.
        held in the integrator.
      - scenarios skew_plus4, skew_minus4, both_lost, both_lost_in_slew,
        holdover, reference_move
-     - passed, holdover except its lock before the loss (FL-6)
+     - passed
    * - DR-10
      - minor
      - A 53 MHz toggle of the link clock sampled at 50 MHz aliases to
@@ -263,9 +264,10 @@ committed with this table and the place-and-route runs recorded under runs/.
        nothing is left to slew, so that a 300 ppm source still locks within
        a few short frames.
      - scenarios holdover, both_lost_in_slew, dr8, power_up_orders
-     - passed except holdover, where the -300 ppm display locks at frame 6
-       and no whole LOCKED frame precedes the loss in frame 8, in the known
-       issues
+     - passed. Holdover failed until the testbench judged held frames
+       against the source frame at the loss (FL-11), because its -300 ppm
+       display locks at frame 6 and the polls bracketed no whole LOCKED
+       frame before the loss in frame 8
    * - FL-7
      - minor
      - XGA, LOCKED on A alone. B returns 4 T earlier and is admitted at
@@ -366,7 +368,8 @@ committed with this table and the place-and-route runs recorded under runs/.
        testbench now takes from its source model.
      - long run xga_disturbed, unit testbench of the frame lock, drifting
        holdover case (5 to 6 pixel clocks long on the previous RTL)
-     - passed on the unit testbench, long run in runs/
+     - passed on the unit testbench and on the drifting displays of
+       xga_disturbed, see FL-17 for its steady display
    * - FL-12
      - major
      - The first mean of the proportional part was cleared only at a
@@ -426,3 +429,16 @@ committed with this table and the place-and-route runs recorded under runs/.
      - reading, and slew-holdover cases on a bench of the frame lock alone,
        not committed
      - fixed, the case with a step remaining in the known issues
+   * - FL-17
+     - minor
+     - Long XGA run on the RTL with the fixes of FL-11 to FL-16. Display 2,
+       steady source, both copies lost in frame 11: a held frame of
+       1,083,266.9 pixel clocks against the source frame of 1,083,264, 2.9
+       pixel clocks where the specification allows 2. The drifting
+       displays passed the same check.
+     - Not fixed. The held rate is the integrator plus the mean
+       proportional part at the loss, and the integrator wanders with the
+       detector's jitter. A steadier estimate needs a longer average of the
+       loop's rate together with an estimate of the source's drift.
+     - long run xga_disturbed
+     - open, in the known issues

@@ -3,6 +3,53 @@
 `make full-runs` runs the scenarios of tests/cases/long side by side, each in
 its own build folder.
 
+## Runs on commit b4ecab1
+
+| Run | Result | Wall time |
+| --- | --- | --- |
+| xga_steady | pass | 2,377 s |
+| xga_disturbed | fail, 1 error, held length of display 2 | 5,972 s |
+| bitmap_tall | pass | 652 s |
+| tall_lock | pass | 547 s |
+
+b4ecab1 adds the mean proportional part into the integrator on entry to
+HOLDOVER, steps small reference moves in LOCKED, and judges a held frame
+against the source frame at the loss (runs/2026-12-26-frame-lock-moves.md).
+
+xga_steady gave the figures of df9ab6d: every display LOCKED at 76.9 ms,
+latency -1.2 to +2.8 pixel clocks, spread 2.2 to 3.1, occupancy 69.2% on
+every link, locked frames of 1,083,262.9 to 1,083,264.9 pixel clocks, 60.004
+Hz, 324 records.
+
+On xga_disturbed the held frames of displays 0 and 1, whose sources drift by
+1 ppm per ms and which failed on df9ab6d, now pass. Every display locked
+where the scenario expects, every locked line was exact at 6 T, and every
+fail-pattern line had its record, so both pass conditions held. The one
+error is the held frame of display 2, whose source is steady:
+
+    ERROR display 2: HOLDOVER frame at 243547601487000 lasts 1083266.9 pixel clocks, the source frame at the loss (212180626944000) 1083264.00
+    display 0: 7771 video lines at latency, 3936 fail lines logged, latency -1.2 to 5.7 (mean 1.97) pixel clocks, first LOCKED at 93573500000000
+    display 2: 8540 video lines at latency, 3168 fail lines logged, latency -0.4 to 4.5 (mean 1.42) pixel clocks, first LOCKED at 76934700000000
+    display 3: latency spread 3.5 pixel clocks over 7774 locked lines
+    link 0: occupancy 69.2% of 33260929 link words while the video ran
+    display 0: phase moved by at most 146.7 pixel clocks per frame over 14 frames, 4 in SLEW
+    event records: 1049 (sync lost 8, sync 20, admitted 20, out 12, clock stop 4, release 12, lock 20, failed lines 937, copy changes 16, torn 0)
+
+The held frame is 2.9 pixel clocks long, 0.0036 pixel clock per line, where
+the specification allows 2. The held line length is the integrator at the
+loss plus the mean proportional part. The run kept no trace of either, so
+the cause below is our reading, not a measurement. With the detector's
+jitter of about 1.5 pixel clocks per sample, the integrator can lie a few
+thousandths of a pixel clock per line off the source rate at any one moment,
+while the locked frames stay within 1 pixel clock of the source because the
+phase loop corrects them (1,083,262.9 to 1,083,264.9 here). The frame-lock bench, whose records come
+without link jitter, held within 0.6 pixel clocks. The run on df9ab6d judged
+display 2 against the mean of its last four locked frames and passed, so its
+held frame lay within 2 pixel clocks of about 1,083,264 there too. No fix
+was made in this run. A held rate with less noise needs a longer average of
+the loop's rate, which lags a drifting source, or an estimate of the drift
+alongside it.
+
 ## Runs on the RTL after the settling work
 
 | Run | Commit | Result | Wall time |
