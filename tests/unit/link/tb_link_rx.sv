@@ -3,6 +3,8 @@
 
 module tb_link_rx;
 
+  import link_model_pkg::*;
+
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [19:0] rx_word = '0;
@@ -60,96 +62,13 @@ module tb_link_rx;
   endfunction
 
   // 8b/10b encoder
-  // Sub-block tables are written abcdei and fghj with 'a' on the left, both disparity columns.
   logic line_rd = 1'b0;
-
-  function automatic logic [5:0] six_negative(input logic [4:0] x);
-    case (x)
-      0: return 6'b100111;   1: return 6'b011101;   2: return 6'b101101;   3: return 6'b110001;
-      4: return 6'b110101;   5: return 6'b101001;   6: return 6'b011001;   7: return 6'b111000;
-      8: return 6'b111001;   9: return 6'b100101;  10: return 6'b010101;  11: return 6'b110100;
-     12: return 6'b001101;  13: return 6'b101100;  14: return 6'b011100;  15: return 6'b010111;
-     16: return 6'b011011;  17: return 6'b100011;  18: return 6'b010011;  19: return 6'b110010;
-     20: return 6'b001011;  21: return 6'b101010;  22: return 6'b011010;  23: return 6'b111010;
-     24: return 6'b110011;  25: return 6'b100110;  26: return 6'b010110;  27: return 6'b110110;
-     28: return 6'b001110;  29: return 6'b101110;  30: return 6'b011110;  default: return 6'b101011;
-    endcase
-  endfunction
-
-  function automatic logic [5:0] six_positive(input logic [4:0] x);
-    case (x)
-      0: return 6'b011000;   1: return 6'b100010;   2: return 6'b010010;   3: return 6'b110001;
-      4: return 6'b001010;   5: return 6'b101001;   6: return 6'b011001;   7: return 6'b000111;
-      8: return 6'b000110;   9: return 6'b100101;  10: return 6'b010101;  11: return 6'b110100;
-     12: return 6'b001101;  13: return 6'b101100;  14: return 6'b011100;  15: return 6'b101000;
-     16: return 6'b100100;  17: return 6'b100011;  18: return 6'b010011;  19: return 6'b110010;
-     20: return 6'b001011;  21: return 6'b101010;  22: return 6'b011010;  23: return 6'b000101;
-     24: return 6'b001100;  25: return 6'b100110;  26: return 6'b010110;  27: return 6'b001001;
-     28: return 6'b001110;  29: return 6'b010001;  30: return 6'b100001;  default: return 6'b010100;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] four_negative(input logic [2:0] y);
-    case (y)
-      0: return 4'b1011;  1: return 4'b1001;  2: return 4'b0101;  3: return 4'b1100;
-      4: return 4'b1101;  5: return 4'b1010;  6: return 4'b0110;  default: return 4'b1110;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] four_positive(input logic [2:0] y);
-    case (y)
-      0: return 4'b0100;  1: return 4'b1001;  2: return 4'b0101;  3: return 4'b0011;
-      4: return 4'b0010;  5: return 4'b1010;  6: return 4'b0110;  default: return 4'b0001;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] k28_negative(input logic [2:0] y);
-    case (y)
-      0: return 4'b0100;  1: return 4'b1001;  2: return 4'b0101;  3: return 4'b0011;
-      4: return 4'b0010;  5: return 4'b1010;  6: return 4'b0110;  default: return 4'b1000;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] k28_positive(input logic [2:0] y);
-    case (y)
-      0: return 4'b1011;  1: return 4'b0110;  2: return 4'b1010;  3: return 4'b1100;
-      4: return 4'b1101;  5: return 4'b0101;  6: return 4'b1001;  default: return 4'b0111;
-    endcase
-  endfunction
-
-  function automatic int ones(input logic [9:0] bits);
-    int n = 0;
-    for (int i = 0; i < 10; i++) n += int'(bits[i]);
-    return n;
-  endfunction
 
   // Returns the symbol with 'a' in bit 0 and moves the running disparity.
   function automatic logic [9:0] encode(input logic [7:0] value, input bit control);
-    logic [4:0] x = value[4:0];
-    logic [2:0] y = value[7:5];
-    logic [5:0] six;
-    logic [3:0] four;
-    logic [9:0] left;
-    logic       rd_six;
-    logic [9:0] symbol;
-
-    if (control && x == 28) begin
-      left = line_rd ? {6'b110000, k28_positive(y)} : {6'b001111, k28_negative(y)};
-    end else begin
-      six = line_rd ? six_positive(x) : six_negative(x);
-      rd_six = ones({4'b0, six}) == 3 ? line_rd : ones({4'b0, six}) > 3;
-      if (y == 7 && (control || (!rd_six && (x == 17 || x == 18 || x == 20)) ||
-                     (rd_six && (x == 11 || x == 13 || x == 14))))
-        four = rd_six ? 4'b1000 : 4'b0111;
-      else
-        four = rd_six ? four_positive(y) : four_negative(y);
-      left = {six, four};
-    end
-
-    if (ones(left) > 5) line_rd = 1'b1;
-    if (ones(left) < 5) line_rd = 1'b0;
-    for (int i = 0; i < 10; i++) symbol[i] = left[9 - i];
-    return symbol;
+    logic [10:0] coded = encode_symbol(value, control, line_rd);
+    line_rd = coded[10];
+    return coded[9:0];
   endfunction
 
   // Line bit stream
@@ -227,12 +146,7 @@ module tb_link_rx;
 
   function automatic logic [31:0] crc32(input int length);
     logic [31:0] crc = '1;
-    logic [7:0]  value;
-    for (int n = 0; n < length; n++) begin
-      value = bytes[n];
-      for (int i = 0; i < 8; i++)
-        crc = (crc >> 1) ^ ((crc[0] ^ value[i]) ? 32'hEDB88320 : 32'h0);
-    end
+    for (int n = 0; n < length; n++) crc = crc32_byte(crc, bytes[n]);
     return ~crc;
   endfunction
 

@@ -34,7 +34,7 @@ result() {
 rm -f "$out/verilator.log" "$out/icarus.log"
 
 if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_records \
-     -Mdir "$out/verilator" -o tb_records -j 2 $sources > "$out/verilator_build.log" 2>&1; then
+     -Itests/unit/common -Mdir "$out/verilator" -o tb_records -j 2 $sources > "$out/verilator_build.log" 2>&1; then
   timeout 600 "$out/verilator/tb_records" "$@" > "$out/verilator.log" 2>&1
   result "$out/verilator.log" "records verilator"
 else
@@ -42,7 +42,7 @@ else
   status=1
 fi
 
-if iverilog -g2012 -s tb_records -o "$out/tb_records.vvp" $sources > "$out/icarus_build.log" 2>&1; then
+if iverilog -g2012 -I tests/unit/common -s tb_records -o "$out/tb_records.vvp" $sources > "$out/icarus_build.log" 2>&1; then
   timeout 600 vvp -n "$out/tb_records.vvp" +short "$@" > "$out/icarus.log" 2>&1
   result "$out/icarus.log" "records icarus"
 else

@@ -316,45 +316,8 @@ module tb_records;
     foreign_requests[link]++;
   endfunction
 
-  // SPI host, mode 0, most significant bit first
-  logic [31:0] spi_out [16];
-  logic [31:0] spi_in [16];
-  logic [7:0]  spi_status;
-
-  task automatic spi_transfer(input bit read, input logic [14:0] address, input int words);
-    logic [23:0] head;
-    int          bit_index;
-    head = {read, address, 8'h00};
-    for (int w = 0; w < 16; w++) spi_in[w] = '0;
-    spi_status = '0;
-    spi_cs_n = 1'b0;
-    #(SPI_HALF);
-    for (int i = 0; i < 24 + 32 * words; i++) begin
-      bit_index = i - 24;
-      if (i < 24) spi_mosi = head[23 - i];
-      else        spi_mosi = spi_out[bit_index / 32][31 - bit_index % 32];
-      #(SPI_HALF);
-      spi_sck = 1'b1;
-      if (i >= 16 && i < 24) spi_status[23 - i] = spi_miso;
-      else if (i >= 24)      spi_in[bit_index / 32][31 - bit_index % 32] = spi_miso;
-      #(SPI_HALF);
-      spi_sck = 1'b0;
-    end
-    #(SPI_HALF);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * SPI_HALF);
-  endtask
-
-  task automatic write_word(input logic [14:0] address, input logic [31:0] value);
-    spi_out[0] = value;
-    spi_transfer(0, address, 1);
-  endtask
-
-  task automatic read_word(input logic [14:0] address, output logic [31:0] value);
-    spi_transfer(1, address, 1);
-    value = spi_in[0];
-  endtask
+  // SPI host
+  `include "spi_host.svh"
 
   task automatic expect_word(input logic [14:0] address, input logic [31:0] value, input string what);
     logic [31:0] got;

@@ -13,13 +13,13 @@ sources="$rtl/cdc.sv $rtl/spi_port.sv $rtl/reg_bank.sv $rtl/event_log.sv $rtl/li
 
 case $sim in
   verilator)
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$root/tests/unit/common" \
       --top-module tb_regs -Mdir "$out/obj" -o tb_regs $sources > "$out/build.log" 2>&1 \
       || { cat "$out/build.log"; echo "build failed"; exit 1; }
     run="$out/obj/tb_regs +verilator+quiet"
     ;;
   icarus)
-    iverilog -g2012 -s tb_regs -o "$out/tb_regs.vvp" $sources > "$out/build.log" 2>&1 \
+    iverilog -g2012 -I "$root/tests/unit/common" -s tb_regs -o "$out/tb_regs.vvp" $sources > "$out/build.log" 2>&1 \
       || { cat "$out/build.log"; echo "build failed"; exit 1; }
     run="vvp -n $out/tb_regs.vvp"
     ;;

@@ -3,7 +3,7 @@
 
 module tb_regs;
 
-  localparam time HALF     = 100;    // 5 MHz spi_sck
+  localparam time SPI_HALF = 100;    // 5 MHz spi_sck
   localparam time REG_T    = 20;
   localparam int  STATUS_W = 229;
 
@@ -334,50 +334,13 @@ module tb_regs;
   end
 
   // SPI host
-  logic [31:0] tx_words [64];
-  logic [31:0] rx_words [64];
-  logic [7:0]  rx_status;
-
-  task automatic spi_frame(input logic read, input logic [14:0] addr, input int words, input int cut = 0);
-    int total;
-    logic [23:0] header;
-    header = {read, addr, 8'h00};
-    total  = cut > 0 ? cut : 24 + 32 * words;
-    for (int w = 0; w < 64; w++) rx_words[w] = '0;
-    rx_status = '0;
-    spi_cs_n = 1'b0;
-    #HALF;
-    for (int i = 0; i < total; i++) begin
-      if (i < 24) spi_mosi = header[23 - i];
-      else        spi_mosi = tx_words[(i - 24) / 32][31 - (i - 24) % 32];
-      #HALF;
-      spi_sck = 1'b1;
-      if (i >= 16 && i < 24) rx_status[23 - i] = spi_miso;
-      else if (i >= 24)      rx_words[(i - 24) / 32][31 - (i - 24) % 32] = spi_miso;
-      #HALF;
-      spi_sck = 1'b0;
-    end
-    #HALF;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * HALF);
-  endtask
-
-  task automatic reg_read(input logic [14:0] addr, output logic [31:0] value);
-    spi_frame(1'b1, addr, 1);
-    value = rx_words[0];
-  endtask
-
-  task automatic reg_write(input logic [14:0] addr, input logic [31:0] value);
-    tx_words[0] = value;
-    spi_frame(1'b0, addr, 1);
-  endtask
+  `include "spi_host.svh"
 
   task automatic expect_read(input logic [14:0] addr, input logic [31:0] value, input string what);
     logic [31:0] got;
-    reg_read(addr, got);
-    check(rx_status == 8'hA5 && got == value,
-          $sformatf("%s: read %04h gave status %02h data %08h, expected %08h", what, addr, rx_status, got, value));
+    read_word(addr, got);
+    check(spi_status == 8'hA5 && got == value,
+          $sformatf("%s: read %04h gave status %02h data %08h, expected %08h", what, addr, spi_status, got, value));
   endtask
 
   task automatic reg_cycles(input int n);
@@ -450,10 +413,10 @@ module tb_regs;
   function automatic logic [3:0] rec_type(input logic [71:0] r);   return r[45:42]; endfunction
 
   task automatic pop_record(output logic [71:0] rec, output logic valid, output logic [7:0] status);
-    spi_frame(1'b1, 15'h001A, 3);
-    rec    = {rx_words[2][7:0], rx_words[1], rx_words[0]};
-    valid  = rx_words[2][31];
-    status = rx_status;
+    spi_transfer(1'b1, 15'h001A, 3);
+    rec    = {spi_in[2][7:0], spi_in[1], spi_in[0]};
+    valid  = spi_in[2][31];
+    status = spi_status;
   endtask
 
   // tests
@@ -476,14 +439,14 @@ module tb_regs;
     $display("%0t T1", $time);
     expect_read(15'h0000, 32'h5641_3831, "ID");
     expect_read(15'h0001, 32'h0001_0000, "VERSION");
-    spi_frame(1'b1, 15'h0008, 7);
-    check(rx_status == 8'hA5 && rx_words[0] == 1024 && rx_words[1] == 1344 && rx_words[2] == 768
-          && rx_words[3] == 806 && rx_words[4] == 32 && rx_words[5] == 2 && rx_words[6] == 0,
+    spi_transfer(1'b1, 15'h0008, 7);
+    check(spi_status == 8'hA5 && spi_in[0] == 1024 && spi_in[1] == 1344 && spi_in[2] == 768
+          && spi_in[3] == 806 && spi_in[4] == 32 && spi_in[5] == 2 && spi_in[6] == 0,
           "geometry reset values");
     expect_read(15'h0004, 32'h0000_00FF, "LINK_ENABLE reset value");
     check(link_rst_request == 8'hFF && link_drain_request == 8'hFF, "links held in reset until their clock runs");
-    spi_frame(1'b1, 15'h0100, 1);
-    check(rx_status == 8'h3C && rx_words[0] == 0, "link block busy during its power-up reset");
+    spi_transfer(1'b1, 15'h0100, 1);
+    check(spi_status == 8'h3C && spi_in[0] == 0, "link block busy during its power-up reset");
 
     // T2 links released by a clean clock, without drain
     $display("%0t T2", $time);
@@ -501,36 +464,36 @@ module tb_regs;
 
     // T3 configuration write and read back
     $display("%0t T3", $time);
-    for (int i = 0; i < 7; i++) tx_words[i] = 32'(100 + i);
-    tx_words[6] = 32'h0000_00A5;
-    spi_frame(1'b0, 15'h0008, 7);
-    check(rx_status == 8'hA5, "config burst status");
+    for (int i = 0; i < 7; i++) spi_out[i] = 32'(100 + i);
+    spi_out[6] = 32'h0000_00A5;
+    spi_transfer(1'b0, 15'h0008, 7);
+    check(spi_status == 8'hA5, "config burst status");
     check(cfg_h_active == 100 && cfg_h_total == 101 && cfg_v_active == 102 && cfg_v_total == 103
           && cfg_lock_window == 104 && cfg_admit_frames == 4'(105) && panel_en == 4'h5 && cfg_jeida == 4'hA,
           "config outputs after burst write");
-    spi_frame(1'b1, 15'h0008, 7);
-    check(rx_words[0] == 100 && rx_words[1] == 101 && rx_words[2] == 102 && rx_words[3] == 103
-          && rx_words[4] == 104 && rx_words[5] == 9 && rx_words[6] == 32'hA5,
-          $sformatf("config burst read back %h %h %h %h %h %h %h", rx_words[0], rx_words[1], rx_words[2],
-                    rx_words[3], rx_words[4], rx_words[5], rx_words[6]));
-    reg_write(15'h0008, 32'hFFFF_FFFF);
+    spi_transfer(1'b1, 15'h0008, 7);
+    check(spi_in[0] == 100 && spi_in[1] == 101 && spi_in[2] == 102 && spi_in[3] == 103
+          && spi_in[4] == 104 && spi_in[5] == 9 && spi_in[6] == 32'hA5,
+          $sformatf("config burst read back %h %h %h %h %h %h %h", spi_in[0], spi_in[1], spi_in[2],
+                    spi_in[3], spi_in[4], spi_in[5], spi_in[6]));
+    write_word(15'h0008, 32'hFFFF_FFFF);
     expect_read(15'h0008, 32'h0000_07FF, "H_ACTIVE keeps 11 bits");
-    reg_write(15'h0004, 32'h0000_005A);
+    write_word(15'h0004, 32'h0000_005A);
     check(cfg_link_enable == 8'h5A, "LINK_ENABLE output");
     expect_read(15'h0004, 32'h0000_005A, "LINK_ENABLE read back");
 
     // T4 frame cut inside the second word
     $display("%0t T4", $time);
-    tx_words[0] = 32'd7;
-    tx_words[1] = 32'd9;
-    spi_frame(1'b0, 15'h000C, 2, 24 + 32 + 20);
+    spi_out[0] = 32'd7;
+    spi_out[1] = 32'd9;
+    spi_transfer(1'b0, 15'h000C, 2, 24 + 32 + 20);
     expect_read(15'h000C, 32'd7, "complete word of a cut frame written");
     expect_read(15'h000D, 32'd9, "incomplete word of a cut frame dropped");
 
     // T5 fail pattern burst
     $display("%0t T5", $time);
-    for (int i = 0; i < 4; i++) tx_words[i] = 32'hAB00_0000 | 32'(i * 3 + 1);
-    spi_frame(1'b0, 15'h1000 + 15'h0800 + 15'd5, 4);
+    for (int i = 0; i < 4; i++) spi_out[i] = 32'hAB00_0000 | 32'(i * 3 + 1);
+    spi_transfer(1'b0, 15'h1000 + 15'h0800 + 15'd5, 4);
     reg_cycles(4);
     check(fp_writes == 4, $sformatf("fail pattern writes %0d", fp_writes));
     for (int i = 0; i < 4; i++)
@@ -549,55 +512,55 @@ module tb_regs;
     switch_pulses[1]  = 2;
     torn_pulses[1]    = 1;
     reg_cycles(100);
-    spi_frame(1'b1, 15'h0210, 9);
-    check(rx_status == 8'hA5, "display block ready");
-    check(rx_words[0] == 32'h1A && rx_words[1] == 32'hFFFF_FFFB && rx_words[2] == 100
-          && rx_words[3] == 10 && rx_words[4] == 7 && rx_words[5] == 3 && rx_words[6] == 2
-          && rx_words[7] == 1 && rx_words[8] == 0,
-          $sformatf("display 1 block %h %h %h %h %h %h %h %h %h", rx_words[0], rx_words[1], rx_words[2],
-                    rx_words[3], rx_words[4], rx_words[5], rx_words[6], rx_words[7], rx_words[8]));
+    spi_transfer(1'b1, 15'h0210, 9);
+    check(spi_status == 8'hA5, "display block ready");
+    check(spi_in[0] == 32'h1A && spi_in[1] == 32'hFFFF_FFFB && spi_in[2] == 100
+          && spi_in[3] == 10 && spi_in[4] == 7 && spi_in[5] == 3 && spi_in[6] == 2
+          && spi_in[7] == 1 && spi_in[8] == 0,
+          $sformatf("display 1 block %h %h %h %h %h %h %h %h %h", spi_in[0], spi_in[1], spi_in[2],
+                    spi_in[3], spi_in[4], spi_in[5], spi_in[6], spi_in[7], spi_in[8]));
     expect_read(15'h0113, 32'hFFFF_FF9C, "SKEW of link 1 (copy A)");
     expect_read(15'h0153, 32'd100, "SKEW of link 5 (copy B)");
-    reg_read(15'h0005, value);
+    read_word(15'h0005, value);
     check(value[7:0] == 8'h22 && value[23:16] == 8'hFF && value[24], $sformatf("STATUS %08h", value));
 
     // lock lost raises its interrupt
-    reg_write(15'h0011, 32'h4);
+    write_word(15'h0011, 32'h4);
     lock_state[1] = 2'd1;
     reg_cycles(100);
     check(host_irq, "host_irq on lock lost");
     expect_read(15'h0010, 32'h4, "IRQ_STATUS lock lost");
     expect_read(15'h0218, 32'd1, "SLEWS counted");
-    reg_write(15'h0010, 32'h4);
+    write_word(15'h0010, 32'h4);
     reg_cycles(3);
     check(!host_irq, "IRQ cleared by write one");
-    reg_write(15'h0011, 32'h0);
+    write_word(15'h0011, 32'h0);
 
     // T7 link snapshot
     $display("%0t T7", $time);
-    spi_frame(1'b1, 15'h0164, 4);
-    check(rx_words[0] == 0 && rx_words[3] == 0, "no snapshot before the command");
-    reg_write(15'h0161, 32'h1);
-    spi_frame(1'b1, 15'h0164, 4);
-    check(rx_status == 8'hA5 && rx_words[0] == {16'h6011, 16'h6010} && rx_words[3] == {16'h6017, 16'h6016},
-          $sformatf("link 6 counters %08h %08h", rx_words[0], rx_words[3]));
+    spi_transfer(1'b1, 15'h0164, 4);
+    check(spi_in[0] == 0 && spi_in[3] == 0, "no snapshot before the command");
+    write_word(15'h0161, 32'h1);
+    spi_transfer(1'b1, 15'h0164, 4);
+    check(spi_status == 8'hA5 && spi_in[0] == {16'h6011, 16'h6010} && spi_in[3] == {16'h6017, 16'h6016},
+          $sformatf("link 6 counters %08h %08h", spi_in[0], spi_in[3]));
     expect_read(15'h0161, 32'h0, "snapshot no longer pending");
 
     // T8 link reset by register, block busy while the link is in reset
     $display("%0t T8", $time);
-    reg_write(15'h0002, 32'h08);
+    write_word(15'h0002, 32'h08);
     reg_cycles(100);
     check(link_rst_request == 8'h08, "LINK_RESET bit asserts the link reset after drain");
-    spi_frame(1'b1, 15'h0130, 2);
-    check(rx_status == 8'h3C && rx_words[0] == 0 && rx_words[1] == 0, "link block in reset answers 3C");
-    reg_write(15'h0131, 32'h1);
+    spi_transfer(1'b1, 15'h0130, 2);
+    check(spi_status == 8'h3C && spi_in[0] == 0 && spi_in[1] == 0, "link block in reset answers 3C");
+    write_word(15'h0131, 32'h1);
     check(stats_snap_req == 0 && snap_timer[3] == 0, "write to a link block in reset dropped");
     expect_read(15'h0006, 32'h0000_0008, "RESET_STATUS");
-    reg_write(15'h0002, 32'h00);
+    write_word(15'h0002, 32'h00);
     reg_cycles(10);
     check(link_rst_request == 8'h00, "link released after LINK_RESET cleared");
-    spi_frame(1'b1, 15'h0130, 3);
-    check(rx_status == 8'hA5 && rx_words[2] == 32'h0000_0001, $sformatf("link 3 RESETS %08h", rx_words[2]));
+    spi_transfer(1'b1, 15'h0130, 3);
+    check(spi_status == 8'hA5 && spi_in[2] == 32'h0000_0001, $sformatf("link 3 RESETS %08h", spi_in[2]));
     pop_record(rec, rec_valid, status);
     check(rec_valid && rec_source(rec) == 3 && rec_type(rec) == 4 && rec[31:0] == 32'b010,
           $sformatf("reset record of link 3 type %0d payload %0h", rec_type(rec), rec[31:0]));
@@ -622,8 +585,8 @@ module tb_regs;
     drain_never[4] = 1'b0;
     reg_cycles(20);
     check(!link_rst_request[4], "link 4 released");
-    spi_frame(1'b1, 15'h0142, 1);
-    check(rx_words[0] == 32'h0001_0001, $sformatf("link 4 RESETS %08h", rx_words[0]));
+    spi_transfer(1'b1, 15'h0142, 1);
+    check(spi_in[0] == 32'h0001_0001, $sformatf("link 4 RESETS %08h", spi_in[0]));
     pop_record(rec, rec_valid, status);
     check(rec_valid && rec_source(rec) == 4 && rec_type(rec) == 4 && rec[31:0] == 32'b101,
           $sformatf("time-out reset record payload %0h", rec[31:0]));
@@ -654,7 +617,7 @@ module tb_regs;
     @(posedge reg_clk);
     #1 frame_start = $time;
     fork
-      spi_frame(1'b1, 15'h0120, 1);
+      spi_transfer(1'b1, 15'h0120, 1);
       begin
         do @(posedge reg_clk); while (!u_dut.bus_read);
         peek_delay = int'(($time - frame_start + 1) / REG_T);
@@ -669,16 +632,16 @@ module tb_regs;
       @(posedge reg_clk);
       #1;
       fork
-        spi_frame(1'b1, 15'h0120, 1);
+        spi_transfer(1'b1, 15'h0120, 1);
         begin
           reg_cycles(peek_delay + offset);
           #1 clk_running_clean[2] = 1'b1;
         end
       join
-      if (rx_status == 8'hA5)
-        check(rx_words[0][1:0] == 2'b10, $sformatf("link 2 STATUS %08h after release", rx_words[0]));
+      if (spi_status == 8'hA5)
+        check(spi_in[0][1:0] == 2'b10, $sformatf("link 2 STATUS %08h after release", spi_in[0]));
       else
-        check(rx_status == 8'h3C && rx_words[0] == 0, $sformatf("link 2 busy answer %02h %08h", rx_status, rx_words[0]));
+        check(spi_status == 8'h3C && spi_in[0] == 0, $sformatf("link 2 busy answer %02h %08h", spi_status, spi_in[0]));
     end
     check(busy_mismatch == 0, "busy flag and status agree");
     check(fetches_first_cycle >= 1, $sformatf("fetches in the first ready cycle: %0d", fetches_first_cycle));
@@ -694,33 +657,33 @@ module tb_regs;
       @(posedge reg_clk);
       #1;
       fork
-        spi_frame(1'b1, 15'h0230, 1);
+        spi_transfer(1'b1, 15'h0230, 1);
         begin
           #((peek_delay - 14) * 20 + step * 7);
           side_rst[3] = 1'b0;
         end
       join
-      check((rx_status == 8'hA5 && rx_words[0] == 0) || (rx_status == 8'h3C && rx_words[0] == 0),
-            $sformatf("display 3 answer %02h %08h", rx_status, rx_words[0]));
+      check((spi_status == 8'hA5 && spi_in[0] == 0) || (spi_status == 8'h3C && spi_in[0] == 0),
+            $sformatf("display 3 answer %02h %08h", spi_status, spi_in[0]));
     end
     check(fetches_first_cycle >= 1, $sformatf("display fetches in the first ready cycle: %0d", fetches_first_cycle));
 
     // DISPLAY_RESET holds a display block busy
-    reg_write(15'h0003, 32'h2);
-    spi_frame(1'b1, 15'h0210, 1);
-    check(rx_status == 8'h3C && rx_words[0] == 0, "display 1 block busy under DISPLAY_RESET");
-    reg_write(15'h0003, 32'h0);
+    write_word(15'h0003, 32'h2);
+    spi_transfer(1'b1, 15'h0210, 1);
+    check(spi_status == 8'h3C && spi_in[0] == 0, "display 1 block busy under DISPLAY_RESET");
+    write_word(15'h0003, 32'h0);
     reg_cycles(40);
-    spi_frame(1'b1, 15'h0213, 1);
-    check(rx_status == 8'hA5 && rx_words[0] == 0, "display 1 counters cleared by its reset");
+    spi_transfer(1'b1, 15'h0213, 1);
+    check(spi_status == 8'hA5 && spi_in[0] == 0, "display 1 counters cleared by its reset");
 
     // T13 register-domain reset during a transfer
     $display("%0t T13", $time);
-    reg_write(15'h000C, 32'd77);
+    write_word(15'h000C, 32'd77);
     fork
-      spi_frame(1'b1, 15'h0008, 4);
+      spi_transfer(1'b1, 15'h0008, 4);
       begin
-        #(HALF * 2 * (24 + 40));
+        #(SPI_HALF * 2 * (24 + 40));
         reg_rst = 1'b1;
         reg_cycles(8);
         @(posedge reg_clk);
@@ -728,8 +691,8 @@ module tb_regs;
       end
     join
     check(miso_in_reset == 0, "MISO low during the reset");
-    check(rx_words[0] == 1024 || rx_words[0] == 32'h7FF, "word before the reset delivered");
-    check(rx_words[2] == 0 && rx_words[3] == 0, "nothing delivered after the reset");
+    check(spi_in[0] == 1024 || spi_in[0] == 32'h7FF, "word before the reset delivered");
+    check(spi_in[2] == 0 && spi_in[3] == 0, "nothing delivered after the reset");
     expect_read(15'h000C, 32'd32, "LOCK_WINDOW back to its reset value");
     expect_read(15'h0000, 32'h5641_3831, "ID after a reset in mid-frame");
 
@@ -743,17 +706,17 @@ module tb_regs;
         #(3 * REG_T + 1) reg_rst = 1'b0;
         begin
           #((3 + offset) * 20 + 5);
-          spi_frame(1'b1, 15'h0000, 1);
+          spi_transfer(1'b1, 15'h0000, 1);
         end
       join
-      $display("frame %0d cycles after the reset: status %02h", offset, rx_status);
+      $display("frame %0d cycles after the reset: status %02h", offset, spi_status);
       // spi_cs_n must be seen high at the first edge after the reset ends
       if (offset >= 1)
-        check(rx_status == 8'hA5 && rx_words[0] == 32'h5641_3831,
-              $sformatf("frame %0d cycles after reset: %02h %08h", offset, rx_status, rx_words[0]));
+        check(spi_status == 8'hA5 && spi_in[0] == 32'h5641_3831,
+              $sformatf("frame %0d cycles after reset: %02h %08h", offset, spi_status, spi_in[0]));
       else
-        check(rx_status == 8'h00 && rx_words[0] == 0,
-              $sformatf("frame %0d cycles after reset ignored: %02h %08h", offset, rx_status, rx_words[0]));
+        check(spi_status == 8'h00 && spi_in[0] == 0,
+              $sformatf("frame %0d cycles after reset ignored: %02h %08h", offset, spi_status, spi_in[0]));
     end
     check(miso_in_reset == 0, "MISO low during every reset");
     reg_cycles(40);
@@ -762,7 +725,7 @@ module tb_regs;
 
     // T15 fill the log past overflow, then pop everything
     $display("%0t T15", $time);
-    reg_write(15'h0011, 32'h3);
+    write_word(15'h0011, 32'h3);
     event_pushes[0] = 520;
     event_base[0]   = 32'h1000;
     wait (event_pushes[0] == 0);
@@ -786,16 +749,16 @@ module tb_regs;
       check(order_errors == 0, $sformatf("512 records popped in order, %0d errors", order_errors));
     end
     expect_read(15'h0018, 32'd0, "log empty after popping");
-    reg_write(15'h0010, 32'h2);
+    write_word(15'h0010, 32'h2);
     expect_read(15'h0010, 32'h0, "overflow interrupt cleared");
-    reg_write(15'h0011, 32'h0);
+    write_word(15'h0011, 32'h0);
 
     // T16 a frame cut inside the POP word leaves the record in the log
     $display("%0t T16", $time);
     event_pushes[2] = 1;
     event_base[2]   = 32'h55;
     reg_cycles(60);
-    spi_frame(1'b1, 15'h001A, 1, 24 + 20);
+    spi_transfer(1'b1, 15'h001A, 1, 24 + 20);
     expect_read(15'h0018, 32'd1, "record kept after a cut POP");
     pop_record(rec, rec_valid, status);
     check(rec_valid && rec_source(rec) == 10 && rec[31:0] == 32'h55, "record popped after the cut");
