@@ -2,7 +2,8 @@
 
 BUILD ?= build
 SPEED ?= 8
-SEED ?= 1
+# the committed seed; seed 1's router did not converge on the RTL of b4ecab1
+SEED ?= 2
 LPF ?= constraints/vashon.lpf
 PNR ?= $(BUILD)/pnr
 DESIGN ?= $(PNR)/placed_seed$(SEED).json

@@ -2,7 +2,8 @@
 
 BUILD ?= build
 SPEED ?= 8
-SEED ?= 1
+# the committed seed; seed 1's router did not converge on the RTL of b4ecab1
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 PLACER ?= heap
 

@@ -46,47 +46,45 @@ Outside CI:
 | `make pack` | the bitstream from the committed seed |
 | `make ooc UNIT=name OOC_FREQ=mhz` | one unit placed and routed alone |
 | `make coverage` | RTL line coverage of the top-level scenarios |
-| `make full-runs` | the long scenarios at full XGA size, side by side (about 95 min) |
+| `make full-runs` | the long scenarios at full XGA size, side by side (about 100 min) |
 | `make floorplan` | the floorplan and routed pin-delay tables of a routed seed |
 | `make netlist-smoke` | scenario crc_a on the synthesized netlist, zero-delay (about 30 min) |
 | `make release` | every result of a release from a clean checkout |
 
 ## Status
 
-The figures below come from the RTL of commit df9ab6d unless a row names
-another commit. Each row names its run record in runs/. The one later RTL
-change folds the frame lock's per-frame settling flag into its frame_good
-flag, which it only ever appeared beside, with the same behaviour. That
-change was checked with lint, the display unit testbenches and the short
-suite (32 of 33, holdover listed, the same figures), and was not placed and
-routed or run at full size.
+The figures below come from the RTL of commit b4ecab1 unless a row names
+another commit. Each row names its run record in runs/. The committed seed is
+now seed 2, because seed 1's router had not converged on this RTL when the
+release runs were recorded.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 43,926 LUT4 (52.5%), 29,511 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O | runs/2026-12-26-release-df9ab6d.md |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds, 1 committed | seed 1: worst link clock 131.6 MHz (106.25), pixel clocks 85.7 and 88.5 MHz (65), register clock 80.0 MHz (50); worst of the four seeds: link 120.6, pixel 84.5, register 71.5 MHz | runs/2026-12-26-release-df9ab6d.md |
-| Clock crossings bounded in the routed delays | met on seeds 1 and 2 | 4,172 crossings listed and within their bounds; nextpnr and the SDF agree within 10 ps on all 36 clock pairs | runs/2026-12-26-release-df9ab6d.md |
-| Synchronizer flops in one tile, MTBF bounded | met | every one of the 324 chains in one tile after the pre-route join on every seed | runs/2026-12-26-release-df9ab6d.md, runs/2026-12-26-sync-placement.md |
-| Bitstream | packs | ecppack on seed 1 | runs/2026-12-26-release-df9ab6d.md |
-| Timing at speed grade 7 | met on seed 1, missed on seed 2 | seed 1: worst link clock 114.7 MHz (106.25), pixel 77.9 MHz (65), register 65.6 MHz (50); seed 2: link clock 4 at 103.0 MHz | runs/2026-12-26-release-df9ab6d.md |
-| Units alone, out of context, speed grade 8 | met | link path 191.6 MHz against 141 (seed 1, commit 7537273); register domain 82 to 91 MHz against 67 (seeds 1 to 3, commit 93bb499); frame lock 95.9 MHz against 87 | runs/2026-12-26-release-df9ab6d.md |
-| Top-level scenarios, short frames | 32 of 33 pass, each seen to fail under --break when it was written | holdover is a known miss (no whole LOCKED frame before the loss on its -300 ppm display) | make scenarios |
-| Unit testbenches | pass | 7 of 7, including the header checks (SEQ_ID cases 64 to 67), record limits and skew snapshot | make unit |
-| Full XGA runs | xga_steady passes on 5be743f and df9ab6d; xga_disturbed meets both pass conditions on 5be743f and df9ab6d and fails only its held-length check (drifting sources) | xga_steady: every display LOCKED from frame 4, exact at 6 T within -1.2 to +2.9 pixel clocks, occupancy 69.2%, 60.004 Hz; xga_disturbed: latency spread 3.0 to 5.0 pixel clocks, 1,001 records, 889 failed-line records | runs/2026-12-26-full-xga.md |
-| Short lines at the XGA line count (tall_lock) and 400-line bitmap (bitmap_tall) | pass on commit 5be743f | tall_lock 558 s, bitmap_tall 694 s | runs/2026-12-26-full-xga.md |
-| Smoke test on the synthesized netlist, zero-delay | pass | crc_a, 1,217 s of simulation after a 1,286 s build | runs/2026-12-26-release-df9ab6d.md |
+| All eight links and four displays at full width | built | 45,437 LUT4 (54.3%), 29,667 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O | runs/2026-12-26-release-b4ecab1.md |
+| Timing at speed grade 8, every clock, setup and hold | met on seeds 2, 3 and 4, 2 committed; seed 1 did not finish routing | seed 2: worst link clock 126.1 MHz (106.25), pixel clocks 89.5 and 91.7 MHz (65), register clock 80.5 MHz (50); worst of the three seeds: link 125.7, pixel 89.5, register 75.7 MHz | runs/2026-12-26-release-b4ecab1.md |
+| Clock crossings bounded in the routed delays | met on seed 2 | 4,172 crossings listed and within their bounds; nextpnr and the SDF agree within 10 ps on all 36 clock pairs | runs/2026-12-26-release-b4ecab1.md |
+| Synchronizer flops in one tile, MTBF bounded | met | every one of the 324 chains in one tile after the pre-route join on every seed | runs/2026-12-26-release-b4ecab1.md, runs/2026-12-26-sync-placement.md |
+| Bitstream | packs | ecppack on seed 2 | runs/2026-12-26-release-b4ecab1.md |
+| Timing at speed grade 7 | met on seeds 2, 3 and 4, missed on seed 1 | seed 2: worst link clock 111.1 MHz (106.25), pixel 79.7 MHz (65), register 69.5 MHz (50); seed 1: link clock 0 at 98.5 MHz | runs/2026-12-26-release-b4ecab1.md |
+| Units alone, out of context, speed grade 8 | met | link path 191.6 MHz against 141 (seed 1, commit 7537273); register domain 82 to 91 MHz against 67 (seeds 1 to 3, commit 93bb499); frame lock 99.4 MHz against 87 (87.4 MHz at speed grade 7) | runs/2026-12-26-frame-lock-moves.md |
+| Top-level scenarios, short frames | 33 of 33 pass, each seen to fail under --break when it was written | none on the known-miss list | make scenarios |
+| Unit testbenches | pass | 7 of 7; the frame lock alone runs 137 checks, among them the handover, move-limit, remainder and holdover cases | make unit |
+| Full XGA runs | xga_steady passes; xga_disturbed meets both pass conditions and fails one held-length check (display 2, steady source) | xga_steady: every display LOCKED from frame 4, exact at 6 T within -1.2 to +2.8 pixel clocks, occupancy 69.2%, 60.004 Hz; xga_disturbed: held frame of display 2 2.9 pixel clocks long against 2, the drifting displays 0 and 1 now within it, 1,049 records, 937 failed-line records | runs/2026-12-26-full-xga.md |
+| Short lines at the XGA line count (tall_lock) and 400-line bitmap (bitmap_tall) | pass | tall_lock 547 s, bitmap_tall 652 s | runs/2026-12-26-full-xga.md |
+| Smoke test on the synthesized netlist, zero-delay | pass | crc_a, 736 s of simulation after a 1,297 s build | runs/2026-12-26-release-b4ecab1.md |
 | Slot-protocol models | pass, protocol unchanged since | 24.0 M states in 121 s, 8,281 states in 0.08 s | runs/2026-12-25-slot-models.md |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
-| Four-state start-up run (Icarus) | pass, short run in CI and full-length run | full run: 180 checks over 1.4 ms in 1,422 s; short run 172 checks | runs/2026-12-26-release-df9ab6d.md, CI |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.1%, 1,979 of 2,017 lines, 32 scenarios | runs/2026-12-26-release-df9ab6d.md |
+| Four-state start-up run (Icarus) | pass, short run in CI and full-length run | full run: 180 checks over 1.4 ms in 952 s | runs/2026-12-26-release-b4ecab1.md, CI |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.1%, 2,003 of 2,042 lines, 33 scenarios | runs/2026-12-26-release-b4ecab1.md |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 18 min 20 s at commit df9ab6d on a loaded machine, "220 passed, 1 failed", the 1 being the listed known miss holdover | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 20 min 34 s at commit e2e807f on a loaded machine, "221 passed, 0 failed" | .ci/run |
 
-The customer's LUT figures are estimates. The image uses 43,926 LUT4 on the
-routed seed 1, under the 47,900 of the estimate overall, with some units above
+The customer's LUT figures are estimates. The image uses 45,437 LUT4 on the
+routed seed 2, under the 47,900 of the estimate overall, with some units above
 theirs: the frame lock took about 2,430 LUT4 alone before the settling work
-(estimate 1,100), the selector about 1,700 (1,200) and the register domain
-about 5,270 (1,500, mostly the 32-bit read multiplexer over the counter and
+(estimate 1,100), and the fixes of b4ecab1 added about 380 LUT4 to each of
+the four, the selector about 1,700 (1,200) and the register domain about
+5,270 (1,500, mostly the 32-bit read multiplexer over the counter and
 snapshot bits). The link units stay under their estimates.
 
 ## Known issues
@@ -94,45 +92,49 @@ snapshot bits). The link units stay under their estimates.
 Each item stands with its reason. Items marked "not built" or "not run" are
 open work.
 
-1. **holdover scenario: no whole LOCKED frame before the loss.** Display 1
-   (sources at -300 ppm) reaches LOCKED at the start of frame 6, once its
-   loop error has stayed within 4 pixel clocks of zero for two short frames.
-   Both copies go in frame 8, so the polls see no whole LOCKED frame before
-   HOLDOVER, and the held length has nothing to be judged against. The
-   latency spread of the scenario, its former miss, is now 5.4 and 3.0 pixel
-   clocks on the displays at +300 and -300 ppm. Listed in
-   tests/known_misses.txt (runs/2026-12-26-frame-lock-settling.md).
-2. **xga_disturbed fails its held-length check under drifting sources.**
-   With sources drifting by 1 ppm per ms, the testbench compares each
-   HOLDOVER frame with the mean of the last four locked frames, which span
-   about 70 pixel clocks of drift. The held frames of displays 0 and 1 lie
-   26 to 34 pixel clocks from that mean and 6 to 7 from the last locked
-   frame, because the proportional part of the loop carries part of the rate
-   ramp in LOCKED and is dropped in HOLDOVER. The specification's rule that
-   frames keep their locked length within 2 pixel clocks is not defined for
-   drifting sources. Both pass conditions held and every lock expectation
-   was met (runs/2026-12-26-full-xga.md).
+1. **xga_disturbed fails one held-length check.** Display 2, whose source
+   is steady, held a frame of 1,083,266.9 pixel clocks against the source
+   frame of 1,083,264 at the loss, 2.9 pixel clocks where the specification
+   allows 2. The held line length is the integrator plus the mean
+   proportional part at the loss, and by our reading, which the run did not
+   trace, the integrator alone lies that far off the source rate at times
+   because of the detector's jitter. The drifting displays 0 and 1, which
+   failed the same check before, now pass it. Both pass conditions held
+   (runs/2026-12-26-full-xga.md).
+2. **Holdover from SLEW while a step remains.** In SLEW the integrator runs
+   at four times KI and follows the small bias of an offset seeded from one
+   integer sample, so a loss of both copies before the slew's last step holds
+   the rate learnt so far. A frame-lock simulation at 300 ppm held frames
+   3 pixel clocks long after a loss 100 lines into such a slew, against the
+   2 pixel clocks of the specification for a settled loop
+   (runs/2026-12-26-frame-lock-moves.md).
 3. **A reference move can still show one or two lines at the old phase.**
    The exit from LOCKED on a reference move is decided in the clock after the
    first lag, and the state reads SLEW one clock later, so a line whose DE
-   rises in those two pixel clocks is still shown as video.
-4. **Frame-lock review findings FL-7 to FL-9 (design review).** A drop of the
-   reference before a returning copy's first lag keeps LOCKED at the old
-   phase for up to 20 lines. A reference move inside the lock window but
-   beyond half of it keeps LOCKED while the latency is outside +-16 pixel
-   clocks for about 35 lines. A one-clock remainder after an admission early
-   in SLEW delays LOCKED by a frame at 350 ppm. Each was shown on a bench of
-   the frame lock alone, which is not committed, and none is fixed.
+   rises in those two pixel clocks is still shown as video. After a handover
+   to a copy whose lag was never measured, a line whose DE rises before that
+   copy's first captured sample has left the phase detector is shown at the
+   old phase too. The frame-lock unit testbench saw one such line when the
+   copy's first record came before the drop of the reference.
+4. **Seed 1 does not route in reasonable time.** On the RTL of b4ecab1 the
+   router of seed 1 at speed grade 8 held about 80,000 arcs unrouted from
+   386 s to about 6,000 s and had about 37,000 left at 7,919 s, when the run
+   ended unfinished with the machine it ran on. The same seed routed in
+   3,035 s on df9ab6d. The cause was not traced; the static placer and
+   router2, which might avoid it, were not tried on this seed.
 5. **Limits of the SEQ_ID check.** A foreign container header that passes
    every check but SEQ_ID, sent between the two halves of a line, still
    abandons that line, because its SEQ_ID is known only after its header. Only
    the last good container header is remembered, so a line of an older count
    after a newer header is not checked, and a source that restarts with the
    last count and a new SEQ_ID loses one container.
-6. **Speed grade 7 is met on one seed of two.** On the RTL of df9ab6d,
-   seed 1 meets every clock and seed 2 misses link clock 4 (103.0 MHz against
-   106.25) on the path from the frame end through the record FIFO write of
-   the line store, 7.25 ns of it routing.
+6. **Speed grade 7 rests on placement.** On the RTL of b4ecab1, seeds 2, 3
+   and 4 meet every clock and seed 1 misses link clock 0 (98.5 MHz against
+   106.25): the placer put that link's 8b/10b decode ROM in the middle of the
+   die, and its unregistered output needs 5.05 ns plus 5.11 ns of routing. On
+   df9ab6d it was seed 2 that missed, on another link path. Registering the
+   ROM output, or keeping each link's RAMs near its pins, would remove the
+   dependence; neither was done.
 7. **Crossing check self-consistency.** On an earlier copy of this RTL, the
    crossing check of seed 1 listed and bounded every crossing but found
    nextpnr's worst reg_clk to pix_clk_r path 0.22 ns shorter than its own
