@@ -998,6 +998,17 @@ at about 0.5 and the natural frequency doubles, so the integrator learns the
 rate in about half the lines, and LOCKED goes back to the quieter gains with
 the rate already learnt.
 
+The detector counts the error in whole pixel clocks, but the panel's phase
+also holds the part of a clock that the trim owes: the trim of the current
+line and the remainder left in the trim accumulator. The loop and the filter
+take the error in eighths of a pixel clock, the whole clocks plus that owed
+part, so they see the panel's phase move smoothly rather than in steps of a
+clock. The gains above keep their meaning per pixel clock of error. Without
+the owed part, a source at a whole number of pixel clocks per line showed the
+loop a phase that moved only when a trim fell due, and the integrator hunted
+between two steps with a period of about 400 lines: the rate that HOLDOVER
+would hold then swung by up to 6 pixel clocks per XGA frame.
+
 In LOCKED the loop takes a sample only while the sample lies within the gate
 of 64 pixel clocks and the filtered error lies inside the lock window. An
 error beyond either means that the reference has moved, and the loop must not

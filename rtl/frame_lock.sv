@@ -25,7 +25,7 @@ module frame_lock #(
   parameter int SLEW_MARGIN   = 128,
   parameter int LOOP_GATE     = 64,
   parameter int KP            = 724,
-  parameter int KI            = 1000
+  parameter int KI            = 1000   // a multiple of 8
 ) (
   input  logic        clk, rst,
   input  logic [10:0] cfg_h_active, cfg_v_active,
@@ -152,6 +152,12 @@ module frame_lock #(
   // panel then counts the lines of the new frame from 0.
   logic resync, vs_owed;
 
+  // Trim of the current line plus the fraction still owed, in eighths of a pixel clock. The
+  // counters show only whole clocks, so without this part the detector would see the panel's
+  // phase in steps of a clock, and with a source at a whole line period the integrator would
+  // hunt between two steps and never hold the rate.
+  logic signed [5:0] phase_frac;
+
   // Reset starts on a blank line of one clock beyond the frame, so that line 0 is a whole line.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -163,6 +169,7 @@ module frame_lock #(
       skip       <= 1'b0;
       pending    <= '0;
       rate_accum <= '0;
+      phase_frac <= '0;
       resync     <= 1'b0;
       vs_owed    <= 1'b0;
     end else if (restart) begin
@@ -174,6 +181,7 @@ module frame_lock #(
       skip       <= 1'b0;
       pending    <= '0;
       rate_accum <= '0;
+      phase_frac <= '0;
       resync     <= 1'b1;
       vs_owed    <= restart_wraps;
     end else if (stall != 13'd0) begin
@@ -181,6 +189,7 @@ module frame_lock #(
       pending <= pending - 14'sd1;
     end else if (line_end) begin
       // trim of the next line
+      phase_frac <= 6'(rate_sum >>> 13);
       if (rate_sum >= 19'sd65536) begin
         pixel_last <= h_total;
         rate_accum <= 18'(rate_sum - 19'sd65536);
@@ -425,6 +434,7 @@ module frame_lock #(
   logic        saturate, saturate_low;
   logic        error_valid;
   logic signed [20:0] error;
+  logic signed [5:0]  frac_captured, error_frac;   // phase_frac at the capture, eighths
 
   logic [15:0] frame_distance;
   logic signed [14:0] line_distance;
@@ -462,6 +472,8 @@ module frame_lock #(
       saturate_low  <= 1'b0;
       error_valid   <= 1'b0;
       error         <= '0;
+      frac_captured <= '0;
+      error_frac    <= '0;
     end else begin
       error_valid <= 1'b0;
       if (capture) begin
@@ -474,6 +486,7 @@ module frame_lock #(
         constant_part <= 20'(pending) - 20'({1'b0, pixel}) + 20'(1 + SEL_DELAY + RECORD_DELAY) + 20'(lag_of_copy);
         saturate      <= frame_distance != 16'd0 && frame_distance != 16'd1 && frame_distance != 16'hFFFF;
         saturate_low  <= frame_distance[15];
+        frac_captured <= phase_frac;
       end else if (busy) begin
         if (take_step || restart || relearn) discard <= 1'b1;
         if (bit_count != 4'd0) begin
@@ -484,6 +497,7 @@ module frame_lock #(
         end else begin
           busy        <= 1'b0;
           error_valid <= !(discard || take_step || restart || relearn);
+          error_frac  <= frac_captured;
           if (saturate)
             error <= saturate_low ? -E_MAX : E_MAX;
           else if (total[27:20] != {8{total[27]}})
@@ -496,17 +510,19 @@ module frame_lock #(
 
   // ---------------------------------------------------------------------------
   // loop filter
+  // The loop and the filter take the error in eighths of a pixel clock, the whole clocks of the
+  // detector plus the owed fraction of the panel's phase.
 
   logic signed [20:0] filtered;     // error seen by the lock decisions
   logic signed [23:0] filtered_fine; // the same in eighths of a pixel clock
-  logic signed [21:0] loop_error;
+  logic signed [24:0] loop_error;
   logic signed [24:0] filter_error;
   logic signed [17:0] loop_in, filter_in;
   logic               gate_ok;
-  localparam logic signed [21:0] GATE = 22'(LOOP_GATE);
+  localparam logic signed [24:0] GATE = 25'(LOOP_GATE * 8);
   localparam logic signed [24:0] GATE_FINE = 25'(LOOP_GATE * 8);
-  assign loop_error   = 22'(error) - 22'(offset);
-  assign filter_error = (25'(error) <<< 3) - 25'(filtered_fine);
+  assign loop_error   = (25'(error) <<< 3) + 25'(error_frac) - (25'(offset) <<< 3);
+  assign filter_error = (25'(error) <<< 3) + 25'(error_frac) - 25'(filtered_fine);
   assign gate_ok      = loop_error <= GATE && loop_error >= -GATE;
 
   always_comb begin
@@ -544,7 +560,9 @@ module frame_lock #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic               mult_valid, mult_gate_ok, product_valid, product_gate_ok;
   localparam logic signed [17:0] KP_WORD = 18'(KP);
-  localparam logic signed [17:0] KI_WORD = 18'(KI);
+  // the loop input is in eighths, so KI is taken as KI / 8 and the proportional product
+  // shifted by three
+  localparam logic signed [17:0] KI_WORD = 18'(KI / 8);
 
   always_ff @(posedge clk) begin
     mult_in   <= sample_loop_in;
@@ -564,7 +582,7 @@ module frame_lock #(
   logic signed [25:0] i_term;
   logic signed [20:0] p_term;
   assign i_term       = state == SLEW ? 26'(i_product) <<< 2 : 26'(i_product);
-  assign p_term       = state == SLEW ? 21'(p_product) <<< 1 : 21'(p_product);
+  assign p_term       = state == SLEW ? 21'(p_product >>> 2) : 21'(p_product >>> 3);
   assign integral_sum = 26'(integral) + i_term;
 
   // While a slew step remains the proportional part is limited to a sixteenth of a pixel clock

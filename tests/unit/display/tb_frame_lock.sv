@@ -459,6 +459,7 @@ module tb_frame_lock;
     '{0.0, 8, 100, 50}               // loss with the step still due
   };
 
+  int nominal_losses [2] = '{3500, 3900};
   int bias_cases [2] = '{16, 12};
   longint a_last;
   int     first_lag;
@@ -769,6 +770,34 @@ module tb_frame_lock;
               $sformatf("%s: held frame %0d lasts %0d clocks against %0.1f", what, frame, frame_length, source_frame));
         $display("%s: held frame %0d lasts %0d clocks, source frame %0.1f", what, frame, frame_length, source_frame);
       end
+    end
+
+    // holdover from a source at exactly the nominal line period, whose records all fall at one
+    // phase of the pixel clock, with the loss 3,500 and 3,900 lines after LOCKED. A detector that
+    // saw the panel's phase only in whole clocks let the integrator hunt between two steps from
+    // about 3,400 lines on, and held frames up to 5 clocks off.
+    foreach (nominal_losses[k]) begin
+      automatic string what = $sformatf("holdover at the nominal rate, loss %0d lines after LOCKED",
+                                        nominal_losses[k]);
+      reset_all(0.0);
+      reference = 0;
+      anchor = 0;
+      skew[1] = 2.0 * H_TOTAL;
+      admit(0, 0.0);
+      wait_state(SLEW, 2, took);
+      repeat (300) @(negedge clk);
+      admit(1, 2.0 * H_TOTAL);
+      wait_state(LOCKED, 6, took);
+      check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+      // the monitor counts the change into LOCKED at the same edge
+      @(negedge clk);
+      changes_before = state_changes;
+      repeat (nominal_losses[k] * H_TOTAL - 1) @(negedge clk);
+      check(lock_state == LOCKED && state_changes == changes_before,
+            $sformatf("%s: LOCKED throughout (%0d state changes)", what, state_changes - changes_before));
+      @(negedge clk);
+      admitted = '0;
+      check_holdover(2, what);
     end
 
     // holdover just after a small move of the reference. B admitted at source line 740 has
