@@ -1009,6 +1009,15 @@ loop a phase that moved only when a trim fell due, and the integrator hunted
 between two steps with a period of about 400 lines: the rate that HOLDOVER
 would hold then swung by up to 6 pixel clocks per XGA frame.
 
+After a frame in which the loop, in SLEW or LOCKED, took no sample on more
+than half of the active lines, SLEW runs for the next frame at the integral
+gain of LOCKED. When both copies lose the same long run of lines in every
+frame, the fast integrator of SLEW learns from the short run of samples a
+rate that it then carries across the long run without them. With samples on
+a quarter of each frame it overshot by several pixel clocks per frame, and
+the display never settled. At the gain of LOCKED the integrator's share
+across such a gap stays below the error that caused it.
+
 In LOCKED the loop takes a sample only while the sample lies within the gate
 of 64 pixel clocks and the filtered error lies inside the lock window. An
 error beyond either means that the reference has moved, and the loop must not

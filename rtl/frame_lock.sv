@@ -579,9 +579,14 @@ module frame_lock #(
   // SLEW runs at twice the proportional and four times the integral gain, with the same
   // damping, so that the integrator learns a source rate of 300 ppm in about a hundred lines
   // instead of several hundred. LOCKED goes back to the quieter gains with the rate learnt.
+  // After a frame in which the loop took no sample on more than half the active lines, SLEW runs
+  // at the integral gain of LOCKED for the next frame. The fast integrator, fed by a short run of samples,
+  // learns a rate that it then carries across the long run without them, and with a quarter of
+  // the lines sampled it overshot by several pixel clocks each frame and never settled.
+  logic        sparse;
   logic signed [25:0] i_term;
   logic signed [20:0] p_term;
-  assign i_term       = state == SLEW ? 26'(i_product) <<< 2 : 26'(i_product);
+  assign i_term       = state == SLEW && !sparse ? 26'(i_product) <<< 2 : 26'(i_product);
   assign p_term       = state == SLEW ? 21'(p_product >>> 2) : 21'(p_product >>> 3);
   assign integral_sum = 26'(integral) + i_term;
 
@@ -744,6 +749,9 @@ module frame_lock #(
   // HOLDOVER adds it into the integrator, because with a drifting source the loop carries a
   // steady share of the rate in the proportional part.
   logic               p_fresh, p_settled, fold;
+  logic [9:0]         lines_unsampled;
+  logic               line_active;
+  assign line_active = {2'b0, line} < v_active;
   assign p_settled = filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR)
                      && filtered[20:9] == {12{filtered[20]}};
   logic signed [29:0] p_mean;
@@ -774,6 +782,8 @@ module frame_lock #(
       remainder_small <= 1'b0;
       p_beyond        <= 1'b0;
       p_fresh         <= 1'b0;
+      sparse          <= 1'b0;
+      lines_unsampled <= '0;
       fold            <= 1'b0;
       p_mean          <= '0;
       frame_good      <= 1'b0;
@@ -875,6 +885,14 @@ module frame_lock #(
       settled        <= settled_now;
       if (settle_capture) settle_start <= filtered_low;
 
+      // active lines of this frame in which the loop, running, took no sample
+      if (frame_end) begin
+        sparse          <= lines_unsampled > cfg_v_active[10:1];
+        lines_unsampled <= '0;
+      end else if (line_end && !p_fresh && line_active && (state == SLEW || state == LOCKED)
+                   && lines_unsampled != '1) begin
+        lines_unsampled <= lines_unsampled + 10'd1;
+      end
       if (adjust_point)                                                  p_beyond <= 1'b0;
       else if (line_end && state == SLEW && offset == 21'sd0 && p_over) p_beyond <= 1'b1;
     end
