@@ -434,7 +434,8 @@ module frame_lock #(
   logic        saturate, saturate_low;
   logic        error_valid;
   logic signed [20:0] error;
-  logic signed [5:0]  frac_captured, error_frac;   // phase_frac at the capture, eighths
+  logic signed [5:0]  frac_captured;               // phase_frac at the capture, eighths
+  logic signed [24:0] constant_fine, error_fine;    // in eighths, with the owed part
 
   logic [15:0] frame_distance;
   logic signed [14:0] line_distance;
@@ -473,7 +474,8 @@ module frame_lock #(
       error_valid   <= 1'b0;
       error         <= '0;
       frac_captured <= '0;
-      error_frac    <= '0;
+      constant_fine <= '0;
+      error_fine    <= '0;
     end else begin
       error_valid <= 1'b0;
       if (capture) begin
@@ -489,6 +491,9 @@ module frame_lock #(
         frac_captured <= phase_frac;
       end else if (busy) begin
         if (take_step || restart || relearn) discard <= 1'b1;
+        // the owed part joins the constant while the multiplier runs, so the result needs
+        // one adder as before
+        constant_fine <= (25'(constant_part) <<< 3) + 25'(frac_captured);
         if (bit_count != 4'd0) begin
           if (multiplier[0]) product <= product + multiplicand;
           multiplicand <= multiplicand <<< 1;
@@ -497,13 +502,17 @@ module frame_lock #(
         end else begin
           busy        <= 1'b0;
           error_valid <= !(discard || take_step || restart || relearn);
-          error_frac  <= frac_captured;
-          if (saturate)
-            error <= saturate_low ? -E_MAX : E_MAX;
-          else if (total[27:20] != {8{total[27]}})
-            error <= total[27] ? -E_MAX : E_MAX;
-          else
-            error <= 21'(total);
+          if (saturate) begin
+            error      <= saturate_low ? -E_MAX : E_MAX;
+            error_fine <= saturate_low ? -(25'(E_MAX) <<< 3) : 25'(E_MAX) <<< 3;
+          end else if (total[27:20] != {8{total[27]}}) begin
+            error      <= total[27] ? -E_MAX : E_MAX;
+            error_fine <= total[27] ? -(25'(E_MAX) <<< 3) : 25'(E_MAX) <<< 3;
+          end else begin
+            error      <= 21'(total);
+            // wraps to the same 25 bits as the whole-clock total does to 21
+            error_fine <= 25'(product <<< 3) + constant_fine;
+          end
         end
       end
     end
@@ -521,8 +530,8 @@ module frame_lock #(
   logic               gate_ok;
   localparam logic signed [24:0] GATE = 25'(LOOP_GATE * 8);
   localparam logic signed [24:0] GATE_FINE = 25'(LOOP_GATE * 8);
-  assign loop_error   = (25'(error) <<< 3) + 25'(error_frac) - (25'(offset) <<< 3);
-  assign filter_error = (25'(error) <<< 3) + 25'(error_frac) - 25'(filtered_fine);
+  assign loop_error   = error_fine - (25'(offset) <<< 3);
+  assign filter_error = error_fine - 25'(filtered_fine);
   assign gate_ok      = loop_error <= GATE && loop_error >= -GATE;
 
   always_comb begin
