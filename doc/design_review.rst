@@ -10,8 +10,9 @@ SR findings from a later reading of the fixed plan against the same kind of
 cases. The plan was changed as given in the fix column, and no requirement was
 eased. The FL findings are faults that the full-size runs and the settling work
 showed, FL-7 to FL-10 from a review of the frame-lock changes that followed,
-FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11, and FL-17 from
-the long run after them. The AR findings come from the same kind of review
+FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11, FL-17 from
+the long run after them, and FL-18 from the long runs of the fix of FL-17.
+The AR findings come from the same kind of review
 of the changes that added the header checks, the skew statistics and the
 link record limits.
 
@@ -368,8 +369,7 @@ committed with this table and the place-and-route runs recorded under runs/.
        testbench now takes from its source model.
      - long run xga_disturbed, unit testbench of the frame lock, drifting
        holdover case (5 to 6 pixel clocks long on the previous RTL)
-     - passed on the unit testbench and on the drifting displays of
-       xga_disturbed, see FL-17 for its steady display
+     - passed
    * - FL-12
      - major
      - The first mean of the proportional part was cleared only at a
@@ -436,9 +436,27 @@ committed with this table and the place-and-route runs recorded under runs/.
        1,083,266.9 pixel clocks against the source frame of 1,083,264, 2.9
        pixel clocks where the specification allows 2. The drifting
        displays passed the same check.
-     - Not fixed. The held rate is the integrator plus the mean
-       proportional part at the loss, and the integrator wanders with the
-       detector's jitter. A steadier estimate needs a longer average of the
-       loop's rate together with an estimate of the source's drift.
-     - long run xga_disturbed
-     - open, in the known issues
+     - A trace of the run showed the integrator hunting between two clock
+       steps with a period of about 400 lines from frame 3 on: the detector
+       saw the panel's phase only in whole clocks, and at a whole-clock line
+       period it moved only when a trim fell due. The loop now takes the
+       error in eighths of a pixel clock, with the trim's owed part of a
+       clock added.
+     - frame-lock unit testbench, holdover at the nominal rate (held frames
+       6 and -4 pixel clocks off on the previous RTL); long run
+       xga_disturbed
+     - fixed
+   * - FL-18
+     - major
+     - Long run bitmap_tall on the first fix of FL-17. Both copies of
+       display 3 fail every line from 95 on in frames 11 to 15, after
+       HOLDOVER. The SLEW integrator, at four times KI, learnt a rate from
+       the 95 sampled lines of each frame and carried it across the 309
+       without samples, several pixel clocks off each frame, and the display
+       never settled. The RTL before had locked there on one frame of the
+       same oscillation.
+     - After a frame in which the loop took no sample on more than half of
+       the active lines, SLEW runs at the integral gain of LOCKED for the
+       next frame.
+     - long run bitmap_tall
+     - fixed

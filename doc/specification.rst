@@ -1015,8 +1015,9 @@ gain of LOCKED. When both copies lose the same long run of lines in every
 frame, the fast integrator of SLEW learns from the short run of samples a
 rate that it then carries across the long run without them. With samples on
 a quarter of each frame it overshot by several pixel clocks per frame, and
-the display never settled. At the gain of LOCKED the integrator's share
-across such a gap stays below the error that caused it.
+the display never settled. By our estimate the drift carried across such a
+gap is then about 0.8 times the error that caused it, against 3.4 times at
+the gain of SLEW.
 
 In LOCKED the loop takes a sample only while the sample lies within the gate
 of 64 pixel clocks and the filtered error lies inside the lock window. An
@@ -1226,6 +1227,14 @@ slew's integrator, at four times KI, follows the small bias of the seeded
 offset, and a loss then holds the rate as learnt so far. A frame-lock
 simulation at 300 ppm held frames 3 pixel clocks long after a loss 100 lines
 into such a slew.
+
+The detector still counts the source's arrival in whole pixel clocks. A
+source a fraction of a ppm off nominal moves its records across a pixel-clock
+edge once in some thousands of lines, and the loop answers each such step
+like a small phase step. The link receivers' own quantization spreads these
+steps in every case simulated, but a frame-lock simulation without it, at
+0.3 ppm, swung the rate that HOLDOVER would hold by up to 4.2 pixel clocks
+per XGA frame for a few hundred lines after each step.
 
 Resets
 ======

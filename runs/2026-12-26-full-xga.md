@@ -3,6 +3,61 @@
 `make full-runs` runs the scenarios of tests/cases/long side by side, each in
 its own build folder.
 
+## Runs on commits 40396ba and 1823388
+
+40396ba gives the frame lock's loop the part of a clock that the trim owes,
+and 1823388 slows the SLEW integrator after a frame with more than half of its
+lines unsampled (runs/2026-12-26-held-rate-hunting.md). 1103af5, the commit
+after them, moves one adder and leaves the behaviour unchanged (identical
+logs of the frame-lock bench and of all 33 short scenarios), so these runs
+were not repeated on it.
+
+| Run | Commit | Result | Wall time |
+| --- | --- | --- | --- |
+| xga_steady | 40396ba | pass | 1,744 s |
+| xga_disturbed | 40396ba | pass | 4,578 s |
+| bitmap_tall | 40396ba | fail, display 3 not LOCKED at the end | 489 s |
+| tall_lock | 40396ba | pass | 453 s |
+| xga_steady | 1823388 | pass | 2,148 s |
+| xga_disturbed | 1823388 | pass | 5,487 s |
+| bitmap_tall | 1823388 | pass | 618 s |
+| tall_lock | 1823388 | pass | 553 s |
+
+Both long XGA runs pass on 1823388 with both pass conditions and every lock,
+state, event and held-length expectation met. Their figures equal those of
+40396ba line for line, because no frame of these two runs leaves more than
+half of its lines unsampled. The runs shared the machine with place and
+route, so their wall times are longer than on b4ecab1's machine.
+
+xga_steady: every display LOCKED at 76.9 ms, latency -0.2 to +2.1 pixel
+clocks, spread 1.2 to 1.5 (2.2 to 3.1 on b4ecab1), occupancy 69.2% on every
+link, every locked frame 1,083,263.9 pixel clocks, 60.004 Hz, 324 records.
+
+xga_disturbed, twelve frames or more after lock with CRC errors on either
+copy and on both, dropped frames, a stopped link clock with its return,
+both copies lost with HOLDOVER and reacquisition, and skews up to 4 lines:
+
+    display 0: 7773 video lines at latency, 3936 fail lines logged, latency -0.3 to 6.1 (mean 2.03) pixel clocks, first LOCKED at 93573500000000
+    display 1: 7778 video lines at latency, 3936 fail lines logged, latency -4.0 to 0.7 (mean -1.37) pixel clocks, first LOCKED at 93521000000000
+    display 2: 9308 video lines at latency, 2400 fail lines logged, latency 0.1 to 3.5 (mean 1.29) pixel clocks, first LOCKED at 76934700000000
+    display 3: 8542 video lines at latency, 3168 fail lines logged, latency -3.3 to 0.3 (mean -1.40) pixel clocks, first LOCKED at 93544000000000
+    event records: 1001 (sync lost 8, sync 20, admitted 20, out 12, clock stop 4, release 12, lock 20, failed lines 889, copy changes 16, torn 0)
+    link 0: occupancy 69.2% of 33255690 link words while the video ran
+    display 0: latency spread 6.4 pixel clocks over 7773 locked lines
+    display 1: latency spread 4.8 pixel clocks over 7778 locked lines
+    display 2: 10 locked frames of 1083262.9 to 1083264.9 pixel clocks, 60.004 Hz (source 60.004 Hz)
+    display 2: latency spread 3.4 pixel clocks over 9308 locked lines
+    display 3: latency spread 3.6 pixel clocks over 8542 locked lines
+    display 0: phase moved by at most 146.7 pixel clocks per frame over 14 frames, 4 in SLEW
+
+The held frames of all four displays, display 2 among them, lie within 2
+pixel clocks of the source frame at the loss. The phase moves of up to 147
+pixel clocks per frame are the slews of the drifting displays 0 and 1, within
+the line per frame that the requirements allow. The latency spreads of 4.8
+and 6.4 pixel clocks on those displays lie within the lock tolerance of 16;
+by our reading, not traced, they come from the drift of 1 ppm per ms, which
+the loop follows with a steady error of a few pixel clocks.
+
 ## Runs on commit b4ecab1
 
 | Run | Result | Wall time |
@@ -49,6 +104,11 @@ held frame lay within 2 pixel clocks of about 1,083,264 there too. No fix
 was made in this run. A held rate with less noise needs a longer average of
 the loop's rate, which lags a drifting source, or an estimate of the drift
 alongside it.
+
+A trace of a later run of the same RTL showed a different cause: the
+integrator hunted between two clock steps with a period of about 400 lines,
+because the detector saw the panel's phase only in whole clocks
+(runs/2026-12-26-held-rate-hunting.md).
 
 ## Runs on the RTL after the settling work
 
