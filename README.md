@@ -164,3 +164,15 @@ open work.
     and the rule's margin (the drift carried across the gap at about 0.8
     times the error that caused it) is an estimate, not a measurement
     (runs/2026-12-26-held-rate-hunting.md).
+13. **The lag filter is biased low.** The lag of the later copy is filtered
+    as lag += (measurement - lag) >>> 3, and the shift rounds towards minus
+    infinity, so any measurement below the filter lowers it by a clock while
+    one above raises it only when 8 or more clocks higher. The filter
+    therefore settles near the lowest measurements: in the trace of
+    xga_disturbed on b4ecab1 it moved from 2,689 to 2,686 within a frame of
+    a relearn, where the copies lay 2,688 pixel clocks apart. The later
+    copy's phase samples carry that bias, so the latency against the earlier
+    copy is off by about half of it with both copies present and by all of
+    it with the later copy alone, a few pixel clocks within the tolerance of
+    16. Found by reading the trace; no check fails on it and it is not fixed
+    (runs/2026-12-26-held-rate-hunting.md).

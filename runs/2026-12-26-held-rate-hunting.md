@@ -39,6 +39,12 @@ stopped link clock), 5.4 and 6.6 on the drifting displays 0 and 1, and 2.5 on
 display 3 (250 ppm, its records falling at a moving phase of the pixel
 clock). The run's lock expectations held on all four displays.
 
+The same trace showed the lag filter of the later copy walking from 2,689
+to 2,686 pixel clocks within a frame of the relearn in frame 8, where the two
+copies of display 2 lie 2,688 apart (a steady source, two lines of skew). The
+filter's shift rounds towards minus infinity, so it settles near the lowest
+measurements; this is listed in the README's known issues and not fixed.
+
 ## Frame-lock experiments
 
 A modified copy of the frame-lock unit testbench (not committed) locked on A
