@@ -120,10 +120,10 @@ open work.
    copy's first record came before the drop of the reference.
 4. **Seed 1 routes slowly.** On 1103af5 the router of seed 1 at speed
    grade 8 held about 110,000 arcs unrouted for several minutes and finished
-   in 2,067 s, about five times as long as the other seeds; on b4ecab1 it was still routing
-   after 7,919 s when its run ended with the machine it ran on. The cause
-   was not traced; the static placer and router2 were not tried on it. The
-   committed seed is seed 2.
+   in 2,067 s, about five times as long as the other seeds; on b4ecab1 it
+   was still routing after 7,919 s when its run ended with the machine it
+   ran on. The cause was not traced; the static placer and router2 were not
+   tried on it. The committed seed is seed 2.
 5. **Limits of the SEQ_ID check.** A foreign container header that passes
    every check but SEQ_ID, sent between the two halves of a line, still
    abandons that line, because its SEQ_ID is known only after its header. Only
