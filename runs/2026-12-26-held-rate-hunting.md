@@ -20,8 +20,8 @@ pixel clocks per line. The held estimate (integrator plus mean
 proportional part) against the source rate, every 50 lines while LOCKED,
 swung between -3.4 and +3.8 pixel clocks per frame with a period of about
 400 lines already in frames 3 to 5, before any fault of the scenario. The
-phase samples in those stretches alternate between two patterns whose means
-differ by one pixel clock, for about 190 lines each:
+phase samples alternate between two patterns whose means differ by one pixel
+clock, for about 190 lines each, for example in frame 10:
 
     frame 10, lines 0-174:   0 -2 0 -2 0 -1 ...   mean -0.5
     frame 10, lines 175-374: 1 -1 1 -1 1  1 ...   mean +0.45
@@ -52,8 +52,8 @@ with B two lines later and, at every line end in LOCKED, compared the rate
 that HOLDOVER would hold (the integrator plus the mean proportional part)
 with the source's line period, in pixel clocks per XGA frame, over 12 frames
 from one frame after LOCKED. It optionally delayed each record to the next
-edge of a 106.25 MHz link clock (+-60 ppm) before the pixel-clock edge, as
-the link receivers do. Worst and 95th percentile:
+edge of a link clock (106.25 MHz, or 60 ppm above and 40 ppm below it on
+the two copies) before the pixel-clock edge, as the link receivers do. Worst and 95th percentile:
 
 | Source | Link clock | b4ecab1 | 40396ba |
 | --- | --- | --- | --- |
