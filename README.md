@@ -78,7 +78,7 @@ are identical on the two commits. The committed seed is seed 2.
 | Four-state start-up run (Icarus) | pass on b4ecab1, short run in CI on every commit | full run: 180 checks over 1.4 ms in 952 s | runs/2026-12-26-release-b4ecab1.md, CI |
 | RTL line coverage of the top-level scenarios | met (target 90%) | 98.0%, 2,021 of 2,062 lines, 33 scenarios | runs/2026-12-26-release-1103af5.md |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 18 min 30 s at commit 1103af5 on a machine loaded with the release runs, "221 passed, 0 failed" | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 12 min 37 s at commit 33ff7ef, "221 passed, 0 failed"; 18 min 30 s at 1103af5 on a machine loaded with the release runs | .ci/run |
 
 The customer's LUT figures are estimates. The image uses 45,771 LUT4 on the
 routed seed 2, under the 47,900 of the estimate overall, with some units above
