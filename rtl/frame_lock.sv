@@ -528,8 +528,7 @@ module frame_lock #(
   logic signed [24:0] filter_error;
   logic signed [17:0] loop_in, filter_in;
   logic               gate_ok;
-  localparam logic signed [24:0] GATE = 25'(LOOP_GATE * 8);
-  localparam logic signed [24:0] GATE_FINE = 25'(LOOP_GATE * 8);
+  localparam logic signed [24:0] GATE = 25'(LOOP_GATE * 8);    // loop and filter, in eighths
   assign loop_error   = error_fine - (25'(offset) <<< 3);
   assign filter_error = error_fine - 25'(filtered_fine);
   assign gate_ok      = loop_error <= GATE && loop_error >= -GATE;
@@ -538,8 +537,8 @@ module frame_lock #(
     if (loop_error > GATE)       loop_in = 18'(GATE);
     else if (loop_error < -GATE) loop_in = -18'(GATE);
     else                         loop_in = 18'(loop_error);
-    if (filter_error > GATE_FINE)       filter_in = 18'(GATE_FINE);
-    else if (filter_error < -GATE_FINE) filter_in = -18'(GATE_FINE);
+    if (filter_error > GATE)       filter_in = 18'(GATE);
+    else if (filter_error < -GATE) filter_in = -18'(GATE);
     else                                filter_in = 18'(filter_error);
   end
 
@@ -589,9 +588,9 @@ module frame_lock #(
   // damping, so that the integrator learns a source rate of 300 ppm in about a hundred lines
   // instead of several hundred. LOCKED goes back to the quieter gains with the rate learnt.
   // After a frame in which the loop took no sample on more than half the active lines, SLEW runs
-  // at the integral gain of LOCKED for the next frame. The fast integrator, fed by a short run of samples,
-  // learns a rate that it then carries across the long run without them, and with a quarter of
-  // the lines sampled it overshot by several pixel clocks each frame and never settled.
+  // at the integral gain of LOCKED for the next frame. The fast integrator, fed by a short run of
+  // samples, learns a rate that it then carries across the long run without them, and with a
+  // quarter of the lines sampled it overshot by several pixel clocks each frame and never settled.
   logic        sparse;
   logic signed [25:0] i_term;
   logic signed [20:0] p_term;

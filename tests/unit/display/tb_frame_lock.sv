@@ -361,8 +361,24 @@ module tb_frame_lock;
     while (line_end_time(c, n) > real'(cycle)) @(negedge clk);
   endtask
 
-  // held frames against V_TOTAL lines of the source line period at the end of the last
-  // line that arrived, skipping the frame in which HOLDOVER began
+  // reset, admit A, and B two lines later 300 clocks into the slew, then wait for LOCKED; the
+  // source drifts by drift ppm per ms from the reset on
+  task automatic lock_a_then_b(real ppm, real drift, string what);
+    int took;
+    reset_all(ppm);
+    reference = 0;
+    anchor = 0;
+    drift_from = longint'((real'(cycle) - t0) / period);
+    drift_per_line = drift * H_TOTAL / 65.0e3;
+    skew[1] = 2.0 * H_TOTAL;
+    admit(0, 0.0);
+    wait_state(SLEW, 2, took);
+    repeat (300) @(negedge clk);
+    admit(1, 2.0 * H_TOTAL);
+    wait_state(LOCKED, 6, took);
+    check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+  endtask
+
   // after a handover to B with no lag: SLEW at B's first sample, then LOCKED on B
   task automatic handover_checks(string what, longint mark, int count_before);
     int took;
@@ -394,6 +410,8 @@ module tb_frame_lock;
     check(took >= 0, $sformatf("%s (took %0d frames)", what, took));
   endtask
 
+  // held frames against V_TOTAL lines of the source line period at the end of the last
+  // line that arrived, skipping the frame in which HOLDOVER began
   task automatic check_holdover(int frames, string what);
     int entered;
     real source;
@@ -431,7 +449,6 @@ module tb_frame_lock;
   int     restart_frame, restart_line;
   int     error_peak[3];
   int     frames_to_lock[2];
-  real    source_frame;
 
   typedef struct { int first; int skew; int delay; } late_case_t;
   late_case_t late_cases [6] = '{
@@ -742,34 +759,12 @@ module tb_frame_lock;
       automatic real ppm = holdover_cases[k].ppm;
       automatic real drift = holdover_cases[k].drift;
       automatic string what = $sformatf("holdover at %0.0f ppm, drift %0.0f ppm/ms", ppm, drift);
-      reset_all(ppm);
-      reference = 0;
-      anchor = 0;
-      drift_from = longint'((real'(cycle) - t0) / period);
-      drift_per_line = drift * H_TOTAL / 65.0e3;
-      skew[1] = 2.0 * H_TOTAL;
-      admit(0, 0.0);
-      wait_state(SLEW, 2, took);
-      repeat (300) @(negedge clk);
-      admit(1, 2.0 * H_TOTAL);
-      wait_state(LOCKED, 6, took);
-      check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+      lock_a_then_b(ppm, drift, what);
       wait_frames(2);
       check(lock_state == LOCKED, $sformatf("%s: two frames locked before the loss", what));
       drop(0);
       drop(1);
-      wait_state(HOLDOVER, 1, took);
-      check(took >= 0, $sformatf("%s: HOLDOVER when both copies go", what));
-      source_frame = V_TOTAL * (line_end_time(0, last_record_line) - line_end_time(0, last_record_line - 1));
-      $display("%s: last line %0d, source frame then %0.1f clocks", what, last_record_line, source_frame);
-      wait_frames(1);
-      for (int frame = 0; frame < 3; frame++) begin
-        wait_frames(1);
-        check(lock_state == HOLDOVER && real'(frame_length) - source_frame <= 2.0
-              && source_frame - real'(frame_length) <= 2.0,
-              $sformatf("%s: held frame %0d lasts %0d clocks against %0.1f", what, frame, frame_length, source_frame));
-        $display("%s: held frame %0d lasts %0d clocks, source frame %0.1f", what, frame, frame_length, source_frame);
-      end
+      check_holdover(3, what);
     end
 
     // holdover from a source at exactly the nominal line period, whose records all fall at one
@@ -779,16 +774,7 @@ module tb_frame_lock;
     foreach (nominal_losses[k]) begin
       automatic string what = $sformatf("holdover at the nominal rate, loss %0d lines after LOCKED",
                                         nominal_losses[k]);
-      reset_all(0.0);
-      reference = 0;
-      anchor = 0;
-      skew[1] = 2.0 * H_TOTAL;
-      admit(0, 0.0);
-      wait_state(SLEW, 2, took);
-      repeat (300) @(negedge clk);
-      admit(1, 2.0 * H_TOTAL);
-      wait_state(LOCKED, 6, took);
-      check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+      lock_a_then_b(0.0, 0.0, what);
       // the monitor counts the change into LOCKED at the same edge
       @(negedge clk);
       changes_before = state_changes;
