@@ -57,7 +57,10 @@ The figures below come from the RTL of commit 1103af5 unless a row names
 another commit. Each row names its run record in runs/. The long runs ran on
 1823388, whose behaviour 1103af5 keeps: it moves one adder of the frame lock,
 and the logs of the frame-lock unit testbench and of all 33 short scenarios
-are identical on the two commits. The committed seed is seed 2.
+are identical on the two commits. The later commit 07bdcd1 merges two
+equal gate constants of the frame lock and two copies of a testbench
+sequence; the bench log and the short-scenario logs are unchanged, and it was
+not placed and routed again. The committed seed is seed 2.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
