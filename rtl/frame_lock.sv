@@ -44,6 +44,7 @@ module frame_lock #(
   output logic [10:0] tm_line,
   output logic [11:0] tm_pixel,
   output logic [1:0]  lock_state,
+  output logic        video_ok,
   output logic signed [15:0] st_phase_err,
   output logic signed [15:0] st_lag_b,
   output logic        lag_sample_valid,
@@ -764,7 +765,10 @@ module frame_lock #(
                      && filtered[20:9] == {12{filtered[20]}};
   logic signed [29:0] p_mean;
   logic signed [30:0] fold_sum;
-  assign fold_sum = 31'(integral) + 31'(p_mean);
+  logic signed [24:0] hold_estimate;   // what HOLDOVER would hold, integrator units
+  assign fold_sum      = 31'(integral) + 31'(p_mean);
+  assign hold_estimate = fold_sum[30:24] != {7{fold_sum[30]}} ? (fold_sum[30] ? 25'sh1000000 : 25'sh0FFFFFF)
+                                                                : 25'(fold_sum);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] filtered_sum;
@@ -864,12 +868,7 @@ module frame_lock #(
       else if (line_end && p_fresh && (state == SLEW || state == LOCKED) && p_settled)
         p_mean <= p_mean + 30'(proportional) - (p_mean >>> 8);
       fold <= (state == SLEW || state == LOCKED) && next_state == HOLDOVER;
-      if (fold) begin
-        if (fold_sum[30:24] != {7{fold_sum[30]}})
-          integral <= fold_sum[30] ? 25'sh1000000 : 25'sh0FFFFFF;
-        else
-          integral <= 25'(fold_sum);
-      end
+      if (fold) integral <= hold_estimate;
 
       // window decisions
       if (line_end) begin
@@ -906,6 +905,8 @@ module frame_lock #(
     end
 
   assign lock_state = state;
+  // a line whose DE rises in this clock may show video
+  assign video_ok   = state == LOCKED;
 
   // ---------------------------------------------------------------------------
   // status and events

@@ -31,6 +31,7 @@ module line_selector (
   input  logic [10:0] tm_line,
   input  logic [11:0] tm_pixel,
   input  logic [1:0]  lock_state,
+  input  logic        video_ok,
 
   output logic        ph_valid,
   output logic        ph_copy,
@@ -67,7 +68,6 @@ module line_selector (
   localparam int QUEUE_DEPTH  = 8;
 
   localparam logic [1:0] ACQUIRE = 2'd0;
-  localparam logic [1:0] LOCKED  = 2'd2;
 
   localparam logic [3:0] EV_ADMITTED = 4'd2;
   localparam logic [3:0] EV_OUT      = 4'd3;
@@ -162,7 +162,7 @@ module line_selector (
   assign copy_busy    = prep_hold | show_hold;
   assign chosen_want  = prep_copy ? want_count[1][3:0] : want_count[0][3:0];
   assign de_rise      = tm_de && !de_prev;
-  assign line_ok      = prep_state == P_READY && prep_ok && lock_state == LOCKED;
+  assign line_ok      = prep_state == P_READY && prep_ok && video_ok;
   assign outcome_line = prep_state != P_IDLE ? prep_line : tm_line[9:0];
 
   // Per-copy results

@@ -249,6 +249,7 @@ module vashon_top (
       logic [10:0] tm_line;
       logic [11:0] tm_pixel;
       logic [1:0]  lock_state;
+      logic        video_ok;
       logic        ph_valid, ph_copy;
       logic [9:0]  ph_line;
       logic [15:0] ph_frame;
@@ -307,6 +308,7 @@ module vashon_top (
         .tm_line          (tm_line),
         .tm_pixel         (tm_pixel),
         .lock_state       (lock_state),
+        .video_ok         (video_ok),
         .ph_valid         (ph_valid),
         .ph_copy          (ph_copy),
         .ph_line          (ph_line),
@@ -357,6 +359,7 @@ module vashon_top (
         .tm_line         (tm_line),
         .tm_pixel        (tm_pixel),
         .lock_state      (lock_state),
+        .video_ok        (video_ok),
         .st_phase_err    (st_phase_err),
         .st_lag_b        (st_lag_b),
         .lag_sample_valid(lag_sample_valid),

@@ -29,6 +29,7 @@ module tb_frame_lock;
   logic [10:0] tm_line;
   logic [11:0] tm_pixel;
   logic [1:0]  lock_state;
+  logic        video_ok;
   logic signed [15:0] st_phase_err, st_lag_b;
   logic        lag_sample_valid;
   logic signed [15:0] lag_sample;
@@ -44,7 +45,7 @@ module tb_frame_lock;
     .cfg_lock_window(8'(WINDOW)),
     .ph_valid, .ph_copy, .ph_line, .ph_frame, .admitted, .admit_event,
     .tm_prep, .tm_prep_line, .tm_prep_frame, .tm_de, .tm_hs, .tm_vs,
-    .tm_frame, .tm_line, .tm_pixel, .lock_state, .st_phase_err, .st_lag_b,
+    .tm_frame, .tm_line, .tm_pixel, .lock_state, .video_ok, .st_phase_err, .st_lag_b,
     .lag_sample_valid, .lag_sample, .ev_valid, .ev_type, .ev_aux, .ev_payload, .ev_ready(1'b1)
   );
 

@@ -56,7 +56,7 @@ module tb_line_selector;
     .rec_valid, .rec_complete, .rec_slot, .rec_count, .rec_line,
     .slot_busy, .rd_addr, .rd_data,
     .tm_prep, .tm_prep_line, .tm_prep_frame, .tm_de, .tm_hs, .tm_vs,
-    .tm_frame, .tm_line, .tm_pixel, .lock_state,
+    .tm_frame, .tm_line, .tm_pixel, .lock_state, .video_ok (lock_state == 2'd2),
     .ph_valid, .ph_copy, .ph_line, .ph_frame, .admitted, .admit_event,
     .vid_de, .vid_hs, .vid_vs, .vid_rgb, .vid_fail, .vid_pixel,
     .ev_valid, .ev_type, .ev_aux, .ev_payload, .ev_ready,
