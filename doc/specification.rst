@@ -948,7 +948,14 @@ keeps its lag behind the earlier copy, and the lag of the earlier copy is
 zero. The lag is measured from lines that arrive complete on both copies,
 from the first arrival of each of the last eight lines, so lags of up to
 seven lines can be measured, and each new measurement moves it by an eighth
-of the difference.
+of the difference. The filter keeps three fraction bits and rounds that
+step, so it settles on the mean of its measurements: lags that alternate
+between 2,685 and 2,691 leave it at 2,688. The status register reports the
+lag rounded to whole pixel clocks, and the phase detector takes the fraction
+too (see Loop and trim). A filter of whole pixel clocks moved by a shift
+rounds towards minus infinity, so any measurement below the filter lowered
+it while one above raised it only when 8 or more higher, and it settled near
+the lowest measurement.
 
 Each such line also gives a raw lag sample on ``lag_sample`` with a one-clock
 ``lag_sample_valid``: the arrival on B minus the arrival on A, in pixel
@@ -1003,7 +1010,8 @@ also holds the part of a clock that the trim owes: the trim of the current
 line and the remainder left in the trim accumulator. The loop and the filter
 take the error in eighths of a pixel clock, the whole clocks plus that owed
 part, so they see the panel's phase move smoothly rather than in steps of a
-clock. The gains above keep their meaning per pixel clock of error. Without
+clock. A sample of the later copy also carries the fraction of its filtered
+lag. The gains above keep their meaning per pixel clock of error. Without
 the owed part, a source at a whole number of pixel clocks per line showed the
 loop a phase that moved only when a trim fell due, and the integrator hunted
 between two steps with a period of about 400 lines: the rate that HOLDOVER
@@ -1081,8 +1089,8 @@ States
      - SLEW
      - the filtered error outside the window at 16 consecutive line ends, or
        the first lag after an admission moving the filtered error beyond the
-       move limit, or the first sample of a reference whose lag was never
-       measured lying beyond the move limit
+       move limit, or the reference leaving while no other admitted copy has
+       a measured lag
    * - LOCKED
      - HOLDOVER
      - no copy admitted
@@ -1091,7 +1099,7 @@ States
      - a copy admitted, with the filter seeded from its first sample
 
 LOCKED is never left on one sample, with two exceptions that both concern a
-new reference. Both use the move limit, which is half the lock window less the
+new reference. The first uses the move limit, which is half the lock window less the
 settling bound of 4 pixel clocks (12 pixel clocks at the default window of
 32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
 clocks leave room for the detector's bias at rates far off nominal. At -300
@@ -1105,26 +1113,43 @@ step of the timing in the next first blanking line, as in SLEW, and not by the
 loop. A loop that pulled the phase would leave its integrator off the source
 rate for about a frame, and a loss of both copies in that frame held frames 13
 to 27 pixel clocks short in a frame-lock simulation (moves of 4 and 8 pixel
-clocks, loss 50 to 150 lines later). The decision is
-taken in the clock after the lag from the moved filter, and the state reads
-SLEW one clock later, so a line whose DE rises in those two pixel clocks is
-still shown as video.
+clocks, loss 50 to 150 lines later).
+
+The move is judged in the clock of the first lag, from the filtered error
+plus the shift, before any sample of that clock. A move beyond the limit
+refuses video (``video_ok`` low) in that clock and in the next, and the state
+reads SLEW in the clock after. A line whose DE rises in any of them
+therefore shows the fail pattern and is logged. When the decision and the
+state were both registered, a line whose DE rose in the two pixel clocks
+between the lag and the state was still shown at the old phase, up to four
+line periods from 6 T after the new reference. That is not a rare case,
+because the lag is taken when the later copy's record of a line arrives,
+which at the fixed latency is within a few clocks of the DE rise of the line
+six before it.
 For example, a copy B that returns 4 T before the reference A while LOCKED
 ends LOCKED at its first lag, and the lines after it show the fail pattern
 until the slew has taken the display to 6 T after B.
 
-The second exception is a reference that drops before the lag of the other
+The second exception is a reference that leaves before the lag of the other
 admitted copy was measured, for example B admitted at line 795 of an XGA
 frame and A, the reference, lost two lines later. The remaining copy then
 becomes the reference with an assumed lag of zero, and nothing tells yet how
-far it lies from the old phase. The first phase sample captured from it is
-judged on its own, and a sample still in the detector from the old reference
-is not. When it lies beyond the move limit, a LOCKED display goes to SLEW and
-a display in SLEW seeds its slew again, both from the next sample. A sample
-within the move limit seeds the remaining step and the filter at once, and a
-LOCKED display steps the timing as for a small move of the reference. Without this
-rule the display would leave LOCKED only by the 16-line rule, with about 16
-lines shown 4 T late against B. The loop runs in
+far it lies from the old phase, which can be up to four line periods. A
+LOCKED display goes to SLEW in the clock in which the reference leaves, and
+refuses video in that clock already. Samples still in the phase detector
+were formed with the old reference and are dropped, and the first sample of
+the new reference seeds the slew, as after any exit from LOCKED. A display
+in SLEW judges the first captured sample of the new reference on its own,
+and it seeds the remaining step and the filter. The same holds when the
+reference leaves in the clock in which the other copy is admitted.
+
+Judging that first sample and staying LOCKED when it lay within the move
+limit, as the image did before, showed every line whose DE rose before the
+sample had left the detector at the old phase, because the display does not
+know yet where the new reference lies. Going to SLEW at once costs a slew
+and a relock of at least one frame in this double event, which needs an
+admission and a loss of the reference within the few lines before the first
+lag. The loop runs in
 SLEW and LOCKED only. In ACQUIRE the line length is nominal, and in HOLDOVER
 it is the line length held in the integrator.
 
@@ -1221,12 +1246,20 @@ A held frame then lasts V_TOTAL lines of the source's line period at the end
 of the last line that arrived on either copy, within 2 pixel clocks in
 simulation. For a steady source that is the length of the locked frames. For
 a drifting source it is the length that the locked frames had reached,
-without any later drift. The bound holds for a settled loop, that is for a
-loss in LOCKED or in SLEW with nothing left to slew. While a step remains, the
-slew's integrator, at four times KI, follows the small bias of the seeded
-offset, and a loss then holds the rate as learnt so far. A frame-lock
-simulation at 300 ppm held frames 3 pixel clocks long after a loss 100 lines
-into such a slew.
+without any later drift.
+
+A loss in SLEW holds the line length of the last exit from LOCKED, which the
+unit keeps for that purpose. The requirement is that frames keep their
+locked length, and a rate learnt in SLEW has not been locked on. While a step
+remains, the slew's integrator runs at four times KI against an offset seeded
+from one sample, and it follows that sample's bias: a loss 100 lines into a
+slew at 300 ppm held frames 3 pixel clocks long when the integrator was held.
+For a steady source the locked length is the source's length, so the bound
+of 2 pixel clocks holds at any point of a slew. For a drifting source the
+held frames keep the length of the exit from LOCKED and leave out the drift
+since then, about 18 pixel clocks per XGA frame for each frame of slew at
+1 ppm per ms. A display that never locked has no locked length and goes to
+ACQUIRE.
 
 The detector still counts the source's arrival in whole pixel clocks. A
 source a fraction of a ppm off nominal moves its records across a pixel-clock

@@ -335,10 +335,19 @@ module frame_lock #(
   logic        reference;           // 0 = A, 1 = B
   logic        reference_first;     // the next usable record names the reference
   logic        lag_fresh;           // lag_diff holds a value learnt since the last admission
-  logic signed [15:0] lag_diff;     // B minus A, filtered
-  logic signed [16:0] lag_step;
-  assign joined   = admitted & ~admitted_q;
-  assign lag_step = (17'(measurement) - 17'(lag_diff)) >>> 3;
+  logic signed [15:0] lag_diff;     // B minus A, filtered and rounded
+  logic signed [2:0]  lag_frac;     // the filter less lag_diff, eighths
+  logic signed [18:0] lag_fine;     // the filter in eighths
+  assign joined = admitted & ~admitted_q;
+
+  // The filter keeps three fraction bits and rounds its step, so it settles on the mean of
+  // its measurements. A whole-clock filter with a shift rounds towards minus infinity and
+  // settles near the lowest of them.
+  logic signed [19:0] lag_error, lag_sum;
+  logic signed [18:0] lag_fine_next;
+  assign lag_error     = (20'(measurement) <<< 3) - 20'(lag_fine);
+  assign lag_fine_next = 19'(20'(lag_fine) + ((lag_error + 20'sd4) >>> 3));
+  assign lag_sum       = 20'(lag_fine_next) + 20'sd4;
   assign relearn  = measured && !lag_fresh && joined == 2'b00;
 
   // The first lag after an admission can move the reference, which shifts every later phase
@@ -370,6 +379,11 @@ module frame_lock #(
   logic usable;
   assign usable = ph_valid && admitted[ph_copy] && (lag_known[ph_copy] || reference_first);
 
+  // the reference has left and no admitted copy has a measured lag, see the lock states
+  logic orphaned, orphan_exit;
+  assign orphaned    = admitted != 2'b00 && (lag_known & admitted & ~joined) == 2'b00;
+  assign orphan_exit = state == LOCKED && orphaned;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       admitted_q      <= '0;
@@ -378,6 +392,8 @@ module frame_lock #(
       reference_first <= 1'b0;
       lag_fresh       <= 1'b0;
       lag_diff        <= '0;
+      lag_frac        <= '0;
+      lag_fine        <= '0;
     end else begin
       admitted_q <= admitted;
       if (admitted == 2'b00) begin
@@ -408,21 +424,33 @@ module frame_lock #(
         // the earliest admitted copy becomes the reference
         if (relearn) begin
           lag_diff        <= measurement;
+          lag_frac        <= '0;
+          lag_fine        <= 19'(measurement) <<< 3;
           lag_fresh       <= 1'b1;
           lag_known       <= 2'b11;
           reference       <= measurement < 0;
           reference_first <= 1'b0;
         end else if (measured) begin
-          lag_diff <= 16'(17'(lag_diff) + lag_step);
+          lag_fine <= lag_fine_next;
+          lag_diff <= 16'(lag_sum >>> 3);
+          lag_frac <= 3'(lag_sum[2:0] - 3'd4);
         end
       end
     end
 
   logic signed [15:0] lag_of_copy;
+  logic signed [3:0]  lag_frac_of_copy;
   always_comb
-    if (reference_first || ph_copy == reference) lag_of_copy = '0;
-    else if (ph_copy)                            lag_of_copy = lag_diff;
-    else                                         lag_of_copy = -lag_diff;
+    if (reference_first || ph_copy == reference) begin
+      lag_of_copy      = '0;
+      lag_frac_of_copy = '0;
+    end else if (ph_copy) begin
+      lag_of_copy      = lag_diff;
+      lag_frac_of_copy = 4'(lag_frac);
+    end else begin
+      lag_of_copy      = -lag_diff;
+      lag_frac_of_copy = -4'(lag_frac);
+    end
 
   // ---------------------------------------------------------------------------
   // phase detector: error = when the display will show the line minus when it should
@@ -436,6 +464,7 @@ module frame_lock #(
   logic        error_valid;
   logic signed [20:0] error;
   logic signed [5:0]  frac_captured;               // phase_frac at the capture, eighths
+  logic signed [3:0]  lag_frac_captured;           // the lag's fraction at the capture
   logic signed [24:0] constant_fine, error_fine;    // in eighths, with the owed part
 
   logic [15:0] frame_distance;
@@ -475,13 +504,14 @@ module frame_lock #(
       error_valid   <= 1'b0;
       error         <= '0;
       frac_captured <= '0;
+      lag_frac_captured <= '0;
       constant_fine <= '0;
       error_fine    <= '0;
     end else begin
       error_valid <= 1'b0;
       if (capture) begin
         busy          <= 1'b1;
-        discard       <= take_step || relearn;
+        discard       <= take_step || relearn || orphan_exit;
         bit_count     <= 4'd12;
         product       <= '0;
         multiplicand  <= 28'(line_distance);
@@ -490,11 +520,12 @@ module frame_lock #(
         saturate      <= frame_distance != 16'd0 && frame_distance != 16'd1 && frame_distance != 16'hFFFF;
         saturate_low  <= frame_distance[15];
         frac_captured <= phase_frac;
+        lag_frac_captured <= lag_frac_of_copy;
       end else if (busy) begin
-        if (take_step || restart || relearn) discard <= 1'b1;
+        if (take_step || restart || relearn || orphan_exit) discard <= 1'b1;
         // the owed part joins the constant while the multiplier runs, so the result needs
         // one adder as before
-        constant_fine <= (25'(constant_part) <<< 3) + 25'(frac_captured);
+        constant_fine <= (25'(constant_part) <<< 3) + 25'(frac_captured) + 25'(lag_frac_captured);
         if (bit_count != 4'd0) begin
           if (multiplier[0]) product <= product + multiplicand;
           multiplicand <= multiplicand <<< 1;
@@ -502,7 +533,7 @@ module frame_lock #(
           bit_count    <= bit_count - 4'd1;
         end else begin
           busy        <= 1'b0;
-          error_valid <= !(discard || take_step || restart || relearn);
+          error_valid <= !(discard || take_step || restart || relearn || orphan_exit);
           if (saturate) begin
             error      <= saturate_low ? -E_MAX : E_MAX;
             error_fine <= saturate_low ? -(25'(E_MAX) <<< 3) : 25'(E_MAX) <<< 3;
@@ -551,7 +582,7 @@ module frame_lock #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
-    else     sample_ready <= error_valid && !take_step && !restart && !relearn;
+    else     sample_ready <= error_valid && !take_step && !restart && !relearn && !orphan_exit;
 
   always_ff @(posedge clk) begin
     sample_loop_in   <= loop_in;
@@ -636,15 +667,12 @@ module frame_lock #(
   // A new reference may move the phase by at most half the window less the settling bound
   // and stay LOCKED, which keeps the detector's rate bias of a few pixel clocks inside the
   // latency tolerance of half the window.
-  logic        in_move_limit;
   logic signed [9:0] window, move_limit, filtered_low;
   assign window        = 10'($signed({1'b0, cfg_lock_window}));
   assign move_limit    = cfg_lock_window[7:1] > 7'(SETTLE_ERROR) ? 10'(cfg_lock_window[7:1]) - 10'(SETTLE_ERROR) : '0;
   assign filtered_low  = filtered[9:0];
   assign in_window     = filtered[20:9] == {12{filtered[20]}}
                          && filtered_low <= window && filtered_low >= -window;
-  assign in_move_limit = filtered[20:9] == {12{filtered[20]}}
-                         && filtered_low <= move_limit && filtered_low >= -move_limit;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
@@ -662,22 +690,29 @@ module frame_lock #(
                          && filtered_low <= 10'(SETTLE_ERROR) && filtered_low >= -10'(SETTLE_ERROR);
   assign frames_needed = v_total >= 13'(LOCK_LINES) ? 2'd0 : 2'(LOCK_FRAMES - 1);
 
-  // An admission that moves the reference beyond the move limit ends LOCKED in the clock
-  // after its first lag, when the filter already holds the move, so that no line is shown at
-  // the old phase. Deciding it in the clock of the lag put three adders before the state.
-  logic relearn_q, relearn_leaves;
-  assign relearn_leaves = relearn_q && !in_move_limit;
+  // An admission that moves the reference beyond the move limit ends LOCKED. The move is
+  // judged in the clock of its first lag, from the filter plus the shift, and refuses video at
+  // once, so that a line whose DE rises in that clock is not shown at the old phase. The state
+  // follows from the registered decision a clock later. The filter and the old lag are summed
+  // apart from the measurement, which keeps one adder and the compares after the lag register.
+  // Rounding the filter is folded into the compare bounds.
+  logic signed [24:0] move_base, moved_fine, moved_high, moved_low;
+  logic               move_inside, leave_now, leave_q;
+  assign move_base   = known_copy ? 25'(filtered_fine) - (25'(old_lag) <<< 3)
+                                  : 25'(filtered_fine) + (25'(old_lag) <<< 3);
+  assign moved_fine  = known_copy ? move_base + (25'(new_lag) <<< 3) : move_base - (25'(new_lag) <<< 3);
+  assign moved_high  = (25'(move_limit) <<< 3) + 25'sd3;
+  assign moved_low   = -(25'(move_limit) <<< 3) - 25'sd4;
+  assign move_inside = (lag_known & admitted) == 2'b00 || moved_fine <= moved_high && moved_fine >= moved_low;
+  assign leave_now   = relearn && !move_inside;
 
-  // A copy that takes over the reference with its lag never measured is judged by its first
-  // captured sample, which can lie lines away from the old phase.
-  // That sample seeds the offset and the filter as after a reseed.
-  logic        sample_far, judged, unmeasured_far;
-  logic signed [9:0] sample_low;
-  assign sample_low     = sample_error[9:0];
-  assign sample_far     = sample_error[20:9] != {12{sample_error[20]}}
-                          || sample_low > move_limit || sample_low < -move_limit;
-  assign judged         = unmeasured && sample_ready && sample_judge;
-  assign unmeasured_far = judged && sample_far;
+  // A reference that leaves before the lag of the remaining copy was measured ends LOCKED at
+  // once. Nothing tells yet how far that copy lies from the old phase, and it can be lines away.
+  // Samples formed with the old reference are dropped and the first one from the new copy
+  // seeds the slew. In SLEW the new reference is judged by its first captured sample, which
+  // seeds the offset and the filter as after a reseed.
+  logic judged;
+  assign judged = unmeasured && sample_ready && sample_judge;
 
   always_comb begin
     next_state = state;
@@ -693,7 +728,7 @@ module frame_lock #(
       LOCKED:
         if (admitted == 2'b00)
           next_state = HOLDOVER;
-        else if (relearn_leaves || unmeasured_far
+        else if (leave_q || orphaned
                  || line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
           next_state = SLEW;
       default:
@@ -765,10 +800,16 @@ module frame_lock #(
                      && filtered[20:9] == {12{filtered[20]}};
   logic signed [29:0] p_mean;
   logic signed [30:0] fold_sum;
-  logic signed [24:0] hold_estimate;   // what HOLDOVER would hold, integrator units
-  assign fold_sum      = 31'(integral) + 31'(p_mean);
-  assign hold_estimate = fold_sum[30:24] != {7{fold_sum[30]}} ? (fold_sum[30] ? 25'sh1000000 : 25'sh0FFFFFF)
-                                                                : 25'(fold_sum);
+  logic signed [24:0] fold_value, hold_estimate;
+  assign fold_sum   = 31'(integral) + 31'(p_mean);
+  assign fold_value = fold_sum[30:24] != {7{fold_sum[30]}} ? (fold_sum[30] ? 25'sh1000000 : 25'sh0FFFFFF)
+                                                             : 25'(fold_sum);
+
+  // A loss in SLEW holds the line length of the last exit from LOCKED. The slew's integrator
+  // runs at four times KI against a seeded offset, and what it holds before the slew ends is
+  // not a locked length.
+  logic signed [24:0] locked_rate, held_rate;
+  assign hold_estimate = state == SLEW ? locked_rate : fold_value;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] filtered_sum;
@@ -788,7 +829,7 @@ module frame_lock #(
       frames_in       <= '0;
       settle_start    <= '0;
       settle_capture  <= 1'b0;
-      relearn_q       <= 1'b0;
+      leave_q         <= 1'b0;
       settled         <= 1'b0;
       unmeasured      <= 1'b0;
       remainder_small <= 1'b0;
@@ -797,6 +838,8 @@ module frame_lock #(
       sparse          <= 1'b0;
       lines_unsampled <= '0;
       fold            <= 1'b0;
+      locked_rate     <= '0;
+      held_rate       <= '0;
       p_mean          <= '0;
       frame_good      <= 1'b0;
       frame_seen      <= 1'b0;
@@ -867,8 +910,10 @@ module frame_lock #(
         p_mean <= '0;
       else if (line_end && p_fresh && (state == SLEW || state == LOCKED) && p_settled)
         p_mean <= p_mean + 30'(proportional) - (p_mean >>> 8);
-      fold <= (state == SLEW || state == LOCKED) && next_state == HOLDOVER;
-      if (fold) integral <= hold_estimate;
+      fold      <= (state == SLEW || state == LOCKED) && next_state == HOLDOVER;
+      held_rate <= hold_estimate;
+      if (fold) integral <= held_rate;
+      if (state == LOCKED && next_state != LOCKED) locked_rate <= fold_value;
 
       // window decisions
       if (line_end) begin
@@ -887,7 +932,7 @@ module frame_lock #(
       end
       // the start value is taken one clock after the frame end or step, from the rounded filter
       settle_capture <= frame_end || take_step;
-      relearn_q      <= relearn;
+      leave_q        <= leave_now;
       // judged a clock late, which keeps two adders out of the state decision
       settled        <= settled_now;
       if (settle_capture) settle_start <= filtered_low;
@@ -906,7 +951,7 @@ module frame_lock #(
 
   assign lock_state = state;
   // a line whose DE rises in this clock may show video
-  assign video_ok   = state == LOCKED;
+  assign video_ok   = state == LOCKED && !leave_now && !leave_q && !orphaned;
 
   // ---------------------------------------------------------------------------
   // status and events
