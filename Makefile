@@ -31,7 +31,7 @@ scenarios:
 # Long scenarios of tests/cases/long, side by side, each in its own build
 # folder; about 35 min for xga_steady, 90 min for xga_disturbed, 15 min
 # for bitmap_tall and 11 min for tall_lock
-FULL_RUNS := xga_steady xga_disturbed bitmap_tall tall_lock
+FULL_RUNS := xga_disturbed xga_steady xga_log_load bitmap_tall tall_lock
 full-runs:
 	for name in $(FULL_RUNS); do \
 	  tests/run_scenarios.sh --out $(BUILD)/full/$$name --timeout 14400 long/$$name > $(BUILD)/full-$$name.log 2>&1 & \
@@ -74,17 +74,128 @@ pack-check: $(BUILD)/synth/vashon_top.json
 clean:
 	rm -rf $(BUILD)/*
 
-# Every result of a release from committed files, on a clean build folder
+# Release
+
+# Every result of a release, from a clean checkout into an empty build folder.
+# The stages run side by side under one job limit and each leaves its log and
+# its status in $(RELEASE). A failed stage stops no other one, and the summary
+# fails the release at the end if a required stage failed.
+RELEASE := $(BUILD)/release
+# One core per stage. The full-run and netlist builds and coverage use more,
+# which the order of the stages allows for.
+RELEASE_JOBS ?= 14
+PNR7 := $(BUILD)/s7/pnr
+comma := ,
+
 release:
-	$(MAKE) seeds
-	$(MAKE) pack placement
-	$(MAKE) crossings floorplan
-	$(MAKE) ooc UNIT=link_path OOC_FREQ=141 OOC_PREPACK=flow/link_path_clocks.py \
-	  OOC_CLOCKS="link_clk=141 pix_clk=87 reg_clk=67"
-	$(MAKE) ooc UNIT=reg_domain OOC_FREQ=67 OOC_PREPACK=flow/reg_domain_clocks.py \
-	  OOC_CLOCKS="reg_clk=67 link_clk=141x8 pix_clk=87x4"
-	$(MAKE) model
-	$(MAKE) xcheck
-	$(MAKE) netlist-smoke
-	$(MAKE) full-runs
-	$(MAKE) coverage
+	@changes=$$(git status --porcelain) || { echo "release: not a git checkout"; exit 1; }; \
+	  [ -z "$$changes" ] || { echo "$$changes"; echo "release: the checkout has uncommitted changes"; exit 1; }
+	@[ -z "$$(ls -A $(BUILD) 2>/dev/null)" ] || { echo "release: $(BUILD) is not empty"; exit 1; }
+	mkdir -p $(RELEASE)
+	git rev-parse HEAD > $(RELEASE)/commit.txt
+	date +%s > $(RELEASE)/start.txt
+	-$(MAKE) --no-print-directory -j$(RELEASE_JOBS) release-stages
+	python3 scripts/release_summary.py --dir $(RELEASE) --required $(RELEASE_REQUIRED) --reported $(RELEASE_REPORTED)
+
+# Stages in the order in which free job slots are handed out. Speed grade 7,
+# the seeds and the frame lock alone, is reported but does not fail the release.
+RELEASE_STAGES := versions $(FULL_RUNS:%=full_%) xcheck model synth $(SEEDS:%=seed8_%) $(SEEDS:%=seed7_%) \
+  seeds8 seeds7 netlist_smoke ooc_link_path ooc_reg_domain ooc_frame_lock_s8 ooc_frame_lock_s7 \
+  crossings tables pictures bitstream coverage
+RELEASE_REPORTED := $(SEEDS:%=seed8_%) $(SEEDS:%=seed7_%) seeds7 ooc_frame_lock_s7
+RELEASE_REQUIRED := $(filter-out $(RELEASE_REPORTED),$(RELEASE_STAGES))
+
+.PHONY: release-stages
+release-stages: $(RELEASE_STAGES:%=$(RELEASE)/%.status)
+
+# A stage's output goes to NAME.log and "exit status, seconds" to NAME.status.
+# The recipe itself always succeeds, so that make goes on with the other stages.
+# Sub-makes are called through RELEASE_SUBMAKE, not $(MAKE), so that make -n
+# prints the stages instead of running them. All but synthesis and the
+# netlist smoke test treat the synthesis result as up to date.
+RELEASE_SUBMAKE = $(MAKE) --no-print-directory
+RELEASE_MAKE = $(RELEASE_SUBMAKE) -o $(SYNTH_JSON)
+stage = @mkdir -p $(RELEASE); start=$$(date +%s); \
+  ( $(1) ) > $(RELEASE)/$(@F:.status=.log) 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  echo "$$status $$seconds" > $@; \
+  echo "release: $(@F:.status=) $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) after $$seconds s"
+
+$(RELEASE)/versions.status:
+	$(call stage,{ yosys -V && nextpnr-ecp5 --version && ecppack --version && verilator --version \
+	  && iverilog -V 2>/dev/null | head -n 1 && { if command -v rumur > /dev/null; then rumur --version; else echo "rumur not installed"; fi; }; } 2>&1 \
+	  | tee $(RELEASE)/versions.txt; test $${PIPESTATUS[0]} -eq 0)
+
+# Long runs, one Verilator simulation each, started first because
+# xga_disturbed takes longest
+$(RELEASE)/full_%.status:
+	$(call stage,$(RELEASE_MAKE) full-runs FULL_RUNS=$*)
+
+$(RELEASE)/xcheck.status:
+	$(call stage,$(RELEASE_MAKE) xcheck)
+
+$(RELEASE)/model.status:
+	$(call stage,$(RELEASE_SUBMAKE) model)
+
+$(RELEASE)/synth.status:
+	$(call stage,$(RELEASE_SUBMAKE) synth && cat $(BUILD)/synth/stat.txt)
+
+# Place and route. Speed grade 7 uses the same synthesis in its own folder.
+# A stage needs the synthesis result, so that a failed synthesis is not
+# started again by eight place-and-route runs at once.
+$(RELEASE)/seed8_%.status: | $(RELEASE)/synth.status
+	$(call stage,test -s $(SYNTH_JSON) && $(RELEASE_MAKE) $(PNR)/checked_seed$*)
+
+$(RELEASE)/seed7_%.status: | $(RELEASE)/synth.status
+	$(call stage,test -s $(SYNTH_JSON) && $(RELEASE_MAKE) SPEED=7 PNR=$(PNR7) $(PNR7)/checked_seed$*)
+
+$(RELEASE)/seeds8.status: | $(SEEDS:%=$(RELEASE)/seed8_%.status)
+	$(call stage,$(RELEASE_MAKE) seeds-report)
+
+$(RELEASE)/seeds7.status: | $(SEEDS:%=$(RELEASE)/seed7_%.status)
+	$(call stage,$(RELEASE_MAKE) SPEED=7 PNR=$(PNR7) seeds-report)
+
+$(RELEASE)/netlist_smoke.status: | $(RELEASE)/synth.status
+	$(call stage,test -s $(SYNTH_JSON) && $(RELEASE_SUBMAKE) netlist-smoke)
+
+# Units out of context, each in its own synthesis. They wait for the
+# full-size synthesis only so that the eight seeds take the free slots first.
+$(RELEASE)/ooc_link_path.status: | $(RELEASE)/synth.status
+	$(call stage,$(RELEASE_MAKE) ooc UNIT=link_path OOC_FREQ=141 OOC_PREPACK=flow/link_path_clocks.py \
+	  OOC_CLOCKS="link_clk=141 pix_clk=87 reg_clk=67")
+
+$(RELEASE)/ooc_reg_domain.status: | $(RELEASE)/synth.status
+	$(call stage,$(RELEASE_MAKE) ooc UNIT=reg_domain OOC_FREQ=67 OOC_PREPACK=flow/reg_domain_clocks.py \
+	  OOC_CLOCKS="reg_clk=67 link_clk=141x8 pix_clk=87x4")
+
+$(RELEASE)/ooc_frame_lock_s%.status: | $(RELEASE)/synth.status
+	$(call stage,$(RELEASE_MAKE) ooc UNIT=frame_lock OOC_FREQ=87 SPEED=$* OOC=$(BUILD)/ooc/frame_lock_s$*)
+
+# Results of the committed seed. A stage that needs the routed design checks
+# for it first, because make would otherwise place and route the seed again.
+$(RELEASE)/crossings.status: | $(RELEASE)/seed8_$(SEED).status
+	$(call stage,test -s $(PNR)/placed_seed$(SEED).json && $(RELEASE_MAKE) crossings \
+	  && cp $(CROSSINGS)/crossings_seed$(SEED).md $(RELEASE)/)
+
+# The tables follow the crossing check, which writes the SDF that they read.
+# They replace the tables that the documents include.
+$(RELEASE)/tables.status: | $(RELEASE)/crossings.status
+	$(call stage,test -s $(PNR)/placed_seed$(SEED).json && test -s $(SDF) \
+	  && $(RELEASE_MAKE) floorplan RUN="the release run of commit $$(git rev-parse --short HEAD)$(comma) seed $(SEED)" \
+	  && cp $(CROSSINGS)/floorplan_tables_seed$(SEED).rst doc/floorplan_tables.rst \
+	  && cp $(CROSSINGS)/io_timing_tables_seed$(SEED).rst doc/io_timing_tables.rst \
+	  && cp doc/floorplan_tables.rst doc/io_timing_tables.rst $(RELEASE)/)
+
+$(RELEASE)/pictures.status: | $(RELEASE)/seed8_$(SEED).status
+	$(call stage,test -f $(PNR)/checked_seed$(SEED) && $(RELEASE_MAKE) placement \
+	  && cp $(PNR)/placement_seed$(SEED)_unit.png $(PNR)/placement_seed$(SEED)_clock.png $(RELEASE)/)
+
+$(RELEASE)/bitstream.status: | $(RELEASE)/seed8_$(SEED).status
+	$(call stage,test -f $(PNR)/checked_seed$(SEED) && $(RELEASE_MAKE) pack \
+	  && (cd $(BUILD)/pack && sha256sum vashon_top.bit) > $(RELEASE)/vashon_top.bit.sha256 \
+	  && cat $(RELEASE)/vashon_top.bit.sha256 && stat -c '%s bytes' $(BUILD)/pack/vashon_top.bit)
+
+# Coverage starts 33 simulations at once, more than the job limit allows for,
+# so it waits until only the long runs are left. Note that coverage and xcheck
+# write under build/ whatever BUILD is, so their stage logs hold the figures.
+$(RELEASE)/coverage.status: | $(patsubst %,$(RELEASE)/%.status,$(filter-out versions full_% coverage,$(RELEASE_STAGES)))
+	$(call stage,$(RELEASE_SUBMAKE) coverage)

@@ -7,7 +7,7 @@ SEED ?= 2
 SEEDS ?= 1 2 3 4
 PLACER ?= heap
 
-.PHONY: synth pnr pack seeds placement
+.PHONY: synth pnr pack seeds seeds-report placement
 
 # Synthesis
 FILE_LIST ?= rtl/files.f
@@ -57,6 +57,10 @@ placement: $(PNR)/checked_seed$(SEED)
 # Four seeds side by side. The committed seed must pass and at least one other.
 seeds: $(SYNTH_JSON)
 	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(PNR)/checked_seed$(seed))
+	$(MAKE) --no-print-directory seeds-report
+
+# The seeds' table from the runs as they are, without running any again
+seeds-report:
 	python3 scripts/check_pnr.py --dir $(PNR) --seeds $(SEEDS) --committed $(SEED) > $(PNR)/seeds.txt; \
 	  status=$$?; cat $(PNR)/seeds.txt; exit $$status
 
