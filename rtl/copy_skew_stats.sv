@@ -54,7 +54,7 @@ module copy_skew_stats (
       logic [15:0]        late;
       logic               late_line;
 
-      logic parity, request_pulse, request;
+      logic request;
       logic wanted, ready, take;
 
       logic        arrived, arrived_d1, arrived_d2;
@@ -65,21 +65,16 @@ module copy_skew_stats (
       assign late_line = skew[c] > late_limit;
 
       // request into the pixel domain
-      // A toggle left at one by a display reset would look like a request when
-      // the reset ends. While the display is seen in reset, requests are
-      // answered here with empty figures and the toggle is brought back to
-      // zero, so the pixel side finds it at rest.
-      assign request_pulse = held ? parity : snap_req[c];
-      assign answer_now    = held && snap_req[c];
-
-      always_ff @(posedge reg_clk or posedge image_rst)
-        if (image_rst) parity <= 1'b0;
-        else           parity <= parity ^ request_pulse;
+      // While the display is seen in reset a request is answered here and is
+      // not sent on. The reset is seen up to two clocks after it ends, and a
+      // pulse sent in that time would reach a settled pixel side and be
+      // answered a second time.
+      assign answer_now = held && snap_req[c];
 
       pulse_sync u_request_sync (
         .src_clk   (reg_clk),
         .src_rst   (image_rst),
-        .src_pulse (request_pulse),
+        .src_pulse (snap_req[c] && !held),
         .dst_clk   (clk),
         .dst_rst   (rst),
         .dst_pulse (request)

@@ -3,11 +3,12 @@
 # runs everything, the three log windows (about 75 ms) included. Icarus runs the
 # same testbench with +short, which leaves out the window test because it would
 # take too long there and sweeps the snapshot timing in coarser steps. Extra
-# arguments go to both simulations.
+# arguments go to both simulations. The skew snapshot unit alone runs in both
+# simulators too. UNIT_OUT may name another build folder.
 set -u
 
 cd "$(dirname "$0")/../../.."
-out=build/linktests/records
+out=${UNIT_OUT:-build/linktests/records}
 mkdir -p "$out"
 status=0
 
@@ -31,7 +32,7 @@ result() {
   esac
 }
 
-rm -f "$out/verilator.log" "$out/icarus.log"
+rm -f "$out/verilator.log" "$out/icarus.log" "$out/skew_verilator.log" "$out/skew_icarus.log"
 
 if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_records \
      -Itests/unit/common -Mdir "$out/verilator" -o tb_records -j 2 $sources > "$out/verilator_build.log" 2>&1; then
@@ -47,6 +48,25 @@ if iverilog -g2012 -I tests/unit/common -s tb_records -o "$out/tb_records.vvp" $
   result "$out/icarus.log" "records icarus"
 else
   echo "records icarus: build failed, see $out/icarus_build.log"
+  status=1
+fi
+
+skew_sources="rtl/cdc.sv rtl/copy_skew_stats.sv tests/unit/records/tb_copy_skew_stats.sv"
+
+if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_copy_skew_stats \
+     -Mdir "$out/skew_verilator" -o tb_copy_skew_stats -j 2 $skew_sources > "$out/skew_verilator_build.log" 2>&1; then
+  timeout 600 "$out/skew_verilator/tb_copy_skew_stats" > "$out/skew_verilator.log" 2>&1
+  result "$out/skew_verilator.log" "skew snapshots verilator"
+else
+  echo "skew snapshots verilator: build failed, see $out/skew_verilator_build.log"
+  status=1
+fi
+
+if iverilog -g2012 -s tb_copy_skew_stats -o "$out/tb_copy_skew_stats.vvp" $skew_sources > "$out/skew_icarus_build.log" 2>&1; then
+  timeout 600 vvp -n "$out/tb_copy_skew_stats.vvp" > "$out/skew_icarus.log" 2>&1
+  result "$out/skew_icarus.log" "skew snapshots icarus"
+else
+  echo "skew snapshots icarus: build failed, see $out/skew_icarus_build.log"
   status=1
 fi
 
