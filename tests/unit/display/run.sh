@@ -9,7 +9,11 @@ mkdir -p "$out"
 
 status=0
 
-# checks the last "N passed, N failed" line of a log
+# Checks the last "N passed, N failed" line of a log. Failed checks pass the run
+# only when each is listed in tests/unit/known_misses.txt for its bench and
+# each listed check of the bench still fails, as for the scenarios.
+known=tests/unit/known_misses.txt
+
 result() {
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1 || true)
   if [ -z "$line" ]; then
@@ -17,10 +21,41 @@ result() {
     return 1
   fi
   echo "$2: $line"
-  case "$line" in
-    *" 0 failed") return 0 ;;
-    *) return 1 ;;
-  esac
+  count=$(echo "$line" | sed -E 's/.* ([0-9]+) failed$/\1/')
+  bench=${2%% *}
+  [ -f "$known" ] || { echo "$2: $known missing"; return 1; }
+  prefixes=$(grep -v '^#' "$known" | awk -F' [|] ' -v b="$bench" '$1 == b { print $2 }')
+  fails=$(grep -E '^FAIL' "$1" | sed -E 's/^FAIL at cycle [0-9]+: //' || true)
+  unexpected=0
+  lines=0
+  matched=""
+  while IFS= read -r fail; do
+    [ -n "$fail" ] || continue
+    lines=$((lines + 1))
+    listed=0
+    while IFS= read -r prefix; do
+      [ -n "$prefix" ] || continue
+      case "$fail" in
+        "$prefix"*) listed=1; matched="$matched|$prefix" ;;
+      esac
+    done <<EOT
+$prefixes
+EOT
+    [ "$listed" -eq 1 ] || { echo "$2: unlisted failure: $fail"; unexpected=1; }
+  done <<EOT
+$fails
+EOT
+  [ "$lines" -eq "$count" ] || { echo "$2: $count failed but $lines FAIL lines"; unexpected=1; }
+  while IFS= read -r prefix; do
+    [ -n "$prefix" ] || continue
+    case "$matched|" in
+      *"|$prefix|"*) echo "$2: known miss: $prefix" ;;
+      *) echo "$2: listed as a known miss but passes; take it off the list: $prefix"; unexpected=1 ;;
+    esac
+  done <<EOT
+$prefixes
+EOT
+  [ "$unexpected" -eq 0 ]
 }
 
 verilator_run() {

@@ -99,6 +99,22 @@ module tb_frame_lock;
     return k + 1;
   endfunction
 
+  // Off unless a case sets them: each record held to the next edge of its copy's link clock
+  // (period in pixel clocks), one line's record moved by a number of clocks, and from line
+  // sparse_from on only the first sparse_lines lines of every frame.
+  real    link_period[2] = '{0.0, 0.0};
+  longint moved_line[2] = '{-1, -1};
+  int     moved_by[2] = '{0, 0};
+  longint sparse_from = -1;
+  int     sparse_lines = 0;
+
+  function automatic real record_time(int c, longint n);
+    real t = line_end_time(c, n);
+    if (link_period[c] > 0.0) t = $ceil(t / link_period[c]) * link_period[c];
+    if (n == moved_line[c]) t += real'(moved_by[c]);
+    return t;
+  endfunction
+
   // display position now, in lines
   function automatic real display_lines();
     return real'(tm_frame) * V_TOTAL + real'(tm_line) + real'(tm_pixel) / H_TOTAL;
@@ -142,9 +158,10 @@ module tb_frame_lock;
     end else begin
       for (int c = 0; c < 2; c++)
         if (admitted[c])
-          while (line_end_time(c, next_line[c]) <= real'(cycle)) begin
+          while (record_time(c, next_line[c]) <= real'(cycle)) begin
             automatic longint n = next_line[c];
-            if (n % V_TOTAL < V_ACTIVE && !(n >= lost_from[c] && n <= lost_to[c])) begin
+            if (n % V_TOTAL < V_ACTIVE && !(n >= lost_from[c] && n <= lost_to[c])
+                && !(sparse_from >= 0 && n >= sparse_from && n % V_TOTAL >= sparse_lines)) begin
               queue_copy.push_back(c);
               queue_line.push_back(n);
             end
@@ -304,6 +321,54 @@ module tb_frame_lock;
     de_seen = tm_de;
   end
 
+  // every rise of DE while a case records them, with video_ok and the latency error against
+  // the reference copy
+  typedef struct { longint at; bit ok; int line; real error; } rise_t;
+  rise_t  rises[$];
+  bit     rises_on = 0;
+  real    rise_error = 0.0;
+  longint rise_last_at = 0, rise_last_line = 0;
+  logic   rise_de_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst && tm_de && !rise_de_last) begin
+      automatic longint n = longint'(int'(tm_frame) - frame_offset[reference]) * V_TOTAL + tm_line;
+      rise_error = real'(cycle + SEL_DELAY) - real'(arrival(reference, n) + LATENCY);
+      rise_last_at = cycle;
+      rise_last_line = longint'(tm_frame) * V_TOTAL + tm_line;
+      if (rises_on) rises.push_back('{cycle, video_ok, int'(tm_line), rise_error});
+    end
+    rise_de_last = tm_de;
+  end
+
+  // line starts: slew steps, seen as lines of another length, and the rate that HOLDOVER would
+  // hold against the source, in pixel clocks per frame
+  int     line_was = -1;
+  longint line_began = 0;
+  longint step_clocks[$];
+  longint stepped = 0;
+  bit     rate_on = 0;
+  real    rate_errors[$];
+
+  always @(negedge clk) begin
+    if (rst) begin
+      line_was = -1;
+    end else if (int'(tm_line) != line_was) begin
+      if (line_was >= 0) begin
+        automatic int increment = ((int'(tm_line) - line_was) % V_TOTAL + V_TOTAL) % V_TOTAL;
+        automatic longint change = cycle - line_began - longint'(increment) * H_TOTAL;
+        if (change > 2 || change < -2) begin
+          step_clocks.push_back(cycle);
+          stepped += change;
+        end
+      end
+      line_was = int'(tm_line);
+      line_began = cycle;
+      if (rate_on && lock_state == LOCKED)
+        rate_errors.push_back(V_TOTAL * (H_TOTAL - real'($signed(dut.hold_estimate)) / 16777216.0 - period));
+    end
+  end
+
   task automatic spread_start();
     spread_min = 1.0e9;
     spread_max = -1.0e9;
@@ -441,6 +506,299 @@ module tb_frame_lock;
     $display("%s: latency error up to %0.1f pixel clocks", what, error_max);
   endtask
 
+  // reset and lock on copy c alone
+  task automatic lock_alone(int c, real ppm, int frames, string what, output int took);
+    reset_all(ppm);
+    reference = c;
+    anchor = c;
+    admit(c, 0.0);
+    wait_state(LOCKED, frames, took);
+    check(took >= 0, $sformatf("%s (took %0d frames)", what, took));
+  endtask
+
+  function automatic bit rise_between(longint first, longint last);
+    foreach (rises[k])
+      if (rises[k].at >= first && rises[k].at <= last) return 1;
+    return 0;
+  endfunction
+
+  // lines let through as video from clock first on, against the tolerance after the reference
+  task automatic judge_rises(longint first, string what);
+    int  shown = 0, far = 0;
+    real worst = 0.0;
+    foreach (rises[k])
+      if (rises[k].at >= first && rises[k].ok) begin
+        automatic real size = rises[k].error < 0 ? -rises[k].error : rises[k].error;
+        shown++;
+        if (size > TOLERANCE) far++;
+        if (size > worst) worst = size;
+      end
+    check(far == 0, $sformatf("%s: %0d of %0d lines shown as video beyond %0d clocks of 6 T after the earlier copy, worst %0.1f",
+                              what, far, shown, TOLERANCE, worst));
+    $display("%s: %0d lines shown as video, %0d beyond tolerance, worst %0.1f clocks", what, shown, far, worst);
+  endtask
+
+  function automatic string copy_name(int c);
+    return c == 0 ? "A" : "B";
+  endfunction
+
+  // A copy returns 4 T before the reference while LOCKED. The record of the first line on both
+  // copies is moved on the reference copy, so that its lag falls late clocks before the rise
+  // of DE of a line still at the old phase.
+  task automatic old_phase_move(int old, int late);
+    int     took, count_before;
+    longint lag_clock, mark, target;
+    int     fresh = 1 - old;
+    string  what = $sformatf("old phase, %s back 4 T early, DE %0d clocks after the first lag", copy_name(fresh), late);
+    lock_alone(old, 0.0, 5, $sformatf("%s: locked on %s", what, copy_name(old)), took);
+    wait_frames(1);
+    skew[fresh] = -4.0 * H_TOTAL;
+    wait_source_line(fresh, 100);
+    count_before = lag_count;
+    rises.delete();
+    rises_on = 1;
+    admit(fresh, 0.0);
+    // display line due when the first line on both copies reaches the reference copy
+    moved_line[old] = next_line[fresh];
+    target = moved_line[old] - LATENCY / H_TOTAL + longint'(frame_offset[old]) * V_TOTAL;
+    moved_by[old] = int'(rise_last_at + (target - rise_last_line) * H_TOTAL - late - arrival(old, moved_line[old]));
+    reference = fresh;
+    mark = cycle;
+    while (lag_count == count_before && cycle - mark < 8 * H_TOTAL) @(negedge clk);
+    lag_clock = lag_cycle;
+    repeat (4) @(negedge clk);
+    check(lag_count > count_before && rise_between(lag_clock + late, lag_clock + late),
+          $sformatf("%s: first lag in clock %0d, record of %s moved by %0d, DE rises then", what, lag_clock,
+                    copy_name(old), moved_by[old]));
+    wait_state(SLEW, 1, took);
+    wait_state(LOCKED, 8, took);
+    check(took >= 0, $sformatf("%s: LOCKED on %s (took %0d frames)", what, copy_name(fresh), took));
+    wait_frames(2);
+    rises_on = 0;
+    moved_line[old] = -1;
+    judge_rises(lag_clock, what);
+  endtask
+
+  // The reference drops after a copy 4 T earlier was admitted and before any line came on both.
+  // The drop comes 20 clocks before the second record of the new copy, so that a rise of DE at
+  // the old phase falls before its first sample has left the detector.
+  task automatic old_phase_handover(int old);
+    int     took, count_before;
+    longint due, drop_clock, record_clock;
+    int     fresh = 1 - old;
+    string  what = $sformatf("old phase, %s dropped after %s came 4 T early", copy_name(old), copy_name(fresh));
+    lock_alone(old, 0.0, 5, $sformatf("%s: locked on %s", what, copy_name(old)), took);
+    wait_frames(1);
+    skew[fresh] = -4.0 * H_TOTAL;
+    wait_source_line(fresh, 100);
+    count_before = lag_count;
+    rises.delete();
+    rises_on = 1;
+    admit(fresh, 0.0);
+    due = next_line[fresh] + 1;
+    while (real'(cycle) < record_time(fresh, due) - 20.0) @(negedge clk);
+    admitted[old] = 1'b0;
+    drop_clock = cycle;
+    reference = fresh;
+    do @(posedge clk); while (!(ph_valid && ph_copy == fresh[0]));
+    record_clock = cycle;
+    repeat (20) @(negedge clk);
+    check(lag_count == count_before && rise_between(drop_clock, record_clock + 16),
+          $sformatf("%s: drop in clock %0d, record of %s in %0d, %0d lags, DE rises between", what, drop_clock,
+                    copy_name(fresh), record_clock, lag_count - count_before));
+    wait_state(LOCKED, 8, took);
+    check(took >= 0, $sformatf("%s: LOCKED on %s (took %0d frames)", what, copy_name(fresh), took));
+    wait_frames(2);
+    rises_on = 0;
+    judge_rises(drop_clock, what);
+  endtask
+
+  // Lock on A with B two lines later and compare, at every line start in LOCKED from one frame
+  // after LOCKED, the rate that HOLDOVER would hold with the source. With loss_line zero or more
+  // both copies go at that line start instead and the held frames are measured.
+  task automatic held_rate(real ppm, bit link, real link_a, real link_b, int loss_line, output int worst_line);
+    string what;
+    int    changes;
+    real   worst, sizes[$];
+    if (!link)                            what = $sformatf("held rate at %0.1f ppm, no link clock", ppm);
+    else if (link_a == 0.0 && link_b == 0.0) what = $sformatf("held rate at %0.1f ppm, 106.25 MHz link clocks", ppm);
+    else what = $sformatf("held rate at %0.1f ppm, link clocks %0.0f and %0.0f ppm", ppm, link_a, link_b);
+    link_period[0] = link ? 65.0 / 106.25 / (1.0 + link_a * 1.0e-6) : 0.0;
+    link_period[1] = link ? 65.0 / 106.25 / (1.0 + link_b * 1.0e-6) : 0.0;
+    lock_a_then_b(ppm, 0.0, what);
+    wait_frames(1);
+    changes = state_changes;
+    rate_errors.delete();
+    rate_on = 1;
+    if (loss_line >= 0) begin
+      while (rate_errors.size() <= loss_line && lock_state == LOCKED) @(negedge clk);
+      rate_on = 0;
+      admitted = '0;
+      $display("%s: both copies lost %0d lines into the measurement, held rate then %0.2f clocks per frame",
+               what, loss_line, rate_errors[loss_line]);
+      check_holdover(3, $sformatf("%s, loss at line %0d", what, loss_line));
+    end else begin
+      wait_frames(12);
+      rate_on = 0;
+      worst = 0.0;
+      worst_line = 0;
+      foreach (rate_errors[k]) begin
+        automatic real size = rate_errors[k] < 0 ? -rate_errors[k] : rate_errors[k];
+        sizes.push_back(size);
+        if (size > worst) begin
+          worst = size;
+          worst_line = k;
+        end
+      end
+      sizes.sort();
+      check(state_changes == changes && rate_errors.size() >= 12 * V_TOTAL - 2 && worst <= 2.0,
+            $sformatf("%s: %0d state changes, %0d lines, held rate off by up to %0.2f clocks per frame (limit 2)",
+                      what, state_changes - changes, rate_errors.size(), worst));
+      $display("%s: worst %0.2f at line %0d, 95th percentile %0.2f clocks per frame over %0d lines", what, worst,
+               worst_line, sizes.size() > 0 ? sizes[sizes.size() * 95 / 100] : 0.0, sizes.size());
+    end
+    link_period = '{0.0, 0.0};
+  endtask
+
+  // At 300 ppm, B returns 4 T before A while LOCKED, and both copies go a number of lines into
+  // the slew that follows, or just after its last step when lines is negative. Every held frame
+  // is judged against the last frame locked on A.
+  task automatic slew_loss(int lines);
+    int     took;
+    longint locked, mark, stepped_before;
+    int     steps_before;
+    string  what = lines >= 0 ? $sformatf("loss %0d lines into a 4 T slew at 300 ppm", lines)
+                              : "loss just after the last step of a 4 T slew at 300 ppm";
+    lock_on_a(300.0, 6, $sformatf("%s: locked on A", what), took);
+    wait_frames(2);
+    locked = frame_length;
+    skew[1] = -4.0 * H_TOTAL;
+    admit(1, 0.0);
+    reference = 1;
+    wait_state(SLEW, 1, took);
+    mark = cycle;
+    steps_before = step_clocks.size();
+    stepped_before = stepped;
+    if (lines >= 0) repeat (lines * H_TOTAL) @(negedge clk);
+    else while (stepped - stepped_before > -(4 * H_TOTAL - 8) && cycle - mark < 8 * FRAME) @(negedge clk);
+    check(took >= 0 && lock_state == SLEW && (lines >= 0 || stepped - stepped_before <= -(4 * H_TOTAL - 8)),
+          $sformatf("%s: state %0d at the loss, %0d steps of %0d clocks in all", what, lock_state,
+                    step_clocks.size() - steps_before, stepped - stepped_before));
+    $display("%s: loss %0d lines into the slew after %0d steps of %0d clocks in all", what,
+             (cycle - mark) / H_TOTAL, step_clocks.size() - steps_before, stepped - stepped_before);
+    admitted = '0;
+    wait_state(HOLDOVER, 1, took);
+    check(took >= 0, $sformatf("%s: HOLDOVER", what));
+    wait_frames(1);
+    for (int frame = 0; frame < 3; frame++) begin
+      wait_frames(1);
+      check(lock_state == HOLDOVER && frame_length - locked <= 2 && locked - frame_length <= 2,
+            $sformatf("%s: held frame %0d lasts %0d clocks against %0d locked", what, frame, frame_length, locked));
+      $display("%s: held frame %0d lasts %0d clocks, locked frame %0d, source frame %0.1f", what, frame,
+               frame_length, locked, V_TOTAL * period);
+    end
+  endtask
+
+  // After HOLDOVER both copies come back, moved later by a few clocks, with only the first
+  // quarter of the active lines of every frame. The display must lock within frames_allowed and
+  // stay settled. The drift of the panel's phase across each gap is set against the phase error
+  // at the end of the sampled run before it and at its start, both taken against the latency
+  // of the last locked frame before the loss.
+  task automatic sparse_return(real ppm, real moved, int frames_allowed);
+    int    took, worst_filtered, last_frame, gaps, pairs;
+    bit    left, have_before, have_last;
+    real   locked_error, phase_before, phase_after, last_after;
+    real   end_product, end_square, start_product, start_square;
+    longint gap_start;
+    string what = $sformatf("sparse frames at %0.0f ppm, back %0.0f clocks later", ppm, moved);
+    string drifts = "";
+    lock_a_then_b(ppm, 0.0, what);
+    rises.delete();
+    rises_on = 1;
+    wait_frames(1);
+    locked_error = 0.0;
+    foreach (rises[k]) locked_error += rises[k].error / rises.size();
+    admitted = '0;
+    wait_state(HOLDOVER, 1, took);
+    check(took >= 0, $sformatf("%s: HOLDOVER", what));
+    wait_frames(1);
+    skew[0] += moved;
+    skew[1] += moved;
+    sparse_from = 0;
+    sparse_lines = V_ACTIVE / 4;
+    rises.delete();
+    step_clocks.delete();
+    admit(0, 0.0);
+    repeat (300) @(negedge clk);
+    admit(1, 2.0 * H_TOTAL);
+    wait_state(LOCKED, frames_allowed, took);
+    check(took >= 0, $sformatf("%s: LOCKED within %0d frames of the return (took %0d)", what, frames_allowed, took));
+
+    // three more frames, LOCKED and settled throughout
+    worst_filtered = 0;
+    left = 0;
+    last_frame = frames_seen + 3;
+    while (frames_seen < last_frame) begin
+      automatic int size = st_phase_err < 0 ? -int'(st_phase_err) : int'(st_phase_err);
+      if (lock_state != LOCKED) left = 1;
+      if (size > worst_filtered) worst_filtered = size;
+      @(negedge clk);
+    end
+    rises_on = 0;
+    sparse_from = -1;
+    check(!left && worst_filtered <= 4,
+          $sformatf("%s: LOCKED %s for three more frames, filtered error up to %0d (limit 4)", what,
+                    left ? "not held" : "held", worst_filtered));
+
+    // Each gap runs from the first line shown after the last sample to line 0 of the next frame.
+    // Gaps with a slew step in them, or with an error beyond the loop's gate, are left out.
+    end_product = 0.0;
+    end_square = 0.0;
+    start_product = 0.0;
+    start_square = 0.0;
+    gaps = 0;
+    pairs = 0;
+    have_before = 0;
+    have_last = 0;
+    foreach (rises[k]) begin
+      if (rises[k].line == sparse_lines - LATENCY / H_TOTAL) begin
+        phase_before = rises[k].error - locked_error;
+        gap_start = rises[k].at;
+        have_before = 1;
+      end else if (rises[k].line == 0 && have_before) begin
+        automatic bit step = 0;
+        foreach (step_clocks[j]) if (step_clocks[j] > gap_start && step_clocks[j] <= rises[k].at) step = 1;
+        phase_after = rises[k].error - locked_error;
+        have_before = 0;
+        if (step || phase_before > 64.0 || phase_before < -64.0 || phase_after > 64.0 || phase_after < -64.0) begin
+          have_last = 0;
+        end else begin
+          end_product += (phase_after - phase_before) * phase_before;
+          end_square += phase_before * phase_before;
+          gaps++;
+          if (have_last) begin
+            start_product += (phase_after - phase_before) * last_after;
+            start_square += last_after * last_after;
+            pairs++;
+          end
+          last_after = phase_after;
+          have_last = 1;
+          drifts = $sformatf("%s %0.1f>%0.1f", drifts, phase_before, phase_after);
+        end
+      end
+    end
+    $display("%s: LOCKED %0d frames after the return, filtered error up to %0d in the next three frames", what,
+             took, worst_filtered);
+    $display("%s: phase error at the end of the sampled run and after the gap, %0d gaps:%s", what, gaps, drifts);
+    if (end_square > 0.0)
+      $display("%s: drift across a gap %0.2f times the error at the end of the run before it (%0d gaps)", what,
+               end_product / end_square, gaps);
+    else
+      $display("%s: no error at the end of any sampled run (%0d gaps)", what, gaps);
+    $display("%s: drift across a gap %0.2f times the error at the start of the run before it (%0d gaps)", what,
+             start_square > 0.0 ? start_product / start_square : 0.0, pairs);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   int took;
@@ -491,6 +849,24 @@ module tb_frame_lock;
     '{1, 60000, -32768},
     '{0, 140000, 0}
   };
+
+  localparam int LAG_CENTRE = 2 * H_TOTAL;
+  int lag_swings [3] = '{1, 2, 3};
+
+  typedef struct { real ppm; bit link; real link_a; real link_b; } rate_case_t;
+  rate_case_t rate_cases [7] = '{
+    '{0.3, 0, 0.0, 0.0},
+    '{0.1, 0, 0.0, 0.0},
+    '{0.6, 0, 0.0, 0.0},
+    '{1.0, 0, 0.0, 0.0},
+    '{3.0, 0, 0.0, 0.0},
+    '{0.3, 1, 0.0, 0.0},
+    '{0.3, 1, 60.0, -40.0}
+  };
+  int rate_worst [7];
+
+  // lines into the slew, or just after its last step
+  int slew_losses [6] = '{20, 100, 400, V_TOTAL, 2 * V_TOTAL, -1};
 
   initial begin
     // matched rates: acquire, second copy, errors on the earlier copy, drop and return
@@ -901,12 +1277,60 @@ module tb_frame_lock;
     check(numbering_errors == 0, $sformatf("panel line numbers follow VS (%0d errors)", numbering_errors));
     check(width_errors == 0, $sformatf("every DE run a whole line unless cut by a restart (%0d errors)", width_errors));
 
+    // lines at the old phase after a move of the reference, each copy as the new one
+    for (int old = 0; old < 2; old++) begin
+      old_phase_move(old, 0);
+      old_phase_move(old, 1);
+      old_phase_handover(old);
+    end
+
+    // lag filter on measurements that alternate around one value
+    reset_all(0.0);
+    manual = 1;
+    foreach (lag_swings[k]) begin
+      automatic int swing = lag_swings[k];
+      automatic int low = 32767, high = -32768;
+      admitted = 2'b00;
+      repeat (4) @(negedge clk);
+      admitted = 2'b11;
+      @(negedge clk);
+      for (int n = 0; n < 96; n++) begin
+        automatic int gap = LAG_CENTRE + (n % 2 == 1 ? swing : -swing);
+        inject(0, 5, n);
+        repeat (gap - 2) @(negedge clk);
+        inject(1, 5, n);
+        repeat (4) @(negedge clk);
+        if (n >= 64 && int'(st_lag_b) < low) low = int'(st_lag_b);
+        if (n >= 64 && int'(st_lag_b) > high) high = int'(st_lag_b);
+      end
+      check(low == LAG_CENTRE && high == LAG_CENTRE,
+            $sformatf("lag filter, B later by %0d and %0d in turn: st_lag_b %0d to %0d over the last 32 lines (want %0d)",
+                      LAG_CENTRE - swing, LAG_CENTRE + swing, low, high, LAG_CENTRE));
+      $display("lag filter, measurements %0d and %0d in turn: st_lag_b settles at %0d to %0d", LAG_CENTRE - swing,
+               LAG_CENTRE + swing, low, high);
+    end
+    admitted = 2'b00;
+    manual = 0;
+
+    // held rate near the nominal rate, then a loss where the first case was worst
+    foreach (rate_cases[k])
+      held_rate(rate_cases[k].ppm, rate_cases[k].link, rate_cases[k].link_a, rate_cases[k].link_b, -1, rate_worst[k]);
+    held_rate(rate_cases[0].ppm, 0, 0.0, 0.0, rate_worst[0], took);
+
+    // holdover from SLEW with steps left
+    foreach (slew_losses[k]) slew_loss(slew_losses[k]);
+
+    // sparse frames after HOLDOVER. The bound is one partly sampled frame of the return, one at
+    // the gain of SLEW, five at that of LOCKED to settle and one to pass the settling test.
+    sparse_return(0.0, 3.0, 8);
+    sparse_return(250.0, 3.0, 8);
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #4000ms;
+    #10000ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
