@@ -31,7 +31,8 @@ FREQUENCIES = [(r"link_clk\[\d\]", 106.25), (r"reg_clk", 50.0), (r"pix_clk_[lr]"
 ADJACENT_SHARE = 0.10
 
 # Metastability of a fabric flop, assumed because the family has no published figure. The
-# data rate of a pin is that of the fastest host clock edge, the SPI clock's.
+# data rate of a pin is that of the fastest host clock edge, the SPI clock's. The PLL lock gets
+# the same rate, far above its own.
 TAU_NS = 0.100
 T0_NS = 0.020
 PIN_TRANSITIONS_MHZ = 10.0
@@ -110,13 +111,18 @@ PATH_KINDS = [
      "reg>pix reg>eclk", start_up_step, f"{START_UP_CYCLES} reg_clk periods between sequence steps"),
 ]
 
-# The link data are sampled by their own recovered clock in the I/O cell, and every other
-# input pin enters a synchronizer.
-PIN_KIND = ("pin into synchronizer", {"sync_bit", "reset_sync"}, ("M", "DI", "LSR"), "one destination period")
+# Inputs without a launching flop, each a source, receiving modules, pins and destinations. The
+# link data are sampled by their own recovered clock in the I/O cell, and every other input pin
+# enters a synchronizer. The PLL lock enters the start-up sequence's sync_bit in clock_reset.
+INPUT_KINDS = [
+    ("pin into synchronizer", "pin", {"sync_bit", "reset_sync"}, ("M", "DI", "LSR"), "link reg",
+     "one destination period"),
+    ("PLL lock", "EHXPLLL.LOCK", {"sync_bit"}, ("M", "DI"), "reg", "one destination period"),
+]
 
 # Kinds whose receiving flop is the first of a two-flop synchronizer
 CHAINED_KINDS = ("sync_bit level", "pulse_sync toggle", "bus_sync request and acknowledge", "record FIFO Gray pointer",
-                 "reset assertion", "display reset status", PIN_KIND[0])
+                 "reset assertion", "display reset status", "pin into synchronizer", "PLL lock")
 
 # Dual-clock storage, written on one clock and read on another. No routed path crosses it,
 # and the protocol named here keeps write and read apart.
@@ -438,6 +444,7 @@ def describe(design, timing, source_cell, source_pin, cell, pin, launch, target,
     out = next((design.net(cell, port) for port in ("Q", "INFF", "F") if design.net(cell, port) is not None), None)
     return {
         "src_cell": source_cell, "src_name": design.net_name.get(design.net(source_cell, source_pin), "?"),
+        "src_port": f"{design.cells[source_cell]['type']}.{source_pin}",
         "src_module": design.module(source_cell) if design.cells[source_cell]["type"] == "TRELLIS_FF" else None,
         "src_domain": launch,
         "dst_cell": cell, "dst_pin": pin, "dst_type": design.cells[cell]["type"], "dst_domain": target,
@@ -457,6 +464,17 @@ def classify(crossing):
         name, sources, receivers, pins, directions = kind[:5]
         if crossing["src_module"] in sources and crossing["dst_module"] in receivers and crossing["dst_pin"] in pins \
                 and direction(crossing) in directions.split():
+            return kind
+    return None
+
+
+def input_kind(crossing):
+    for kind in INPUT_KINDS:
+        name, source, receivers, pins, destinations = kind[:5]
+        launched = crossing["src_domain"] == "pin" if source == "pin" else \
+            crossing["src_domain"] == "clock cell" and crossing["src_port"] == source
+        if launched and crossing["dst_module"] in receivers and crossing["dst_pin"] in pins \
+                and domain_class(crossing["dst_domain"]) in destinations.split():
             return kind
     return None
 
@@ -517,6 +535,10 @@ def storage(design, timing):
     return found
 
 
+# nextpnr's name for an endpoint without a clock
+ASYNC = "<async>"
+
+
 def report_pairs(path, timing, design):
     """Worst cross-domain path per clock pair in the nextpnr report, in ns"""
     try:
@@ -530,12 +552,13 @@ def report_pairs(path, timing, design):
         ends = []
         for key in ("from", "to"):
             words = entry[key].split()
-            if words[0] == "<async>":
-                break
+            if words[0] == ASYNC:
+                ends.append(ASYNC)
+                continue
             if words[0] != "posedge" or len(words) != 2 or words[1] not in by_name:
                 raise CheckError(f"{path}: clock '{entry[key]}' not understood")
             ends.append(timing.root(by_name[words[1]]))
-        if len(ends) == 2 and ends[0] != ends[1]:
+        if ends[0] != ASYNC and ends[0] != ends[1]:
             pairs[tuple(ends)] = sum(step["delay"] for step in entry["path"])
     return pairs
 
@@ -598,23 +621,24 @@ def judge(design, timing, crossings, inputs, stores, pairs):
         members[kind[0]].append(crossing)
 
     # Inputs
-    pin_rows = []
+    for kind in INPUT_KINDS:
+        members[kind[0]] = []
     for crossing in inputs:
         # With the input delay the path starts at the delay line inside the same I/O logic.
         link_bit = re.fullmatch(r"link_data\[(\d+)\]\$tr_io(?:\$IOL)?", crossing["src_cell"])
         if link_bit and crossing["dst_type"] in ("IOLOGIC", "SIOLOGIC") and \
                 crossing["dst_domain"] == f"link_clk[{int(link_bit.group(1)) // 20}]":
             continue
-        if crossing["dst_module"] in PIN_KIND[1] and crossing["dst_pin"] in PIN_KIND[2]:
-            crossing["kind"] = PIN_KIND[0]
-            crossing["bound"] = one_destination_period(None, crossing["dst_domain"])
-            pin_rows.append(crossing)
-        else:
+        kind = input_kind(crossing)
+        if kind is None:
             problems.append(f"unlisted input {crossing['src_cell']} -> {crossing['dst_cell']}.{crossing['dst_pin']} "
                             f"({crossing['dst_module']}, {crossing['dst_domain']})")
-    members[PIN_KIND[0]] = pin_rows
+            continue
+        crossing["kind"] = kind[0]
+        crossing["bound"] = one_destination_period(None, crossing["dst_domain"])
+        members[kind[0]].append(crossing)
     basis = {kind[0]: kind[6] for kind in PATH_KINDS}
-    basis[PIN_KIND[0]] = PIN_KIND[3]
+    basis.update((kind[0], kind[5]) for kind in INPUT_KINDS)
 
     lines = ["| Kind | Crossings | Receiving flops | Worst path (ns) | Bound (ns) | Bound | Worst crossing |",
              "| --- | --- | --- | --- | --- | --- | --- |"]
@@ -699,25 +723,39 @@ def judge(design, timing, crossings, inputs, stores, pairs):
     if chains and image < IMAGE_MTBF_YEARS:
         problems.append(f"image synchronizer MTBF {image:.2g} years, bound {IMAGE_MTBF_YEARS:.2g} years")
 
-    # Agreement with the nextpnr report
+    # Agreement with the nextpnr report. nextpnr times a divider reset or an edge clock stop as
+    # an endpoint without a clock, so those crossings appear only in the report's worst path from
+    # their source clock to <async>, which also covers the output pins, and must not exceed it.
     if pairs is not None:
         worst_pair = {}
+        unclocked = {}
         for crossing in crossings:
-            key = (crossing["src_domain"], crossing["dst_domain"])
-            worst_pair[key] = max(worst_pair.get(key, 0), crossing["delay"] + crossing["setup"])
+            arrival = crossing["delay"] + crossing["setup"]
+            if crossing["dst_type"] in Timing.CLOCK_CELLS:
+                unclocked[crossing["src_domain"]] = max(unclocked.get(crossing["src_domain"], 0), arrival)
+            else:
+                key = (crossing["src_domain"], crossing["dst_domain"])
+                worst_pair[key] = max(worst_pair.get(key, 0), arrival)
+        clocked = {key: reported for key, reported in pairs.items() if key[1] != ASYNC}
         agree = True
-        for key, reported in sorted(pairs.items()):
+        for key, reported in sorted(clocked.items()):
             found_delay = worst_pair.get(key)
             if found_delay is None or abs(found_delay - reported) > 0.01:
                 agree = False
                 problems.append(f"{key[0]} -> {key[1]}: report {reported:.3f} ns, SDF "
                                 + (f"{found_delay:.3f} ns" if found_delay is not None else "no path"))
-        for key in sorted(set(worst_pair) - set(pairs)):
-            if not key[1].startswith("eclk"):
+        for key in sorted(set(worst_pair) - set(clocked)):
+            agree = False
+            problems.append(f"{key[0]} -> {key[1]} is missing from the report")
+        for source, found_delay in sorted(unclocked.items()):
+            reported = pairs.get((source, ASYNC))
+            if reported is None or found_delay > reported + 0.01:
                 agree = False
-                problems.append(f"{key[0]} -> {key[1]} is missing from the report")
-        lines += ["", f"The nextpnr report's worst path for each of its {len(pairs)} clock pairs "
-                  + ("agrees with the SDF within 10 ps." if agree else "disagrees with the SDF.")]
+                problems.append(f"{source} -> clock cell: SDF {found_delay:.3f} ns, report's worst path to {ASYNC} "
+                                + (f"{reported:.3f} ns" if reported is not None else "missing"))
+        lines += ["", f"The nextpnr report's worst path for each of its {len(clocked)} clock pairs "
+                  + ("agrees with the SDF within 10 ps, and no crossing into a clock cell exceeds the report's worst "
+                     f"path from its source clock to {ASYNC}." if agree else "disagrees with the SDF.")]
     return problems, "\n".join(lines) + "\n"
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cut a small crossing-check case out of a routed run: the worst crossing of every kind."""
+"""Cut a small crossing-check case out of a routed run: the worst crossing of every kind and
+each cross-domain path of its nextpnr report."""
 
 import argparse
 import json
@@ -80,16 +81,18 @@ def select(design, timing):
         margin = crossing["delay"] + crossing["setup"] - kind[5](crossing["src_domain"], crossing["dst_domain"])
         if kind[0] not in worst or margin > worst[kind[0]][0]:
             worst[kind[0]] = (margin, crossing)
-    pin_rows = [c for c in inputs if c["dst_module"] in crossings.PIN_KIND[1] and c["dst_pin"] in crossings.PIN_KIND[2]]
+    input_rows = [(c, crossings.input_kind(c)) for c in inputs]
+    input_rows = [(c, kind) for c, kind in input_rows if kind is not None]
+    for crossing, kind in input_rows:
+        margin = crossing["delay"] + crossing["setup"] - crossings.period(crossing["dst_domain"])
+        if kind[0] not in worst or margin > worst[kind[0]][0]:
+            worst[kind[0]] = (margin, crossing)
     chosen = [entry[1] for entry in worst.values()]
-    if pin_rows:
-        chosen.append(max(pin_rows, key=lambda c: c["delay"] + c["setup"] - crossings.period(c["dst_domain"])))
 
     # Synchronizer chains as the check finds them, the one with the longest route between its
     # flops per kind
     receivers = {}
-    for crossing in found + pin_rows:
-        kind = crossings.classify(crossing) if crossing in found else crossings.PIN_KIND
+    for crossing, kind in [(c, crossings.classify(c)) for c in found] + input_rows:
         if kind is not None and kind[0] in crossings.CHAINED_KINDS:
             receivers.setdefault(kind[0], {})[crossing["dst_cell"]] = crossing
     partner = {}
@@ -107,12 +110,31 @@ def select(design, timing):
     return chosen, partner
 
 
-def cut(design, timing):
+def report_paths(path):
+    """Entries of the nextpnr report between two clocks or to an endpoint without one"""
+    entries = json.loads(Path(path).read_text())["critical_paths"]
+    entries = [entry for entry in entries if not entry["from"].startswith(crossings.ASYNC)
+               and entry["from"] != entry["to"]]
+    for entry in entries:
+        for step in entry["path"]:
+            step.pop("sources", None)
+    return entries
+
+
+def cut(design, timing, paths):
     keep = set()
     chosen, partner = select(design, timing)
     for crossing in chosen:
         keep.update((crossing["src_cell"], crossing["dst_cell"]))
         fan_in(design, crossing["dst_cell"], crossing["dst_pin"], keep)
+
+    # The endpoint of every reported path with its whole cone, so that the check finds the
+    # same worst path per clock pair as the report
+    for entry in paths:
+        end = entry["path"][-1]["to"]
+        if end["cell"] in design.cells and design.cells[end["cell"]]["type"] != "TRELLIS_IO":
+            keep.add(end["cell"])
+            fan_in(design, end["cell"], end["port"], keep)
 
     # Both flops of every synchronizer chain that the cut touches, each with all its inputs
     pending = sorted(keep)
@@ -167,8 +189,9 @@ def write_design(design, source, keep, path, note, moved):
     return modules
 
 
-def write_sdf(source, keep, path, stretch):
-    program = " ".join(["scripts/crossing_case.py"] + [f"--stretch {cell}={ns}" for cell, ns in stretch.items()])
+def write_sdf(source, keep, path, stretch, wires):
+    program = " ".join(["scripts/crossing_case.py"] + [f"--stretch {cell}={ns}" for cell, ns in stretch.items()]
+                       + [f"--wire {sink}={ns}" for sink, ns in wires.items()])
     interconnect = re.compile(r"\s*\(INTERCONNECT ((?:\\.|\S)+) ((?:\\.|\S)+) ")
     instance = re.compile(r"\s*\(INSTANCE ?((?:\\.|[^)])*)\)")
     out = []
@@ -183,9 +206,14 @@ def write_sdf(source, keep, path, stretch):
                 match = interconnect.match(line)
                 if not match or all(crossings.split_pin(match.group(i))[0] in keep for i in (1, 2)):
                     source_pin = crossings.split_pin(match.group(1)) if match else None
+                    sink_pin = crossings.split_pin(match.group(2)) if match else None
+                    delay = None
                     if source_pin and source_pin[1] == "Q" and source_pin[0] in stretch \
-                            and crossings.split_pin(match.group(2))[1] in ("M", "DI"):
+                            and sink_pin[1] in ("M", "DI"):
                         delay = round(stretch[source_pin[0]] * 1000)
+                    if sink_pin and ".".join(sink_pin) in wires:
+                        delay = round(wires[".".join(sink_pin)] * 1000)
+                    if delay is not None:
                         line = re.sub(r"\(\d+:\d+:\d+\)", f"({delay}:{delay}:{delay})", line)
                     out.append(line)
         elif name in keep:
@@ -221,10 +249,14 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF written by nextpnr from that design")
     parser.add_argument("--root", default=".", help="checkout that holds rtl/")
     parser.add_argument("--note", required=True, help="the run that the case is cut from, recorded in the case")
-    parser.add_argument("--out", required=True, help="case folder, gets placed.json, routed.sdf and rtl/modules.txt")
+    parser.add_argument("--out", required=True,
+                        help="case folder, gets placed.json, routed.sdf, rtl/modules.txt and report.json")
     parser.add_argument("--base", help="case folder whose identical files are not written again")
+    parser.add_argument("--report", help="nextpnr --report JSON of the run, whose cross-domain paths the case keeps")
     parser.add_argument("--stretch", action="append", default=[], metavar="CELL=NS",
                         help="route from this synchronizer flop to the next one, in ns")
+    parser.add_argument("--wire", action="append", default=[], metavar="CELL.PIN=NS",
+                        help="route into this input pin, in ns")
     parser.add_argument("--move", action="append", default=[], metavar="CELL=MODULE",
                         help="attribute the cell to another RTL module")
     args = parser.parse_args()
@@ -232,25 +264,38 @@ def main():
     try:
         design = crossings.Design(args.design, args.root)
         timing = crossings.Timing(design, crossings.Delays(args.sdf))
-        keep = cut(design, timing)
-    except crossings.CheckError as error:
+        paths = report_paths(args.report) if args.report else []
+        keep = cut(design, timing, paths)
+    except (crossings.CheckError, OSError, ValueError, KeyError) as error:
         print(f"crossing_case: {error}")
         return 1
     stretch = pairs(args.stretch, float)
     moved = pairs(args.move, str)
-    for cell in list(stretch) + list(moved):
+    wires = pairs(args.wire, float)
+    for cell in list(stretch) + list(moved) + [sink.rpartition(".")[0] for sink in wires]:
         if cell not in keep:
             print(f"crossing_case: {cell} is not in the case")
+            return 1
+    for sink in wires:
+        cell, _, pin = sink.rpartition(".")
+        bit = design.net(cell, pin)
+        if bit is None or design.driver.get(bit, (None,))[0] not in keep:
+            print(f"crossing_case: {sink} has no routed input in the case")
             return 1
 
     out = Path(args.out)
     (out / "rtl").mkdir(parents=True, exist_ok=True)
     modules = write_design(design, args.design, keep, out / "placed.json", args.note, moved)
-    write_sdf(args.sdf, keep, out / "routed.sdf", stretch)
+    write_sdf(args.sdf, keep, out / "routed.sdf", stretch, wires)
     (out / "rtl" / "modules.txt").write_text("".join(f"module {name}\n" for name in modules))
+    names = ["placed.json", "routed.sdf", "rtl/modules.txt"]
+    if args.report:
+        (out / "report.json").write_text(json.dumps({"critical_paths": paths}, indent=1) + "\n")
+        names.append("report.json")
     if args.base:
-        for name in ("placed.json", "routed.sdf", "rtl/modules.txt"):
-            if (Path(args.base) / name).read_bytes() == (out / name).read_bytes():
+        for name in names:
+            base = Path(args.base) / name
+            if base.exists() and base.read_bytes() == (out / name).read_bytes():
                 (out / name).unlink()
         if not any((out / "rtl").iterdir()):
             (out / "rtl").rmdir()
