@@ -52,7 +52,7 @@ Clock domains
      - ``osc_clk`` pin
      - SPI port, registers, event log, link reset sequencers, link clock
        watchdogs, serializer start-up sequence
-     - ``reg_rst``
+     - ``reg_rst``, image reset, start-up reset
    * - PLL CLKOS
      - 65 MHz
      - PLL
@@ -173,7 +173,9 @@ synchronously by a two-flop ``reset_sync`` on its own clock.
      - ``reg_clk``
      - ``reset_n`` low. It resets the configuration registers, the link reset
        sequencers, the link clock watchdogs, the register-domain copies of
-       H_ACTIVE and the link up status sent to the selectors
+       the link configuration (H_ACTIVE, V_ACTIVE, HDR_EXPECT, HDR_D_ID and
+       HDR_S_ID), the word sync and link up status sent to the selectors,
+       and the register side of the skew snapshot requests
    * - ``reg_rst``
      - ``reg_clk``
      - ``reset_n`` low. It resets the SPI port, the event log, the interrupt
@@ -213,13 +215,15 @@ Clock crossings
 ===============
 
 Every crossing uses one of the cells of ``rtl/cdc.sv`` or a dual-clock
-memory, and every synchronizer flop carries the ``async_reg`` attribute. The
+memory, except two whose source is held still while the destination samples
+it: the link configuration copy and the serializer start-up signals. Every
+synchronizer flop carries the ``async_reg`` attribute. The
 crossing check (``make crossings``) reads the routed design and its delays,
 sorts every path between two clock domains into one of the kinds below, and
 fails on a path of no known kind or over its bound. The bound of a
 synchronizer keeps its latency at the two or three edges that the protocols
-count. The bound of the H_ACTIVE copy and of the start-up sequence is the time
-for which the source is known to be stable.
+count. The bound of the link configuration copy and of the start-up sequence
+is the time for which the source is known to be stable.
 
 The toggle of a ``pulse_sync`` is never reset. It starts at zero from the
 bitstream and changes only on a pulse outside the source reset, because a
@@ -354,8 +358,8 @@ arrives in that time is lost.
    * - register
      - pixel
      - skew snapshot request, one per link
-     - ``pulse_sync``, its toggle brought back to zero while the display is
-       seen in reset
+     - ``pulse_sync``, not fed while the display is seen in reset (such a
+       request is answered in the register domain)
      - one destination period, 15.38 ns
    * - pixel
      - register
@@ -381,7 +385,9 @@ arrives in that time is lost.
    * - PLL
      - register
      - PLL lock
-     - ``sync_bit``
+     - ``sync_bit`` of the start-up sequence in ``clock_reset``. The register
+       block takes its output through a second ``sync_bit`` on the same
+       clock, which is not a crossing.
      - one destination period, 20 ns
    * - register
      - edge
@@ -394,23 +400,26 @@ arrives in that time is lost.
      - inside ODDR71B, SCLK and ECLK from the same CLKDIVF chain
      - dedicated path, not timed by nextpnr
 
-The figures in parentheses are from the first full-size place and route
-(heap placer, seed 1, speed grade 8). Where several rows share a kind, each
-shows the worst path of the whole kind. That run met every bound above, with
-2,804 crossings between flops, 22 input pins into synchronizers and 376
-dual-clock memory cells. The release run on the current design (committed
-seed 1, recorded as "Full-size place and route, four seeds" under runs/) met
-every bound again with the same 2,804 crossings. Its worst paths were 3.24 ns
-for a link reset assertion, 1.57 ns for configuration data and 6.68 ns for the
-serializer start-up.
+The figures in parentheses are the worst routed paths of an early run of the
+crossing check on the full image (heap placer, seed 1, speed grade 8), which
+met every bound above with 2,804 crossings between flops, 22 input pins into
+synchronizers and 376 dual-clock memory cells. No run record keeps that run.
+Where several rows share a kind, each shows the worst path of the whole kind.
+The run recorded as "Full-size place and route, four seeds" under runs/ met
+every bound with the same 2,804 crossings, its worst paths being 3.24 ns for
+a link reset assertion, 1.57 ns for configuration data and 6.68 ns for the
+serializer start-up. The check grew with the design, and on the release run
+of commit 1103af5, seed 2 (recorded as "Release runs on commit 1103af5"), it
+passed with 4,172 crossings, 182 inputs and 376 dual-clock memories.
 
 Synchronizer placement
 ======================
 
 The two flops of a synchronizer must sit close together, so that most of the
 destination period is left for metastability to resolve. nextpnr ignores
-``async_reg``, and in the release run 20 of the 283 two-flop chains had their
-flops far apart (up to 2.16 ns of route, 39 tiles). nextpnr-ecp5 offers no
+``async_reg``, and in the run recorded as "Full-size place and route, four
+seeds", before the join existed, 20 of the 283 two-flop chains had their flops
+far apart (up to 2.16 ns of route, 39 tiles). nextpnr-ecp5 offers no
 relative placement that a script can set: its Python interface exposes
 regions and fixed BELs but not the cluster fields that its packer uses for
 carry chains. A region per chain would need the chain's position before
@@ -450,16 +459,24 @@ delays:
   share of the image budget.
 
 It reports the shortest resolution time and the lowest MTBF of each kind of
-chain, and the image MTBF. In the release run every chain met the MTBF
-bound, the lowest being 1.4 x 10^20 years (a link reset synchronizer with
-7.52 ns to resolve) against 8.5 x 10^9 years, but 20 chains broke the route
-rule.
+chain, and the image MTBF. In that run, before the join, every chain met
+the MTBF bound, the lowest being 1.4 x 10^20 years (a link reset synchronizer
+with 7.52 ns to resolve) against 8.5 x 10^9 years, but 20 chains broke the
+route rule.
 
 The same netlist was placed and routed on seed 1 with the join (recorded as
 "Synchronizer flops joined after placement, seed 1" under runs/). All 284
 chains that the join finds went into one tile each, the longest route
 between two flops was 0.56 ns, every clock was met and the crossing check
 passed. The shortest resolution time became 8.45 ns and the lowest chain MTBF
-1.2 x 10^24 years. The join finds one chain more than the check. It is the PLL
-lock synchronizer, whose input from the PLL the check does not find as a
-crossing, so that chain is placed but not checked.
+1.2 x 10^24 years. The join finds one chain more than the check. It is the
+second ``sync_bit`` that the register block puts on the PLL lock after the
+start-up sequence has synchronized it. Both of its flops run on the register
+clock, so it is placed but is not a crossing. The PLL lock itself is a kind
+of its own in the crossing check.
+
+On every seed of the release runs on commit 1103af5, at both speed grades,
+the join put all 324 chains in one tile, and on seed 2 the longest route
+between two flops was 0.56 ns. The crossing check of seed 2 found each of the
+323 chains that it checks within its share of the budget (9.7 x 10^9 years
+each) and the image at 1 x 10^23 years against 3 x 10^7 years.

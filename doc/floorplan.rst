@@ -5,20 +5,19 @@ Floorplan
 The image has no floorplan constraints. The pins, and with them the I/O
 registers and clock resources, are fixed by the pin and bank plan, and
 nextpnr's heap placer decides where all other logic goes. This page
-describes where it put the units on the committed seed, why that placement
-works, and what the flow does fix. Every figure comes from the routed design
-of the release run of commit b4ecab1, seed 2 (recorded as "Release runs on
-commit b4ecab1" under runs/), and ``scripts/floorplan.py`` writes the tables
-from it.
+describes where the units go on the committed seed, why that placement
+works, and what the flow does fix. ``scripts/floorplan.py`` writes the tables
+from the routed design of the committed seed at each release, and the first
+line of the generated file (``doc/floorplan_tables.rst``) names that run.
 
 .. figure:: ../runs/img/release4-seed2-units.png
    :alt: Placement of seed 2, coloured by unit
 
-   Placement of the release run, seed 2, one colour per unit. The register
-   domain is red and fills the middle. Displays 0 to 3 are blue, orange,
-   purple and green, at the upper left, lower left, upper right and lower
-   right. The eight link paths are the smaller blocks toward the edges, and
-   magenta marks cells of the top level.
+   Placement of seed 2 in the release run of commit b4ecab1, one colour per
+   unit. The register domain is red and fills the middle. Displays 0 to 3 are
+   blue, orange, purple and green, at the upper left, lower left, upper right
+   and lower right. The eight link paths are the smaller blocks toward the
+   edges, and magenta marks cells of the top level.
 
 What is fixed
 =============
@@ -73,25 +72,24 @@ Where the units sit
 Each display's selector, frame lock and formatter form one block in its own
 quarter of the die: displays 0 and 1 on the left, upper and lower, displays
 2 and 3 on the right, each on the side of its LVDS bank. The block reaches
-from near that edge to about the middle, and its median lies 41 to 54 tiles
-from its clock pair. The paths from the formatter's lane registers into the
-serializers stay short all the same (2.50 ns at worst with the serializer's
-setup, in the table of the external interface timing). The register domain
-fills the middle (median X61 Y39), between the four displays whose
-configuration and status it carries. The clock and reset unit sits at the left
-edge (median X3 Y59), spread over rows Y39 to Y61 around the edge clock cells
-at Y46 and well below the PLL.
+from near that edge toward the middle, so its median lies tens of tiles from
+its clock pair. The paths from the formatter's lane registers into the
+serializers stay short all the same, as the table of routed delays in
+External interface timing shows. The register domain fills the middle,
+between the four displays whose configuration and status it carries. The
+clock and reset unit is small and sits at the left edge, around the edge
+clock cells at Y46 and below the PLL.
 
 A link path is the least tied to one place. Its I/O registers are on the
 pins, but most of its logic is the deframer and the line-store writer, whose
 16 block RAMs are read by the display. nextpnr therefore pulls the link's
-logic from its bank toward its display: link 0 has its pins at the top
-centre (X63) and its median at X21 Y11, 53 tiles away, near display 0. The
-paths from the I/O registers into the fabric take this distance, and they
-are timed in the link clock like any other path. The worst link clock on the
-committed seed (``link_clk[3]``, 126.07 MHz against 106.25) is limited by a
-path from the deframer to the write enable of the line store's record FIFO,
-not by the input side.
+logic from its bank toward its display, and the last column of the table
+shows how far it moved. The paths from the I/O registers into the fabric
+take this distance, and they are timed in the link clock like any other
+path. In the release run of commit b4ecab1, seed 2, the worst link clock
+was limited by a path from the deframer to the write enable of the line
+store's record FIFO, not by the input side, and the release runs on commit
+1103af5 showed the same kind of path on seed 1 at speed grade 7.
 
 Line stores
 ===========
@@ -99,20 +97,19 @@ Line stores
 The line stores of a display's two links go mostly to the block RAM row
 next to that display. The upper displays 0 and 2 (links 0, 4, 2 and 6) share
 row Y22, and the lower displays 1 and 3 (links 1, 5, 3 and 7) share row Y70.
-Row Y22 is full (52 of 52 sites) and row Y70 holds 50, so 16 stores of the
-upper displays spill into row Y46 and 15 of the lower ones into row Y82.
-Links 4 and 5 have eight stores in each of their two rows. The two halves of
-row Y22 also mix near the middle, where display 0 has five stores between X69
-and X78 and display 2 has seven between X49 and X62.
+Four links need 64 line-store RAMs and a row has 52 sites, so some stores of
+the upper displays spill into row Y46 and some of the lower ones into row
+Y82. Near the middle of a shared row the stores of the left and right
+displays also mix.
 
 .. include:: floorplan_tables.rst
    :start-after: .. line stores
 
 Distances are Manhattan distances in tiles between a block RAM and the median
 of the selector's cells. The read data leave each block RAM without an output
-register, and their routes into the selector are timed in the pixel clock.
-The worst of them is 3.90 ns (link 4 into display 0), and the left pixel
-clock reached 89.45 MHz against 65 MHz on this seed. The write side runs from
+register, and their routes into the selector are timed in the pixel clock
+with the rest of the display, so a far store costs pixel clock margin. The
+last column gives the worst read route of each link. The write side runs from
 the link logic to the same block RAMs and is timed in the link clock, so the
 distance between a link's pins and its line stores costs link clock margin
 only.
@@ -133,6 +130,7 @@ chain share one tile.
 
 A new seed or new RTL can therefore move the units. The tables above are
 regenerated from any routed seed with ``make floorplan SEED=n``, which writes
-them next to the crossing check's results in the build folder. The checks
+them next to the crossing check's results in the build folder, and
+``make release`` writes those of the committed seed into this page. The checks
 that hold on every seed are the timing of every clock, the crossing check and
 the input-delay check, not the positions on this page.

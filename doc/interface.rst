@@ -201,7 +201,7 @@ Global block
      - [10:0]
      - RW
      - 1024
-     - active pixels per line, even
+     - active pixels per line
    * - 0x0009
      - H_TOTAL
      - [11:0]
@@ -252,7 +252,8 @@ Global block
      - [2:0]
      - RW
      - 0
-     - ``host_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, one cycle later
+     - ``host_irq`` is high while any bit of IRQ_STATUS is set together with
+       its bit of IRQ_ENABLE, one register clock later
    * - 0x0018
      - EVLOG_COUNT
      - [9:0]
@@ -287,9 +288,9 @@ Global block
      - of the record last popped, [31] is 0 after a pop of an empty log
 
 The geometry registers must keep to the limits of the specification.
-H_ACTIVE reaches a link only through a copy taken in the register domain
-while the reset of that link is requested, and the link loads that copy while
-its reset is asserted. The pixel side of each display receives every
+H_ACTIVE and V_ACTIVE reach a link only through a copy taken in the register
+domain while the reset of that link is requested, and the link loads that copy
+while its reset is asserted. The pixel side of each display receives every
 configuration register continuously through a handshake and uses a new value
 a few clocks after it is written. A changed geometry must therefore be written
 with the affected links and displays held in reset.
@@ -325,7 +326,8 @@ Link k occupies 0x0100 + 0x10 x k to 0x0100 + 0x10 x k + 0xF.
      - RESETS
      - [15:0] resets, [31:16] resets forced after a drain time-out
      - RO
-     - saturating counts since the image reset, which itself is not counted
+     - saturating counts since the last reset of the register domain. The
+       link reset that follows the image reset is not counted
    * - 0x3
      - SKEW
      - [31:0] signed
@@ -427,12 +429,13 @@ display.
      - PHASE_ERROR
      - [31:0] signed
      - RO
-     - filtered phase error, pixel clocks
+     - filtered phase error, whole pixel clocks, held at -32768 or 32767
+       beyond that range
    * - 0x2
      - LAG_B
      - [31:0] signed
      - RO
-     - lag of B behind A, pixel clocks
+     - filtered lag of B behind A, rounded to whole pixel clocks
    * - 0x3
      - LINES_A
      - [31:0]
@@ -473,7 +476,8 @@ and a read returns zero. The pattern RAM is written from the register clock,
 so the region always answers 0xA5 and a write is accepted even while the
 display is in reset. A pixel written
 while it is being shown appears from the next line on or in that line,
-whichever the RAM gives. At reset the patterns hold their built-in default.
+whichever the RAM gives. After configuration the patterns hold their built-in
+default of red and black bars, 32 pixels each, and no reset restores it.
 
 SPI frames
 ==========
@@ -664,11 +668,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Host writes H_ACTIVE while a link is in reset
+   * - Host writes H_ACTIVE or V_ACTIVE while a link is in reset
      - the register takes the value at once, and the link uses the value
        held in the last register clock of its reset request, so a write
        before the release takes effect at the release
-   * - Host writes H_ACTIVE while a link runs
+   * - Host writes H_ACTIVE or V_ACTIVE while a link runs
      - the link keeps the value it loaded at its last reset, and the new
        value takes effect at its next reset
    * - Host writes a geometry register or ADMIT_FRAMES while a copy is being

@@ -30,10 +30,10 @@ A link has 23 inputs: the recovered clock, loss of signal, CDR lock and the
 20-bit word. All of them are LVCMOS25 and sit in one bank. The recovered
 clock enters on a PCLKT pin of that bank, which has a dedicated path to the
 primary clock network. Each of the four link banks has two such pins
-(PCLKT\ *n*\ _0 and PCLKT\ *n*\ _1), one per link. The data bits are
-registered in the I/O cell (``syn_useioff`` on the capture register), so the
-pin-to-register path is the same for every bit and does not depend on
-placement.
+(PCLKT\ *n*\ _0 and PCLKT\ *n*\ _1), one per link. Each data bit passes a
+fixed input delay (DELAYG at 59 taps) and is registered in its I/O cell
+(``syn_useioff`` on the input register), so the pin-to-register path is the
+same for every bit and does not depend on placement.
 
 The PCLK pins of a bank sit at the end nearest the middle of its side, and
 we give each link a compact run of pins. In bank 0, for example, link A1
@@ -134,6 +134,9 @@ for. It also fails when the tables below are out of date.
    * - constraint file
      - Every statement is a LOCATE, IOBUF or FREQUENCY statement that the
        checker understands.
+   * - device database
+     - The package and pin data of the LFE5U-85F can be read from the
+       Trellis database.
    * - top-level ports
      - Every port bit of ``vashon_top`` has exactly one LOCATE and one
        IO_TYPE, and no constraint names anything else.

@@ -14,11 +14,14 @@ has confirmed yet. It must be replaced when the deserializer, the panel and
 the host are chosen. "Data sheet" means the ECP5 and ECP5-5G Family Data
 Sheet, section External Switching Characteristics, for speed grade 8. Those
 figures have not yet been checked against the document, so they are marked
-assumed as well. "Run" means the routed design of the release run of commit
-b4ecab1, seed 2, speed grade 8 (recorded as "Release runs on commit b4ecab1"
-under runs/), measured by ``scripts/io_timing.py`` from the SDF that nextpnr
-writes for it. "Derived" figures follow from the others or from the RTL, as
-the text shows.
+assumed as well. In the budgets, "run" marks a figure that
+``scripts/io_timing.py`` measured from the SDF of the routed design of the
+release run of commit b4ecab1, seed 2, speed grade 8 (recorded as "Release
+runs on commit b4ecab1" under runs/). "Derived" figures follow from the others
+or from the RTL, as the text shows. The table of routed delays below is
+rewritten by the same script at each release, and the first line of the
+generated file (``doc/io_timing_tables.rst``) names its run, which can be
+newer than the run of the budgets.
 
 .. include:: io_timing_tables.rst
 
@@ -32,8 +35,9 @@ Link inputs
 
 Each deserializer sends a 20-bit word and its recovered clock. The clock enters
 on a PCLK pin and drives the link's primary clock net. Every data bit is
-registered in its own I/O cell on the rising edge of that clock (the run packs
-all 160 bits into I/O registers), so the path from pin to register is the fixed
+registered in its own I/O cell on the rising edge of that clock (the run of
+the budgets packs all 160 bits into I/O registers), so the path from pin to
+register is the fixed
 one that the data sheet describes. The clock, however, arrives at the register
 late, after the primary clock network, and the data sheet folds this into a
 large hold time at the pins.
@@ -98,16 +102,16 @@ data-sheet hold figure has to be confirmed before the margins above are relied
 on. A deserializer that holds its data for at least 3.0 ns after its clock edge
 would meet hold even without the delay.
 
-No tool times this interface. nextpnr gives the I/O logic fixed figures
-(0.05 ns from the pad, 0.20 ns of setup at the register and 0.50 ns clock to
-output in the run) but models neither the input delay nor the primary clock
-tree, whose delay from the global buffer to the I/O register it takes as zero.
-These are exactly the two delays that decide the margins, so the place and
-route report cannot confirm this budget, and the margins above rest only on
-the assumed data-sheet figures. The routed part of the clock path, from the
-clock pin to its global buffer, is 0.78 ns at worst in the run. It is the same
-for every data bit of a link, because all of them share the one primary
-clock, and the data-sheet pin figures already include it.
+No tool times this interface. nextpnr gives the I/O logic the fixed figures
+of the table of routed delays, from the pad, for the setup at the register
+and for clock to output, but models neither the input delay nor the primary
+clock tree, whose delay from the global buffer to the I/O register it takes
+as zero. These are exactly the two delays that decide the margins, so the
+place and route report cannot confirm this budget, and the margins above
+rest only on the assumed data-sheet figures. The routed part of the clock
+path, from the clock pin to its global buffer, is in the same table. It is
+the same for every data bit of a link, because all of them share the one
+primary clock, and the data-sheet pin figures already include it.
 
 LVDS outputs
 ============
@@ -117,9 +121,10 @@ bank. They share the bank's edge clock (227.5 MHz) and one CLKDIVF, and the
 start-up sequence releases every serializer while the edge clocks are stopped,
 so all five pairs start on the same edge clock cycle. Pair-to-pair skew at the
 pins is therefore only the spread of the edge clock within the bank and the
-output cells themselves. The run places both edge clocks on dedicated routing
-("Promoted 'eclk[0]' to bank 7 ECLK0" and "Promoted 'eclk[2]' to bank 2
-ECLK1" in its log).
+output cells themselves. The flow fails any run whose edge clocks leave their
+dedicated routing (see the clock and reset plan, section Edge clocks), and
+the log of the run of the budgets shows both promoted ("Promoted 'eclk[0]' to
+bank 7 ECLK0" and "Promoted 'eclk[2]' to bank 2 ECLK1").
 
 The panel receiver samples each data pair at a fixed point of the bit that it
 derives from the clock pair. We take that point to be the middle of the bit,
@@ -155,9 +160,9 @@ so half a unit interval is available on each side.
      - derived
 
 The words reach the ODDR71B inputs from pixel-clock registers, and nextpnr
-times those paths with the rest of the pixel domain. In the run the worst of
-them takes 2.50 ns with the serializer's setup, which leaves 12.88 ns of the
-15.38 ns pixel clock period. Everything after those inputs is untimed: the
+times those paths with the rest of the pixel domain, so they are met whenever
+the pixel clock is met. The table of routed delays gives the worst of them
+with the serializer's setup. Everything after those inputs is untimed: the
 serializer itself, the phase between the pixel clock and the edge clock, which
 CLKDIVF fixes, and the output buffer. The margin of 0.44 ns on each side
 therefore rests on the assumed data-sheet and panel figures alone.
@@ -176,9 +181,10 @@ MOSI is sampled by its first flop at the same register clock edge at which the
 ``spi_sck`` synchronizer first sees the rising edge. Because that edge can come
 up to one register clock after the pin edge, MOSI must stay stable for one
 register clock after the rising edge, plus the difference of the two input
-paths. For example, with the run's input paths (2.10 ns for MOSI and 2.55 ns
-for SCK) MOSI is sampled between 0.45 ns and 20.45 ns after the rising edge at
-the pins, so it needs no setup (-0.45 ns) and 20.45 ns of hold.
+paths. For example, with the input paths of the budget below (2.10 ns for
+MOSI and 2.55 ns for SCK) MOSI is sampled between 0.45 ns and 20.45 ns after
+the rising edge at the pins, so it needs no setup (-0.45 ns) and 20.45 ns of
+hold.
 
 MISO is a register-clock flop. It takes the next bit in the cycle in which the
 port detects the falling edge of ``spi_sck``, that is 40 to 60 ns after the
@@ -284,10 +290,10 @@ clocks later. They are levels, so a pulse shorter than two link clocks
 are only sampled while the recovered clock runs. A stopped clock is caught by
 the link clock monitor in the register domain instead.
 
-``reset_n`` asserts the register-domain and image reset synchronizers
-asynchronously, and every other domain follows from them. Any low pulse that
-reaches the flops therefore resets the whole image, so the board must drive
-``reset_n`` from a supervisor without glitches. Release is synchronous, two
+``reset_n`` asserts the register-domain, image and start-up reset
+synchronizers asynchronously, and every other domain follows from them. Any
+low pulse that reaches the flops therefore resets the whole image, so the
+board must drive ``reset_n`` from a supervisor without glitches. Release is synchronous, two
 register clocks after the rising edge, and the links leave reset only after
 their clocks have run cleanly for 2^16 register clocks (1.31 ms).
 
@@ -332,9 +338,10 @@ assumed figures:
   and the primary clock tree that clocks that register;
 * the ODDR71B serializers, the phase between the pixel and edge clocks, and
   the LVDS output buffers;
-* the output buffers of ``spi_miso``, ``host_irq`` and ``panel_en`` (nextpnr
-  stops at the buffer's input, 2.91 ns after the clock for MISO and 6.33 ns
-  for the slow outputs, which are levels and have no timing requirement);
+* the output buffers of ``spi_miso``, ``host_irq`` and ``panel_en``, where
+  nextpnr stops at the buffer's input (the table of routed delays gives the
+  path up to it), and of which ``host_irq`` and ``panel_en`` are levels with
+  no timing requirement;
 * the delays of the input pins, which nextpnr reports but checks against
   no limit;
 * everything outside the device.

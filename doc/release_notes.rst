@@ -1,0 +1,318 @@
+=========================
+vashon-a818 release 1.0
+=========================
+
+Release 1.0 is the first production image of the video receiver of a cockpit
+display unit, for the LFE5U-85F in the CABGA756 package at speed grade 8. It
+receives eight ARINC 818 links, two redundant copies of the video of each of
+four XGA displays (1024 x 768, 60 Hz, 24-bit), and shows every line from
+whichever copy delivered it intact, so a failing source does not tear or
+repeat a line on the panel. Each panel is driven over 7:1 LVDS from a fixed
+65 MHz pixel clock, six line periods after the earlier copy, and the image
+follows the sources by moving only blanking. A line that neither copy
+delivered, or that falls due while the display is not locked, shows the fail
+pattern and is recorded in the event log. A host configures and monitors the
+image through an SPI register port, and the VERSION register reads
+0x00010000.
+
+Delivered
+=========
+
+The release is built by ``make release`` from a clean checkout into an empty
+build folder, with the tools named in the README, and it refuses a checkout
+with uncommitted changes or a build folder that is not empty. It runs every
+stage of a release side by side, each with its own log and status:
+synthesis, place and route of seeds 1 to 4 at speed grades 8 and 7 with their
+checks, the crossing check of the committed seed 2, the floorplan and I/O
+timing tables, the placement pictures, the bitstream, the link path, register
+domain and frame lock out of context, the Murphi models of the slot protocol,
+the four-state start-up run, the smoke test on the synthesized netlist, the
+five long runs and line coverage. The stages at speed grade 7 are reported
+only, and every other stage must pass.
+
+.. list-table:: Release contents
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - ``rtl/``, SystemVerilog, with the file list ``rtl/files.f``
+   * - Constraints
+     - ``constraints/vashon.lpf``, the pin and I/O standard of each of the
+       215 port bits and the frequencies of the link clocks (106.25 MHz) and
+       the oscillator (50 MHz)
+   * - Bitstream
+     - ``build/pack/vashon_top.bit``, packed by ecppack with compression from
+       seed 2 at speed grade 8. Its sha256 checksum is written to
+       ``build/release/vashon_top.bit.sha256`` and quoted in the run record
+       of the release. The bitstream is not kept in the repository.
+   * - Release results
+     - ``build/release/summary.md``, one row per stage with its result and
+       wall time and a last line that passes or fails the release, next to
+       the log and status of every stage, the tool versions, the crossing
+       report and the placement pictures of seed 2
+   * - Documents
+     - the specification, the interfaces document, the clock and reset
+       plan, the pin and bank plan, the floorplan, the external interface
+       timing and the design review, with the run records under runs/. The
+       release rewrites the tables of the floorplan and of the external
+       interface timing from its own routed seed 2.
+
+Results
+=======
+
+The figures below come from the run record "Release runs on commit 1103af5"
+and from the long runs that it names (run record "Long runs at full size",
+commit 1823388). The RTL of this release differs from 1103af5 in the frame
+lock, and the record of the release run will replace these figures.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Item
+     - Target
+     - Result
+   * - Resources
+     - fits the LFE5U-85F
+     - 45,771 LUT4 (54.7%), 29,963 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
+       215 I/O
+   * - Timing, speed grade 8, setup and hold
+     - every clock on seed 2 and on one other seed
+     - met on all four seeds. Seed 2 reaches 131.2 MHz on the worst link
+       clock (106.25), 92.6 and 90.5 MHz on the pixel clocks (65) and
+       79.7 MHz on the register clock (50)
+   * - Timing, speed grade 7 (reported)
+     - every clock
+     - met on all four seeds, with link-clock slack of 0.00, 0.27, 0.13 and
+       0.97 ns on seeds 1 to 4
+   * - Frame lock alone
+     - 87 MHz
+     - 99.7 MHz at speed grade 8, 91.1 MHz at speed grade 7
+   * - Clock crossings
+     - every crossing listed and within its bound
+     - pass on seed 2, 4,172 crossings, 182 inputs and 376 dual-clock
+       memories
+   * - Synchronizers
+     - both flops in one tile, MTBF of 3 x 10^7 years for the image
+     - 324 chains in one tile on every seed, image MTBF 1 x 10^23 years with
+       the assumed flop figures
+   * - Bitstream
+     - packs
+     - 1,373,640 bytes, compressed
+   * - Short top-level scenarios
+     - all pass
+     - 33 of 33
+   * - Frame-lock unit testbench
+     - all pass
+     - 147 passed
+   * - Netlist smoke test (crc_a, zero-delay)
+     - pass
+     - pass
+   * - RTL line coverage of the scenarios
+     - 90%
+     - 98.0%, 2,021 of 2,062 lines
+   * - Full XGA runs (xga_steady, xga_disturbed)
+     - both pass conditions on every display
+     - pass on 1823388, held frames within 2 pixel clocks on all four
+       displays
+   * - Four-state start-up run
+     - no unknown control output after reset
+     - passed on commit b4ecab1 and was not repeated on 1103af5
+   * - Slot-protocol models
+     - pass
+     - not run again, because the protocol has not changed since they passed
+
+Known issues
+============
+
+These are the known issues of the README, with what each means for a panel.
+
+.. list-table:: Known issues and their effect on a panel
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - No.
+     - Issue
+     - Effect on a panel
+   * - 1
+     - Held rate near the nominal rate without link-clock jitter
+     - Nothing visible beyond the fail pattern that holdover shows in any
+       case. A held frame can be up to 4.2 pixel clocks off the source's
+       frame length of 1,083,264, where the specification allows 2. It was
+       seen only in a modified unit testbench.
+   * - 2
+     - Holdover from SLEW while a step remains
+     - Nothing visible beyond the fail pattern that SLEW and HOLDOVER show
+       in any case. The held frames were 3 pixel clocks longer than the
+       source's, where the specification allows 2. The frame lock of this release holds the line
+       length of the last exit from LOCKED instead (the specification,
+       section Holdover), which no release run has checked yet.
+   * - 3
+     - A reference move can still show one or two lines at the old phase
+     - When the reference copy moves beyond the move limit (copy B returning
+       ahead of A, for example), or the display hands over to a copy whose
+       lag was never measured, one or two lines can still be shown as video
+       at the old latency before the fail pattern of the slew starts. They
+       are intact lines, so a pilot sees no torn or repeated line, but they
+       miss the fixed latency. The frame lock of this release refuses video
+       from the clock of the decision (the specification, section States),
+       which no release run has checked yet.
+   * - 4
+     - Seed 1 routes slowly
+     - None. It concerns build time only.
+   * - 5
+     - Limits of the SEQ_ID check
+     - A foreign frame on a link can cost that copy one line, or a restarted
+       source one container. The other copy covers it, and a line that is
+       missing on both copies shows the fail pattern and is logged.
+   * - 6
+     - Speed grade 7 rests on placement
+     - None for this image, which is built for speed grade 8.
+   * - 7
+     - Crossing check self-consistency
+     - None. It concerns a check that failed once on an earlier RTL.
+   * - 8
+     - Link input hold rests on assumed figures
+     - If the real hold time or tap delay leaves no margin, link words are
+       captured with errors and the lines they carry fail their CRC. A line
+       lost on one copy is shown from the other, but a margin problem of the
+       board design affects both copies, and their lines then show the fail
+       pattern and are logged. The figures must be confirmed for the chosen
+       deserializer.
+   * - 9
+     - Panel figures are assumed
+     - If the panel expects other sync polarities, another bit order or
+       more skew margin, the picture can be shifted, miscoloured or not
+       synchronized at all. These figures must be confirmed against the
+       panel before the first unit is shown.
+   * - 10
+     - Short frames cannot load the log as 60 Hz frames do
+     - None. It concerns how far the tests load the event log.
+   * - 11
+     - Metastability figures are assumed
+     - Nothing visible at the assumed figures, which give an image MTBF of
+       1 x 10^23 years. Much worse real figures could let a crossing deliver
+       a wrong value on rare occasions.
+   * - 12
+     - The sparse-frame rule of SLEW has no unit case
+     - None beyond the fail pattern, which may last longer while a display
+       slews after losing most of a frame.
+   * - 13
+     - The lag filter is biased low
+     - Nothing visible. The latency of the later copy is a few pixel clocks
+       off, within the tolerance of 16. The lag filter of this release
+       rounds its step (the specification, section Phase samples and lags),
+       which no release run has checked yet.
+
+Board requirements
+==================
+
+The image assumes the board below. The requirements come from the pin and
+bank plan (section Board requirements) and the external interface timing
+unless a row names another source. Figures marked assumed must be confirmed
+when the parts are chosen.
+
+.. list-table:: Deserializer interface, per link
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Item
+     - Requirement
+     - Source
+   * - Data
+     - 20-bit words of two 8b/10b symbols at 106.25 MHz (2.125 Gbaud) on
+       ``link_data[20k+19:20k]``
+     - specification, section Timing and rates
+   * - Clock
+     - the recovered clock on ``link_clk[k]``, a PCLKT pin of the link's
+       bank, data taken on its rising edge
+     - pin and bank plan
+   * - Status
+     - ``link_los[k]`` high for no signal and ``link_lock[k]`` high for CDR
+       lock, asynchronous levels held for at least 18.8 ns
+     - interfaces document, external interface timing
+   * - Pins and banks
+     - 23 pins of one bank per link: A0 and A1 in bank 0, A2 and A3 in bank
+       1, B0 and B1 in bank 6, B2 and B3 in bank 3, pins as in the pin tables
+     - pin and bank plan
+   * - I/O standard
+     - LVCMOS25
+     - ``constraints/vashon.lpf``
+   * - Connectors
+     - the two links of a display on separate connectors
+     - pin and bank plan
+   * - Data timing
+     - data change only between 1.5 ns and 6.4 ns after a rising clock edge,
+       so they are stable from 3.0 ns before each rising edge until 1.5 ns
+       after it
+     - assumed
+   * - Skew between the clock and any data bit on the board
+     - at most 0.3 ns
+     - assumed
+   * - Input register with the 59-tap input delay
+     - setup 1.2 ns and hold 0.0 ns at the pins, which leaves 1.5 ns of
+       setup and 1.2 ns of hold margin
+     - data sheet, assumed
+
+.. list-table:: Bank supplies
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Bank
+     - Use
+     - VCCIO
+     - Supply
+   * - 0, 1
+     - links A0 to A3
+     - 2.5 V
+     - one regulator, which supplies no bank of a B link
+   * - 3, 6
+     - links B0 to B3
+     - 2.5 V
+     - a second regulator, separate from that of banks 0 and 1
+   * - 2, 7
+     - LVDS outputs, oscillator (bank 7)
+     - 2.5 V
+     - either link supply
+   * - 4
+     - host port, reset, panel enables
+     - 3.3 V
+     - the only 3.3 V bank
+
+The oscillator must deliver 50 MHz at 2.5 V LVCMOS levels to C5
+(ULC_GPLL0T_IN, bank 7). The design assumes a total tolerance of 50 ppm,
+which the specification adds to the 300 ppm of the sources in its trim
+budget (section Trim range and drift). C28 is left free, and a footprint for
+a link from the oscillator to C28 keeps open the fallback of a second PLL.
+
+The twenty LVDS pairs run at 455 Mb/s and must be routed as 100 ohm
+differential pairs, terminated with 100 ohm across each pair at the panel
+receiver, because the device has no output termination of its own. Each
+pair uses the true and complement pins of the pin tables. The skew budget
+assumes at most 0.10 ns of board skew between the pairs of one display and a
+receiver that needs 0.40 ns of skew margin. DE, HS and VS are active high
+(the specification, section Timing and rates).
+
+``reset_n`` enters on AJ32 (bank 4, LVCMOS33), active low. It must come from
+a supervisor without glitches and stay low for at least 1 us (assumed),
+because any low pulse that reaches the reset synchronizers resets the whole
+image. We assume that it is low at power-up until the supplies and the
+oscillator are stable. The top-level testbench and the four-state start-up
+run both begin with ``reset_n`` low, and a start from configuration alone
+has not been simulated. After ``reset_n`` rises the image starts as follows:
+
+#. The register domain leaves reset after two register clocks, and the SPI
+   port serves the frames that start after that.
+#. The serializer start-up sequence waits until the PLL has been locked for
+   1024 register clocks (20.5 us), releases the serializers, starts the edge
+   clocks and releases the pixel sides (the clock and reset plan, section
+   Serializer start-up). Every LVDS pair is held low until the serializers
+   are released.
+#. Every display starts in ACQUIRE and sends the fail pattern at the
+   nominal XGA timing. ``panel_en`` stays low until the host sets
+   PANEL_CONTROL.
+#. Each link is held in reset until its clock has run cleanly for 1.31 ms.
+   A copy is admitted after ADMIT_FRAMES clean frames (2 after reset), and
+   the display locks and shows video once its phase has settled.
