@@ -947,15 +947,18 @@ Every complete record is timestamped in the pixel domain. Each admitted copy
 keeps its lag behind the earlier copy, and the lag of the earlier copy is
 zero. The lag is measured from lines that arrive complete on both copies,
 from the first arrival of each of the last eight lines, so lags of up to
-seven lines can be measured, and each new measurement moves it by an eighth
-of the difference. The filter keeps three fraction bits and rounds that
-step, so it settles on the mean of its measurements: lags that alternate
-between 2,685 and 2,691 leave it at 2,688. The status register reports the
-lag rounded to whole pixel clocks, and the phase detector takes the fraction
-too (see Loop and trim). A filter of whole pixel clocks moved by a shift
-rounds towards minus infinity, so any measurement below the filter lowered
-it while one above raised it only when 8 or more higher, and it settled near
-the lowest measurement.
+seven lines can be measured. The first lag after an admission sets it, and
+each later measurement moves it by an eighth of the difference. The filter
+keeps nine fraction bits and rounds its step half away from zero, so it
+settles on the mean of its measurements, within 1/128 of a pixel clock: lags
+that alternate between 2,685 and 2,691 leave it at 2,688. The status register
+reports the lag rounded to whole pixel clocks, and the phase detector takes
+it in eighths (see Loop and trim).
+
+A filter of whole pixel clocks moved by an eighth of the difference rounded
+towards minus infinity, so any measurement below the filter lowered it while
+one above raised it only when 8 or more higher, and it settled near the
+lowest measurement.
 
 Each such line also gives a raw lag sample on ``lag_sample`` with a one-clock
 ``lag_sample_valid``: the arrival on B minus the arrival on A, in pixel
@@ -994,7 +997,11 @@ Loop and trim
 
 A PI loop on the two multipliers of the unit sets a fractional line length, and the
 timing generator trims each line's horizontal blanking by at most one pixel
-clock. That is a range of plus or minus 744 ppm against a worst case of
+clock. The proportional part of a sample applies to the next line's trim. A
+part that the loop computes in the clock before a line end reaches the rate
+register only after that line end has taken its trim, so it is kept for the
+following line. Clearing it there lost every sample whose product fell in
+that clock, which with a large error in SLEW can be all of them. That is a range of plus or minus 744 ppm against a worst case of
 350 ppm between a source and the oscillator.
 
 In LOCKED the proportional gain is KP = 724, a correction of 0.011 pixel
@@ -1136,12 +1143,16 @@ frame and A, the reference, lost two lines later. The remaining copy then
 becomes the reference with an assumed lag of zero, and nothing tells yet how
 far it lies from the old phase, which can be up to four line periods. A
 LOCKED display goes to SLEW in the clock in which the reference leaves, and
-refuses video in that clock already. Samples still in the phase detector
-were formed with the old reference and are dropped, and the first sample of
-the new reference seeds the slew, as after any exit from LOCKED. A display
-in SLEW judges the first captured sample of the new reference on its own,
-and it seeds the remaining step and the filter. The same holds when the
-reference leaves in the clock in which the other copy is admitted.
+refuses video in that clock already. In LOCKED and in SLEW, samples still
+in the phase detector were formed with the old reference and are dropped.
+The first captured sample of the new reference seeds the remaining step and
+the filter, and the next sample seeds them again, so that one late record
+cannot send the slew to a wrong phase. A reference that leaves in
+the clock in which the other copy is admitted is treated the same way, in
+LOCKED and in SLEW: the new copy is the reference with no lag, and its first
+sample is judged. Taking it as a measured reference instead left a display
+in SLEW with its offset unseeded, pulling at a gated error of lines, which
+never locked at 0 ppm.
 
 Judging that first sample and staying LOCKED when it lay within the move
 limit, as the image did before, showed every line whose DE rose before the

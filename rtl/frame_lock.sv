@@ -336,18 +336,23 @@ module frame_lock #(
   logic        reference_first;     // the next usable record names the reference
   logic        lag_fresh;           // lag_diff holds a value learnt since the last admission
   logic signed [15:0] lag_diff;     // B minus A, filtered and rounded
-  logic signed [2:0]  lag_frac;     // the filter less lag_diff, eighths
-  logic signed [18:0] lag_fine;     // the filter in eighths
+  logic signed [2:0]  lag_frac;     // the filter in eighths less lag_diff
+  logic signed [24:0] lag_fine;     // the filter, 9 fraction bits
   assign joined = admitted & ~admitted_q;
 
-  // The filter keeps three fraction bits and rounds its step, so it settles on the mean of
-  // its measurements. A whole-clock filter with a shift rounds towards minus infinity and
-  // settles near the lowest of them.
-  logic signed [19:0] lag_error, lag_sum;
-  logic signed [18:0] lag_fine_next;
-  assign lag_error     = (20'(measurement) <<< 3) - 20'(lag_fine);
-  assign lag_fine_next = 19'(20'(lag_fine) + ((lag_error + 20'sd4) >>> 3));
-  assign lag_sum       = 20'(lag_fine_next) + 20'sd4;
+  // Each measurement moves the filter by an eighth of the difference, and the step is rounded
+  // half away from zero in units of 1/512 clock, so the filter settles on the mean of its
+  // measurements. A whole-clock filter with a shift rounds towards minus infinity and settles
+  // near the lowest of them.
+  logic signed [25:0] lag_error;
+  logic signed [24:0] lag_fine_next;
+  logic signed [22:0] lag_step;
+  logic signed [18:0] lag_sum;
+  assign lag_error     = (26'(measurement) <<< 9) - 26'(lag_fine);
+  assign lag_step      = 23'((lag_error + (lag_error[25] ? 26'sd3 : 26'sd4)) >>> 3);
+  assign lag_fine_next = lag_fine + 25'(lag_step);
+  // eighths rounded, plus half a clock for rounding lag_diff
+  assign lag_sum       = 19'((lag_fine_next + 25'sd288) >>> 6);
   assign relearn  = measured && !lag_fresh && joined == 2'b00;
 
   // The first lag after an admission can move the reference, which shifts every later phase
@@ -357,22 +362,30 @@ module frame_lock #(
   // one and zero otherwise, and its old lag is zero if it was the reference and lag_diff if not.
   // One subtractor takes new minus old for copy B and old minus new for copy A, which keeps
   // this path short, because the shift still passes the filter and the lock decision.
+  // The offset moves by the shift in whole clocks and the filter by the shift in eighths, since
+  // the samples of the later copy carried its lag in eighths.
   logic               known_copy, known_later;
   logic signed [16:0] new_lag, old_lag, shift_to, shift_from, relearn_shift;
-  assign known_copy  = lag_known == 2'b10;
-  assign known_later = known_copy ? !measurement[15] : measurement[15];
-  assign new_lag     = known_later ? 17'(measurement) : '0;
-  assign old_lag     = reference_first || known_copy == reference ? '0 : 17'(lag_diff);
+  logic signed [19:0] old_lag_fine, shift_fine;
+  assign known_copy   = lag_known == 2'b10;
+  assign known_later  = known_copy ? !measurement[15] : measurement[15];
+  assign new_lag      = known_later ? 17'(measurement) : '0;
+  assign old_lag      = reference_first || known_copy == reference ? '0 : 17'(lag_diff);
+  assign old_lag_fine = reference_first || known_copy == reference ? '0
+                                                                   : (20'(lag_diff) <<< 3) + 20'(lag_frac);
   always_comb
     if ((lag_known & admitted) == 2'b00) begin
       shift_to   = '0;
       shift_from = '0;
+      shift_fine = '0;
     end else if (known_copy) begin
       shift_to   = new_lag;
       shift_from = old_lag;
+      shift_fine = (20'(new_lag) <<< 3) - old_lag_fine;
     end else begin
       shift_to   = old_lag;
       shift_from = new_lag;
+      shift_fine = old_lag_fine - (20'(new_lag) <<< 3);
     end
   assign relearn_shift = shift_to - shift_from;
 
@@ -380,9 +393,9 @@ module frame_lock #(
   assign usable = ph_valid && admitted[ph_copy] && (lag_known[ph_copy] || reference_first);
 
   // the reference has left and no admitted copy has a measured lag, see the lock states
-  logic orphaned, orphan_exit;
-  assign orphaned    = admitted != 2'b00 && (lag_known & admitted & ~joined) == 2'b00;
-  assign orphan_exit = state == LOCKED && orphaned;
+  logic orphaned, orphan_start;
+  assign orphaned     = admitted != 2'b00 && (lag_known & admitted & ~joined) == 2'b00;
+  assign orphan_start = orphaned && !reference_first && (state == SLEW || state == LOCKED);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -407,6 +420,10 @@ module frame_lock #(
           reference_first <= 1'b1;
         end else if ((lag_known & admitted & ~joined) != 2'b00) begin
           lag_known <= lag_known & admitted & ~joined;
+        end else if (admitted_q != 2'b00) begin
+          // the known copies left as this one came, as for a reference that leaves
+          lag_known       <= '0;
+          reference_first <= 1'b1;
         end else begin
           lag_known       <= joined;
           reference       <= joined[1];
@@ -425,7 +442,7 @@ module frame_lock #(
         if (relearn) begin
           lag_diff        <= measurement;
           lag_frac        <= '0;
-          lag_fine        <= 19'(measurement) <<< 3;
+          lag_fine        <= 25'(measurement) <<< 9;
           lag_fresh       <= 1'b1;
           lag_known       <= 2'b11;
           reference       <= measurement < 0;
@@ -511,7 +528,7 @@ module frame_lock #(
       error_valid <= 1'b0;
       if (capture) begin
         busy          <= 1'b1;
-        discard       <= take_step || relearn || orphan_exit;
+        discard       <= take_step || relearn || orphan_start;
         bit_count     <= 4'd12;
         product       <= '0;
         multiplicand  <= 28'(line_distance);
@@ -522,7 +539,7 @@ module frame_lock #(
         frac_captured <= phase_frac;
         lag_frac_captured <= lag_frac_of_copy;
       end else if (busy) begin
-        if (take_step || restart || relearn || orphan_exit) discard <= 1'b1;
+        if (take_step || restart || relearn || orphan_start) discard <= 1'b1;
         // the owed part joins the constant while the multiplier runs, so the result needs
         // one adder as before
         constant_fine <= (25'(constant_part) <<< 3) + 25'(frac_captured) + 25'(lag_frac_captured);
@@ -533,7 +550,7 @@ module frame_lock #(
           bit_count    <= bit_count - 4'd1;
         end else begin
           busy        <= 1'b0;
-          error_valid <= !(discard || take_step || restart || relearn || orphan_exit);
+          error_valid <= !(discard || take_step || restart || relearn || orphan_start);
           if (saturate) begin
             error      <= saturate_low ? -E_MAX : E_MAX;
             error_fine <= saturate_low ? -(25'(E_MAX) <<< 3) : 25'(E_MAX) <<< 3;
@@ -582,7 +599,7 @@ module frame_lock #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
-    else     sample_ready <= error_valid && !take_step && !restart && !relearn && !orphan_exit;
+    else     sample_ready <= error_valid && !take_step && !restart && !relearn && !orphan_start;
 
   always_ff @(posedge clk) begin
     sample_loop_in   <= loop_in;
@@ -698,8 +715,8 @@ module frame_lock #(
   // Rounding the filter is folded into the compare bounds.
   logic signed [24:0] move_base, moved_fine, moved_high, moved_low;
   logic               move_inside, leave_now, leave_q;
-  assign move_base   = known_copy ? 25'(filtered_fine) - (25'(old_lag) <<< 3)
-                                  : 25'(filtered_fine) + (25'(old_lag) <<< 3);
+  assign move_base   = known_copy ? 25'(filtered_fine) - 25'(old_lag_fine)
+                                  : 25'(filtered_fine) + 25'(old_lag_fine);
   assign moved_fine  = known_copy ? move_base + (25'(new_lag) <<< 3) : move_base - (25'(new_lag) <<< 3);
   assign moved_high  = (25'(move_limit) <<< 3) + 25'sd3;
   assign moved_low   = -(25'(move_limit) <<< 3) - 25'sd4;
@@ -782,7 +799,7 @@ module frame_lock #(
     if (take_step || relearn && (state == SLEW || state == LOCKED))
       offset_next = offset_next + move;
     if (take_step || relearn && (state == SLEW || state == LOCKED))
-      filtered_fine_next = filtered_fine_next + (24'(move) <<< 3);
+      filtered_fine_next = filtered_fine_next + (relearn ? 24'(shift_fine) : 24'(step) <<< 3);
     if (restart) begin
       offset_next        = '0;
       filtered_fine_next = '0;
@@ -792,7 +809,7 @@ module frame_lock #(
   // Running mean of the proportional part, in integrator units, over about 256 lines.
   // HOLDOVER adds it into the integrator, because with a drifting source the loop carries a
   // steady share of the rate in the proportional part.
-  logic               p_fresh, p_settled, fold;
+  logic               p_fresh, p_loaded, p_settled, fold;
   logic [9:0]         lines_unsampled;
   logic               line_active;
   assign line_active = {2'b0, line} < v_active;
@@ -835,6 +852,7 @@ module frame_lock #(
       remainder_small <= 1'b0;
       p_beyond        <= 1'b0;
       p_fresh         <= 1'b0;
+      p_loaded        <= 1'b0;
       sparse          <= 1'b0;
       lines_unsampled <= '0;
       fold            <= 1'b0;
@@ -874,12 +892,15 @@ module frame_lock #(
       product_gate_ok <= mult_gate_ok;
       if (sample_used) begin
         frame_seen <= 1'b1;
-        if (reseed) reseed <= 1'b0;
+        // A judged sample of a new reference seeds the slew and leaves a reseed pending, so the
+        // next sample seeds it again. One late record then cannot send the slew to a wrong phase.
+        if (reseed && !judged) reseed <= 1'b0;
         if (!reseed && !judged) begin
           mult_valid   <= 1'b1;
           mult_gate_ok <= sample_gate_ok;
         end
       end
+      if (orphan_start) reseed <= 1'b1;
 
       // a reference taken over without a lag, judged by its first sample
       if (usable && reference_first && (state == SLEW || state == LOCKED)) unmeasured <= 1'b1;
@@ -887,11 +908,14 @@ module frame_lock #(
 
       remainder_small <= offset != 21'sd0 && offset <= 21'(SETTLE_ERROR) && offset >= -21'(SETTLE_ERROR);
 
-      // loop update, held in ACQUIRE and HOLDOVER
-      if (line_end) begin
+      // Loop update, held in ACQUIRE and HOLDOVER. A proportional part loaded in the clock
+      // before a line end reaches the rate register only after that line end has taken its
+      // trim, so it is kept for the next line rather than cleared unused.
+      if (line_end && !p_loaded) begin
         proportional <= '0;
         p_fresh      <= 1'b0;
       end
+      p_loaded <= product_valid && (state == SLEW || state == LOCKED) && !reseed && !locked_hold;
       if (product_valid && (state == SLEW || state == LOCKED) && !reseed && !locked_hold) begin
         proportional <= p_term;
         p_fresh      <= 1'b1;
@@ -908,7 +932,7 @@ module frame_lock #(
       // proportional part pulls the phase rather than carrying the rate.
       if (next_state == SLEW && state != SLEW)
         p_mean <= '0;
-      else if (line_end && p_fresh && (state == SLEW || state == LOCKED) && p_settled)
+      else if (line_end && p_fresh && !p_loaded && (state == SLEW || state == LOCKED) && p_settled)
         p_mean <= p_mean + 30'(proportional) - (p_mean >>> 8);
       fold      <= (state == SLEW || state == LOCKED) && next_state == HOLDOVER;
       held_rate <= hold_estimate;

@@ -1294,17 +1294,18 @@ module tb_frame_lock;
       repeat (4) @(negedge clk);
       admitted = 2'b11;
       @(negedge clk);
-      for (int n = 0; n < 96; n++) begin
+      // the first measurement is 3 clocks off, so the lines before the last 64 let the filter settle
+      for (int n = 0; n < 480; n++) begin
         automatic int gap = LAG_CENTRE + (n % 2 == 1 ? swing : -swing);
         inject(0, 5, n);
         repeat (gap - 2) @(negedge clk);
         inject(1, 5, n);
         repeat (4) @(negedge clk);
-        if (n >= 64 && int'(st_lag_b) < low) low = int'(st_lag_b);
-        if (n >= 64 && int'(st_lag_b) > high) high = int'(st_lag_b);
+        if (n >= 416 && int'(st_lag_b) < low) low = int'(st_lag_b);
+        if (n >= 416 && int'(st_lag_b) > high) high = int'(st_lag_b);
       end
       check(low == LAG_CENTRE && high == LAG_CENTRE,
-            $sformatf("lag filter, B later by %0d and %0d in turn: st_lag_b %0d to %0d over the last 32 lines (want %0d)",
+            $sformatf("lag filter, B later by %0d and %0d in turn: st_lag_b %0d to %0d over the last 64 lines (want %0d)",
                       LAG_CENTRE - swing, LAG_CENTRE + swing, low, high, LAG_CENTRE));
       $display("lag filter, measurements %0d and %0d in turn: st_lag_b settles at %0d to %0d", LAG_CENTRE - swing,
                LAG_CENTRE + swing, low, high);
@@ -1324,6 +1325,133 @@ module tb_frame_lock;
     // the gain of SLEW, five at that of LOCKED to settle and one to pass the settling test.
     sparse_return(0.0, 3.0, 8);
     sparse_return(250.0, 3.0, 8);
+
+    // reference swap in one clock: B, its lag never measured, admitted in the clock in which A
+    // leaves, 100 lines into the slew after the restart on A or a frame after LOCKED
+    begin
+      automatic real swap_ppm [6]   = '{0.0, 0.0, 3.0, -3.0, 0.0, -3.0};
+      automatic int  swap_lines [6] = '{2, 4, 2, 4, 2, 4};
+      for (int k = 0; k < 6; k++) begin
+        automatic bit     in_locked = k >= 4;
+        automatic int     earlier = swap_lines[k] * H_TOTAL;
+        // a frame of slew per H_TOTAL - 128 clocks to move, after the two frames of lock
+        automatic int     limit = 3 + (earlier + H_TOTAL - 129) / (H_TOTAL - 128);
+        automatic string  what = $sformatf("swap in %s at %0.0f ppm, B %0d T earlier", in_locked ? "LOCKED" : "SLEW",
+                                           swap_ppm[k], swap_lines[k]);
+        automatic longint swap_clock = 0, stepped_before;
+        automatic logic [1:0] admitted_then = '0, admitted_before = '0, state_then = '0;
+        automatic logic   video_then = 1'b1;
+        if (in_locked) begin
+          lock_on_a(swap_ppm[k], 6, $sformatf("%s: locked on A", what), took);
+          wait_frames(1);
+        end else begin
+          reset_all(swap_ppm[k]);
+          reference = 0;
+          anchor = 0;
+          admit(0, 0.0);
+          wait_state(SLEW, 2, took);
+          check(took >= 0, $sformatf("%s: restart on A", what));
+          repeat (100 * H_TOTAL) @(negedge clk);
+        end
+        skew[1] = -real'(earlier);
+        stepped_before = stepped;
+        rises.delete();
+        rises_on = 1;
+        fork
+          admit(1, 0.0);
+          begin
+            @(negedge clk);
+            admitted[0] = 1'b0;
+            swap_clock = cycle;
+            #1;
+            admitted_then = admitted;
+            admitted_before = dut.admitted_q;
+            state_then = lock_state;
+            video_then = video_ok;
+          end
+        join
+        reference = 1;
+        outside_start();
+        check(admitted_before == 2'b01 && admitted_then == 2'b10 && state_then == (in_locked ? LOCKED : SLEW)
+              && (!in_locked || !video_then && lock_state == SLEW),
+              $sformatf("%s: admitted %b to %b in clock %0d, state %0d, video_ok %0d then, state %0d a clock later",
+                        what, admitted_before, admitted_then, swap_clock, state_then, video_then, lock_state));
+        wait_state(LOCKED, limit, took);
+        check(took >= 0, $sformatf("%s: LOCKED on B within %0d frames (took %0d)", what, limit, took));
+        $display("%s: LOCKED %0d frames after the swap, steps of %0d clocks in all, filtered error %0d, latency error %0.1f",
+                 what, took, stepped - stepped_before, st_phase_err, error_now);
+        if (took >= 0) check_latency(2, TOLERANCE, $sformatf("%s: relocked on B", what));
+        rises_on = 0;
+        outside_on = 0;
+        judge_rises(swap_clock, what);
+        check(outside_count == 0, $sformatf("%s: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
+                                            what, outside_count, TOLERANCE, outside_worst));
+      end
+    end
+
+    // lag filter after a first lag one clock above the rest
+    reset_all(0.0);
+    manual = 1;
+    begin
+      automatic int low = 32767, high = -32768, first = 0;
+      admitted = 2'b11;
+      @(negedge clk);
+      for (int n = 0; n < 256; n++) begin
+        inject(0, 5, n);
+        repeat ((n == 0 ? LAG_CENTRE + 1 : LAG_CENTRE) - 2) @(negedge clk);
+        inject(1, 5, n);
+        repeat (4) @(negedge clk);
+        if (n == 0) first = int'(st_lag_b);
+        if (n >= 192 && int'(st_lag_b) < low) low = int'(st_lag_b);
+        if (n >= 192 && int'(st_lag_b) > high) high = int'(st_lag_b);
+      end
+      check(first == LAG_CENTRE + 1 && low == LAG_CENTRE && high == LAG_CENTRE,
+            $sformatf("lag filter, first lag %0d, then %0d: st_lag_b %0d after the first, %0d to %0d over the last 64 of 256 lines (want %0d)",
+                      LAG_CENTRE + 1, LAG_CENTRE, first, low, high, LAG_CENTRE));
+      $display("lag filter, first lag %0d, then %0d: st_lag_b %0d after the first, settles at %0d to %0d",
+               LAG_CENTRE + 1, LAG_CENTRE, first, low, high);
+    end
+    admitted = 2'b00;
+    manual = 0;
+
+    // Products in the clock before a line end. After the restart on A we move A earlier, in the
+    // vertical blanking, by a line plus the clocks that put the product of every later sample one
+    // clock before a line end. The error then lies beyond the gate and the integrator holds, so
+    // only the proportional part can trim the phase back, by a clock on every sampled line, and
+    // we ask for half of that over a frame.
+    begin
+      automatic longint product_at;
+      automatic int     distance, distance_after, moved;
+      automatic real    error_start, error_end;
+      reset_all(0.0);
+      reference = 0;
+      anchor = 0;
+      wait_source_line(0, 100);
+      admit(0, 0.0);
+      wait_state(SLEW, 2, took);
+      wait_source_line(0, V_ACTIVE - 8);
+      while (!dut.product_valid) @(negedge clk);
+      product_at = cycle;
+      while (!dut.line_end) @(negedge clk);
+      distance = int'(cycle - product_at);
+      moved = H_TOTAL + ((1 - distance) % H_TOTAL + H_TOTAL) % H_TOTAL;
+      wait_source_line(0, V_ACTIVE + 10);
+      skew[0] = -real'(moved);
+      do @(posedge clk); while (!ph_valid);
+      while (!dut.product_valid) @(negedge clk);
+      product_at = cycle;
+      while (!dut.line_end) @(negedge clk);
+      distance_after = int'(cycle - product_at);
+      repeat (20 * H_TOTAL) @(negedge clk);
+      error_start = error_now;
+      wait_frames(1);
+      error_end = error_now;
+      check(lock_state == SLEW && distance_after == 1 && error_start - error_end >= V_ACTIVE / 2,
+            $sformatf("product before the line end: A moved %0d clocks earlier, product %0d clock before a line end, state %0d, latency error %0.1f to %0.1f in a frame (want a fall of %0d or more)",
+                      moved, distance_after, lock_state, error_start, error_end, V_ACTIVE / 2));
+      $display("product before the line end: A moved %0d clocks earlier, product %0d clocks before a line end before the move and %0d after, latency error %0.1f to %0.1f, filtered error %0d",
+               moved, distance, distance_after, error_start, error_end, st_phase_err);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
