@@ -184,6 +184,8 @@ package tb_pkg;
       "expect_event": return 4;
       "expect_state": return 2;
       "poll_period", "evlog_period": return 1;
+      "evlog_late": return 3;
+      "expect_window_limit": return 2;
       "skew_change", "source_pause": return 3;
       "lose_both": return 4;
       "crc_lines": return 5;

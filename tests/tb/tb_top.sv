@@ -823,6 +823,14 @@ module tb_top;
           if (!logged(dd, p.line, p.t_start))
             error($sformatf("%s: fail pattern shown but not in the event log", where));
           else fail_ok[dd]++;
+        end else if (!must_show(dd, i) && locked_at[dd] >= 0.0 && p.t_start > locked_at[dd] &&
+                     p.t_start < run_end - 40.0 * T && !before_relock(dd, p.t_start)) begin
+          // A line intact only on a copy not yet admitted is lost to the
+          // display as well, so its fail pattern must be logged too.
+          if (!logged(dd, p.line, p.t_start))
+            error($sformatf("%s: fail pattern shown for a line with no admitted intact copy, but not in the event log",
+                            where));
+          else fail_ok[dd]++;
         end
       end else begin
         error($sformatf("%s: neither video nor fail pattern (pixel %0d is 0x%06h, frame %0d has 0x%06h)",
@@ -1304,20 +1312,87 @@ module tb_top;
     end
   endfunction
 
-  // The host reads the log empty once every evlog_period
+  // The first count of a log read is the backlog since the read before. The
+  // specification bounds it at 236 records after a read period of 15 ms and
+  // at 344 after a read up to 15 ms late.
+  localparam int  BACKLOG_BOUND = 236;
+  localparam int  LATE_BACKLOG_BOUND = 344;
+  localparam real READ_PERIOD = 15000.0 * US;
+  localparam real READ_LEAD = 20.0 * US;
+
+  int  backlog_worst = -1;
+  real backlog_gap = 0.0;
+  int  late_backlog = -1;
+  real late_gap = 0.0;
+
+  function automatic void judge_backlog(int count, real gap, bit late);
+    int bound = late ? LATE_BACKLOG_BOUND : BACKLOG_BOUND;
+    if (break_mode != "" && scenario_break == "backlog") bound = bound / 10;
+    note($sformatf("event log read: %0d records, %0.1f us after the last read%s", count, gap / US,
+                   late ? " (late read)" : ""));
+    if (late) begin
+      late_backlog = count;
+      late_gap = gap;
+    end else if (gap <= READ_PERIOD && count > backlog_worst) begin
+      backlog_worst = count;
+      backlog_gap = gap;
+    end
+    if (gap <= (late ? 2.0 : 1.0) * READ_PERIOD && count > bound)
+      error($sformatf("event log backlog of %0d records %0.1f us after the last read, bound %0d", count, gap / US,
+                      bound));
+  endfunction
+
+  // The host reads the log empty once every evlog_period, and the read due
+  // first at the time of `evlog_late` comes that much later.
   task automatic evlog_reader();
+    real late_at = -1.0;
+    real late_by = 0.0;
+    real next = $realtime + READ_LEAD;
+    real previous = -1.0;
+    int  previous_epoch = epoch;
+    foreach (actions[j])
+      if (actions[j].kind == "evlog_late") begin
+        late_at = frame_time(0, actions[j].arg[0], actions[j].arg[1]);
+        late_by = actions[j].arg[2] * US;
+      end
     while (!stop_polling) begin
-      real next = $realtime + evlog_period;
+      logic [31:0] values[$];
+      logic [31:0] unused[$];
       int count, status, count_epoch;
-      int rounds = 0;
-      do begin
+      int rounds = 1;
+      bit late = 0;
+      real t_start, t_end;
+
+      if (late_at >= 0.0 && next >= late_at) begin
+        next += late_by;
+        late_at = -1.0;
+        late = 1;
+      end
+
+      // The count frame starts exactly at the read time, so the bus is taken
+      // one poll frame earlier and held until then.
+      while ($realtime < next - READ_LEAD && !stop_polling) #(64'd1_000_000);
+      if (stop_polling) break;
+      host.acquire();
+      wait_until(next);
+      count_epoch = epoch;
+      host.transfer(1, REG_EVLOG_COUNT, 1, unused, values, status, t_start, t_end);
+      host.release_bus();
+      count = status == STATUS_READY ? int'(values[0]) : 0;
+      if (count > evlog_peak) evlog_peak = count;
+      if (status == STATUS_READY && previous >= 0.0 && count_epoch == previous_epoch)
+        judge_backlog(count, t_start - previous, late);
+
+      if (count > 0) pop_events(count, count_epoch);
+      while (count > 0 && rounds < 16) begin
         read_evlog_count(count, status, count_epoch);
-        if (count > evlog_peak) evlog_peak = count;
         if (count > 0) pop_events(count, count_epoch);
         rounds++;
-      end while (count > 0 && rounds < 16);
+      end
       evlog_reads++;
-      while ($realtime < next && !stop_polling) #(64'd1_000_000);
+      previous = t_start;
+      previous_epoch = count_epoch;
+      next += evlog_period;
     end
     evlog_done = 1;
   endtask
@@ -1371,6 +1446,166 @@ module tb_top;
     if (evlog_period > 0.0)
       $display("event log read empty %0d times, every %0.0f us, largest count read %0d", evlog_reads,
                evlog_period / US, evlog_peak);
+    if (backlog_worst >= 0)
+      $display("event log backlog: at most %0d records at a read %0.0f us after the last (bound %0d)", backlog_worst,
+               backlog_gap / US, BACKLOG_BOUND);
+    if (late_backlog >= 0)
+      $display("event log backlog: %0d records at the late read %0.0f us after the last (bound %0d)", late_backlog,
+               late_gap / US, LATE_BACKLOG_BOUND);
+  endfunction
+
+  // -----------------------------------------------------------------------
+  // link port window limit
+
+  // A link port writes at most eight records in a log window of 32,768 us. The
+  // first record after a window that held records back is a type 6 record,
+  // and its counts make up the events that window did not write.
+  localparam int  WINDOW_RECORDS = 8;
+  localparam real LOG_WINDOW = 32768.0 * US;
+  localparam real EVENT_SPAN = 50.0 * US;
+
+  real log_drained_at = 0.0;
+
+  function automatic int log_window(real t);
+    return int'((t - epoch_origin[0]) / LOG_WINDOW - 0.5);
+  endfunction
+
+  // An event may reach the log up to EVENT_SPAN after its cause, so one that
+  // could fall in either of two windows is not placed.
+  function automatic bit place_event(ref int counts[int], input real t);
+    int w = log_window(t);
+    if (log_window(t + EVENT_SPAN) != w) return 0;
+    counts[w] = counts.exists(w) ? counts[w] + 1 : 1;
+    return 1;
+  endfunction
+
+  // Sync and reset events of a link per window: reset released and sync
+  // acquired at the start-up release, and sync lost and acquired at every loss
+  // of signal. Returns 0 when the link has other events or one cannot be placed.
+  function automatic bit link_events(int link, ref int sync[int], ref int resets[int]);
+    real starts[$];
+    real ends[$];
+    foreach (actions[j]) begin
+      action_t a = actions[j];
+      if (a.kind == "reg_reset" || a.kind == "image_reset") return 0;
+      if ((a.kind == "clock_stop" || a.kind == "link_reset" || a.kind == "link_start") && a.arg[0] == link) return 0;
+      if ((a.kind == "los" && a.arg[0] == link) || (a.kind == "lose_both" && a.arg[0] == link % 4)) begin
+        real t = slot_time(link, a.arg[1] * v_total + a.arg[2]);
+        starts.push_back(t);
+        ends.push_back(t + a.arg[3] * line_period());
+      end
+    end
+    if (!place_event(resets, release_time) || !place_event(sync, release_time)) return 0;
+    foreach (starts[j])
+      if (!place_event(sync, starts[j]) || !place_event(sync, ends[j])) return 0;
+    return 1;
+  endfunction
+
+  function automatic void judge_log_limits();
+    int  limit = break_mode != "" && scenario_break == "window" ? WINDOW_RECORDS - 1 : WINDOW_RECORDS;
+    bit  late_asked = 0;
+
+    foreach (actions[j])
+      if (actions[j].kind == "evlog_late") late_asked = 1;
+    if (late_asked && late_backlog < 0) error("the late log read of the scenario never took place");
+
+    if (epoch != 0) begin
+      note("link log windows not judged across a register domain reset");
+      foreach (actions[j])
+        if (actions[j].kind == "expect_window_limit")
+          error($sformatf("link %0d: window limit not judged, scenario line %0d", actions[j].arg[0],
+                          actions[j].line_number));
+      return;
+    end
+
+    for (int link = 0; link < 8; link++) begin
+      int  records[int];
+      int  sync_written[int];
+      int  reset_written[int];
+      int  foreign_written[int];
+      int  held[int];
+      int  foreign_sent[int];
+      int  sync_due[int];
+      int  reset_due[int];
+      int  limited = 0;
+      bit  modelled;
+      string windows = "";
+
+      records.delete();
+      sync_written.delete();
+      reset_written.delete();
+      foreign_written.delete();
+      held.delete();
+      foreign_sent.delete();
+      sync_due.delete();
+      reset_due.delete();
+
+      // records of the link by window, in the order written
+      foreach (events[m]) begin
+        event_t e = events[m];
+        int w = e.timestamp >> 15;
+        if (e.source != link || e.epoch != 0) continue;
+        if (!records.exists(w)) begin
+          records[w] = 0;
+          sync_written[w] = 0;
+          reset_written[w] = 0;
+          foreign_written[w] = 0;
+        end
+        if (e.kind == 6) begin
+          if (records[w] != 0)
+            error($sformatf("link %0d: type 6 record in log window %0d after %0d other records of the link", link, w,
+                            records[w]));
+          held[w] = break_mode != "" && scenario_break == "summary" ? 0 : e.payload;
+        end
+        records[w]++;
+        if (e.kind == EV_SYNC_LOST || e.kind == EV_SYNC_ACQUIRED) sync_written[w]++;
+        if (e.kind == EV_CLOCK_STOPPED || e.kind == EV_RESET_RELEASED) reset_written[w]++;
+        if (e.kind == 7) foreign_written[w]++;
+      end
+      foreach (sent_frames[link][j])
+        if (sent_frames[link][j].t_end > 0.0 && !sent_frames[link][j].crc_bad && sent_frames[link][j].reasons != 0)
+          foreign_sent[log_window(sent_frames[link][j].t_end)] = 1;
+      modelled = link_events(link, sync_due, reset_due);
+
+      foreach (held[w])
+        if (!records.exists(w - 1) || records[w - 1] != limit)
+          error($sformatf("link %0d: type 6 record in log window %0d after a window of %0d records", link, w,
+                          records.exists(w - 1) ? records[w - 1] : 0));
+
+      foreach (records[w]) begin
+        bit closed = epoch_origin[0] + (w + 1) * LOG_WINDOW < log_drained_at;
+        int back = held.exists(w + 1) ? held[w + 1] : 0;
+        windows = {windows, $sformatf(" %0d:%0d", w, records[w])};
+        if (held.exists(w + 1)) windows = {windows, $sformatf(" (held back 0x%06h)", back)};
+        if (records[w] > limit)
+          error($sformatf("link %0d: %0d records in log window %0d, limit %0d", link, records[w], w, limit));
+        if (records[w] < WINDOW_RECORDS && !held.exists(w + 1)) continue;
+        if (records[w] == WINDOW_RECORDS && held.exists(w + 1)) limited++;
+
+        // A full window is judged against the events the scenario made in it.
+        if (!closed)
+          error($sformatf("link %0d: log window %0d is full and the run ends before the window after it", link, w));
+        else if (!modelled)
+          error($sformatf("link %0d: log window %0d is full and the link has events the window check cannot place",
+                          link, w));
+        else begin
+          int sync_events = sync_due.exists(w) ? sync_due[w] : 0;
+          int reset_events = reset_due.exists(w) ? reset_due[w] : 0;
+          int foreign_held = foreign_sent.exists(w) && foreign_written[w] == 0;
+          if (sync_written[w] + (back & 'hFF) != sync_events || reset_written[w] + ((back >> 8) & 'hFF) != reset_events ||
+              ((back >> 16) & 'hFF) != foreign_held)
+            error($sformatf("link %0d log window %0d: %0d sync and %0d reset records written and type 6 counts 0x%06h, for %0d sync and %0d reset events%s",
+                            link, w, sync_written[w], reset_written[w], back, sync_events, reset_events,
+                            foreign_held ? " and a foreign frame held back" : ""));
+        end
+      end
+      if (windows != "") note($sformatf("link %0d records per log window:%s", link, windows));
+
+      foreach (actions[j])
+        if (actions[j].kind == "expect_window_limit" && actions[j].arg[0] == link && limited < actions[j].arg[1])
+          error($sformatf("link %0d reached the window limit in %0d log windows, expected %0d or more, scenario line %0d",
+                          link, limited, actions[j].arg[1], actions[j].line_number));
+    end
   endfunction
 
   // -----------------------------------------------------------------------
@@ -1434,6 +1669,7 @@ module tb_top;
       logic [31:0] value;
       int held;
       held = events.size();
+      log_drained_at = $realtime;
       poll_once(1);
       read_evlog_count(count, status, count_epoch);
       if (count != 0) pop_events(count, count_epoch);
@@ -1454,6 +1690,7 @@ module tb_top;
     judge_expectations();
     host.judge_link_figures();
     judge_timeline_expectations();
+    judge_log_limits();
     report();
     report_figures();
     if (!calibrated_by_release) note("no reset-released record; timestamps taken from the reset pin");

@@ -127,7 +127,10 @@ display STATUS registers, reads EVLOG_COUNT on its own and pops up to 12 records
 runs on into EVLOG_POP. After the last frame the log is drained completely.
 `poll_period` sets another poll period. With `evlog_period` the polls leave the
 log alone, and the host reads it empty once per period instead, in a loop of its
-own that pops until EVLOG_COUNT reads 0.
+own that pops until EVLOG_COUNT reads 0. The EVLOG_COUNT frame of each read
+starts exactly one period after that of the read before, and `evlog_late` holds
+one read back by a given time. The first count of a read is the backlog since
+the last read, and every read prints it.
 
 ## Monitors
 
@@ -188,11 +191,14 @@ The checks are:
 | Constant latency | every locked line within +-6 pixel clocks of the display's mean latency |
 | Line lost on both copies, or shown while slewing | fail pattern, and a failed-line record (type 9) with its bit set, stamped within 40 line periods of the line. A register-domain reset or `reset_n` clears the log, so lines shown within 40 line periods before such a reset ends are exempt from the record check |
 | Fail pattern in ACQUIRE or HOLDOVER | a failed-line record as above |
+| Fail pattern for a line intact only on a copy not yet admitted | a failed-line record as above, for lines shown after the first lock and at least 40 line periods before the end of the run |
 | Every failed-line record | names only lines that did show the fail pattern |
 | Any panel line after the first lock | full width, inside V_ACTIVE, either the fail pattern or video of the due frame |
 | Frame phase | each panel frame within one line plus the line trim of the nominal frame length |
 | Lock | every display LOCKED by the scenario's `lock_by` frame and at the end |
 | Log | no overflow and no lost-record report (type 12) |
+| Log backlog | the first count of a read at most 236 records when the read starts at most 15 ms after the last one, and at most 344 when it starts at most 30 ms after it (specification, Event log rate and capacity) |
+| Link log windows | at most eight records of a link in each log window (timestamp bits [21:15]), and a type 6 record only as the link's first record in the window after one with eight. In every full window the records written and the counts of the next type 6 record add up to the sync and reset events the scenario made there, and the type 6 record reports a foreign frame only if the window had one but no type 7 record |
 | Log reads | every pop returns a valid record (EVLOG_DATA2 bit 31), since each follows an EVLOG_COUNT that named it |
 | `expect_held_length` | every panel frame in HOLDOVER within 2 pixel clocks of the locked length, the mean of the last four frames in LOCKED |
 | `expect_nominal_length` | every panel frame in ACQUIRE exactly H_TOTAL x V_TOTAL pixel clocks (within 0.5) |
@@ -203,6 +209,14 @@ The checks are:
 | Link skew | late lines, SKEW_MIN and SKEW_MAX of each snapshot and the live SKEW against the configured skew, within +-3 pixel clocks |
 | Link registers | HDR_EXPECT, HDR_D_ID and HDR_S_ID read back as loaded; FOREIGN_LAST holds the reasons of the link's last foreign frame; RESETS 0 or 1 on a link never reset by the scenario |
 | Foreign-frame records | exactly one type 7 record per link and log window with a foreign frame, with the reasons of the window's first one and payload 0, and none in other windows |
+
+The window check places the events of a link from the scenario: reset released
+and sync acquired at the start-up release, and sync lost and sync acquired at
+the start and the end of every loss of signal. An event may reach the log up to
+50 us after its cause. A full window is an error when it cannot be judged,
+because one of its events lies that close to its edge, because the link also
+has a stopped clock, a host reset, a late start or a reset of the image or the
+register domain, or because the run ends before the next window begins.
 
 The configured skew of a line is the display's `skew` (or `skew_change`) x
 H_TOTAL plus the `late` and `line_delay` idles of copy B less those of copy A.
@@ -237,9 +251,11 @@ sync and reset records. For each
 display it prints the length of its panel frames in LOCKED and the frame rate
 they give against the source's, the latency spread of its locked lines, the
 largest phase movement per frame where `expect_phase_rate` applies, and its
-records by type. A panel frame runs from the first active pixel of one line 0 to
-the next, and its lock state is taken from the polls inside it and on either
-side. `+frame_trace` prints every panel frame.
+records by type, and for each link its records in every log window. With
+`evlog_period` it also prints the largest backlog at a read one period after
+the last and the backlog at the late read. A panel frame runs from the first
+active pixel of one line 0 to the next, and its lock state is taken from the
+polls inside it and on either side. `+frame_trace` prints every panel frame.
 
 ## Scenario files
 
@@ -277,6 +293,8 @@ actions happen at its own copy of that timeline.
 | `image_reset` | f, l, lines | `reset_n` low for a number of line periods, then the host sets the image up again |
 | `poll_period` | us | time between STATUS polls (default 64) |
 | `evlog_period` | us | the host reads the log empty once per period (default 0, a few records at every poll) |
+| `evlog_late` | f, l, us | the log read due first from that line of display 0 on comes that many microseconds late |
+| `expect_window_limit` | k, n | link k writes eight records and holds more back in at least n log windows |
 | `skew_change` | d, f, lines | copy B of display d lags copy A by lines from frame f on |
 | `source_pause` | d, f, lines | both sources of display d pause for that many line periods before frame f |
 | `lose_both` | d, f, l, lines | loss of signal on both links of display d, each from line l of frame f of its own timeline |
@@ -296,7 +314,10 @@ snapshots did not clear the counters, `mapping` decodes the JEIDA displays by th
 VESA table, `pattern` expects the host's pattern on the displays that keep the
 built-in one, and `reset` expects the other answer from the first access after
 each reset. `length` expects every HOLDOVER and ACQUIRE frame 3 pixel clocks longer,
-and `phase` allows a phase movement of only 8 pixel clocks per frame.
+and `phase` allows a phase movement of only 8 pixel clocks per frame. `window`
+judges the link log windows against a limit of seven records, `summary` reads
+every type 6 record as holding nothing back, and `backlog` divides the backlog
+bounds by ten.
 
 Resets are checked through the host as well. During a link or display reset an
 access to that block must answer 0x3C, and an access whose frame starts in the
