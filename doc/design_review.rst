@@ -11,7 +11,11 @@ cases. The plan was changed as given in the fix column, and no requirement was
 eased. The FL findings are faults that the full-size runs and the settling work
 showed, FL-7 to FL-10 from a review of the frame-lock changes that followed,
 FL-12 to FL-16 from a review of the fixes of FL-7 to FL-11, FL-17 from
-the long run after them, and FL-18 from the long runs of the fix of FL-17.
+the long run after them, FL-18 from the long runs of the fix of FL-17,
+FL-19 to FL-24 from frame-lock cases written for the faults then known, and
+FL-25 to FL-28 from a review of the fixes of FL-19 to FL-23. The CK findings
+concern the checks of the flow, and LD-1 the event load at the frame rate of
+the specification.
 The AR findings come from the same kind of review
 of the changes that added the header checks, the skew statistics and the
 link record limits.
@@ -460,3 +464,159 @@ committed with this table and the place-and-route runs recorded under runs/.
        next frame.
      - long run bitmap_tall
      - fixed
+   * - FL-19
+     - major
+     - Locked on A at the nominal rate, B returns 4 T early. The first lag
+       falls in the clock of a DE rise, or one clock before it. The move was
+       decided in the clock after the lag and the state read SLEW a clock
+       later, so that line was shown as video 5,375 pixel clocks late
+       against B.
+     - The move is judged in the clock of its first lag, from the filter
+       plus the shift, and video_ok is low in that clock and the next.
+     - frame-lock unit testbench, the four "old phase, ... back 4 T early,
+       DE 0 and 1 clocks after the first lag" cases (one line 5,375 late
+       each on 7531308); scenario move_first_lag (five window lines on
+       7531308)
+     - fixed
+   * - FL-20
+     - major
+     - Locked on A, B admitted 4 T early, A lost before any line arrived on
+       both. Lines whose DE rose before B's first sample had been judged
+       were shown at the old phase, one 5,375 pixel clocks late.
+     - A reference that leaves while no other admitted copy has a measured
+       lag ends LOCKED in that clock, samples formed with the old reference
+       are dropped, and the new reference's first two samples seed the slew.
+     - frame-lock unit testbench, "old phase, A dropped after B came 4 T
+       early" and "B dropped after A came 4 T early"; scenario
+       move_unmeasured (six window lines on 7531308)
+     - fixed
+   * - FL-21
+     - minor
+     - Lags alternating 2,685 and 2,691 (also 2,686 and 2,690, 2,687 and
+       2,689) left the lag filter at 2,685 (2,686, 2,687): the shift rounds
+       towards minus infinity, so the filter settled on the lowest
+       measurement and the later copy's samples carried that bias.
+     - The filter keeps nine fraction bits and rounds its step, and the
+       phase detector takes the lag in eighths.
+     - frame-lock unit testbench, "lag filter, measurements ... in turn"
+     - fixed
+   * - FL-22
+     - major
+     - A source 0.1 to 3.0 ppm off nominal whose records arrive on
+       pixel-clock edges with no link-clock quantization: the rate that
+       HOLDOVER would hold swings by 2.4 to 5.3 pixel clocks per XGA frame
+       against 2, and a loss at the worst line of the 0.3 ppm case holds
+       frames 3.7 clocks short. The detector counts the arrival in whole
+       pixel clocks, and the loop answers each step of a clock.
+     - None landed. Three changes were tried on the bench: the gains of
+       LOCKED cut to a quarter (KP) and a sixteenth (KI), a proportional
+       mean over 1,024 lines, and a dead band of one pixel clock in LOCKED.
+       Each cut the swing at 0.1 to 0.6 ppm and failed elsewhere: the
+       narrow gains and the longer mean failed the drifting holdover cases
+       by up to 9 pixel clocks, and the dead band left 1.0 and 3.0 ppm at
+       5.1 and 2.3.
+     - frame-lock unit testbench, "held rate at ... ppm, no link clock",
+       listed as known misses
+     - open
+   * - FL-23
+     - minor
+     - A loss of both copies 100 lines into a slew at 300 ppm held frames 3
+       pixel clocks long on b4ecab1, because the slew's integrator followed
+       the bias of the seeded offset. The same case holds within 2 pixel
+       clocks on 7531308.
+     - HOLDOVER entered from SLEW holds the line length of the last exit from
+       LOCKED, which is the locked length of the requirement.
+     - frame-lock unit testbench, "loss ... lines into a 4 T slew at 300 ppm"
+       (20 to 1,612 lines and after the last step)
+     - fixed
+   * - FL-24
+     - minor
+     - The sparse-frame rule of SLEW (FL-18) had no unit case and its margin
+       was an estimate.
+     - A case after HOLDOVER with only the first quarter of each frame
+       arriving. With the rule it locks in 4 frames; with the rule removed it
+       never locks (filtered error up to 155). The drift carried across a gap
+       measured 0.77 and 0.86 times the error at the start of the sampled run
+       with the rule, 1.27 and 1.60 without.
+     - frame-lock unit testbench, "sparse frames at 0 and 250 ppm"
+     - covered
+   * - FL-25
+     - serious
+     - In SLEW, A leaves in the same clock in which B is admitted, B 2 T
+       earlier with no lag. B became the reference as if measured, the
+       offset was never seeded, and at 0 ppm the display never locked, its
+       filtered error stuck at 1,369.
+     - A reference that leaves as another copy joins is treated as a plain
+       leave: the new copy is judged by its first sample.
+     - frame-lock unit testbench, "swap in SLEW ..." and "swap in LOCKED ..."
+     - fixed
+   * - FL-26
+     - minor
+     - A first lag of 2,689 and then lags of exactly 2,688 left the filter at
+       2,688.5, read as 2,689: the first fix rounded its step half up.
+     - The step is rounded half away from zero.
+     - frame-lock unit testbench, "lag filter, first lag 2689, then 2688"
+     - fixed
+   * - FL-27
+     - minor
+     - The relearn shift and the move judgement took the old lag in whole
+       clocks, while the later copy's samples carried it in eighths, so the
+       filter moved by up to half a clock more or less than the true shift.
+     - The filter moves by the shift in eighths, from the rounded lag and its
+       fraction, and the move is judged on that.
+     - reading of the RTL; no case
+     - fixed
+   * - FL-28
+     - major
+     - A loop product that lands one clock before a line end reached the
+       rate register after that line end had taken its trim and was then
+       cleared unused. With the error at a value that puts every sample
+       there, the loop never trimmed: in FL-25 the error stayed at 1,367.
+     - A proportional part loaded in the clock before a line end is kept
+       for the next line.
+     - frame-lock unit testbench, "product before the line end"
+     - fixed
+   * - CK-1
+     - minor
+     - The crossing check filed the PLL lock synchronizer among the input
+       pins, and the join counted a chain more than the check.
+     - The PLL lock is a crossing kind of its own. The extra chain is the
+       register block's second sync_bit on the synchronized lock, which is
+       not a crossing.
+     - flow-check case pll_lock_unlisted
+     - fixed
+   * - CK-2
+     - minor
+     - The crossing check of an earlier seed 1 found nextpnr's worst reg_clk
+       to pix_clk_r path 0.22 ns shorter than its own reading of the SDF.
+       The check counted the route into the CLKDIVF reset in that pair,
+       which nextpnr reports only as an async endpoint.
+     - A crossing into a clock cell is bounded by the report's worst path to
+       async from its source clock.
+     - flow-check case divider_reset_slow
+     - fixed
+   * - CK-3
+     - minor
+     - Seed 1 routes about five times slower than the other seeds. In its
+       slow router batches 16,679 of 19,981 arcs belong to image_rst, a
+       non-global reset with 5,677 slice resets, most of them in the
+       upper-left corner far from its driver.
+     - Recorded. Putting the reset on a global net or splitting it by region
+       changes the reset release of every domain and was not done.
+     - runs/2026-12-27-crossings-and-seed1.md
+     - open, speed only
+   * - LD-1
+     - minor
+     - The worst event load of DR-6 and AR-1 ran only on short frames of
+       145 us, where the read period of 15 ms holds 103 frames, so the log
+       was read only at the start and in the final drain, and the window
+       limit of the link ports was checked only in a unit testbench.
+     - A long run at full XGA and 60 Hz reads the log every 15 ms with one
+       read 15 ms late, with every line changing copy, 96 lines per frame
+       lost on both copies, foreign frames on every link and word sync
+       toggling past the limit. The testbench checks every backlog against
+       236 and 344 records and every link port's window against eight
+       records and its type 6 counts.
+     - long run xga_log_load
+     - covered; at most four links toggle at once, because a copy that
+       loses word sync leaves until it has sent clean containers
