@@ -337,6 +337,7 @@ module frame_lock #(
   logic        lag_fresh;           // lag_diff holds a value learnt since the last admission
   logic signed [15:0] lag_diff;     // B minus A, filtered and rounded
   logic signed [2:0]  lag_frac;     // the filter in eighths less lag_diff
+  logic signed [18:0] lag_eighths;  // the filter rounded to eighths, lag_diff * 8 + lag_frac
   logic signed [24:0] lag_fine;     // the filter, 9 fraction bits
   assign joined = admitted & ~admitted_q;
 
@@ -352,7 +353,9 @@ module frame_lock #(
   assign lag_step      = 23'((lag_error + (lag_error[25] ? 26'sd3 : 26'sd4)) >>> 3);
   assign lag_fine_next = lag_fine + 25'(lag_step);
   // eighths rounded, plus half a clock for rounding lag_diff
-  assign lag_sum       = 19'((lag_fine_next + 25'sd288) >>> 6);
+  logic signed [18:0] lag_eighths_next;
+  assign lag_sum          = 19'((lag_fine_next + 25'sd288) >>> 6);
+  assign lag_eighths_next = 19'((lag_fine_next + 25'sd32) >>> 6);
   assign relearn  = measured && !lag_fresh && joined == 2'b00;
 
   // The first lag after an admission can move the reference, which shifts every later phase
@@ -371,8 +374,7 @@ module frame_lock #(
   assign known_later  = known_copy ? !measurement[15] : measurement[15];
   assign new_lag      = known_later ? 17'(measurement) : '0;
   assign old_lag      = reference_first || known_copy == reference ? '0 : 17'(lag_diff);
-  assign old_lag_fine = reference_first || known_copy == reference ? '0
-                                                                   : (20'(lag_diff) <<< 3) + 20'(lag_frac);
+  assign old_lag_fine = reference_first || known_copy == reference ? '0 : 20'(lag_eighths);
   always_comb
     if ((lag_known & admitted) == 2'b00) begin
       shift_to   = '0;
@@ -406,6 +408,7 @@ module frame_lock #(
       lag_fresh       <= 1'b0;
       lag_diff        <= '0;
       lag_frac        <= '0;
+      lag_eighths     <= '0;
       lag_fine        <= '0;
     end else begin
       admitted_q <= admitted;
@@ -442,6 +445,7 @@ module frame_lock #(
         if (relearn) begin
           lag_diff        <= measurement;
           lag_frac        <= '0;
+          lag_eighths     <= 19'(measurement) <<< 3;
           lag_fine        <= 25'(measurement) <<< 9;
           lag_fresh       <= 1'b1;
           lag_known       <= 2'b11;
@@ -451,6 +455,7 @@ module frame_lock #(
           lag_fine <= lag_fine_next;
           lag_diff <= 16'(lag_sum >>> 3);
           lag_frac <= 3'(lag_sum[2:0] - 3'd4);
+          lag_eighths <= lag_eighths_next;
         end
       end
     end
