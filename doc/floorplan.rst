@@ -10,14 +10,13 @@ works, and what the flow does fix. ``scripts/floorplan.py`` writes the tables
 from the routed design of the committed seed at each release, and the first
 line of the generated file (``doc/floorplan_tables.rst``) names that run.
 
-.. figure:: ../runs/img/release4-seed2-units.png
+.. figure:: ../runs/img/release-1.0-seed2-units.png
    :alt: Placement of seed 2, coloured by unit
 
-   Placement of seed 2 in the release run of commit b4ecab1, one colour per
-   unit. The register domain is red and fills the middle. Displays 0 to 3 are
-   blue, orange, purple and green, at the upper left, lower left, upper right
-   and lower right. The eight link paths are the smaller blocks toward the
-   edges, and magenta marks cells of the top level.
+   Placement of seed 2 in the run of release 1.0 (commit dd32ed2), one colour per
+   unit. The register domain is red and fills the middle, each display
+   takes most of one quarter of the die, and the eight link paths are the
+   smaller blocks toward the edges.
 
 What is fixed
 =============
@@ -89,7 +88,10 @@ take this distance, and they are timed in the link clock like any other
 path. In the release run of commit b4ecab1, seed 2, the worst link clock
 was limited by a path from the deframer to the write enable of the line
 store's record FIFO, not by the input side, and the release runs on commit
-1103af5 showed the same kind of path on seed 1 at speed grade 7.
+1103af5 showed the same kind of path on seed 1 at speed grade 7. In release
+1.0 the pixel clocks are the tightest clocks of every seed, on a path inside
+the display from the frame lock's move judgement to the selector's decision
+for a line (run record "Release 1.0 on commit dd32ed2").
 
 Line stores
 ===========

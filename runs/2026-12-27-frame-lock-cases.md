@@ -129,3 +129,16 @@ The top-level scenarios and the long runs were not run. The frame-lock
 bench runs in Verilator only, as before. Because the new cases fail on
 7531308, `make unit` and CI fail on that commit until the frame lock is
 fixed.
+
+## On the release commit
+
+On dd32ed2 the same bench, with the cases that the review of the fixes
+added (same-clock swap, a first lag of 2,689 followed by 2,688, a product one
+clock before the line end), ends "267 passed, 8 failed". Every old-phase,
+lag-filter, holdover-from-SLEW, sparse-frame and review case passes; the 8
+failures are the held-rate checks without link-clock quantization, listed in
+tests/unit/known_misses.txt (0.1 to 3.0 ppm: 3.93, 3.73, 3.39, 5.26 and 2.44
+pixel clocks per frame; the loss at the worst line of 0.3 ppm held frames of
+1,083,260 against 1,083,263.7). The lag-filter case now runs 480 lines per
+swing and judges the last 64, so that the filter settles from a first
+measurement 3 clocks off.
