@@ -62,10 +62,8 @@ only, and every other stage must pass.
 Results
 =======
 
-The figures below come from the run record "Release runs on commit 1103af5"
-and from the long runs that it names (run record "Long runs at full size",
-commit 1823388). The RTL of this release differs from 1103af5 in the frame
-lock, and the record of the release run will replace these figures.
+The figures below come from the release run on commit dd32ed2 (run record
+"Release 1.0 on commit dd32ed2"), except where a row names CI.
 
 .. list-table:: Results
    :header-rows: 1
@@ -76,53 +74,60 @@ lock, and the record of the release run will replace these figures.
      - Result
    * - Resources
      - fits the LFE5U-85F
-     - 45,771 LUT4 (54.7%), 29,963 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
+     - 47,318 LUT4 (56.6%), 30,367 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
        215 I/O
    * - Timing, speed grade 8, setup and hold
      - every clock on seed 2 and on one other seed
-     - met on all four seeds. Seed 2 reaches 131.2 MHz on the worst link
-       clock (106.25), 92.6 and 90.5 MHz on the pixel clocks (65) and
-       79.7 MHz on the register clock (50)
+     - met on all four seeds. Seed 2 reaches 122.3 MHz on the worst link
+       clock (106.25), 78.6 and 74.5 MHz on the pixel clocks (65) and
+       73.9 MHz on the register clock (50)
    * - Timing, speed grade 7 (reported)
      - every clock
-     - met on all four seeds, with link-clock slack of 0.00, 0.27, 0.13 and
-       0.97 ns on seeds 1 to 4
-   * - Frame lock alone
-     - 87 MHz
-     - 99.7 MHz at speed grade 8, 91.1 MHz at speed grade 7
+     - not met: every seed misses the pixel clock (62.7 to 64.7 MHz against
+       65)
+   * - Units alone
+     - a third faster than the clock
+     - link path 177.3 MHz (141), register domain 91.1 MHz (67), frame lock
+       92.8 MHz (87) at speed grade 8; frame lock 81.3 MHz at speed grade 7
    * - Clock crossings
      - every crossing listed and within its bound
      - pass on seed 2, 4,172 crossings, 182 inputs and 376 dual-clock
        memories
    * - Synchronizers
      - both flops in one tile, MTBF of 3 x 10^7 years for the image
-     - 324 chains in one tile on every seed, image MTBF 1 x 10^23 years with
-       the assumed flop figures
+     - 323 chains checked, image MTBF 1 x 10^23 years with the assumed flop
+       figures
    * - Bitstream
      - packs
-     - 1,373,640 bytes, compressed
+     - 1,395,794 bytes, compressed, sha256
+       2719b381b7999ec8b89925e77bed48c71d49064373748ed89f3e6d0e3c58a1b9
+   * - Full XGA runs (xga_steady, xga_disturbed)
+     - both pass conditions on every display
+     - pass on every display. Latency within -1.2 to 2.8 pixel clocks of
+       6 T, held frames within 2 pixel clocks of the source's
+   * - Worst event load at 60 Hz (xga_log_load)
+     - no overflow, every failed line logged, window limit of the link ports
+     - pass. At most 144 records at a regular read (bound 236) and 220 at the
+       late read (bound 344)
    * - Short top-level scenarios
      - all pass
-     - 33 of 33
+     - 35 of 35 (CI on af49472, whose RTL behaves the same)
    * - Frame-lock unit testbench
      - all pass
-     - 147 passed
+     - 267 of 275 checks pass, and the other 8 are the listed known misses of
+       the held rate without link-clock quantization
    * - Netlist smoke test (crc_a, zero-delay)
+     - pass
+     - pass
+   * - Four-state start-up run
+     - no unknown control output after reset
+     - pass, 180 checks
+   * - Slot-protocol models
      - pass
      - pass
    * - RTL line coverage of the scenarios
      - 90%
-     - 98.0%, 2,021 of 2,062 lines
-   * - Full XGA runs (xga_steady, xga_disturbed)
-     - both pass conditions on every display
-     - pass on 1823388, held frames within 2 pixel clocks on all four
-       displays
-   * - Four-state start-up run
-     - no unknown control output after reset
-     - passed on commit b4ecab1 and was not repeated on 1103af5
-   * - Slot-protocol models
-     - pass
-     - not run again, because the protocol has not changed since they passed
+     - 98.0%, 2,050 of 2,092 lines
 
 Known issues
 ============
@@ -137,43 +142,33 @@ These are the known issues of the README, with what each means for a panel.
      - Issue
      - Effect on a panel
    * - 1
-     - Held rate near the nominal rate without link-clock jitter
+     - Held rate near the nominal rate without link-clock quantization
      - Nothing visible beyond the fail pattern that holdover shows in any
-       case. A held frame can be up to 4.2 pixel clocks off the source's
-       frame length of 1,083,264, where the specification allows 2. It was
-       seen only in a modified unit testbench.
+       case. With a source within a few ppm of nominal whose records fall on
+       pixel-clock edges, a held frame can be up to 5.3 pixel clocks off the
+       source's frame of 1,083,264, where the specification allows 2, and
+       the slew after the return starts that much further away. With the
+       link receivers' own quantization it stays within 1.73.
    * - 2
-     - Holdover from SLEW while a step remains
-     - Nothing visible beyond the fail pattern that SLEW and HOLDOVER show
-       in any case. The held frames were 3 pixel clocks longer than the
-       source's, where the specification allows 2. The frame lock of this release holds the line
-       length of the last exit from LOCKED instead (the specification,
-       section Holdover), which no release run has checked yet.
+     - Held rate just after LOCKED
+     - As for item 1, for a loss in the first frame after LOCKED.
    * - 3
-     - A reference move can still show one or two lines at the old phase
-     - When the reference copy moves beyond the move limit (copy B returning
-       ahead of A, for example), or the display hands over to a copy whose
-       lag was never measured, one or two lines can still be shown as video
-       at the old latency before the fail pattern of the slew starts. They
-       are intact lines, so a pilot sees no torn or repeated line, but they
-       miss the fixed latency. The frame lock of this release refuses video
-       from the clock of the decision (the specification, section States),
-       which no release run has checked yet.
+     - The quantized held rate lost margin with the unbiased lag filter
+     - None while it stays within the bound of 2 pixel clocks (1.73 in the
+       case with the widest spread).
    * - 4
      - Seed 1 routes slowly
-     - None. It concerns build time only.
+     - None. It concerns build time only, and did not show in this release.
    * - 5
      - Limits of the SEQ_ID check
      - A foreign frame on a link can cost that copy one line, or a restarted
        source one container. The other copy covers it, and a line that is
        missing on both copies shows the fail pattern and is logged.
    * - 6
-     - Speed grade 7 rests on placement
-     - None for this image, which is built for speed grade 8.
+     - Speed grade 7 is not met
+     - None for this image, which is built for speed grade 8. An image for
+       speed grade 7 must not be built from this release.
    * - 7
-     - Crossing check self-consistency
-     - None. It concerns a check that failed once on an earlier RTL.
-   * - 8
      - Link input hold rests on assumed figures
      - If the real hold time or tap delay leaves no margin, link words are
        captured with errors and the lines they carry fail their CRC. A line
@@ -181,30 +176,32 @@ These are the known issues of the README, with what each means for a panel.
        board design affects both copies, and their lines then show the fail
        pattern and are logged. The figures must be confirmed for the chosen
        deserializer.
-   * - 9
+   * - 8
      - Panel figures are assumed
      - If the panel expects other sync polarities, another bit order or
        more skew margin, the picture can be shifted, miscoloured or not
        synchronized at all. These figures must be confirmed against the
        panel before the first unit is shown.
+   * - 9
+     - The load run does not toggle all eight links at once
+     - None. It concerns how far the tests load the event log; the derived
+       bound holds with room to spare.
    * - 10
-     - Short frames cannot load the log as 60 Hz frames do
-     - None. It concerns how far the tests load the event log.
-   * - 11
      - Metastability figures are assumed
      - Nothing visible at the assumed figures, which give an image MTBF of
        1 x 10^23 years. Much worse real figures could let a crossing deliver
        a wrong value on rare occasions.
+   * - 11
+     - A skew transfer in flight across a register-domain reset
+     - None on the panel. After a reset of the register domain alone, the
+       skew figures read once can be those of a request made before it.
    * - 12
-     - The sparse-frame rule of SLEW has no unit case
-     - None beyond the fail pattern, which may last longer while a display
-       slews after losing most of a frame.
+     - Testbench limits
+     - None. They concern what the top-level testbench can see.
    * - 13
-     - The lag filter is biased low
-     - Nothing visible. The latency of the later copy is a few pixel clocks
-       off, within the tolerance of 16. The lag filter of this release
-       rounds its step (the specification, section Phase samples and lags),
-       which no release run has checked yet.
+     - Power-up without a reset pulse
+     - Not known. A board whose reset is not low at power-up has not been
+       simulated.
 
 Board requirements
 ==================
