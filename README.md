@@ -72,15 +72,15 @@ seed 2.
 | Full XGA runs | xga_steady and xga_disturbed pass, every display | xga_steady: every display LOCKED from 76.9 ms, latency -0.4 to 2.0 pixel clocks against 6 T, spread 1.2 to 1.5, 60.004 Hz; xga_disturbed: every expectation met, held frames within 2 pixel clocks on all four displays, latency -1.2 to 2.8, spread 3.0 to 3.6, 1,001 records, 889 failed-line records | release record |
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344); at most 8 records per link port and window | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | 651 s and 702 s | release record |
-| Top-level scenarios, short frames | 35 of 35 pass, each seen to fail under --break when it was written | none on the known-miss list | CI on af49472 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 275 checks, 8 of them known misses (held rate without link-clock quantization) | CI on af49472, frame-lock bench on dd32ed2 |
+| Top-level scenarios, short frames | 35 of 35 pass, each seen to fail under --break when it was written | none on the known-miss list | CI on ef6a0cc |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 275 checks, 8 of them known misses (held rate without link-clock quantization) | CI on ef6a0cc |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a in 791 s after a 1,205 s build | release record |
 | Four-state start-up run (Icarus) | pass | 180 checks in 962 s | release record |
 | Slot-protocol models | pass | 24.0 M states in 119 s, 8,281 states in 0.06 s | release record |
 | RTL line coverage of the top-level scenarios | met (target 90%) | 98.0%, 2,050 of 2,092 lines, 35 scenarios | release record |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 16 min 25 s at af49472, "223 passed, 0 failed" | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 16 min 51 s at ef6a0cc, "223 passed, 0 failed" (16 min 25 s at af49472) | .ci/run |
 
 The customer's LUT figures are estimates. The image uses 47,318 LUT4 on the
 routed seed 2, under the 47,900 of the estimate overall, with some units above
