@@ -106,7 +106,9 @@ open work.
    link receivers' quantization the same 0.3 ppm source stays within 0.72
    and 1.73. Three attempts (narrower gains in LOCKED, a longer proportional
    mean, a dead band in LOCKED) each failed other cases and were not taken
-   (runs/2026-12-27-held-rate-attempts.md). On a panel: frames held in
+   (runs/2026-12-27-held-rate-attempts.md). The figures are those of the
+   frame-lock bench on dd32ed2 (runs/2026-12-27-frame-lock-cases.md, section
+   On the release commit). On a panel: frames held in
    HOLDOVER can be a few pixel clocks per frame off the source, which the
    panel does not show, and the next slew starts that much further away.
 2. **Held rate just after LOCKED.** At 1.0 and 3.0 ppm the worst held-rate

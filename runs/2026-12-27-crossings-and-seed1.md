@@ -126,6 +126,8 @@ Over its first five iterations router2 found its worst overuse in the centre
 (X48 to X55, Y48 to Y55), and it reached zero overuse in 52 iterations and
 267 s, but it left every clock with less margin.
 
+![Placement of seed 1 of 1103af5 by unit, the run whose routing the debug runs repeated](img/crossings-seed1-1103af5-units.png)
+
 We made no change for the router time, because the cause lies in the RTL's
 reset net and in the router, and not in the check or its cases. A change to
 try is to put the image reset's slice resets on a global through a DCCA (11

@@ -139,6 +139,8 @@ lag-filter, holdover-from-SLEW, sparse-frame and review case passes; the 8
 failures are the held-rate checks without link-clock quantization, listed in
 tests/unit/known_misses.txt (0.1 to 3.0 ppm: 3.93, 3.73, 3.39, 5.26 and 2.44
 pixel clocks per frame; the loss at the worst line of 0.3 ppm held frames of
-1,083,260 against 1,083,263.7). The lag-filter case now runs 480 lines per
+1,083,260 against 1,083,263.7). With link-clock quantization the 0.3 ppm
+case stays within 0.72 (106.25 MHz) and 1.73 (60 ppm above and 40 ppm below)
+pixel clocks per frame. The lag-filter case now runs 480 lines per
 swing and judges the last 64, so that the filter settles from a first
 measurement 3 clocks off.
