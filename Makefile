@@ -9,7 +9,7 @@ PRIMITIVES := $(wildcard sim/primitives/*.v)
 
 all: ci
 
-# what CI runs: scripts/ci.sh runs lint, pins and flow-checks, then unit,
+# what CI runs: scripts/ci.sh runs lint, pins, flow-checks and budget, then unit,
 # faults, scenarios and pack-check side by side, and prints one total
 ci:
 	scripts/ci.sh
@@ -21,6 +21,11 @@ lint:
 
 pins:
 	tests/pins/run.sh
+
+# link input figures of the timing budget against the Trellis timing database
+.PHONY: budget
+budget:
+	tests/budget/run.sh
 
 unit:
 	scripts/run_unit_tests.sh

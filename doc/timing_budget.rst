@@ -22,6 +22,13 @@ grade 7 and marked "data sheet, speed grade 8, assumed". A slower grade
 normally has larger setup and hold figures, so each budget also says how far
 its data-sheet figure can grow before the margin is gone.
 
+"Database" means the Trellis timing database installed with the tools
+(``database/ECP5/timing`` in the Trellis share folder, Project Trellis
+1.4-12-ge821bcb). It holds the timing model of each cell at each speed grade,
+so the I/O buffers and the input register of the link budget are taken from
+it at speed grade 7. It has no entry for the input delay line or for the
+primary clock network.
+
 In the budgets, "run" marks a figure that ``scripts/io_timing.py`` measured
 from the SDF of the routed design of the release run of commit 85be6ad,
 seed 2, speed grade 7 (recorded as "Release 1.1" under runs/). The run
@@ -44,8 +51,8 @@ Link inputs
 Each deserializer sends a 20-bit word and its recovered clock. The clock enters
 on a PCLK pin and drives the link's primary clock net. Every data bit is
 registered in its own I/O cell on the rising edge of that clock (the run of
-the budgets packs all 160 bits into I/O registers), so the path
-from pin to register is the fixed one that the data sheet describes. The
+the budgets packs all 160 bits into I/O registers), so the path from pin to
+register is the same for every bit and does not depend on placement. The
 clock, however, arrives at the register late, after the primary clock
 network, and the data sheet folds this into a large hold time at the pins.
 
@@ -53,7 +60,35 @@ We describe the deserializer by the window in which its data may change,
 measured from the rising edge of its clock output. This window contains its
 clock-to-out spread and its skew between bits.
 
-.. list-table:: Link input budget at 106.25 MHz
+Inside the device the data reach the register through the pin's input buffer
+and the delay line, and the clock through the clock pin's input buffer and the
+primary clock tree. Seen from the pins, the register then needs
+
+* setup = (b_max - b_min) + t_su + (d - c)_late,
+* hold = (b_max - b_min) + t_h - (d - c)_early,
+
+where b is the delay of an input buffer, t_su and t_h are the register's own
+figures, d is the delay of the delay line and c that of the clock tree. Data
+and clock pins are both LVCMOS25, so one buffer entry serves both, and we
+take the data buffer at its slowest against the clock buffer at its fastest,
+and the other way round for hold. The difference d - c is budgeted as one
+figure at one corner, because the data sheet gives only pin figures, in which
+the two delays appear together.
+
+The database gives the buffers and the register, in the table below, which
+``scripts/link_input_figures.py`` writes and checks against the installed
+database. It has no entry for the delay line or the clock tree, so we solve
+d - c from the speed grade 8 pin figures of the data sheet (setup 1.2 ns and
+hold 0.0 ns with the input delay, 0.0 ns and 2.7 ns without it) and the speed
+grade 8 database figures. With the delay, d - c runs from 0.31 ns to
+0.83 ns. Without it, d is zero and c runs from 0.37 ns to 2.39 ns. We keep
+these at speed grade 7 as assumptions. For example, the setup at the pins
+with the delay is 0.050 + 0.317 + 0.83 = 1.2 ns at speed grade 8, and
+0.083 + 0.378 + 0.83 = 1.29 ns at speed grade 7.
+
+.. include:: link_input_figures.rst
+
+.. list-table:: Link input budget at 106.25 MHz, speed grade 7
    :header-rows: 1
    :widths: 52 16 32
 
@@ -72,61 +107,137 @@ clock-to-out spread and its skew between bits.
    * - Board skew between clock and any data bit
      - 0.3 ns
      - assumed
-   * - Input register setup at the pins, primary clock, no input delay
-     - 0.0 ns
-     - data sheet, speed grade 8, assumed
-   * - Input register hold at the pins, primary clock, no input delay
-     - 2.7 ns
-     - data sheet, speed grade 8, assumed
-   * - Input register setup at the pins with the data input delay
-     - 1.2 ns
-     - data sheet, speed grade 8, assumed
-   * - Input register hold at the pins with the data input delay
-     - 0.0 ns
-     - data sheet, speed grade 8, assumed
-   * - Setup margin, no input delay (3.0 - 0.3 - 0.0)
-     - 2.7 ns
+   * - Input buffer spread, data against clock (0.940 - 0.857)
+     - 0.083 ns
+     - database, speed grade 7
+   * - Input register setup (t_su)
+     - 0.378 ns
+     - database, speed grade 7
+   * - Input register hold (t_h)
+     - 0.285 ns
+     - database, speed grade 7
+   * - Delay line at 59 taps less clock tree, earliest and latest
+     - 0.31 ns, 0.83 ns
+     - solved from the data sheet, speed grade 8, assumed
+   * - Clock tree without the delay line, earliest and latest
+     - 0.37 ns, 2.39 ns
+     - solved from the data sheet, speed grade 8, assumed
+   * - Setup at the pins with the input delay (0.083 + 0.378 + 0.83)
+     - 1.29 ns
      - derived
-   * - Hold margin, no input delay (1.5 - 0.3 - 2.7)
-     - -1.5 ns
+   * - Hold at the pins with the input delay (0.083 + 0.285 - 0.31)
+     - 0.06 ns
      - derived
-   * - Setup margin with the input delay (3.0 - 0.3 - 1.2)
-     - 1.5 ns
+   * - Setup at the pins, no input delay (0.083 + 0.378 - 0.37)
+     - 0.09 ns
      - derived
-   * - Hold margin with the input delay (1.5 - 0.3 - 0.0)
-     - 1.2 ns
+   * - Hold at the pins, no input delay (0.083 + 0.285 + 2.39)
+     - 2.76 ns
+     - derived
+   * - Setup margin with the input delay (3.0 - 0.3 - 1.29)
+     - 1.41 ns
+     - derived
+   * - Hold margin with the input delay (1.5 - 0.3 - 0.06)
+     - 1.14 ns
+     - derived
+   * - Setup margin, no input delay (3.0 - 0.3 - 0.09)
+     - 2.61 ns
+     - derived
+   * - Hold margin, no input delay (1.5 - 0.3 - 2.76)
+     - -1.56 ns
      - derived
 
-Without the input delay the link inputs would fail hold by 1.5 ns. Every link
+Against speed grade 8, the I/O cells of speed grade 7 take 0.09 ns of setup
+and 0.06 ns of hold margin. Setup keeps a margin as long as the latest d - c
+stays below 2.24 ns, and hold as long as the earliest d - c stays above
+-0.83 ns, that is while the clock tree is never more than 0.83 ns slower than
+the delay line. The delay line and the clock tree will both be slower at
+speed grade 7 than at speed grade 8. If both were a fifth slower, as the
+register's setup figure is, d - c would run from 0.37 ns to 1.00 ns and the
+margins would be 1.24 ns of setup and 1.20 ns of hold.
+
+Without the input delay the link inputs would fail hold by 1.56 ns. Every link
 data pin therefore passes a DELAYG set to 59 taps before its input register.
 That is the value nextpnr writes for the zero-hold mode (SCLK_ZEROHOLD). The
 mode name itself is not used, because the Yosys front end puts the default
 DEL_VALUE of 0 on every DELAYG and nextpnr then drops the mode without a
 message. ``scripts/check_input_delay.py`` fails a routed configuration unless all
-160 link data cells carry 59 taps. The delay of one tap is not known for this
-family, so the setup and hold figures with the delay stay assumed, and the
-data-sheet hold figure has to be confirmed before the margins above are relied
-on. A deserializer that holds its data for at least 3.0 ns after its clock edge
-would meet hold even without the delay.
+160 link data cells carry 59 taps. A deserializer that holds its data for at
+least 3.0 ns after its clock edge would meet hold even without the delay.
 
-The speed grade 7 figures have not been found, so the margins above are those
-of the speed grade 8 figures. With the input delay, setup keeps a margin for
-any data-sheet setup figure below 2.7 ns and hold for any hold figure below
-1.2 ns. For example, if the setup figure at speed grade 7 were 1.5 ns, 1.2 ns
-of setup margin would be left. Without the input delay, hold would fail by
-more than 1.5 ns at speed grade 7 if its hold figure is larger than the
-2.7 ns of speed grade 8.
+The following figures of this budget stay assumed:
 
-No tool times this interface. nextpnr gives the I/O logic the fixed figures
-of the table of routed delays, from the pad, for the setup at the register
-and for clock to output, but models neither the input delay nor the primary
-clock tree, whose delay from the global buffer to the I/O register it takes
-as zero. These are exactly the two delays that decide the margins, so the
-place and route report cannot confirm this budget, and the margins above
-rest only on the assumed data-sheet figures. The routed part of the clock
-path, from the clock pin to its global buffer, is in the same table. It is
-the same for every data bit of a link, because all of them share the one
-primary clock, and the data-sheet pin figures already include it.
+* the deserializer's window (1.5 ns and 6.4 ns) and the board skew (0.3 ns),
+  until those parts are chosen;
+* the delay of one tap and the fixed part of the delay line, which the
+  database does not model, so the delay at 59 taps is not known on its own;
+* the primary clock tree from the clock pin's buffer to the I/O register,
+  which the database does not model either;
+* hence d - c, which rests on the speed grade 8 pin figures of the data
+  sheet, and those have not been checked against the document.
+
+The margins therefore rest on d - c more than on anything the database
+gives, and the data-sheet hold figure has to be confirmed before they are
+relied on.
+
+nextpnr and the database
+------------------------
+
+No tool times this interface. The table of routed delays shows the figures
+that nextpnr uses for the link inputs, and they do not agree with the
+database. nextpnr gives every I/O logic cell the same fixed figures, and it
+writes the same ones at speed grades 7 and 8. It puts no delay in the input
+buffer or the delay line, and it takes the primary clock tree from the global
+buffer to the I/O register as zero.
+
+.. list-table:: Link input figures of nextpnr and of the database (ns)
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Item
+     - nextpnr, speed grades 7 and 8
+     - Database, speed grade 7
+     - Database, speed grade 8
+   * - Data pin to I/O logic
+     - 0.05 (a wire, no buffer)
+     - 0.857 to 0.940
+     - 0.826 to 0.876
+   * - Delay line at 59 taps
+     - not modelled
+     - no entry
+     - no entry
+   * - Input register setup
+     - 0.20 (0.10 of wire, 0.10 of setup)
+     - 0.378
+     - 0.317
+   * - Input register hold
+     - 0.00
+     - 0.285
+     - 0.258
+   * - Input register clock to output
+     - 0.50
+     - 0.419
+     - 0.364
+   * - Clock pin to global buffer
+     - 0.25, 0.85 on ``link_clk[2]`` (routing, no buffer)
+     - 0.857 to 0.940 (buffer)
+     - 0.826 to 0.876 (buffer)
+   * - Global buffer to I/O register
+     - 0.00
+     - no entry
+     - no entry
+
+The two delays that decide the margins, the delay line and the clock tree,
+are missing from both, so the place and route report cannot confirm this
+budget. One difference matters inside the device. nextpnr times the first
+fabric flop behind each I/O register with 0.50 ns of clock to output, where
+the database gives 0.419 ns, so the hold slack of those flops is 0.08 ns
+smaller than nextpnr reports. The shortest such route in the run of the
+budgets is 0.32 ns into the flop's M input, whose hold in the database is at
+most 0.27 ns at speed grade 7. That leaves 0.419 + 0.32 - 0.27 = 0.47 ns
+before any clock skew between the I/O cell and the flop, which nextpnr does
+not model either. The comparison is recorded as "Link input timing at speed
+grade 7" under runs/.
 
 LVDS outputs
 ============
@@ -354,7 +465,7 @@ Paths that no tool times
 nextpnr times the fabric side of every interface: the pixel registers into
 the serializers, and the registers behind the input synchronizers and the
 MISO flop. The following parts of the budgets are arithmetic only, on the
-assumed figures:
+database and the assumed figures:
 
 * the link data from the pin through the input delay to the I/O register,
   and the primary clock tree that clocks that register;
@@ -374,4 +485,6 @@ What was not run
 No figure of the deserializer, the panel, the host or the board has been
 measured. The speed grade 7 figures of the data sheet were not found, and the
 speed grade 8 figures that stand in for them have not been checked against
-the document either. No simulation with board delays was run.
+the document either. The database figures of the link inputs are a timing
+model read from the installed files, and no device was measured. No
+simulation with board delays was run.

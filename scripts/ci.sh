@@ -52,7 +52,7 @@ total_passed=0
 total_failed=0
 overall=0
 
-for step in lint pins flow-checks; do
+for step in lint pins flow-checks budget; do
   run_step "$step" make --no-print-directory "$step"
 done
 
@@ -77,6 +77,7 @@ wait
 summarize_step lint no
 summarize_step pins no
 summarize_step flow-checks no
+summarize_step budget yes
 summarize_step unit yes
 summarize_step faults yes
 summarize_step scenarios yes

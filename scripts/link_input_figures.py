@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Write the Trellis timing figures of the link input path as a reStructuredText table."""
+
+import argparse
+import hashlib
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_pins import ROOT, CheckError, read_lpf  # noqa: E402
+
+SHARE = Path("/usr/local/share/trellis")
+TIMING = Path("database/ECP5/timing")
+GRADES = ["7", "8"]
+IREG = "IOLOGIC:MODE=IREG"
+
+
+def io_type(iobuf, port):
+    types = {attrs["IO_TYPE"] for bit, entries in iobuf.items() if bit.startswith(port + "[")
+             for attrs in entries if "IO_TYPE" in attrs}
+    if len(types) != 1:
+        raise CheckError(f"{port}: expected one IO_TYPE in the constraints, found {sorted(types) or 'none'}")
+    return types.pop()
+
+
+def load(share, grade, name):
+    path = share / TIMING / f"speed_{grade}" / name
+    try:
+        return json.loads(path.read_text()), path
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {path}: {error}")
+
+
+def entries(cells, cell_type, grade):
+    if cell_type not in cells:
+        raise CheckError(f"speed grade {grade}: no cell type {cell_type}")
+    return cells[cell_type]
+
+
+def io_path(cells, cell_type, source, sink, grade):
+    for entry in entries(cells, cell_type, grade):
+        if entry.get("type") == "IOPath" and entry.get("from_pin") == source and entry.get("to_pin") == sink:
+            rising, falling = entry["rising"], entry["falling"]
+            return min(rising[0], falling[0]), max(rising[2], falling[2])
+    raise CheckError(f"speed grade {grade}: {cell_type} has no IOPath {source} to {sink}")
+
+
+def setup_hold(cells, cell_type, pin, clock, grade):
+    for entry in entries(cells, cell_type, grade):
+        if entry.get("type") == "SetupHold" and entry.get("pin") == pin and entry.get("clock") == ["posedge", clock]:
+            return (entry["setup"][0], entry["setup"][2]), (entry["hold"][0], entry["hold"][2])
+    raise CheckError(f"speed grade {grade}: {cell_type} has no SetupHold {pin} to posedge {clock}")
+
+
+def trellis_version():
+    try:
+        result = subprocess.run(["ecppack", "--version"], capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise CheckError(f"cannot run ecppack --version: {error}")
+
+    # ecppack prints its version on stderr
+    words = (result.stdout + result.stderr).split()
+    if "Version" not in words[:-1]:
+        raise CheckError("ecppack --version printed no version")
+    return words[words.index("Version") + 1]
+
+
+def build(share, lpf):
+    _, iobuf, _ = read_lpf(lpf)
+    data_type = io_type(iobuf, "link_data")
+    clock_type = io_type(iobuf, "link_clk")
+
+    figures = {}
+    digests = []
+    for grade in GRADES:
+        cells, cells_path = load(share, grade, "cells.json")
+        classes, _ = load(share, grade, "interconnect.json")
+        digests.append(f"speed_{grade} {hashlib.sha256(cells_path.read_bytes()).hexdigest()[:12]}")
+
+        # The delay line and the primary clock tree are absent from the database. Should they
+        # appear, the budget must take them over from its assumptions, so we stop here.
+        delay_cells = [name for name in cells if name.upper().startswith("DELAY")]
+        clock_classes = [name for name in classes if any(word in name.lower() for word in ("clk", "dcc", "glb"))]
+        if delay_cells or clock_classes:
+            raise CheckError(f"speed grade {grade}: entries for the delay line or clock tree now exist "
+                             f"({', '.join(delay_cells + clock_classes)}), take them into the budget")
+
+        setup, hold = setup_hold(cells, IREG, "DI", "CLK", grade)
+        figures[grade] = [
+            io_path(cells, f"PIO:IOTYPE={data_type}", "PAD", "PADDI", grade),
+            io_path(cells, f"PIO:IOTYPE={clock_type}", "PAD", "PADDI", grade),
+            setup,
+            hold,
+            io_path(cells, IREG, "CLK", "INFF", grade),
+        ]
+
+    items = [
+        ("Data pin input buffer", f"PIO:IOTYPE={data_type}", "IOPath PAD to PADDI"),
+        ("Clock pin input buffer", f"PIO:IOTYPE={clock_type}", "IOPath PAD to PADDI"),
+        ("Input register setup", IREG, "SetupHold DI to posedge CLK, setup"),
+        ("Input register hold", IREG, "SetupHold DI to posedge CLK, hold"),
+        ("Input register clock to output", IREG, "IOPath CLK to INFF"),
+    ]
+    rows = []
+    for index, (item, cell_type, entry) in enumerate(items):
+        values = [figures[grade][index] for grade in GRADES]
+        rows.append([item, f"``{cell_type}``", entry] + [f"{low / 1000:.3f}, {high / 1000:.3f}" for low, high in values])
+    rows.append(["Delay line (DELAYG)", "none", "no entry", "not in the database", "not in the database"])
+    rows.append(["Primary clock tree to the I/O register", "none", "no interconnect class",
+                 "not in the database", "not in the database"])
+
+    lines = [f".. Generated by scripts/link_input_figures.py from {TIMING}/speed_7 and speed_8 of the "
+             f"Trellis share folder, Project Trellis {trellis_version()} (cells.json sha256 {', '.join(digests)}).",
+             "",
+             ".. list-table:: Trellis timing figures of the link input path (min, max in ns)",
+             "   :header-rows: 1",
+             "   :widths: 26 22 24 14 14",
+             ""]
+    for row in [["Item", "Cell type", "Entry", "Speed grade 7", "Speed grade 8"]] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n", figures["7"]
+
+
+def check_budget(path, figures):
+    """The budget's rows marked "database, speed grade 7" must carry the database's own figures."""
+    data, clock, setup, hold, _ = figures
+    expected = {
+        "Input buffer spread": max(data[1] - clock[0], clock[1] - data[0]),
+        "Input register setup": setup[1],
+        "Input register hold": hold[1],
+    }
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    rows = re.findall(r"^   \* - (.+)\n     - ([-0-9.]+) ns\n     - database, speed grade 7$", text, re.M)
+    if len(rows) != len(re.findall(r"^     - database, speed grade 7$", text, re.M)):
+        raise CheckError(f"{path}: a row marked database, speed grade 7 cannot be parsed")
+    found = {}
+    for item, value in rows:
+        key = next((name for name in expected if item.startswith(name)), None)
+        if key is None:
+            raise CheckError(f"{path}: row '{item}' is marked database but is not a database figure")
+        found[key] = value
+    for key, picoseconds in expected.items():
+        if key not in found:
+            raise CheckError(f"{path}: no row '{key}' marked database, speed grade 7")
+        if found[key] != f"{picoseconds / 1000:.3f}":
+            raise CheckError(f"{path}: '{key}' is {found[key]} ns, the database gives {picoseconds / 1000:.3f} ns")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--share", type=Path, default=SHARE, help="Trellis share folder")
+    parser.add_argument("--lpf", type=Path, default=ROOT / "constraints/vashon.lpf")
+    parser.add_argument("--output", type=Path, default=ROOT / "doc/link_input_figures.rst")
+    parser.add_argument("--budget", type=Path, default=ROOT / "doc/timing_budget.rst")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the committed table is out of date or the budget's figures differ")
+    args = parser.parse_args()
+
+    try:
+        text, figures = build(args.share, args.lpf)
+        if args.check:
+            if not args.output.is_file() or args.output.read_text() != text:
+                raise CheckError(f"{args.output} is out of date, run scripts/link_input_figures.py")
+            check_budget(args.budget, figures)
+    except (CheckError, KeyError, IndexError, TypeError) as error:
+        print(f"link_input_figures: FAIL {error}")
+        return 1
+
+    if args.check:
+        print(f"link_input_figures: {args.output} is up to date, {args.budget} carries its figures")
+    else:
+        args.output.write_text(text)
+        print(f"link_input_figures: {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
