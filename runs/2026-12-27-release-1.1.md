@@ -2,8 +2,7 @@
 
 Release 1.1 closes the image at speed grade 7 with the pinout, rates and I/O
 standards of release 1.0. `make release` ran on a clean clone of commit
-85be6ad (VERSION "release 1.1") into an empty build folder
-(/var/cache/vashon-build/rel11), all stages side by side with
+85be6ad (VERSION "release 1.1") into an empty build folder, all stages side by side with
 `RELEASE_JOBS=14`, from 05:55 to 08:07 UTC (132 min 11 s). Its
 summary fails the release on one required stage, xga_log_load8, below. A clean clone of the same
 commit passed `.ci/run` with an empty HOME beside it: "226 passed, 0 failed"
@@ -57,8 +56,11 @@ build/release/summary.md:
 The seed 4 stage at speed grade 7 (reported) failed because its router was
 stopped by hand after 4,780 s with about 44,000 overused wires and no sign of
 converging, so that the coverage stage, which waits for every other stage,
-could start. A trial run of the same RTL without the last register-domain
-fixes (lead/t9) routed seed 4 in 670 s and met every clock.
+could start. A place and route of seed 4 at speed grade 7 made
+before the release, on the RTL of commit db31f1c with rtl/link_stats.sv and
+rtl/reg_domain.sv as in commit 365bf5e (the release RTL without the reset
+fixes of the counter snapshot and the display events), routed in 670 s and
+met every clock.
 
 ## Timing
 

@@ -38,8 +38,8 @@ clock of its DE rise was shown").
 
 ## Results
 
-Units alone, speed grade 7, target 87 MHz (final RTL in
-/var/cache/vashon-build/lead/t6; the line selector on the same frame lock):
+Units alone, speed grade 7, target 87 MHz (the RTL of commit
+5684333; the line selector on the same frame lock):
 
 | Unit | Seed | dd32ed2 | now |
 | --- | --- | --- | --- |
@@ -57,7 +57,7 @@ on dd32ed2. A stage more in the lag filter would take about 50 flops, which
 the tenth that a unit may grow does not leave.
 
 Full image at speed grade 7, heap placer, same synthesis (47,936 LUT4 after
-packing), in /var/cache/vashon-build/lead/t4:
+packing), on the RTL of commit 5684333:
 
 | Clock | seed 1 dd32ed2 | seed 1 now | seed 2 dd32ed2 | seed 2 now |
 | --- | --- | --- | --- | --- |
