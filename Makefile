@@ -109,14 +109,13 @@ release:
 	-$(MAKE) --no-print-directory -j$(RELEASE_JOBS) release-stages
 	python3 scripts/release_summary.py --dir $(RELEASE) --required $(RELEASE_REQUIRED) --reported $(RELEASE_REPORTED)
 
-# Stages in the order in which free job slots are handed out. The image is
-# closed at speed grade 7: its seeds' table must pass (the committed seed and
-# one other), while each seed alone and speed grade 8 are reported.
+# Stages in the order in which free job slots are handed out. Every seed at
+# both speed grades must finish routing within its time limit and pass.
 OOC_UNITS := link_path reg_domain frame_lock line_selector
 RELEASE_STAGES := versions $(FULL_RUNS:%=full_%) xcheck xcheck_no_pulse model synth unit_sizes lpf_compare \
   $(SEEDS:%=seed7_%) $(SEEDS:%=seed8_%) seeds7 seeds8 netlist_smoke $(OOC_UNITS:%=ooc_%) \
   crossings tables pictures bitstream coverage
-RELEASE_REPORTED := $(SEEDS:%=seed7_%) $(SEEDS:%=seed8_%) seeds8
+RELEASE_REPORTED :=
 RELEASE_REQUIRED := $(filter-out $(RELEASE_REPORTED),$(RELEASE_STAGES))
 
 .PHONY: release-stages

@@ -29,13 +29,15 @@ pnr: $(PNR)/checked_seed$(SEED)
 
 # The old outputs are removed first, so that a failed run cannot pass the
 # checks on the figures of an earlier one. nextpnr's exit status is left to the
-# checks, which read its log and report.
+# checks, which read its log and report. A run stopped by the time limit
+# leaves no report and fails them.
+PNR_TIMEOUT ?= 8100
 .PRECIOUS: $(PNR)/report_seed%.json
 
 $(PNR)/report_seed%.json: $(SYNTH_JSON) $(LPF) flow/sync_placement.py
 	mkdir -p $(@D)
 	rm -f $@ $(PNR)/checked_seed$* $(PNR)/pnr_seed$*.log $(PNR)/vashon_top_seed$*.config $(PNR)/placed_seed$*.json
-	-nextpnr-ecp5 --85k --package CABGA756 --speed $(SPEED) --lpf $(LPF) --json $(SYNTH_JSON) \
+	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed $(SPEED) --lpf $(LPF) --json $(SYNTH_JSON) \
 	  --placer $(PLACER) --seed $* --pre-route flow/sync_placement.py --textcfg $(PNR)/vashon_top_seed$*.config \
 	  --write $(PNR)/placed_seed$*.json --report $@ -l $(PNR)/pnr_seed$*.log -q
 	test -f $(PNR)/pnr_seed$*.log

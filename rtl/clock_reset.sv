@@ -23,7 +23,15 @@ module clock_reset (
   // register domain alone never stops the edge clocks or the pixel sides.
   logic startup_rst;
 
-  reset_sync u_reg_reset (.clk(osc_clk), .arst_in(!ext_rst_n), .rst_out(reg_rst));
+  // The register reset and the image reset reach about 5,700 flops over the
+  // whole die. On the fabric, nextpnr's router kept re-routing them and on
+  // one seed never finished, so each runs on a primary clock net. nextpnr
+  // times the release up to the buffer and gives the primary net no delay,
+  // as it does for clocks.
+  logic reg_rst_sync;
+
+  reset_sync u_reg_reset (.clk(osc_clk), .arst_in(!ext_rst_n), .rst_out(reg_rst_sync));
+  DCCA u_reg_reset_buffer (.CLKI(reg_rst_sync), .CE(1'b1), .CLKO(reg_rst));
   reset_sync u_startup_reset (.clk(osc_clk), .arst_in(!ext_rst_n), .rst_out(startup_rst));
 
   // PLL: 50 MHz / 10 x 13 against CLKOS, so the VCO runs at 455 MHz

@@ -48,8 +48,11 @@ module vashon_top (
   // The image reset reaches the link reset sequencers, the clock monitors and
   // the configuration shadows on its own synchronizer, so that a reset of the
   // register domain alone leaves the links and displays running.
-  logic image_rst;
-  reset_sync u_image_rst (.clk(reg_clk), .arst_in(!reset_n), .rst_out(image_rst));
+  logic image_rst, image_rst_sync;
+  reset_sync u_image_rst (.clk(reg_clk), .arst_in(!reset_n), .rst_out(image_rst_sync));
+
+  // primary clock net, as the register reset
+  DCCA u_image_rst_buffer (.CLKI(image_rst_sync), .CE(1'b1), .CLKO(image_rst));
 
   logic [3:0] pix_clk;
   logic [3:0] eclk;

@@ -279,10 +279,20 @@ class Timing:
         self.arrival = {}
         self.clock_nets = set()
         for name, cell in design.cells.items():
+            if self.reset_buffer(name):
+                continue
             for pin in ("CLK", "CLKA", "CLKB", "WCK", "ECLK", "CLKI", "ECLKI", "CLK0", "CLKFB"):
                 bit = design.net(name, pin)
                 if bit is not None and (cell["type"] not in ("TRELLIS_COMB",) or pin == "WCK"):
                     self.clock_nets.add(bit)
+
+    def reset_buffer(self, cell):
+        # A primary clock buffer fed by a flop carries a reset: it is a buffer on a data path
+        if self.design.cells[cell]["type"] != "DCCA":
+            return False
+        bit = self.design.net(cell, "CLKI")
+        source = self.design.driver.get(bit)
+        return source is not None and self.design.cells[source[0]]["type"] == "TRELLIS_FF"
 
     def root(self, bit):
         design = self.design
@@ -331,6 +341,8 @@ class Timing:
         kind = self.design.cells[cell]["type"]
         if kind == "TRELLIS_IO":
             return "pin"
+        if self.reset_buffer(cell):
+            return None
         if kind in self.CLOCK_CELLS:
             out = {"CLKDIVF": "CDIVX", "ECLKSYNCB": "ECLKO"}.get(kind)
             if out is None:
@@ -346,6 +358,8 @@ class Timing:
         kind = self.design.cells[cell]["type"]
         if kind == "TRELLIS_IO":
             return {"pin": (0, ((cell, pin),))}
+        if self.reset_buffer(cell):
+            return None
         if kind in self.CLOCK_CELLS:
             return {"clock cell": (0, ((cell, pin),))}
         if kind in ("IOLOGIC", "SIOLOGIC") and pin in ("INDD", "IOLDO", "IOLTO"):

@@ -120,7 +120,7 @@ frame_lock_run() {
   result "$out/$name.verilator.log" "$name verilator" || status=1
 }
 
-primitives="sim/primitives/EHXPLLL.v sim/primitives/ECLKSYNCB.v sim/primitives/ECLKBRIDGECS.v sim/primitives/CLKDIVF.v sim/primitives/ODDR71B.v"
+primitives="sim/primitives/DCCA.v sim/primitives/EHXPLLL.v sim/primitives/ECLKSYNCB.v sim/primitives/ECLKBRIDGECS.v sim/primitives/CLKDIVF.v sim/primitives/ODDR71B.v"
 
 # frame lock runs about 560 million pixel clocks, so Verilator only
 frame_lock_run rtl/frame_lock.sv tests/unit/display/tb_frame_lock.sv
