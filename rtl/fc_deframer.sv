@@ -5,7 +5,8 @@
 // frame ended. The CRC runs over all frame data and the residue is checked at the EOF.
 // The header is also checked against the profile and the link's expected values. A frame that
 // fails a check decided inside its header is never passed on as a header, and one with a good
-// CRC that fails any check is reported as foreign at its end.
+// CRC that fails any check is reported as foreign at its end. A container header is passed on
+// only after the count in its payload, and so its SEQ_ID, has been checked.
 
 module fc_deframer (
   input  logic        clk, rst,
@@ -203,8 +204,8 @@ module fc_deframer (
   logic [7:0] frame_seq_id;
 
   // The count of a container header is payload word 0 (words 12 and 13), which follows the
-  // header, so a container header that fails only this check is still passed on as a header,
-  // as one that fails its geometry is.
+  // header, so its SEQ_ID is judged at word 13. One that fails only its geometry is still
+  // passed on as a header.
   assign seq_id_differs = known_valid && count_high_match && count_low_ok && !seq_id_match;
   assign seq_id_bad     = !frame_sof_i && seq_id_differs;
 
@@ -266,8 +267,12 @@ module fc_deframer (
 
   // Header decision
   // The checks of words 0 to 7 are summed a clock ahead, which is safe because reasons does
-  // not change again before word 11. Only the SEQ_ID verdict of word 11 itself meets the sum.
-  logic header_clean;
+  // not change again before the decision. Only the SEQ_ID verdict of the decision word itself
+  // meets the sum. A container header is decided at word 13 rather than 11, so that one with
+  // a foreign SEQ_ID never abandons a line left open between its two halves.
+  logic header_clean, header_word;
+
+  assign header_word = word_count == (frame_sof_i ? 12'(HEADER_WORDS + 1) : 12'(HEADER_WORDS - 1));
 
   always_ff @(posedge clk)
     header_clean <= reasons == '0;
@@ -279,9 +284,8 @@ module fc_deframer (
     end else begin
       // A header that failed a field check is held back, so the line store never claims a
       // slot for its frame.
-      hdr_valid <= data_word && word_count == 12'(HEADER_WORDS - 1)
-                   && header_clean && !seq_id_bad;
-      if (data_word && word_count == 12'(HEADER_WORDS - 1))
+      hdr_valid <= data_word && header_word && header_clean && !seq_id_differs;
+      if (data_word && header_word)
         hdr_sof_i <= frame_sof_i;
     end
   end

@@ -387,6 +387,18 @@ module tb_link_rx;
 
   int lost_before, gained_before, code_before;
 
+  function automatic void clear_marks();
+    mark_bit = -1;
+    mark_cycle = -1;
+    first_set_cycle = -1;
+    header_word_cycle = -1;
+    eof_word_cycle = -1;
+    data_words_seen = 0;
+    watch_set = 0;
+    hdr_latency = -1;
+    end_latency = -1;
+  endfunction
+
   initial begin
     int amount;
 
@@ -415,14 +427,20 @@ module tb_link_rx;
     check(frames_good == 7, $sformatf("%0d good frames, expected 7", frames_good));
     check(first_set_cycle - mark_cycle == 9,
           $sformatf("capture latency %0d cycles, expected 9", first_set_cycle - mark_cycle));
-    check(hdr_latency == 2, $sformatf("header latency %0d cycles, expected 2", hdr_latency));
+    // A container header is passed on once the count in its payload has been checked.
+    check(hdr_latency == 4, $sformatf("container header latency %0d cycles, expected 4", hdr_latency));
     check(end_latency == 3, $sformatf("frame end latency %0d cycles, expected 3", end_latency));
 
-    // XGA sized line frame
-    send_frame(0, 16'h0001, 32'hA5C3_0103, 1536, 0);
+    // XGA sized line frame, with the latency marks
+    clear_marks();
+    send_frame(0, 16'h0001, 32'hA5C3_0103, 1536, 0, CORRUPT_NONE, 32'h0, 0, 1);
     send_idles(6);
     run_out();
     check(exp_good.size() == 0, "XGA frame ended");
+    check(first_set_cycle - mark_cycle == 9,
+          $sformatf("line frame capture latency %0d cycles, expected 9", first_set_cycle - mark_cycle));
+    check(hdr_latency == 2, $sformatf("line frame header latency %0d cycles, expected 2", hdr_latency));
+    check(end_latency == 3, $sformatf("line frame end latency %0d cycles, expected 3", end_latency));
 
     // Bad CRC in payload, CRC bytes and header
     code_before = code_errors;

@@ -93,7 +93,8 @@ module tb_linkcheck;
 
   always @(posedge link_clk)
     if (!link_rst) begin
-      if (dut.u_deframer.data_word && dut.u_deframer.word_count == 12'(dut.u_deframer.HEADER_WORDS - 1)) begin
+      if (dut.u_deframer.data_word && dut.u_deframer.word_count
+          == 12'(dut.u_deframer.HEADER_WORDS + (dut.u_deframer.frame_sof_i ? 1 : -1))) begin
         header_decisions++;
         if (dut.u_deframer.header_clean != (dut.u_deframer.reasons == '0)) header_early_errors++;
       end
@@ -298,6 +299,8 @@ module tb_linkcheck;
   int          plan_line_seq_id_offset;
   int          plan_header_count_offset;
   int          plan_header_again[2*V + 2];  // fault of a header of the same count after frame i, or -1
+  bit          plan_header_again_crc_bad;
+  int          plan_abandoned_line;
 
   task automatic clear_plan();
     for (int i = 0; i < 2*V + 2; i++) begin
@@ -307,6 +310,8 @@ module tb_linkcheck;
       plan_busy[i] = 0;
       plan_header_again[i] = -1;
     end
+    plan_header_again_crc_bad = 0;
+    plan_abandoned_line = -1;
     plan_lines = geometry_v;
     plan_extra_fault = -1;
     plan_extra_crc_bad = 0;
@@ -361,9 +366,10 @@ module tb_linkcheck;
 
       // container header again, between two lines
       if (plan_header_again[seq] >= 0) begin
-        send_frame(16'd0, count, seq_id, plan_header_again[seq], 0, 0);
+        send_frame(16'd0, count, seq_id, plan_header_again[seq], plan_header_again_crc_bad, 0);
         frames_queued++;
-        if (plan_header_again[seq] != F_NONE) begin
+        if (plan_header_again_crc_bad) expected_delta[3]++;
+        else if (plan_header_again[seq] != F_NONE) begin
           expected_foreign.push_back(fault_reasons(plan_header_again[seq]));
           expected_delta[9]++;
         end
@@ -390,7 +396,7 @@ module tb_linkcheck;
                         (plan_fault[seq] == F_NONE || (foreign_off && plan_fault[seq] != F_LONG &&
                                                        plan_fault[seq] != F_SHORT));
       end
-      if (half_ok[0] && half_ok[1] && !plan_busy[1 + 2 * line]) begin
+      if (half_ok[0] && half_ok[1] && !plan_busy[1 + 2 * line] && line != plan_abandoned_line) begin
         expected_complete.push_back({count[15:0], 10'(line)});
         expected_delta[5]++;
       end
@@ -621,7 +627,7 @@ module tb_linkcheck;
   // one, so the lines after the frame under test show whether they were disturbed.
   // The frame under test is the last frame of its container unless the case places
   // it elsewhere.
-  localparam int CASES = 68;
+  localparam int CASES = 73;
   localparam int HEADER_CASES = 8;
 
   int    header_fault [HEADER_CASES] = '{F_R_CTL, F_R_CTL, F_TYPE, F_F_CTL_TOP, F_WORD15, F_WORD15, F_LONG, F_LONG};
@@ -631,7 +637,7 @@ module tb_linkcheck;
 
   string case_name;
   int    case_bad, case_gaps, case_invalidates, case_setting;
-  bit    case_foreign_off, case_second;
+  bit    case_foreign_off, case_second, case_restart;
 
   // Expected values and geometry per configuration, loaded at a link reset
   task automatic apply_config(input int setting);
@@ -656,6 +662,7 @@ module tb_linkcheck;
     case_setting = -1;
     case_foreign_off = 0;
     case_second = 0;
+    case_restart = 0;
     if (id < 28) begin
       // line-frame checks with the reset configuration, D_ID and S_ID unchecked
       f = id / 2;
@@ -787,6 +794,36 @@ module tb_linkcheck;
           case_gaps = 1;
           case_name = "another SEQ_ID after line 1, the real header again after line 6";
         end
+        // A container header that fails only SEQ_ID between the two halves of a line
+        // leaves the open line alone, so the line still completes.
+        68: begin
+          plan_header_again[7] = F_SEQ_ID;
+          case_name = "container header of the same count with another SEQ_ID between the halves of line 3";
+        end
+        69: begin
+          plan_header_again[2 * V - 1] = F_SEQ_ID;
+          case_name = "container header of the same count with another SEQ_ID between the halves of the last line";
+        end
+        70: begin
+          plan_header_again[11] = F_SEQ_ID;
+          plan_header_again_crc_bad = 1;
+          case_name = "another SEQ_ID and a bad CRC between the halves of line 5";
+        end
+        // A container header of the known SEQ_ID still abandons the open line.
+        71: begin
+          plan_header_again[11] = F_NONE;
+          plan_abandoned_line = 5;
+          case_bad = 1;
+          case_gaps = 1;
+          case_name = "container header repeated between the halves of line 5";
+        end
+        // A source that restarts with the last count and a new SEQ_ID loses that container,
+        // and the next count is shown again.
+        72: begin
+          for (int seq = 0; seq <= 2 * V; seq++) plan_fault[seq] = F_SEQ_ID;
+          case_restart = 1;
+          case_name = "restart with the last count and a new SEQ_ID";
+        end
         default: begin
           plan_drop[1] = 1;
           plan_drop[2] = 1;
@@ -806,9 +843,13 @@ module tb_linkcheck;
       setup_case(id);
     end
     start_case();
-    send_container(count, seq_id, case_foreign_off);
-    count++;
-    seq_id++;
+    if (case_restart) begin
+      send_container(count - 1, seq_id - 1);
+    end else begin
+      send_container(count, seq_id, case_foreign_off);
+      count++;
+      seq_id++;
+    end
     if (case_second) begin
       clear_plan();
       plan_drop[0] = 1;
