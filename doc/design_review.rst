@@ -25,6 +25,8 @@ tenth of the unit sizes of release 1.0 and on the same pinout. The RS findings
 come from reading each reset against the rule that no port accepts a transfer
 while the logic behind it is in reset, and from a start from configuration
 without a reset pulse. TB-1 concerns what the top-level testbench can judge.
+SQ-1 is the case that the fix of AR-2 left open, a foreign container header
+between the two halves of a line.
 SG-5 and RS-6 come from a review of the SG, RS and TB changes and of FL-29,
 FL-30 and LD-2, which worked cases through the changed logic, ran a shadow of
 the previous selector beside the new one (1,348,721 clocks, no mismatch),
@@ -761,9 +763,15 @@ committed with this table and the place-and-route runs recorded under runs/.
        the register domain alone while a report crosses can deliver it after
        the reset, so FOREIGN_LAST and a type 7 record can name a foreign
        frame from before the reset.
-     - None. The crossing was not changed.
-     - none
-     - open, not tested
+     - The crossing uses DROP_IN_DST_RESET and the new RESET_EPOCH option
+       of ``bus_sync``, which drops a word stamped before the last reset of
+       the receiving half. The link sees the end of ``reg_rst`` through a
+       ``pulse_sync`` and drops a frame still waiting for the handshake.
+     - unit testbench of the records, two foreign frames nine link clocks
+       apart with a reset 0 to 177 ns after the first, 2 or 30 register
+       clocks long, and the same in a pause of the link clock (130 failed
+       checks on 85be6ad)
+     - passed in the unit testbenches
    * - RS-5
      - minor
      - Release 1.0 assumed ``reset_n`` low at power-up, and no simulation
@@ -881,9 +889,34 @@ committed with this table and the place-and-route runs recorded under runs/.
        falls inside the pause, so the link serves its old request at the
        first edge after it and COUNTERS2 reads five frames counted before the
        reset.
-     - Not fixed. Accepting a counter snapshot on the register side only
-       while that link's part is pending would drop it. In the device the
-       register reset comes only with the image reset, which resets the links
-       too.
-     - review bench of the link statistics with a paused link clock
-     - open
+     - Accepting a counter snapshot on the register side only while that
+       link's part is pending would drop a new request whose answer starts
+       before the receiving half is free. Instead the snapshot transfer uses
+       RESET_EPOCH, so a snapshot that the link sends before it has seen the
+       reset end is dropped on arrival. A request still in its synchronizer
+       when the clock pauses arrives together with the reset end or before
+       it, and the end now drops it even in the cycle of its arrival. The
+       register side sends every request a register clock late, so a request
+       made after the reset arrives after its end while the link clock runs.
+       One made while the clock is still paused would be dropped, but the
+       SPI port cannot deliver a write that soon after its own reset.
+     - unit testbench of the link statistics, the clock paused 0 to 10 link
+       clocks after a request for 640 ns with a reset of 2 or 10 register
+       clocks inside the pause (12 failed checks on 85be6ad)
+     - passed in the unit testbenches
+   * - SQ-1
+     - minor
+     - With the addresses unchecked, a container header of the current count
+       with another SEQ_ID arrives between half 0 and half 1 of line 3. Its
+       SEQ_ID is judged at payload word 0, after the header has reached the
+       writer, so the writer abandons line 3 and counts a bad line although
+       both halves arrived intact.
+     - The deframer passes a container header on at payload word 0, two link
+       clocks later, so one with a foreign SEQ_ID is held back and line 3
+       completes. A source that restarts with the last count and a new
+       SEQ_ID still loses that container, which the specification accepts
+       under Header checks.
+     - unit testbench linkcheck cases 68 to 72, link receiver bench header
+       latencies
+     - passed in the unit testbenches; no top-level scenario, because the
+       testbench cannot place a header between the halves of a line

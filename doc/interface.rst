@@ -685,6 +685,14 @@ Where requests meet
    * - Host writes HDR_EXPECT, HDR_D_ID or HDR_S_ID
      - status 0xA5 and the register takes the value at once, also while the
        link is in reset. The link uses it from its next reset, as for H_ACTIVE
+   * - A container header of the current count with another SEQ_ID arrives
+       between the two halves of a line
+     - the header is foreign (COUNTERS5, FOREIGN_LAST bit 6) and the line
+       completes. A container header that passes the SEQ_ID check ends the
+       open line as bad (COUNTERS3)
+   * - A source restarts with its last container count and a new SEQ_ID
+     - the header and every line frame of that count are foreign, and the
+       lines come from the next count on
    * - Display reset while a snapshot of one of its links is pending, or a
        snapshot requested while the display is in reset
      - the skew part completes at once with the empty figures (SKEW_MIN
@@ -700,7 +708,15 @@ Where requests meet
        the next snapshot, which holds every later line, those measured during
        the reset included. Counters already taken are dropped in the same
        way, and COUNTERS0 to COUNTERS5 read zero until the next snapshot,
-       which holds every event counted after them
+       which holds every event counted after them. The same holds when the
+       link clock pauses across the reset for less than 64 register clocks
+   * - Register domain reset while a foreign frame of a link is being
+       reported
+     - the report is dropped, and so is the report of a frame that waits in
+       the link for the handshake until the link sees the reset end.
+       FOREIGN_LAST reads 0 and no type 7 record names that frame. The next
+       foreign frame is reported as usual, also when the link clock paused
+       across the reset
    * - Host clears a LINK_ENABLE bit while the copy is being admitted
      - the run of clean frames is cleared, and admission starts again from
        zero once the bit is set

@@ -363,11 +363,16 @@ of the wrong length is only known at the EOF, so such a frame may have filled
 a slot, but that slot is never posted complete and is reused by the next
 line. It is counted in the link's COUNTERS5, its reasons
 are kept in FOREIGN_LAST, and it is logged as a type 7 record at most once per
-log window (32.768 ms, about two frame periods) of its link. The SEQ_ID and
-geometry checks of a container header frame need its payload, so they are
-decided after its header has been passed on. A container header frame that
-fails only these checks therefore still abandons a line left open, as any
-container header frame does.
+log window (32.768 ms, about two frame periods) of its link.
+
+The SEQ_ID check of a container header frame needs the count in word 0 of
+its payload, so the deframer passes a container header on only once that word
+has arrived, two link clocks later than the header of a line frame. A
+container header with a foreign SEQ_ID is then held back like any other
+failed header, and a line whose two halves it separates still completes.
+The geometry check needs the whole payload and is decided after the header
+has been passed on, so a container header frame that fails only its geometry
+still abandons a line left open, as any container header frame does.
 
 .. list-table:: Header checks on frames with a good CRC
    :header-rows: 1
@@ -416,6 +421,22 @@ domain and loaded by the link while it is in reset, like H_ACTIVE. The
 geometry check uses H_ACTIVE and V_ACTIVE loaded the same way. Word 15 of the
 container header as the video object's size is part of the assumed profile
 and must be confirmed against the interface control document.
+
+A source that restarts and sends its last container count again under a new
+SEQ_ID loses that container on its link. Its container header has the count
+of the last good header and another SEQ_ID, which is the foreign header that
+the SEQ_ID check exists to refuse, so the header and every line frame of
+that count are foreign. The next container has the next count, its header
+sets the new SEQ_ID, and its lines are shown. We accept the loss because the
+profile has the count rise by one per video frame, so two containers of one
+count are never two frames of the same stream, and the link cannot tell a
+restarted source from another source on the same addresses. The lines of
+that container come from the other copy, or show the fail pattern and are
+logged when the other copy lost them too. A fix that adopts the new SEQ_ID
+when line 0 of the same count follows the refused header with that SEQ_ID
+would fit in the growth limit, but it would let a foreign source that sends
+a header and line 0 of the current count take over that count, which is the
+fault the check was added for, so it is not made.
 
 A frame with a bad CRC is not foreign. It is a bad frame of the line it
 claims, as described under Slot protocol. The header fields are checked at the
@@ -1344,6 +1365,16 @@ plan, section Start from configuration).
        snapshot. A counter snapshot crossing from a link is dropped in the
        same way with its counts, a request still waiting in the link is not
        served, and COUNTERS0 to COUNTERS5 read zero until the next snapshot.
+       This also holds when the link clock pauses across the reset for less
+       than the 64 register clocks of the watchdog. A snapshot that the link
+       sends before it has seen the reset end then carries the reset epoch
+       of the receiving half from before the reset and is dropped there, so
+       the counts it took are lost as for a snapshot in transfer. A
+       foreign-frame report crossing from a link or sent during the reset is
+       dropped, and so is a frame still waiting in the link when the link
+       sees the reset end, a few link clocks after it, so FOREIGN_LAST reads
+       zero and no type 7 record names such a frame. Frames after that are
+       reported as usual.
        Display events crossing to the log or waiting in it when the reset
        starts are lost with the log, and so is an event sent before the pixel
        side sees the reset end, two pixel clocks after it. Each display then

@@ -85,9 +85,16 @@ endmodule
 // and keeps the acknowledge until it sees the request low. A word in transfer
 // when the destination is reset, or offered during that reset, is then dropped
 // instead of being delivered after it.
+//
+// With RESET_EPOCH the destination counts its resets in one bit, the source
+// stamps every word with that bit as it last saw it, and the destination drops
+// a word stamped before its last reset. This covers a source clock that pauses
+// across the destination reset, when the acknowledge that the reset raises can
+// fall again before the source has seen it.
 module bus_sync #(
   parameter int W = 32,
-  parameter bit DROP_IN_DST_RESET = 1'b0
+  parameter bit DROP_IN_DST_RESET = 1'b0,
+  parameter bit RESET_EPOCH = 1'b0
 ) (
   input  logic         src_clk,
   input  logic         src_rst,
@@ -101,10 +108,18 @@ module bus_sync #(
 );
   logic         request;
   logic [W-1:0] hold;
+  logic         hold_epoch;
   logic         acknowledge_src;
   logic         request_dst;
   logic         request_dst_d;
   logic         acknowledge;
+  logic         reset_ending;
+  logic         epoch_src;
+  logic         arrival;
+
+  /* verilator lint_off PROCASSINIT */
+  logic         epoch = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // source side
   always_ff @(posedge src_clk or posedge src_rst)
@@ -119,8 +134,10 @@ module bus_sync #(
   // destination had already seen would otherwise hand it a word of zeros, as
   // a register-domain reset did to the pixel side's geometry.
   always_ff @(posedge src_clk)
-    if (!src_rst && !request && !acknowledge_src && src_valid)
-      hold <= src_data;
+    if (!src_rst && !request && !acknowledge_src && src_valid) begin
+      hold       <= src_data;
+      hold_epoch <= epoch_src;
+    end
 
   assign src_ready = !request && !acknowledge_src;
 
@@ -131,6 +148,8 @@ module bus_sync #(
     .clk(dst_clk), .rst(dst_rst), .d(request), .q(request_dst)
   );
 
+  assign arrival = request_dst && !request_dst_d && (!RESET_EPOCH || hold_epoch == epoch);
+
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) begin
       request_dst_d <= DROP_IN_DST_RESET;
@@ -138,9 +157,23 @@ module bus_sync #(
       dst_data      <= '0;
     end else begin
       request_dst_d <= request_dst;
-      dst_valid     <= request_dst && !request_dst_d;
-      if (request_dst && !request_dst_d) dst_data <= hold;
+      dst_valid     <= arrival;
+      if (arrival) dst_data <= hold;
     end
 
   assign acknowledge = request_dst_d;
+
+  // reset epoch
+  // The epoch changes in the first clock after every destination reset and is
+  // never reset itself, so the source's copy stays true across either reset.
+  // No word can arrive in that clock, because the request synchronizer is
+  // still refilling.
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) reset_ending <= 1'b1;
+    else         reset_ending <= 1'b0;
+
+  always_ff @(posedge dst_clk)
+    if (RESET_EPOCH && reset_ending && !dst_rst) epoch <= ~epoch;
+
+  sync_bit u_epoch_sync (.clk(src_clk), .rst(1'b0), .d(epoch), .q(epoch_src));
 endmodule

@@ -17,12 +17,14 @@ module link_stats (
   // Counters
   logic [9:0]       events;
   logic [9:0][15:0] counters;
-  logic             snap_link, snap_pending, snap_ready, snap_send;
+  logic             snap_link, snap_pending, snap_offer, snap_ready, snap_send;
+  logic             reset_ending, register_reset_ended;
 
   assign events = {ev_foreign, ev_seq_gap, ev_overrun, ev_line_bad, ev_line_good, ev_frame,
                    ev_crc_err, ev_code_err, ev_sync_gained, ev_sync_lost};
 
-  assign snap_send = snap_pending && snap_ready;
+  assign snap_offer = snap_pending && !register_reset_ended;
+  assign snap_send  = snap_offer && snap_ready;
 
   // A snapshot restarts every counter from this cycle's event, so no event is lost or
   // counted twice across the boundary.
@@ -41,14 +43,20 @@ module link_stats (
 
   // Snapshot request
   // A request that arrives while one is still pending is served by the pending one.
+  // The request leaves a register clock late, so that one made in the first clock
+  // after a register-domain reset still reaches the link after the end of that reset.
+  logic snap_req_late;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) snap_req_late <= 1'b0;
+    else         snap_req_late <= snap_req;
+
   pulse_sync snap_request_sync (
-    .src_clk (reg_clk), .src_rst (reg_rst), .src_pulse (snap_req),
+    .src_clk (reg_clk), .src_rst (reg_rst), .src_pulse (snap_req_late),
     .dst_clk (link_clk), .dst_rst (link_rst), .dst_pulse (snap_link)
   );
 
   // End of a register-domain reset
-  logic reset_ending, register_reset_ended;
-
   always_ff @(posedge reg_clk or posedge reg_rst)
     if (reg_rst) reset_ending <= 1'b1;
     else         reset_ending <= 1'b0;
@@ -60,28 +68,28 @@ module link_stats (
 
   // A request left pending over a register-domain reset is dropped when the
   // end of the reset arrives, because its answer would reach a register bank
-  // that no longer waits for it. The end arrives at least three link clocks
-  // before the transfer below is free again, and after every request made
-  // before the reset. A request made in the first clock after the reset can
-  // arrive together with it and is kept.
+  // that no longer waits for it. While the link clock runs, the end arrives at
+  // least three link clocks before the transfer below is free again, and
+  // before every request made after the reset. A link clock that pauses across
+  // the reset can let a request made before it arrive together with the end,
+  // or send it before the end arrives. The first is dropped here, and the
+  // second is dropped by the receiving half, whose reset epoch it does not carry.
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst)
       snap_pending <= 1'b0;
-    else if (snap_send)
+    else if (register_reset_ended || snap_send)
       snap_pending <= 1'b0;
     else if (snap_link)
       snap_pending <= 1'b1;
-    else if (register_reset_ended)
-      snap_pending <= 1'b0;
   end
 
   // Snapshot transfer
   // The receiving half is held acknowledging in a register-domain reset, so
   // counters in transfer or taken during the reset are dropped, not delivered
   // after it.
-  bus_sync #(.W(160), .DROP_IN_DST_RESET(1'b1)) snap_transfer (
+  bus_sync #(.W(160), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) snap_transfer (
     .src_clk (link_clk), .src_rst (link_rst),
-    .src_valid (snap_pending), .src_data (counters), .src_ready (snap_ready),
+    .src_valid (snap_offer), .src_data (counters), .src_ready (snap_ready),
     .dst_clk (reg_clk), .dst_rst (reg_rst),
     .dst_valid (snap_done), .dst_data (snap_data)
   );

@@ -109,6 +109,13 @@ module reg_domain #(
   logic [7:0]  link_foreign;
   logic [63:0] foreign_last;
 
+  // end of a register-domain reset, for the links
+  logic reset_ending;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) reset_ending <= 1'b1;
+    else         reset_ending <= 1'b0;
+
   genvar k;
   generate
     for (k = 0; k < 8; k++) begin : g_link
@@ -160,18 +167,36 @@ module reg_domain #(
       // on the last frame. The receiving half is held in reset with the link,
       // which clears FOREIGN_LAST.
       logic foreign_again, foreign_ready, foreign_arrived;
-      logic foreign_clear;
+      logic foreign_clear, foreign_waiting, register_reset_ended;
+
+      // A frame still waiting when the link sees the end of a register-domain
+      // reset is dropped, because it came before the log was emptied. The end
+      // arrives before the handshake is free again.
+      pulse_sync u_reset_end_sync (
+        .src_clk   (reg_clk),
+        .src_rst   (reg_rst),
+        .src_pulse (reset_ending),
+        .dst_clk   (link_clk[k]),
+        .dst_rst   (link_rst[k]),
+        .dst_pulse (register_reset_ended)
+      );
+
+      assign foreign_waiting = foreign_again && !register_reset_ended;
 
       always_ff @(posedge link_clk[k] or posedge link_rst[k])
         if (link_rst[k]) foreign_again <= 1'b0;
-        else             foreign_again <= (foreign_again || link_ev_foreign[k]) && !foreign_ready;
+        else             foreign_again <= (foreign_waiting || link_ev_foreign[k]) && !foreign_ready;
 
       assign foreign_clear = reg_rst || link_rst_request[k];
 
-      bus_sync #(.W(8)) u_foreign_sync (
+      // The receiving half leaves a reset acknowledging and drops a report
+      // taken before it, so a report in transfer when the register domain is
+      // reset is not delivered after it, also when the link clock pauses
+      // across the reset.
+      bus_sync #(.W(8), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) u_foreign_sync (
         .src_clk   (link_clk[k]),
         .src_rst   (link_rst[k]),
-        .src_valid (foreign_again || link_ev_foreign[k]),
+        .src_valid (foreign_waiting || link_ev_foreign[k]),
         .src_data  (link_foreign_reasons[8*k +: 8]),
         .src_ready (foreign_ready),
         .dst_clk   (reg_clk),

@@ -15,11 +15,16 @@ module tb_link_stats;
   endfunction
 
   // Clocks
+  // The link clock can pause. It is stopped and started only while it is low,
+  // so that it never makes a short pulse.
   logic reg_clk = 1'b0;
-  logic link_clk = 1'b0;
+  logic link_running = 1'b0;
+  logic link_run = 1'b1;
+  logic link_clk;
 
   always #10 reg_clk = !reg_clk;
-  always #4.706 link_clk = !link_clk;
+  always #4.706 link_running = !link_running;
+  assign link_clk = link_running && link_run;
 
   // Resets
   logic reg_rst = 1'b1;
@@ -235,6 +240,84 @@ module tb_link_stats;
               reg_cycles(20);
               check(answers == requests, $sformatf("%s: %0d answers to %0d requests at the end", what, answers, requests));
             end
+
+    // Register domain reset alone in a pause of the link clock.
+    // A request is made with lines arriving, and the link clock pauses 0 to
+    // 10 link clocks after it, so that the request is in its synchronizer,
+    // waiting in the link or crossing back. The pause lasts 640 ns, under the
+    // 64 register clocks of the watchdog, and the register domain is reset 100
+    // ns into it for 2 or 10 register clocks. Frames arrive from the end of
+    // the pause. No answer may come after the reset without a new request, the
+    // counters must read zero until one comes, and the answers to the requests
+    // after the pause must hold every frame exactly once and no line after the
+    // first of them.
+    for (int length = 2; length <= 10; length += 8)
+      for (int offset = 0; offset <= 10; offset++) begin
+        int    frames_seen, mark;
+        bit    answered;
+        string what;
+        time   pause_start;
+        what = $sformatf("link clock paused %0d link clocks after a request, register reset %0d clocks long in the pause",
+                         offset, length);
+
+        request();
+        wait_answers({what, ", clearing request"});
+        reg_cycles(5);
+        frames_sent = 0;
+        lines_on    = 1'b1;
+        reg_cycles(20);
+
+        // request, then the pause with the reset inside it
+        request();
+        repeat (offset) @(posedge link_running);
+        @(negedge link_running);
+        link_run    = 1'b0;
+        lines_on    = 1'b0;
+        pause_start = $time;
+        #100;
+        reg_rst  = 1'b1;
+        requests = answers;
+        repeat (length) @(posedge reg_clk);
+        reg_rst <= 1'b0;
+        if ($time < pause_start + 640) #(pause_start + 640 - $time);
+        @(negedge link_running);
+        link_run = 1'b1;
+        repeat (3) @(posedge link_clk);
+        frames_on <= 1'b1;
+
+        reg_cycles(100);
+        check(answers == requests,
+              $sformatf("%s: %0d answers after the reset without a request", what, answers - requests));
+        check(snap_data === '0, $sformatf("%s: counters read %040h after the reset", what, snap_data));
+        requests = answers;
+
+        // requests after the pause
+        mark = recent[3];
+        one_answer({what, ", request after the pause"}, answered);
+        frames_seen = 0;
+        if (answered) begin
+          frames_seen = frames_of(answer);
+          check(frames_seen >= mark && frames_seen > 0,
+                $sformatf("%s: answer after the pause holds %0d frames, expected at least %0d and one",
+                          what, frames_seen, mark));
+        end
+        mark = recent[3];
+        one_answer({what, ", next request"}, answered);
+        if (answered) begin
+          check(frames_seen + frames_of(answer) >= mark && lines_of(answer) == 0,
+                $sformatf("%s: next answer holds %0d frames and %0d lines, expected at least %0d frames in all and no line",
+                          what, frames_of(answer), lines_of(answer), mark));
+          frames_seen += frames_of(answer);
+        end
+        frames_on = 1'b0;
+        reg_cycles(10);
+        one_answer({what, ", last request"}, answered);
+        if (answered) frames_seen += frames_of(answer);
+        check(frames_seen == frames_sent,
+              $sformatf("%s: answers after the pause hold %0d frames, %0d were sent", what, frames_seen, frames_sent));
+        reg_cycles(20);
+        check(answers == requests, $sformatf("%s: %0d answers to %0d requests at the end", what, answers, requests));
+      end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -28,13 +28,15 @@ module tb_records;
   // ten register clocks while it runs out of reset
   logic [3:0] status_valid;
   real        link_half_period = 4.706;
+  // A paused link clock stops low, so it never makes a short pulse.
+  logic [7:0] link_pause = '0;
 
   always #10 reg_clk = !reg_clk;
 
   genvar gk;
   generate
     for (gk = 0; gk < 8; gk++) begin : g_link_clock
-      always #(link_half_period + 0.003 * gk) link_clk[gk] = !link_clk[gk];
+      always #(link_half_period + 0.003 * gk) if (!link_pause[gk] || link_clk[gk]) link_clk[gk] = !link_clk[gk];
     end
     for (gk = 0; gk < 4; gk++) begin : g_pixel_clock
       always begin
@@ -280,6 +282,20 @@ module tb_records;
       assign link_foreign_reasons[8*gk +: 8] = reasons;
     end
   endgenerate
+
+  // foreign frames of link 4: time of the last one sent, and the reports
+  // reaching the register domain, with the reasons of the last one
+  time        foreign_sent_at = 0;
+  int         foreign_arrivals = 0;
+  logic [7:0] foreign_arrived_reasons = '0;
+
+  always @(posedge g_link_events[4].foreign_pulse) foreign_sent_at = $time;
+
+  always @(posedge reg_clk)
+    if (dut.link_foreign[4] === 1'b1) begin
+      foreign_arrivals        <= foreign_arrivals + 1;
+      foreign_arrived_reasons <= dut.foreign_last[32 +: 8];
+    end
 
   // Toggle storm: every link toggles its sync every few microseconds, with a foreign
   // frame now and then.
@@ -817,6 +833,76 @@ module tb_records;
     expect_word(link_register(5, 9), 32'h00C0_FFEE, "HDR_D_ID of link 5 kept over a register-domain reset");
     expect_word(link_register(4, 11), 32'h0, "FOREIGN_LAST of link 4 after a register-domain reset");
     expect_word(15'h0004, 32'hFF, "LINK_ENABLE kept");
+
+    // Register domain reset alone while foreign frames of link 4 cross.
+    // Two frames come nine link clocks apart, so the second finds the
+    // handshake busy. The reset starts 0 to 177 ns after the first, in steps
+    // of 3 ns, and lasts 2 or 30 register clocks. In a third sweep the link
+    // clock pauses 0 to 10 link clocks after the first frame, for 640 ns, and
+    // the reset of 10 register clocks starts 100 ns into the pause. No report
+    // of a frame sent before the reset ends, or before the pause ends, may
+    // arrive after the reset starts. The second frame, if sent more than 60 ns
+    // after that, must arrive once. FOREIGN_LAST must read zero or the reasons of a report
+    // that arrived, and the next foreign frame must arrive once, with its own
+    // reasons.
+    $display("%0t register domain reset, foreign frame crossing", $time);
+    $fflush;
+    for (int sweep = 0; sweep < 3; sweep++)
+      for (int step = 0; step < (sweep < 2 ? 60 : 11); step++) begin
+        string what;
+        time   pause_start, reset_end;
+        int    length;
+        length = sweep == 0 ? 2 : sweep == 1 ? 30 : 10;
+        if (sweep < 2) what = $sformatf("register reset %0d ns after two foreign frames, %0d clocks long", 3 * step, length);
+        else           what = $sformatf("link clock paused %0d link clocks after two foreign frames, register reset in the pause", step);
+
+        foreign(4, 8'(8'h40 + step));
+        foreign(4, 8'(8'h80 + step));
+        @(posedge g_link_events[4].foreign_pulse);
+        if (sweep < 2) begin
+          #(3 * step);
+        end else begin
+          repeat (step) @(posedge link_clk[4]);
+          @(negedge link_clk[4]);
+          link_pause[4] = 1'b1;
+          pause_start   = $time;
+          #100;
+        end
+        reg_rst = 1'b1;
+        foreign_arrivals = 0;
+        repeat (length) @(posedge reg_clk);
+        #1 reg_rst = 1'b0;
+        reset_end = $time;
+        if (sweep == 2) begin
+          if ($time < pause_start + 640) #(pause_start + 640 - $time);
+          link_pause[4] = 1'b0;
+          reset_end = $time;
+        end
+        reg_cycles(60);
+        if (foreign_sent_at < reset_end)
+          check(foreign_arrivals == 0 && dut.foreign_last[32 +: 8] == 0,
+                $sformatf("%s: %0d reports after the reset, the last %02h, FOREIGN_LAST %02h", what,
+                          foreign_arrivals, foreign_arrived_reasons, dut.foreign_last[32 +: 8]));
+        else if (foreign_sent_at > reset_end + 60)
+          check(foreign_arrivals == 1 && foreign_arrived_reasons == 8'(8'h80 + step)
+                && dut.foreign_last[32 +: 8] == foreign_arrived_reasons,
+                $sformatf("%s: second frame %0d ns after the reset gave %0d reports, the last %02h, FOREIGN_LAST %02h",
+                          what, foreign_sent_at - reset_end, foreign_arrivals, foreign_arrived_reasons,
+                          dut.foreign_last[32 +: 8]));
+        else
+          check(foreign_arrivals == 0 && dut.foreign_last[32 +: 8] == 0 ||
+                foreign_arrivals == 1 && foreign_arrived_reasons == 8'(8'h80 + step)
+                && dut.foreign_last[32 +: 8] == foreign_arrived_reasons,
+                $sformatf("%s: second frame at the end of the reset gave %0d reports, the last %02h, FOREIGN_LAST %02h",
+                          what, foreign_arrivals, foreign_arrived_reasons, dut.foreign_last[32 +: 8]));
+
+        foreign_arrivals = 0;
+        foreign(4, 8'hC3);
+        reg_cycles(60);
+        check(foreign_arrivals == 1 && dut.foreign_last[32 +: 8] == 8'hC3,
+              $sformatf("%s: next frame gave %0d reports, FOREIGN_LAST %02h", what, foreign_arrivals,
+                        dut.foreign_last[32 +: 8]));
+      end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

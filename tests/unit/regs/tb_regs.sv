@@ -342,6 +342,20 @@ module tb_regs;
       logged_after[d]++;
     end
 
+  // display 1 around its own reset: the time each event was sent, indexed by
+  // its payload's low byte, and the payloads that display 1 wrote into the log
+  time sent_at [256];
+  int  logged_payloads [$];
+  bit  watch_display = 1'b0;
+
+  always @(posedge pix_clk[1])
+    if (watch_display && g_display[1].sel_ev_valid && g_display[1].sel_ev_ready)
+      sent_at[g_display[1].sel_ev_payload[7:0]] = $time;
+
+  always @(posedge reg_clk)
+    if (watch_display && u_dut.u_event_log.write && u_dut.u_event_log.granted == 9)
+      logged_payloads.push_back(int'(u_dut.u_event_log.record[31:0]));
+
   int miso_in_reset = 0;
   always @(posedge reg_clk)
     if (reg_rst && spi_miso) miso_in_reset++;
@@ -980,6 +994,74 @@ module tb_regs;
           for (int i = 0; i < 1000 && events_left() > 0; i++) @(posedge reg_clk);
         end
       end
+
+    // T20 display reset through DISPLAY_RESET while the display sends events.
+    // Display 1 sends 200 events, one after another, and the other displays
+    // send 80 each, so that display 1's records meet theirs in the log until
+    // after its reset starts. The reset starts 0 to 177 ns into the stream in
+    // steps of 3 ns, which covers the phases of one event. Every record that display 1 writes into the log
+    // must be an event it sent, written once and in the order sent. Every
+    // event sent more than 1 us before the reset starts, or more than 1 us
+    // after it ends, must be logged, and the display must send all its events.
+    $display("%0t T20", $time);
+    for (int step = 0; step < 60; step++) begin
+      string what;
+      time   reset_start, reset_end;
+      int    last, unlogged, strays;
+      what = $sformatf("DISPLAY_RESET %0d ns into the event stream", 3 * step);
+
+      // empty the log, one record per clock
+      for (int i = 0; i < 600 && u_dut.u_event_log.count != 0; i++) begin
+        @(negedge reg_clk);
+        force u_dut.log_pop = 1'b1;
+        @(negedge reg_clk);
+        release u_dut.log_pop;
+      end
+      check(u_dut.u_event_log.count == 0, $sformatf("%s: log emptied, %0d records left", what, u_dut.u_event_log.count));
+      for (int i = 0; i < 256; i++) sent_at[i] = 0;
+      logged_payloads.delete();
+      watch_display = 1'b1;
+
+      for (int d = 0; d < 4; d++) begin
+        event_base[d]   = 32'h2000 + 32'h1000 * (d == 1 ? 0 : d + 1);
+        event_pushes[d] = d == 1 ? 200 : 80;
+      end
+      #(3 * step);
+      write_word(15'h0003, 32'h2);
+      reset_start = $time;
+      write_word(15'h0003, 32'h0);
+      reset_end = $time;
+      for (int i = 0; i < 3000 && events_left() > 0; i++) @(posedge reg_clk);
+      reg_cycles(60);
+      watch_display = 1'b0;
+      check(events_left() == 0, $sformatf("%s: the displays still hold %0d, %0d, %0d and %0d events", what,
+                                          event_pushes[0], event_pushes[1], event_pushes[2], event_pushes[3]));
+
+      last   = -1;
+      strays = 0;
+      foreach (logged_payloads[i]) begin
+        int payload;
+        payload = logged_payloads[i];
+        if (payload < 32'h2000 || payload >= 32'h2000 + 200 || sent_at[payload & 255] == 0 || payload <= last) begin
+          if (strays == 0)
+            $display("%s: record %0d holds %0h after %0h", what, i, payload, last);
+          strays++;
+        end
+        last = payload;
+      end
+      check(strays == 0, $sformatf("%s: %0d of %0d records not sent, repeated or out of order", what,
+                                   strays, logged_payloads.size()));
+
+      unlogged = 0;
+      for (int n = 0; n < 200; n++)
+        if (sent_at[n] != 0 && (sent_at[n] < reset_start - 1000 || sent_at[n] > reset_end + 1000)) begin
+          bit found;
+          found = 1'b0;
+          foreach (logged_payloads[i]) found |= logged_payloads[i] == 32'h2000 + n;
+          unlogged += !found;
+        end
+      check(unlogged == 0, $sformatf("%s: %0d events sent away from the reset not logged", what, unlogged));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
