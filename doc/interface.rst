@@ -160,7 +160,7 @@ Global block
      - VERSION
      - [31:0]
      - RO
-     - 0x00010001
+     - 0x00010002
      - release 1.1, major number in [31:16] and minor in [15:0]
    * - 0x0002
      - LINK_RESET
