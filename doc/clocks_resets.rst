@@ -163,6 +163,19 @@ Every reset is active high, asserted asynchronously and released
 synchronously by a two-flop ``reset_sync`` on its own clock. Every reset is
 also asserted from configuration (section Start from configuration).
 
+The image reset and ``reg_rst`` reach about 5,700 flops spread over the whole
+die. Each drives a DCCA after its synchronizer, so it runs on a primary clock
+net like the clocks, and the image uses 13 of the 16 primary nets. On the
+fabric, nextpnr's router spent most of its time routing and re-routing the
+one net into which Yosys merged the two, and on one seed it never finished
+(recorded as "Seed 4 at speed grade 7" under runs/). The buffer adds no
+register, so assertion and release and their order are those of the
+synchronizer. nextpnr times the release up to the buffer and gives the
+primary net no delay, as it does for a clock, whose own primary net has the
+same delay to the same slices. The worst such path on seed 2 is 5.15 ns
+against the register clock's 20 ns, and the crossing check follows a
+crossing through such a buffer like any other path.
+
 .. list-table:: Reset sources
    :header-rows: 1
    :widths: 18 16 66
@@ -186,7 +199,8 @@ also asserted from configuration (section Start from configuration).
        a ``sync_bit`` and takes no figures while it is asserted. The pixel
        side of the display events sees it in the same way and confirms the
        last event once when it ends. A link sees its end through a
-       ``pulse_sync`` and drops a snapshot request still waiting
+       ``pulse_sync`` and drops a snapshot request or a foreign-frame report
+       still waiting
    * - start-up reset
      - ``reg_clk``
      - ``reset_n`` low. It resets the serializer start-up sequence
@@ -332,7 +346,8 @@ arrives in that time is lost.
      - register
      - foreign frame and its reasons, 8 bits
      - ``bus_sync`` handshake, the frame's reasons sent again once the
-       handshake is free if it was busy
+       handshake is free if it was busy. Its destination leaves its reset
+       acknowledging and drops a word stamped before its last reset
      - as the counter snapshot
    * - register
      - link
@@ -341,14 +356,21 @@ arrives in that time is lost.
      - one destination period, 9.41 ns (1.88 ns)
    * - register
      - link
-     - end of ``reg_rst``, seen by the counter snapshots
-     - ``pulse_sync``
+     - end of ``reg_rst``, seen by the counter snapshots and the foreign-frame
+       reports
+     - ``pulse_sync``, one for each
+     - one destination period, 9.41 ns
+   * - register
+     - link
+     - reset epoch of the counter-snapshot and foreign-frame handshakes
+     - ``sync_bit`` inside ``bus_sync``
      - one destination period, 9.41 ns
    * - link
      - register
      - counter snapshot, 160 bits
      - ``bus_sync`` handshake whose destination leaves its reset
-       acknowledging, as for the skew snapshot
+       acknowledging, as for the skew snapshot, and drops a word stamped
+       before its last reset
      - request and acknowledge: one destination period (1.15 ns); data: one
        destination period, 20 ns (1.41 ns)
    * - link

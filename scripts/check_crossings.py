@@ -287,12 +287,17 @@ class Timing:
                     self.clock_nets.add(bit)
 
     def reset_buffer(self, cell):
-        # A primary clock buffer fed by a flop carries a reset: it is a buffer on a data path
+        # A primary clock buffer fed by a reset synchronizer is a buffer on a data path. One
+        # fed by any other flop would be a divided clock, which the check does not model.
         if self.design.cells[cell]["type"] != "DCCA":
             return False
         bit = self.design.net(cell, "CLKI")
         source = self.design.driver.get(bit)
-        return source is not None and self.design.cells[source[0]]["type"] == "TRELLIS_FF"
+        if source is None or self.design.cells[source[0]]["type"] != "TRELLIS_FF":
+            return False
+        if self.design.module(source[0]) != "reset_sync":
+            raise CheckError(f"primary clock buffer {cell} is fed by flop {source[0]}, not by a reset synchronizer")
+        return True
 
     def root(self, bit):
         design = self.design

@@ -52,7 +52,12 @@ The check was seen to fail on two bad inputs made from the routed seed 2:
 with 20 ns on the route into the register reset's buffer it fails four
 crossings into the display register-reset synchronizers ("20.46 ns, bound
 15.38 ns"), and without the buffer rule it fails on unlisted inputs
-from the buffer ("unlisted input u_clock_reset.u_reg_reset_buffer").
+from the buffer ("unlisted input u_clock_reset.u_reg_reset_buffer"). A
+DCCA that a flop outside a reset synchronizer drives would be a divided
+clock, which the check does not model, so it stops on one. This was seen on
+a copy of the design whose synchronizer flop was attributed to vashon_top
+("primary clock buffer u_clock_reset.u_reg_reset_buffer is fed by flop
+image_rst_sync_TRELLIS_FF_Q, not by a reset synchronizer").
 
 ## Result
 
