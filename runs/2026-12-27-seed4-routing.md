@@ -73,8 +73,12 @@ four seeds side by side with other simulations on the machine:
 
 Every seed passes every clock with setup and hold (check_pnr 6 of 6) and
 the 160 input delays. The crossing check passes on seed 2. The sizes are
-48,003 LUT4 and 30,723 FF after packing on seed 2. Speed grade 8 and the
-release figures come from the release run.
+48,003 LUT4 and 30,723 FF after packing on seed 2. The same synthesis at
+speed grade 8, four seeds side by side, routed in 418, 458, 425 and 421 s
+and passed every clock, the worst link clock at 140.86, 142.65, 132.82 and
+132.91 MHz, the pixel clocks at 86.66 to 89.84 and 90.03 to 92.85 MHz and
+the register clock at 72.01 to 76.93 MHz. The release figures come from the
+release run.
 
 Not done: the register domain's gathering of the eight links (worst register
 clock path from the bus read into the link counters) was left as it is,
