@@ -73,6 +73,7 @@ module tb_top;
   logic [7:0] link_reset_shadow = 8'hFF;
   logic [3:0] display_reset_shadow = 4'h0;
   bit         trace_events = 0;
+  bit         trace_reference = 0;
   bit  stop_polling = 0;
   bit  polling_done = 0;
   bit  evlog_done = 0;
@@ -771,8 +772,12 @@ module tb_top;
       chosen = primary;
       best = nearest_source_frame(dd, primary, p.line, p.t_start, nominal, best_distance);
 
-      // Inside a change, video goes with the reference that puts its own frame
-      // nearest, and any other line with the new reference.
+      // A first lag moves no timing by itself. A larger move ends LOCKED and a
+      // smaller one waits for the next step point, so a line whose DE rises
+      // within the record path of the lag keeps the reference in force at its
+      // start. In other changes, video goes with the reference that puts its
+      // own frame nearest, and any other line with the new reference.
+      if (secondary >= 0 && references[dd][secondary].first_lag) secondary = -1;
       if (secondary >= 0) begin
         real distance;
         int  frame = nearest_source_frame(dd, secondary, p.line, p.t_start, nominal, distance);
@@ -816,6 +821,9 @@ module tb_top;
         end
         if (lost_on_both(dd, i))
           error($sformatf("%s: video shown for a line lost on both copies", where));
+        else if (!before_relock(dd, p.t_start) && !admitted_copy_brought(dd, i, p.t_start))
+          error($sformatf("%s: video shown, but the line is intact only on a copy not admitted at its start (%s)",
+                          where, usable_copies(dd, i, p.t_start)));
         if (state == SLEW)
           error($sformatf("%s: video shown while slewing", where));
       end else if (p.is_fail) begin
@@ -925,6 +933,26 @@ module tb_top;
     end
   endfunction
 
+  // Panel lines with the number of source line i shown within two frames of
+  // it, each with its distance from the due time on every reference
+  function automatic void trace_expected_line(int display, int i);
+    real T = line_period();
+    real nominal = LATENCY_LINES * T;
+    foreach (panel_lines[j]) begin
+      panel_line_t p = panel_lines[j];
+      string away = "";
+      if (p.display != display || p.line != i % v_total) continue;
+      if (p.t_start < frame_time(display, i / v_total - 2, 0) || p.t_start > frame_time(display, i / v_total + 3, 0))
+        continue;
+      foreach (references[display][m])
+        away = {away, $sformatf(" %0.2f", (p.t_start - reference_arrival(references[display][m], i) - nominal) / T)};
+      $display("display %0d line %0d: panel frame %0d at %0t, %s, state %0d, lines from the due time on references%s",
+               display, p.line, p.panel_frame, longint'(p.t_start),
+               p.is_fail ? "fail pattern" : (p.video_frame >= 0 ? $sformatf("video of frame %0d", p.video_frame) : "neither"),
+               bracket_state(display, p.t_start, p.t_start + h_total * PIX_PERIOD), away);
+    end
+  endfunction
+
   function automatic void judge_expectations();
     real warm = 0.0;
     for (int dd = 0; dd < 4; dd++) begin
@@ -956,6 +984,7 @@ module tb_top;
         "expect_video", "expect_fail": begin
           int i = a.arg[1] * v_total + a.arg[2];
           int m = matched_panel[a.arg[0]][i];
+          if (trace_reference) trace_expected_line(a.arg[0], i);
           if (m < 0)
             error($sformatf("display %0d frame %0d line %0d: not found on the panel, scenario line %0d",
                             a.arg[0], a.arg[1], a.arg[2], a.line_number));
@@ -1048,16 +1077,55 @@ module tb_top;
     int  link;       // reference copy
     int  timed_by;   // copy whose arrivals give the time, the reference unless it left
     int  lag_line;   // line whose skew and delays give the lag between them, -1 for the line itself
+    real shift;      // slew steps taken towards a reference that left before the panel reached it
+    bit  first_lag;  // set by the first lag after an admission
   } reference_t;
 
   reference_t references[4][$];
 
   // The frame lock sees a record and the DE of a line decided in the same
   // clock leaves the pins 16 to 19 pixel clocks after that record ended
-  // there (specification, Frame lock, Latency), so a first lag decides the
-  // lines whose DE rises inside that span either way.
+  // there (specification, Frame lock, Latency), so a DE rise inside that span
+  // after a change may come before or after the image has seen it.
   localparam real RECORD_PATH_MIN = 16.0 * PIX_PERIOD;
   localparam real RECORD_PATH_MAX = 19.0 * PIX_PERIOD;
+
+  // The selector looks the line up at the start of the horizontal blanking
+  // before it and scans for 9 clocks, and only the slots of a copy admitted
+  // then are eligible. A record reaches that decision 16 to 19 pixel clocks
+  // after it ended at the pins, as it reaches the frame lock. Records that
+  // arrived before the admission are eligible, and so are those that arrived
+  // before the copy was taken out, while they drain.
+  localparam real SCAN_SPAN = 12.0 * PIX_PERIOD;
+
+  function automatic bit admitted_at(int link, int i, real t_line_start);
+    foreach (service[link][m])
+      if (service[link][m].t_admit + RECORD_PATH_MIN <= t_line_start + SCAN_SPAN &&
+          line_end[link][i] < service[link][m].t_gone)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit admitted_copy_brought(int display, int i, real t_de);
+    real t_line_start = t_de - (h_total - h_active) * PIX_PERIOD;
+    for (int c = 0; c < 2; c++)
+      if (line_intact[display + 4 * c][i] && admitted_at(display + 4 * c, i, t_line_start)) return 1;
+    return 0;
+  endfunction
+
+  function automatic string usable_copies(int display, int i, real t_de);
+    string text = "";
+    for (int c = 0; c < 2; c++) begin
+      int link = display + 4 * c;
+      if (!line_intact[link][i]) continue;
+      text = {text, text == "" ? "" : ", ", c ? "B" : "A", " ended at ", $sformatf("%0t", longint'(line_end[link][i]))};
+      foreach (service[link][m])
+        if (service[link][m].t_admit > 0.0 && service[link][m].t_admit < t_de + 10.0 * line_period() &&
+            service[link][m].t_gone > line_end[link][i])
+          text = {text, $sformatf(", admitted at %0t", longint'(service[link][m].t_admit))};
+    end
+    return text;
+  endfunction
 
   typedef struct {
     real t;
@@ -1088,6 +1156,8 @@ module tb_top;
     item.link = link;
     item.timed_by = timed_by;
     item.lag_line = lag_line;
+    item.shift = 0.0;
+    item.first_lag = 0;
     references[display].push_back(item);
   endfunction
 
@@ -1117,6 +1187,9 @@ module tb_top;
       bit serving[2] = '{0, 0};
       bit known[2] = '{0, 0};
       int reference = -1;
+      int held = -1;
+      int held_line = 0;
+      real taken_at = 0.0;
 
       references[dd].delete();
       for (int c = 0; c < 2; c++)
@@ -1144,6 +1217,7 @@ module tb_top;
         case (e.kind)
           COPY_IN: begin
             serving[c] = 1;
+            held = -1;
             if (!serving[1 - c]) begin
               known[c] = 1;
               reference = c;
@@ -1167,23 +1241,85 @@ module tb_top;
               reference = line_end[dd + 4][e.line] < line_end[dd][e.line] ? 1 : 0;
               add_reference(dd, e.t + RECORD_PATH_MIN, e.t + RECORD_PATH_MAX, dd + 4 * reference, dd + 4 * reference,
                             -1);
+              references[dd][$].first_lag = 1;
             end
           end
           COPY_OUT: begin
             serving[c] = 0;
             known[c] = 0;
             if (reference == c && serving[1 - c] && !known[1 - c]) begin
+              held = references[dd].size() - 1;
+              held_line = e.line;
+              taken_at = e.t;
               reference = 1 - c;
               known[1 - c] = 1;
               add_reference(dd, e.t, e.t_gone, other, other, -1);
+            end else if (reference == c && !serving[1 - c] && held >= 0) begin
+              hold_unreached(dd, held, held_line, taken_at, e.t, link);
             end else if (reference == c) begin
               add_reference(dd, e.t, e.t, link, serving[1 - c] ? other : link, e.line);
             end
+            if (reference == c && !serving[1 - c]) held = -1;
           end
           default: ;
         endcase
       end
+      if (trace_reference)
+        foreach (references[dd][m])
+          $display("display %0d reference %0d: from %0t, sure %0t, copy %s timed by link %0d, lag line %0d, shift %0.1f",
+                   dd, m, longint'(references[dd][m].t_from), longint'(references[dd][m].t_sure),
+                   references[dd][m].link < 4 ? "A" : "B", references[dd][m].timed_by, references[dd][m].lag_line,
+                   references[dd][m].shift / PIX_PERIOD);
     end
+  endfunction
+
+  // The reference left before the lag of the copy that stayed was measured,
+  // and that copy has now left too. The display went to SLEW at the first
+  // drop and moves only by slew steps, in the first blanking line of a panel
+  // frame and once the new reference's first record has seeded the step
+  // (specification, Frame lock, Slew). HOLDOVER then holds the phase the
+  // panel had, which is the old reference plus the steps taken so far.
+  function automatic void hold_unreached(int display, int held, int held_line, real taken_at, real t_out, int link);
+    reference_t old = references[display][held];
+    real nominal = LATENCY_LINES * line_period();
+    real limit = (h_total - 128) * PIX_PERIOD;
+    real target, shift, t_seed;
+    int  first;
+
+    t_seed = -1.0;
+    for (int i = line_at(link, taken_at); i < MAX_LINES && line_end[link][i] < t_out; i++)
+      if (line_intact[link][i] && line_end[link][i] > taken_at) begin
+        t_seed = line_end[link][i] + RECORD_PATH_MAX;
+        break;
+      end
+    target = steady_end(link, held_line, held_line) - steady_end(old.link, held_line, held_line);
+    shift = 0.0;
+    first = held_line / v_total;
+    if (t_seed >= 0.0)
+      for (int n = first; n < first + 4 * MAX_FRAMES && (n + 1) * v_total < MAX_LINES; n++) begin
+        real t_step = reference_arrival(old, n * v_total + v_active) + nominal + shift;
+        real left = target - shift;
+        if (t_step >= t_out) break;
+        if (t_step < t_seed) continue;
+        if (left <= 4.0 * PIX_PERIOD && left >= -4.0 * PIX_PERIOD) break;
+        shift += left > limit ? limit : (left < -limit ? -limit : left);
+      end
+    if (trace_reference)
+      $display("display %0d: reference left at %0t before its lag, copy %s left at %0t, %s, %0.1f of %0.1f pixel clocks stepped",
+               display, longint'(taken_at), link < 4 ? "A" : "B", longint'(t_out),
+               t_seed < 0.0 ? "no step seeded" : $sformatf("step seeded at %0t", longint'(t_seed)),
+               shift / PIX_PERIOD, target / PIX_PERIOD);
+    if (left_to_step(target, shift)) begin
+      add_reference(display, t_out, t_out, old.link, old.link, held_line);
+      references[display][$].shift = shift;
+    end else begin
+      add_reference(display, t_out, t_out, link, link, line_at(link, t_out));
+    end
+  endfunction
+
+  function automatic bit left_to_step(real target, real shift);
+    real left = target - shift;
+    return left > 4.0 * PIX_PERIOD || left < -4.0 * PIX_PERIOD;
   endfunction
 
   // End of line i on the reference copy. After the reference has left, and
@@ -1194,11 +1330,11 @@ module tb_top;
     int  lag_line = r.lag_line >= 0 ? r.lag_line : i;
     real t = arrival(r.timed_by, i);
     if (t >= 0.0 && in_service(r.timed_by, t))
-      return t - steady_end(r.timed_by, lag_line, lag_line) + steady_end(r.link, lag_line, lag_line);
+      return t - steady_end(r.timed_by, lag_line, lag_line) + steady_end(r.link, lag_line, lag_line) + r.shift;
     t = arrival(other, i);
     if (r.lag_line < 0 && t >= 0.0 && in_service(other, t))
-      return t - steady_end(other, i, i) + steady_end(r.link, i, i);
-    return steady_end(r.link, i, lag_line);
+      return t - steady_end(other, i, i) + steady_end(r.link, i, i) + r.shift;
+    return steady_end(r.link, i, lag_line) + r.shift;
   endfunction
 
   // References that a DE rise at time t may be judged against: the one in
@@ -1771,6 +1907,7 @@ module tb_top;
     end
     if ($test$plusargs("break")) break_mode = "on";
     if ($test$plusargs("trace_events")) trace_events = 1;
+    if ($test$plusargs("reference_trace")) trace_reference = 1;
     void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("latency_tolerance=%d", latency_tolerance))
       note($sformatf("latency tolerance set to %0d pixel clocks", latency_tolerance));

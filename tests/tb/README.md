@@ -181,13 +181,30 @@ not move the display.
 
 A record reaches the frame lock, and a DE decided in that clock reaches the
 pins, 16 to 19 pixel clocks after the record ended at the pins (specification,
-Frame lock, Latency). A line whose DE rises 16 to 19 pixel clocks after the
-first lag may therefore follow either reference. Such a line, if it shows video,
-is judged against the reference that puts the frame it shows nearest, and
-otherwise against the new one. When the reference leaves, the span runs from the
-start of the disturbance to 5 us later, or to 100 us later for a host link reset
-(its SPI write may wait for the bus) and three line periods later for a count
-restart (the copy leaves at the second record of the new count).
+Frame lock, Latency). A DE that rises 16 to 19 pixel clocks after the first lag
+may therefore come before or after the frame lock has seen the lag. The lag
+never moves the timing by itself, though. A move beyond the move limit ends
+LOCKED, and a smaller one waits for the next step point, so the panel still
+runs at the old phase. Such a line is judged against the reference in force
+at its start, which is the old one, whether it shows video or not.
+
+When the reference leaves, the new reference may take over at any time from
+the start of the disturbance to 5 us later, or to 100 us later for a host link
+reset (its SPI write may wait for the bus) and three line periods later for a
+count restart (the copy leaves at the second record of the new count). Inside
+that span a video line is judged against the reference that puts the frame it
+shows nearest, and any other line against the new one.
+
+When the reference leaves before the first lag and the copy that took over
+leaves too, the display goes from SLEW to HOLDOVER without reaching the new
+phase. The timing moves only by slew steps, in the first blanking line of a
+panel frame and only after a record of the new reference has seeded the step,
+so HOLDOVER holds the old reference moved by the steps taken, each at most
+H_TOTAL - 128 pixel clocks. The scoreboard follows the old reference in that
+case, timed by its planned ends and shifted by those steps. In
+`long/xga_log_load8`, A leaves at line 141 of frame 8 and B one to four lines
+later, before any step point, so frames 9 and 10 are held at the phase of A.
+`unmeasured_both_lost` is the same case on short frames.
 
 For example, in `return_mid_frame` copy B of display 1 returns one line before
 A and is admitted with line 5 of frame 10, because its lines 0 to 4 are bad.
@@ -216,11 +233,28 @@ holds the link in reset. The copy counts again for delivered lines from the
 frame after its admission frame, so that a decision one frame late still
 passes. A copy with no disturbance before its first line counts from line 0.
 
+That allowance covers only a fail pattern. Every video line must also come
+from a copy that was admitted at the line's start, because the selector looks
+the line up in the horizontal blanking before it and takes only the slots of
+an admitted copy (specification, Display side, and Admission and removal). The
+pixels are the same on both copies, so the scoreboard asks which copies brought
+the line intact. For one of them, the admission record must have ended at the
+pins at least 4 pixel clocks before the blanking starts there (the 16 clocks
+of the record path less 12 for the selector's scan), and the line must have
+ended before that copy was taken out. Records that arrived before the admission count, since they fill the
+mirror, and so do those that drain after a drop. A line whose only intact
+copy fails this test is an error whether or not the scenario names it, for
+example a line of frame 9 in `video_unadmitted`, where the other copy lost it
+and the returning copy is admitted only with line 0 of frame 10. Lines before
+a display or image reset has been followed by LOCKED again are left out, as
+for the other checks.
+
 The checks are:
 
 | Check | Rule |
 | --- | --- |
 | Intact line while LOCKED | video of exactly that line, at 6 T within +-16 pixel clocks |
+| Video line | the line arrived intact on a copy that was admitted at the line's start |
 | Constant latency | every locked line within +-6 pixel clocks of the display's mean latency |
 | Line lost on both copies, or shown while slewing | fail pattern, and a failed-line record (type 9) with its bit set, stamped within 40 line periods of the line. A register-domain reset or `reset_n` clears the log, so lines shown within 40 line periods before such a reset ends are exempt from the record check |
 | Fail pattern in ACQUIRE or HOLDOVER | a failed-line record as above |
@@ -289,6 +323,11 @@ records by type, and for each link its records in every log window. With
 the last and the backlog at the late read. A panel frame runs from the first
 active pixel of one line 0 to the next, and its lock state is taken from the
 polls inside it and on either side. `+frame_trace` prints every panel frame.
+`+reference_trace` prints the references of every display as the scoreboard
+follows them, the slew steps it credits when both copies leave as described
+above, and for each `expect_video` and `expect_fail` line the panel lines of
+that number near it, with their distance from the due time on each reference
+in line periods.
 
 ## Scenario files
 
