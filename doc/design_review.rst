@@ -33,6 +33,13 @@ the previous selector beside the new one (1,348,721 clocks, no mismatch),
 proved the new frame lock equal to that of release 1.0 with a constant lock
 window, and stressed the dropping handshake with 4,000 resets at random
 phases.
+LD-3, RT-1, RS-7, FL-31 and IO-1 come from the work for release 1.2 on
+the faults that release 1.1 left open. RV2-1 comes from a review of the changes for release 1.2 (the reset
+buffers, the reset epoch of the register-domain crossings, the container header
+decided at payload word 0 and the new scoreboard rules). It worked cases through
+the changed logic and ran the counter snapshot and foreign-frame sweeps of the
+record testbenches again with more than one register-domain reset inside a
+pause of the link clock.
 
 A finding is closed when the scenario or run named in its row has passed on
 the complete image. The status column records the scenario runs of the RTL
@@ -805,18 +812,23 @@ committed with this table and the place-and-route runs recorded under runs/.
        earlier intact copy. Admission is worked out from what arrived, the
        reference is followed as the frame lock forms it (first lag, a
        reference that leaves before its lag, drops), and an absent reference
-       is timed from the other copy with each copy's own line delay. Two
-       limits remain. A line whose DE rises 16 to 19 pixel clocks after a
-       first lag can be judged against either reference, and video from a
-       copy not yet admitted is caught only by a scenario's ``expect_fail``
-       lines.
+       is timed from the other copy with each copy's own line delay. Video
+       shown on a line that arrived intact only on a copy not admitted when
+       the selector looked the line up is an error in every scenario, without
+       an ``expect_fail`` line. A line whose DE rises 16 to 19 pixel clocks
+       after a first lag is judged against the reference in force at its
+       start, because a first lag never moves the timing by itself.
      - scenarios return_unclean and return_mid_frame (102 and 14 errors on
        the old scoreboard, and each fails under ``--break``); every short
        scenario and xga_steady; four planted RTL faults (one line late, a
        move that never leaves LOCKED, video two clocks after the lag,
        admission without clean frames)
      - passed, 37 short scenarios and xga_steady on 1c08dd1, every planted
-       fault caught; the two limits open
+       fault caught. The admission check fails scenario video_unadmitted on
+       a planted admission after one clean frame (12 errors), which the old
+       scoreboard passed. The first-lag window rule has no failing case,
+       because in no scenario does a first lag reach the pins within 16 to
+       19 pixel clocks before a DE rise; open
    * - FL-29
      - major
      - A source 1.0 or 3.0 ppm off nominal without link-clock quantization.
@@ -867,7 +879,7 @@ committed with this table and the place-and-route runs recorded under runs/.
        The scenario now expects LOCKED in frame 13. Release run of 85be6ad,
        14 frames: at most 212 and 304 records, no overflow, every failed
        line logged, but the four expected fail lines of frame 9 line 400
-       were not found on the panel; not traced, a listed known miss
+       were not found on the panel (LD-3)
    * - SG-5
      - minor
      - The host writes a narrower lock window (32 to 16, move limit 12 to 4)
@@ -920,3 +932,104 @@ committed with this table and the place-and-route runs recorded under runs/.
        latencies
      - passed in the unit testbenches; no top-level scenario, because the
        testbench cannot place a header between the halves of a line
+   * - LD-3
+     - minor
+     - xga_log_load8, second loss of both copies. The copies return in frame
+       7 and lose alternate lines, so the lag of B is never measured. A
+       leaves first at frame 8 line 141, B becomes the reference and the
+       display goes to SLEW, and B leaves d + 1 lines later, before any step
+       point, so HOLDOVER keeps the phase of A. The scoreboard kept B as the
+       reference and looked for the held lines (d + 1) T late ("not found on
+       the panel").
+     - Testbench. When the copy that took over leaves as well, the
+       scoreboard keeps the old reference, shifted by the slew steps that
+       the display can have taken in between (at most H_TOTAL - 128 pixel
+       clocks, only in the first blanking line of a panel frame after a
+       record of the new reference). The panel and the RTL were right.
+     - short scenario unmeasured_both_lost (fails on the old scoreboard with
+       four "not found on the panel", and with every held frame one line
+       short planted in the RTL); long run xga_log_load8
+     - passed on the RTL of 85be6ad, xga_log_load8 in 4,057 s with backlogs
+       212 and 304; release run
+   * - RT-1
+     - major
+     - Seed 4 at speed grade 7. The register reset and the image reset,
+       merged by Yosys into one fabric net of 5,706 arcs across the die,
+       took 11,304 of the 12,031 arcs that router1 routed after iteration
+       215,000. The router kept about 44,000 arcs unrouted and was stopped
+       after 4,780 s.
+     - Each reset drives a DCCA after its synchronizer and runs on a primary
+       clock net. Assertion, release and their order are unchanged. The
+       crossing check treats a DCCA behind a reset synchronizer as a buffer
+       and stops on one behind any other flop.
+     - four seeds at speed grade 7 and at speed grade 8 (run record "Seed 4
+       at speed grade 7"), crossing check with two bad inputs
+     - routed in 368 to 406 s at speed grade 7 and 418 to 458 s at speed
+       grade 8, every clock met; release run
+   * - RS-7
+     - minor
+     - The pixel side of the display events confirms once after the display's
+       own reset (DISPLAY_RESET), which read as an event the host could see
+       although none happened.
+     - None needed. ``display_status_tx`` takes no confirmation and sends
+       nothing in its first seven pixel clocks after a reset, so the
+       confirmation is never taken. A copy that clears the handshake word on
+       a source reset and has no mask logs a record of payload 0 and fails
+       the case, so the case does catch an invented record.
+     - register testbench case T20, display 1 reset through DISPLAY_RESET at
+       60 phases of a 200-event stream with the other displays loading the
+       log
+     - passed on 85be6ad and on the release RTL; not a fault
+   * - FL-31
+     - major
+     - FL-29 after its first attempt.
+     - Two more attempts, neither taken. Restating the integrator at the
+       entry to LOCKED to the share of its last movement that the gains of
+       LOCKED would have given also threw away drift (drift reversal held
+       14 to 15 pixel clocks short, 0.3 ppm with link clocks 2.03 against
+       2). Holding the rate from the deciding frame's mean line length
+       passed both first-line cases, but needs a divider of about 52 flops
+       where the frame lock has 46 left within its tenth, and brought the
+       0.3 ppm case with link clocks to 1.99. The lock rule is unchanged.
+     - frame-lock unit testbench on copies that are not committed (run
+       record "Held rate in the first line of LOCKED: two more attempts")
+     - not taken; FL-29 open after three attempts
+   * - IO-1
+     - minor
+     - The link input budget at speed grade 7 used the speed grade 8 pin
+       figures of the data sheet as assumptions.
+     - The input buffers and the input register (IOLOGIC in IREG mode) now
+       come from the Trellis timing database at speed grade 7. The delay
+       line at 59 taps less the primary clock tree has no entry there and
+       stays solved from the speed grade 8 data-sheet figures, marked
+       assumed. Margins 1.41 ns setup and 1.14 ns hold.
+     - ``tests/budget/run.sh`` (the budget's database rows against the
+       installed database, 8 bad inputs), in CI
+     - passed; the delay line and clock tree remain assumed
+   * - RV2-1
+     - minor
+     - A link clock pauses for 640 ns, under the 64 register clocks of the
+       watchdog, right after a counter snapshot request or two foreign frames,
+       and the register domain is reset twice inside the pause, a few
+       register clocks apart. The reset epoch changes twice and the
+       toggle that carries the reset end changes twice, so the link sees
+       neither. It serves its old request after the pause and the counters
+       read 46 to 49 frames counted before the resets, or a foreign frame
+       sent before them reaches FOREIGN_LAST.
+     - The two handshakes now count the resets of their register side in a
+       five-bit Gray epoch (bus_sync_epoch), each bit through its own
+       synchronizer. The link takes any change of its copy as the end of a
+       reset, in place of the toggle, so it drops the waiting request or
+       report after any number of resets in the pause, and the register side
+       drops a word stamped before the last of them. Steps are at least
+       three register clocks apart, so a pause under the watchdog holds at
+       most 23 of the 32 values (clock and reset plan, section Clock
+       crossings). Holding the epoch until the link had seen its last change
+       was tried first and cleared only part of the sweep (12 of 20 checks
+       still failed). The register domain is reset alone only when forced in
+       simulation, so the device itself cannot meet the case.
+     - pause sweeps of the link statistics and records unit testbenches with
+       a second reset of 2 register clocks, 2 or 6 and 3 or 7 register
+       clocks after the first (24 and 22 failed checks of these rounds on
+       85be6ad, 40 and 6 on the RTL before the fix)
+     - passed in the unit testbenches

@@ -99,7 +99,8 @@ PATH_KINDS = [
      one_destination_period, "one destination period"),
     ("bus_sync data, display status and events", {"bus_sync"}, {"bus_sync"}, FIRST_FLOP, "pix>reg",
      one_destination_period, "one destination period"),
-    ("bus_sync data, link counters", {"bus_sync"}, {"bus_sync"}, FIRST_FLOP, "link>reg",
+    # The reset epoch stamped on a word travels with it and gates its capture.
+    ("bus_sync data, link counters", {"bus_sync"}, {"bus_sync"}, FIRST_FLOP + ("CE",), "link>reg",
      one_destination_period, "one destination period"),
     ("configuration shadow", {"vashon_top"}, {"vashon_top"}, FIRST_FLOP, "reg>link",
      shadow_hold, f"{SHADOW_CYCLES} reg_clk periods of request stretch"),
