@@ -161,7 +161,7 @@ Global block
      - [31:0]
      - RO
      - 0x00010002
-     - release 1.1, major number in [31:16] and minor in [15:0]
+     - release 1.2, major number in [31:16] and minor in [15:0]
    * - 0x0002
      - LINK_RESET
      - [7:0] one bit per link
