@@ -743,9 +743,9 @@ committed with this table and the place-and-route runs recorded under runs/.
        link crosses to it through a ``bus_sync`` like that of RS-1. A sweep
        of this case failed 430 checks on the previous RTL.
      - The snapshot uses the same option. The link sees the end of
-       ``reg_rst`` through a ``pulse_sync`` and drops a request still
-       waiting, and COUNTERS0 to COUNTERS5 read zero until the next
-       snapshot.
+       ``reg_rst`` as a change of the reset epoch (RS-6, RV2-1) and drops a
+       request still waiting, and COUNTERS0 to COUNTERS5 read zero until
+       the next snapshot.
      - unit testbench of the link statistics, the counter-snapshot sweep
        across a register-domain reset
      - passed
@@ -770,10 +770,11 @@ committed with this table and the place-and-route runs recorded under runs/.
        the register domain alone while a report crosses can deliver it after
        the reset, so FOREIGN_LAST and a type 7 record can name a foreign
        frame from before the reset.
-     - The crossing uses DROP_IN_DST_RESET and the new RESET_EPOCH option
-       of ``bus_sync``, which drops a word stamped before the last reset of
-       the receiving half. The link sees the end of ``reg_rst`` through a
-       ``pulse_sync`` and drops a frame still waiting for the handshake.
+     - The crossing uses DROP_IN_DST_RESET and ``bus_sync_epoch``, a
+       ``bus_sync`` whose words carry the receiving half's count of its
+       resets and are dropped when stamped before the last one. The link
+       sees the end of ``reg_rst`` as a change of that count and drops a
+       frame still waiting for the handshake.
      - unit testbench of the records, two foreign frames nine link clocks
        apart with a reset 0 to 177 ns after the first, 2 or 30 register
        clocks long, and the same in a pause of the link clock (130 failed
@@ -904,8 +905,8 @@ committed with this table and the place-and-route runs recorded under runs/.
      - Accepting a counter snapshot on the register side only while that
        link's part is pending would drop a new request whose answer starts
        before the receiving half is free. Instead the snapshot transfer uses
-       RESET_EPOCH, so a snapshot that the link sends before it has seen the
-       reset end is dropped on arrival. A request still in its synchronizer
+       ``bus_sync_epoch`` (RS-4), so a snapshot that the link sends before it
+       has seen the reset end is dropped on arrival. A request still in its synchronizer
        when the clock pauses arrives together with the reset end or before
        it, and the end now drops it even in the cycle of its arrival. The
        register side sends every request a register clock late, so a request

@@ -1365,11 +1365,12 @@ plan, section Start from configuration).
        snapshot. A counter snapshot crossing from a link is dropped in the
        same way with its counts, a request still waiting in the link is not
        served, and COUNTERS0 to COUNTERS5 read zero until the next snapshot.
-       This also holds when the link clock pauses across the reset for less
-       than the 64 register clocks of the watchdog. A snapshot that the link
-       sends before it has seen the reset end then carries the reset epoch
-       of the receiving half from before the reset and is dropped there, so
-       the counts it took are lost as for a snapshot in transfer. A
+       This also holds when the link clock pauses for less than the 64
+       register clocks of the watchdog across one reset or several. A
+       snapshot that the link sends before it has seen the end of the last
+       reset then carries a reset epoch of the receiving half from before
+       that reset and is dropped there, so the counts it took are lost as
+       for a snapshot in transfer. A
        foreign-frame report crossing from a link or sent during the reset is
        dropped, and so is a frame still waiting in the link when the link
        sees the reset end, a few link clocks after it, so FOREIGN_LAST reads

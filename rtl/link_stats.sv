@@ -18,7 +18,7 @@ module link_stats (
   logic [9:0]       events;
   logic [9:0][15:0] counters;
   logic             snap_link, snap_pending, snap_offer, snap_ready, snap_send;
-  logic             reset_ending, register_reset_ended;
+  logic             register_reset_ended;
 
   assign events = {ev_foreign, ev_seq_gap, ev_overrun, ev_line_bad, ev_line_good, ev_frame,
                    ev_crc_err, ev_code_err, ev_sync_gained, ev_sync_lost};
@@ -56,24 +56,15 @@ module link_stats (
     .dst_clk (link_clk), .dst_rst (link_rst), .dst_pulse (snap_link)
   );
 
-  // End of a register-domain reset
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) reset_ending <= 1'b1;
-    else         reset_ending <= 1'b0;
-
-  pulse_sync reset_end_sync (
-    .src_clk (reg_clk), .src_rst (reg_rst), .src_pulse (reset_ending),
-    .dst_clk (link_clk), .dst_rst (link_rst), .dst_pulse (register_reset_ended)
-  );
-
   // A request left pending over a register-domain reset is dropped when the
-  // end of the reset arrives, because its answer would reach a register bank
-  // that no longer waits for it. While the link clock runs, the end arrives at
-  // least three link clocks before the transfer below is free again, and
-  // before every request made after the reset. A link clock that pauses across
-  // the reset can let a request made before it arrive together with the end,
-  // or send it before the end arrives. The first is dropped here, and the
-  // second is dropped by the receiving half, whose reset epoch it does not carry.
+  // link sees the reset epoch of the transfer below change, because its
+  // answer would reach a register bank that no longer waits for it. While the
+  // link clock runs, the change arrives at least three link clocks before the
+  // transfer is free again, and before every request made after the reset.
+  // A link clock that pauses across one or more resets sees one change after
+  // the pause. A request made before the resets can then arrive together with
+  // the change, or be sent before it arrives. The first is dropped here, and
+  // the second is dropped by the receiving half, whose epoch it does not carry.
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst)
       snap_pending <= 1'b0;
@@ -87,9 +78,10 @@ module link_stats (
   // The receiving half is held acknowledging in a register-domain reset, so
   // counters in transfer or taken during the reset are dropped, not delivered
   // after it.
-  bus_sync #(.W(160), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) snap_transfer (
+  bus_sync_epoch #(.W(160)) snap_transfer (
     .src_clk (link_clk), .src_rst (link_rst),
     .src_valid (snap_offer), .src_data (counters), .src_ready (snap_ready),
+    .src_reset_seen (register_reset_ended),
     .dst_clk (reg_clk), .dst_rst (reg_rst),
     .dst_valid (snap_done), .dst_data (snap_data)
   );

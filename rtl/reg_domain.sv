@@ -109,13 +109,6 @@ module reg_domain #(
   logic [7:0]  link_foreign;
   logic [63:0] foreign_last;
 
-  // end of a register-domain reset, for the links
-  logic reset_ending;
-
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) reset_ending <= 1'b1;
-    else         reset_ending <= 1'b0;
-
   genvar k;
   generate
     for (k = 0; k < 8; k++) begin : g_link
@@ -167,21 +160,13 @@ module reg_domain #(
       // on the last frame. The receiving half is held in reset with the link,
       // which clears FOREIGN_LAST.
       logic foreign_again, foreign_ready, foreign_arrived;
-      logic foreign_clear, foreign_waiting, register_reset_ended;
+      logic foreign_clear, foreign_waiting, receiver_reset_seen;
 
-      // A frame still waiting when the link sees the end of a register-domain
-      // reset is dropped, because it came before the log was emptied. The end
-      // arrives before the handshake is free again.
-      pulse_sync u_reset_end_sync (
-        .src_clk   (reg_clk),
-        .src_rst   (reg_rst),
-        .src_pulse (reset_ending),
-        .dst_clk   (link_clk[k]),
-        .dst_rst   (link_rst[k]),
-        .dst_pulse (register_reset_ended)
-      );
-
-      assign foreign_waiting = foreign_again && !register_reset_ended;
+      // A frame still waiting when the link sees the reset epoch of the
+      // handshake change is dropped, because it came before the log was
+      // emptied. The change arrives before the handshake is free again, and
+      // also after several resets in one pause of the link clock.
+      assign foreign_waiting = foreign_again && !receiver_reset_seen;
 
       always_ff @(posedge link_clk[k] or posedge link_rst[k])
         if (link_rst[k]) foreign_again <= 1'b0;
@@ -193,16 +178,17 @@ module reg_domain #(
       // taken before it, so a report in transfer when the register domain is
       // reset is not delivered after it, also when the link clock pauses
       // across the reset.
-      bus_sync #(.W(8), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) u_foreign_sync (
-        .src_clk   (link_clk[k]),
-        .src_rst   (link_rst[k]),
-        .src_valid (foreign_waiting || link_ev_foreign[k]),
-        .src_data  (link_foreign_reasons[8*k +: 8]),
-        .src_ready (foreign_ready),
-        .dst_clk   (reg_clk),
-        .dst_rst   (foreign_clear),
-        .dst_valid (foreign_arrived),
-        .dst_data  (foreign_last[8*k +: 8])
+      bus_sync_epoch #(.W(8)) u_foreign_sync (
+        .src_clk        (link_clk[k]),
+        .src_rst        (link_rst[k]),
+        .src_valid      (foreign_waiting || link_ev_foreign[k]),
+        .src_data       (link_foreign_reasons[8*k +: 8]),
+        .src_ready      (foreign_ready),
+        .src_reset_seen (receiver_reset_seen),
+        .dst_clk        (reg_clk),
+        .dst_rst        (foreign_clear),
+        .dst_valid      (foreign_arrived),
+        .dst_data       (foreign_last[8*k +: 8])
       );
 
       assign link_foreign[k] = foreign_arrived;

@@ -129,6 +129,9 @@ module tb_link_stats;
     requests = answers;
   endtask
 
+  // no second reset, or one 2 or 6 register clocks after the first
+  int second_reset_gaps [3] = '{0, 2, 6};
+
   initial begin
     reg_cycles(4);
     @(posedge reg_clk);
@@ -246,19 +249,27 @@ module tb_link_stats;
     // 10 link clocks after it, so that the request is in its synchronizer,
     // waiting in the link or crossing back. The pause lasts 640 ns, under the
     // 64 register clocks of the watchdog, and the register domain is reset 100
-    // ns into it for 2 or 10 register clocks. Frames arrive from the end of
+    // ns into it for 2 or 10 register clocks. In further rounds a second
+    // reset of 2 register clocks follows 2 or 6 clocks after the first ends,
+    // so that the link sees an even number of resets. Frames arrive from the end of
     // the pause. No answer may come after the reset without a new request, the
     // counters must read zero until one comes, and the answers to the requests
     // after the pause must hold every frame exactly once and no line after the
     // first of them.
     for (int length = 2; length <= 10; length += 8)
+      foreach (second_reset_gaps[round])
       for (int offset = 0; offset <= 10; offset++) begin
-        int    frames_seen, mark;
+        int    frames_seen, mark, gap;
         bit    answered;
         string what;
         time   pause_start;
-        what = $sformatf("link clock paused %0d link clocks after a request, register reset %0d clocks long in the pause",
-                         offset, length);
+        gap = second_reset_gaps[round];
+        if (gap == 0)
+          what = $sformatf("link clock paused %0d link clocks after a request, register reset %0d clocks long in the pause",
+                           offset, length);
+        else
+          what = $sformatf("link clock paused %0d link clocks after a request, register resets of %0d and 2 clocks %0d apart in the pause",
+                           offset, length, gap);
 
         request();
         wait_answers({what, ", clearing request"});
@@ -279,6 +290,12 @@ module tb_link_stats;
         requests = answers;
         repeat (length) @(posedge reg_clk);
         reg_rst <= 1'b0;
+        if (gap != 0) begin
+          repeat (gap) @(posedge reg_clk);
+          reg_rst <= 1'b1;
+          repeat (2) @(posedge reg_clk);
+          reg_rst <= 1'b0;
+        end
         if ($time < pause_start + 640) #(pause_start + 640 - $time);
         @(negedge link_running);
         link_run = 1'b1;

@@ -839,7 +839,9 @@ module tb_records;
     // handshake busy. The reset starts 0 to 177 ns after the first, in steps
     // of 3 ns, and lasts 2 or 30 register clocks. In a third sweep the link
     // clock pauses 0 to 10 link clocks after the first frame, for 640 ns, and
-    // the reset of 10 register clocks starts 100 ns into the pause. No report
+    // the reset of 10 register clocks starts 100 ns into the pause. Two more
+    // pause sweeps add a second reset of 2 register clocks, 3 or 7 clocks
+    // after the first ends, so that the link sees two resets. No report
     // of a frame sent before the reset ends, or before the pause ends, may
     // arrive after the reset starts. The second frame, if sent more than 60 ns
     // after that, must arrive once. FOREIGN_LAST must read zero or the reasons of a report
@@ -847,14 +849,19 @@ module tb_records;
     // reasons.
     $display("%0t register domain reset, foreign frame crossing", $time);
     $fflush;
-    for (int sweep = 0; sweep < 3; sweep++)
+    for (int sweep = 0; sweep < 5; sweep++)
       for (int step = 0; step < (sweep < 2 ? 60 : 11); step++) begin
         string what;
         time   pause_start, reset_end;
-        int    length;
-        length = sweep == 0 ? 2 : sweep == 1 ? 30 : 10;
+        int    length, second_gap;
+        length     = sweep == 0 ? 2 : sweep == 1 ? 30 : 10;
+        second_gap = sweep == 3 ? 3 : 7;
         if (sweep < 2) what = $sformatf("register reset %0d ns after two foreign frames, %0d clocks long", 3 * step, length);
-        else           what = $sformatf("link clock paused %0d link clocks after two foreign frames, register reset in the pause", step);
+        else if (sweep == 2)
+          what = $sformatf("link clock paused %0d link clocks after two foreign frames, register reset in the pause", step);
+        else
+          what = $sformatf("link clock paused %0d link clocks after two foreign frames, two register resets %0d clocks apart in the pause",
+                           step, second_gap);
 
         foreign(4, 8'(8'h40 + step));
         foreign(4, 8'(8'h80 + step));
@@ -872,8 +879,14 @@ module tb_records;
         foreign_arrivals = 0;
         repeat (length) @(posedge reg_clk);
         #1 reg_rst = 1'b0;
+        if (sweep > 2) begin
+          repeat (second_gap) @(posedge reg_clk);
+          #1 reg_rst = 1'b1;
+          repeat (2) @(posedge reg_clk);
+          #1 reg_rst = 1'b0;
+        end
         reset_end = $time;
-        if (sweep == 2) begin
+        if (sweep >= 2) begin
           if ($time < pause_start + 640) #(pause_start + 640 - $time);
           link_pause[4] = 1'b0;
           reset_end = $time;

@@ -8,6 +8,11 @@ laid over it, and the "before" runs put the same testbenches on a copy of
 85be6ad. Both runners of the unit testbenches were used as committed
 (`tests/unit/records/run.sh`, `tests/unit/regs/run.sh`).
 
+The first fixes below used a one-bit reset epoch in `bus_sync` (RESET_EPOCH)
+and a `pulse_sync` for the reset end. A review then showed two resets in
+one pause defeating both, and the last section replaces them with
+`bus_sync_epoch`, a five-bit Gray count of the receiving half's resets.
+
 ## Foreign-frame reports
 
 `u_foreign_sync` in the register domain had no DROP_IN_DST_RESET, unlike
@@ -136,3 +141,66 @@ stops a link clock only in whole line periods, far beyond the watchdog. The
 short four-state run (`tests/xcheck/run.sh --short`) passed with 172 checks.
 The full four-state runs, the crossing check after routing and the full CI
 were not run for these changes.
+
+## Several register-domain resets in one link-clock pause
+
+This is design review RV2-1. The one-bit epoch and the `pulse_sync` toggle
+that carried the end of `reg_rst` to the link both change once per reset, so
+two resets inside one pause of the link clock cancel out. The link then
+serves its old counter request, or sends its waiting foreign frame, after the
+pause with a stamp that matches again.
+
+These runs used a copy of the tree at d9600e5 with the changed files laid
+over it, and the same testbenches on a copy of 85be6ad. We added rounds to
+the two pause sweeps. In the link statistics testbench a
+second reset of 2 register clocks follows 2 or 6 clocks after the first (of
+2 or 10), and in the records testbench a second reset of 2 clocks follows 3
+or 7 clocks after the first, both inside the 640 ns pause. On 85be6ad these
+rounds fail 24 checks of the counter bench and 22 of the records bench, and
+on the RTL just before the fix:
+
+    FAIL 8259670000 link clock paused 0 link clocks after a request, register resets of 2 and 2 clocks 2 apart in the pause: 1 answers after the reset without a request
+    FAIL 77905490000 link clock paused 9 link clocks after two foreign frames, two register resets 3 clocks apart in the pause: 1 reports after the reset, the last 89, FOREIGN_LAST 89
+    records verilator: 833 passed, 6 failed
+    link counter snapshots verilator: 13309 passed, 40 failed
+
+The epoch option left `bus_sync` for a handshake of its own,
+`bus_sync_epoch`, whose register side counts its resets in five Gray-coded
+bits, each through its own `sync_bit`. The link takes any change of its copy
+of the epoch as the end of a reset (`src_reset_seen`), so the two
+`pulse_sync` cells and their `reset_ending` flops are gone. The bound on the
+width is in the clock and reset plan, section Clock crossings: steps are at
+least three register clocks apart, and a pause under the watchdog holds at
+most 23 of them. The epoch has a module of its own rather than one more
+output on `bus_sync`, because the lint would then ask for that pin on every
+other `bus_sync` instance, and a hierarchical reference to it is refused by
+the elaboration of `make unit-sizes`, which keeps the hierarchy. A copy with
+the epoch cut to one bit but still seen as a change failed the same 40
+checks, so the width is needed as well.
+
+| Run | before the fix | after |
+| --- | --- | --- |
+| records, Verilator | 833 passed, 6 failed | 839 passed, 0 failed |
+| records, Icarus (`+short`) | 533 passed, 6 failed | 539 passed, 0 failed |
+| link counter snapshots, both simulators | 13,309 passed, 40 failed | 13,349 passed, 0 failed |
+| skew snapshots, both simulators | 12,297 passed, 0 failed | 12,297 passed, 0 failed |
+| register domain (Verilator) | not run | 3,617 passed, 0 failed |
+
+The six short scenarios pass after the fix (`tests/run_scenarios.sh -j 3`,
+6 passed, 0 failed): reset_alone 112 s, reset_each_domain 265 s,
+image_reset 128 s, snapshot 146 s, stopped_clock 175 s and foreign_frames
+95 s, all sharing three cores with a synthesis. `scripts/lint.sh` is clean
+and the short four-state run passed with 172 checks. `make unit-sizes`
+passes all 50 units before and after, against release 1.0:
+
+| Unit | d9600e5 | after | release 1.0 |
+| --- | --- | --- | --- |
+| each link_stats | 407 LUT4, 511 FF | 425 LUT4 (+6.2%), 524 FF (+5.4%) | 400 LUT4, 497 FF |
+| register_bus | 6,917 LUT4, 5,012 FF | 7,000 LUT4 (-3.1%), 5,123 FF (+4.3%) | 7,224 LUT4, 4,911 FF |
+| image, flattened | 43,540 LUT4, 30,995 FF | 43,687 LUT4, 31,267 FF | 42,772 LUT4, 30,527 FF |
+
+The crossing check after routing was not run. It sorts crossings by the
+module that holds the flops, and the epoch, request, acknowledge and data
+paths of the two handshakes now lie in `bus_sync_epoch`, which none of its
+kinds names yet. The top-level scenarios cannot make the fault either,
+because the testbench stops a link clock only in whole line periods.
