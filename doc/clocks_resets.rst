@@ -378,9 +378,10 @@ never wrap. A longer pause resets the link, which drops its waiting work anyway.
      - counter snapshot, 160 bits
      - ``bus_sync_epoch`` handshake whose destination leaves its reset
        acknowledging, as for the skew snapshot, and drops a word stamped
-       before its last reset
-     - request and acknowledge: one destination period (1.15 ns); data: one
-       destination period, 20 ns (1.41 ns)
+       before its last reset. The stamp travels with the word and gates its
+       capture, so it reaches the enables of the receiving flops
+     - request and acknowledge: one destination period (1.15 ns); data and
+       stamp: one destination period, 20 ns (1.41 ns)
    * - link
      - register
      - clock activity
@@ -507,7 +508,12 @@ speed grade 7 routing of seed 2 in the release run of commit 85be6ad
 (recorded as "Release 1.1") it passed with 4,188 crossings, the same inputs
 and memories, and 339 synchronizer chains, each within its share of the
 MTBF budget (at least 10^10 years each, the image 3.4 x 10^22 years against
-3 x 10^7).
+3 x 10^7). In the release run of commit 7c668f5 (recorded as "Release 1.2")
+it passed with 11,068 crossings, most of them the five-bit reset epoch
+stamped on each word of the counter snapshots and foreign-frame reports
+into the capture enables of the receiving flops, the same inputs and
+memories, and 419 synchronizer chains (at least 1.3 x 10^10 years each,
+the image 1.9 x 10^22 years).
 
 Synchronizer placement
 ======================
