@@ -10,13 +10,13 @@ works, and what the flow does fix. ``scripts/floorplan.py`` writes the tables
 from the routed design of the committed seed at each release, and the first
 line of the generated file (``doc/floorplan_tables.rst``) names that run.
 
-.. figure:: ../runs/img/release-1.1-seed2-units.png
+.. figure:: ../runs/img/release-1.2-seed2-units.png
    :alt: Placement of seed 2, coloured by unit
 
-   Placement of seed 2 at speed grade 7 in the run of release 1.1 (commit
-   85be6ad), one colour per unit. The register domain is red and fills the middle, each display
-   takes most of one quarter of the die, and the eight link paths are the
-   smaller blocks toward the edges.
+   Placement of seed 2 at speed grade 7 in the run of release 1.2 (commit
+   7c668f5), one colour per unit. The register domain is red and fills the
+   middle, each display takes most of one quarter of the die, and the eight
+   link paths are the smaller blocks toward the edges.
 
 What is fixed
 =============
@@ -61,6 +61,15 @@ and are not free:
 Block RAMs sit in four fixed rows at Y22, Y46, Y70 and Y82, with 52 sites
 each. The image uses 146 of the 208.
 
+The image drives 13 primary clock nets from 13 of the 56 global buffers
+(DCCA): the eight link clocks, the two pixel clocks, the register clock, and
+the register reset and image reset. Each reset leaves its own synchronizer
+through a DCCA, which nextpnr places with the other global buffers (both at
+X67 Y0 in this run). This keeps the two reset nets, which reach across the
+whole die, off the fabric routing. As one merged net on the fabric, they
+stalled the router on seed 4 of release 1.1 (run record "Seed 4 at speed
+grade 7: the image reset on the fabric").
+
 Where the units sit
 ===================
 
@@ -98,6 +107,14 @@ runs from the line store's frame checks into its record FIFO, while the worst
 pixel path runs from the selector's admission flags into the frame lock's
 move bounds (run record "Release 1.1").
 
+Release 1.2 on seed 2 at speed grade 7 shows the same picture. The worst link
+clock is link 4 at 114.18 MHz, on a path of 8.76 ns (6.51 ns of it routing)
+from the line store's frame checks into the write enable of its record FIFO. The worst pixel clock
+is ``pix_clk[0]`` at 73.56 MHz, on a path of 13.60 ns (9.94 ns of routing)
+from a copy's valid flag in display 1's selector through the frame lock's
+offset update into its offset register (run record "Release 1.2"). The link
+path starts in the line store, not at an I/O register.
+
 Line stores
 ===========
 
@@ -126,10 +143,12 @@ What nextpnr decides
 
 nextpnr places every fabric cell, every block RAM and the multipliers. The
 flow passes no region constraint and no BEL attribute, and no cell other than
-the I/O and clock cells in the table above is locked. The only placement that
-the flow changes itself is the synchronizer join after placement
-(``flow/sync_placement.py``), which moves the two flops of each synchronizer
-chain into one tile and binds the short route between them. It moves only
+the I/O and clock cells in the table above is locked. nextpnr also chooses
+the sites of the two reset buffers, while the RTL fixes that both resets run
+on primary clock nets. The only placement that the flow changes itself is
+the synchronizer join after placement (``flow/sync_placement.py``), which
+moves the two flops of each synchronizer chain into one tile and binds the
+short route between them. It moves only
 single flops and leaves the units where nextpnr put them. The clock and reset
 plan describes it. The placement picture and the tables above come from the
 routed design after the join, in which both flops of every synchronizer

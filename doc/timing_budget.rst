@@ -30,8 +30,8 @@ it at speed grade 7. It has no entry for the input delay line or for the
 primary clock network.
 
 In the budgets, "run" marks a figure that ``scripts/io_timing.py`` measured
-from the SDF of the routed design of the release run of commit 85be6ad,
-seed 2, speed grade 7 (recorded as "Release 1.1" under runs/). The run
+from the SDF of the routed design of the release run of commit 7c668f5,
+seed 2, speed grade 7 (recorded as "Release 1.2" under runs/). The run
 figures of speed grade 8 no longer apply and are not quoted. "Derived"
 figures follow from the others or from the RTL, as the text shows. The table
 of routed delays below is rewritten by the same script at each release, and
@@ -219,7 +219,7 @@ buffer to the I/O register as zero.
      - 0.419
      - 0.364
    * - Clock pin to global buffer
-     - 0.25, 0.85 on ``link_clk[2]`` (routing, no buffer)
+     - 0.25, 1.06 on ``link_clk[2]`` (routing, no buffer)
      - 0.857 to 0.940 (buffer)
      - 0.826 to 0.876 (buffer)
    * - Global buffer to I/O register
@@ -233,8 +233,8 @@ budget. One difference matters inside the device. nextpnr times the first
 fabric flop behind each I/O register with 0.50 ns of clock to output, where
 the database gives 0.419 ns, so the hold slack of those flops is 0.08 ns
 smaller than nextpnr reports. The shortest such route in the run of the
-budgets is 0.32 ns into the flop's M input, whose hold in the database is at
-most 0.27 ns at speed grade 7. That leaves 0.419 + 0.32 - 0.27 = 0.47 ns
+budgets is 0.46 ns into the flop's M input, whose hold in the database is at
+most 0.27 ns at speed grade 7. That leaves 0.419 + 0.46 - 0.27 = 0.61 ns
 before any clock skew between the I/O cell and the flop, which nextpnr does
 not model either. The comparison is recorded as "Link input timing at speed
 grade 7" under runs/.
@@ -342,16 +342,16 @@ up to one register clock late, the high phase must last two register clocks.
      - 10 ns
      - assumed
    * - ``spi_sck`` pin to its first synchronizer flop (t_sck)
-     - 1.82 ns
+     - 2.03 ns
      - run
    * - ``spi_mosi`` pin to its first synchronizer flop (t_mosi)
-     - 3.14 ns
+     - 3.65 ns
      - run
    * - ``spi_cs_n`` pin to its first synchronizer flop (t_cs)
-     - 1.81 ns
+     - 1.59 ns
      - run
    * - MISO flop clock-to-out and route to the pad (t_miso)
-     - 2.27 ns
+     - 2.52 ns
      - run
    * - LVCMOS33 output buffer, 8 mA
      - 3.0 ns
@@ -369,36 +369,39 @@ up to one register clock late, the high phase must last two register clocks.
      - 50 ns
      - derived
    * - MISO valid at the host after the falling edge at the host (1.0 + t_sck + 3 T + t_miso + 3.0 + 1.0)
-     - 69.09 ns
+     - 69.55 ns
      - derived
    * - Minimum low phase (MISO valid at the host + 10)
-     - 79.09 ns
+     - 79.55 ns
      - derived
    * - Low phase margin (100 - 10 - minimum low phase, or 15 - t_sck - t_miso)
-     - 10.91 ns
+     - 10.45 ns
      - derived
    * - MOSI setup before the rising edge of ``spi_sck`` (t_mosi - t_sck)
-     - 1.32 ns
+     - 1.62 ns
      - derived
    * - MOSI hold after the rising edge (T + t_sck - t_mosi)
-     - 18.68 ns
+     - 18.38 ns
      - derived
    * - MOSI setup and hold margins when the host changes MOSI on the falling edge (100 - 10 - MOSI setup, 100 - 10 - MOSI hold)
-     - 88.68 ns, 71.32 ns
+     - 88.38 ns, 71.62 ns
      - derived
    * - ``spi_cs_n`` low before the first rising edge of ``spi_sck``, at least (T)
      - 20 ns
      - derived
    * - ``spi_cs_n`` high after the last rising edge, at least (T + t_sck - t_cs)
-     - 20.01 ns
+     - 20.44 ns
      - derived
    * - ``spi_cs_n`` high between frames, at least (2 T)
      - 40 ns
      - derived
 
 The low phase sets the port's speed limit. With the assumed host and board
-figures the port runs at 5 MHz with 10.91 ns to spare, and it keeps a
-margin as long as t_sck and t_miso add up to less than 15 ns. A host that
+figures the port runs at 5 MHz with 10.45 ns to spare, and it keeps a
+margin as long as t_sck and t_miso add up to less than 15 ns. Both paths are
+longer in the run of the budgets than in release 1.1, so this margin has
+shrunk by 0.46 ns (from 10.91 ns) and the MOSI setup margin by 0.30 ns, but
+every SPI margin is still positive. A host that
 samples MISO late in the low phase, or one with a larger duty cycle error,
 needs a slower clock. Note that a gap of 40 ns with ``spi_cs_n`` high is the least that the
 port sees reliably, because a shorter pulse can fall between two register
@@ -438,7 +441,7 @@ clocks (1.31 ms).
      - Figure
      - Source
    * - ``link_los`` and ``link_lock`` pin to first synchronizer flop, worst of 16
-     - 3.32 ns
+     - 2.56 ns
      - run
    * - Shortest ``link_los`` or ``link_lock`` level that is always seen (2 link clocks)
      - 18.8 ns
@@ -447,7 +450,7 @@ clocks (1.31 ms).
      - about 3 link clocks
      - derived
    * - ``reset_n`` pin to the reset synchronizers, recovery included
-     - 4.60 ns
+     - 2.44 ns
      - run
    * - ``reset_n`` low time
      - at least 1 us, free of glitches
