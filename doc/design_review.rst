@@ -951,7 +951,8 @@ committed with this table and the place-and-route runs recorded under runs/.
        four "not found on the panel", and with every held frame one line
        short planted in the RTL); long run xga_log_load8
      - passed on the RTL of 85be6ad, xga_log_load8 in 4,057 s with backlogs
-       212 and 304; release run
+       212 and 304; passed in the release run of 7c668f5 with every
+       expectation, backlogs 212 and 304
    * - RT-1
      - major
      - Seed 4 at speed grade 7. The register reset and the image reset,
@@ -966,7 +967,9 @@ committed with this table and the place-and-route runs recorded under runs/.
      - four seeds at speed grade 7 and at speed grade 8 (run record "Seed 4
        at speed grade 7"), crossing check with two bad inputs
      - routed in 368 to 406 s at speed grade 7 and 418 to 458 s at speed
-       grade 8, every clock met; release run
+       grade 8, every clock met; release run of 7c668f5: every seed at both
+       speed grades routed (473 to 555 s and 377 to 491 s) and met every
+       clock, crossing check passed
    * - RS-7
      - minor
      - The pixel side of the display events confirms once after the display's

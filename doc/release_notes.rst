@@ -1,11 +1,10 @@
 =========================
-vashon-a818 release 1.1
+vashon-a818 release 1.2
 =========================
 
-Release 1.1 is the production image of the video receiver of a cockpit
-display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7. It
-carries the design of release 1.0, closed again at the slower grade with the
-same pinout, rates and I/O standards. It receives eight ARINC 818 links, two
+Release 1.2 is the production image of the video receiver of a cockpit
+display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
+with the pinout, rates and I/O standards of releases 1.0 and 1.1. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -14,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010001.
+VERSION register reads 0x00010002.
 
 Delivered
 =========
@@ -30,10 +29,9 @@ the floorplan and I/O timing tables, the placement pictures, the bitstream,
 the link path, register domain, frame lock and line selector out of context
 at speed grade 7, the Murphi models of the slot protocol, the four-state
 start-up runs with and without a reset pulse, the smoke test on the
-synthesized netlist, the six long runs and line coverage. At speed grade 7
-the seeds' table must pass, which needs the committed seed and one other.
-The stage of each seed alone and the stages at speed grade 8 are reported
-only, and every other stage must pass.
+synthesized netlist, the six long runs and line coverage. Every stage must
+pass, each of the four seeds at both speed grades among them, and a place
+and route that runs past 135 minutes fails.
 
 .. list-table:: Release contents
    :header-rows: 1
@@ -65,31 +63,33 @@ only, and every other stage must pass.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.0 in these points, each with its row in the
+The RTL differs from release 1.1 in these points, each with its row in the
 design review:
 
-* The frame lock takes the part of a reference move that depends on the new
-  lag sample off the move bounds a clock early, and the selector decides a
-  line a clock after its DE rise. Words and latency are unchanged (SG-1).
-* The deframer decodes the word classes as it registers a word and sums its
-  header checks a clock ahead, and the line store compares the pixel count a
-  clock ahead. No latency changes (SG-2).
-* Every domain starts in reset from configuration, so a board may hold
-  ``reset_n`` high from power-up (RS-5).
-* A reset of the register domain alone drops a skew snapshot, a counter
-  snapshot or a display event that is crossing, instead of delivering it
-  after the reset, and every display goes on sending its events (RS-1 to
-  RS-3).
+* The register reset and the image reset each run on a primary clock net
+  behind their synchronizers. On the fabric, nextpnr's router kept
+  re-routing the one net of 5,700 flops into which the two were merged, and
+  on seed 4 at speed grade 7 it never finished. Assertion, release and their
+  order are unchanged (RT-1).
+* The deframer passes a container header on only once its SEQ_ID has been
+  judged, two link clocks later, so a foreign container header between the
+  two halves of a line no longer abandons the line (SQ-1).
+* The counter snapshots and the foreign-frame reports that cross from a link
+  to the register domain carry a count of the register domain's resets, and
+  one taken before the last reset is dropped, also when the link clock
+  pauses across one or more resets (RS-4, RS-6, RV2-1).
 
-The top-level testbench now judges every displayed line by the time of its
-DE rise (TB-1), and the long runs add xga_log_load8, in which all eight links
-toggle at once (LD-2).
+None of these changes what a panel shows. The top-level testbench now keeps
+the reference across a second loss of both copies, which made xga_log_load8
+fail in release 1.1 although the panel was right (LD-3), and reports video
+shown from a copy that was not admitted at that line in every scenario
+(TB-1).
 
 Results
 =======
 
-The figures below come from the release run on commit 85be6ad (run record
-"Release 1.1"), except where a row names CI.
+The figures below come from the release run on commit 7c668f5 (run record
+"Release 1.2"), except where a row names CI.
 
 .. list-table:: Results
    :header-rows: 1
@@ -100,40 +100,40 @@ The figures below come from the release run on commit 85be6ad (run record
      - Result
    * - Resources
      - fits the LFE5U-85F
-     - 48,034 LUT4 (57.4%), 30,707 FF, 146 DP16KD (70.2%), 8 MULT18X18D
-       and 215 I/O after packing on seed 2
+     - 48,283 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
+       215 I/O and 13 primary clock nets after packing on seed 2
    * - Unit sizes
      - every unit, kind and the image at most a tenth above release 1.0
-     - 50 units pass; largest growth skew_stats[2] +7.6% LUT4 and the frame
-       lock +5.0% FF; flattened image +1.7% LUT4
+     - 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats
+       +6.2% LUT4 and the frame lock +5.0% FF; flattened image +2.1% LUT4
    * - Pins
      - pin, bank and I/O buffer statements equal to those of release 1.0
      - 430 statements equal
    * - Timing, speed grade 7, setup and hold
-     - every clock on seed 2 and on one other seed
-     - met on seeds 1, 2 and 3; seed 2: worst link clock 115.5 MHz
-       (106.25), pixel clocks 72.7 and 78.8 MHz (65), register clock 71.4
-       MHz (50). The router of seed 4 had not converged after 4,780 s and
-       was stopped, so seed 4 has no result
-   * - Timing, speed grade 8 (reported)
-     - every clock
-     - met on all four seeds; seed 2: worst link clock 121.6 MHz, pixel
-       clocks 81.3 and 90.9 MHz, register clock 78.3 MHz
+     - every clock on every seed
+     - met on all four seeds, router 473 to 555 s; seed 2: worst link clock
+       114.2 MHz (106.25), pixel clocks 73.6 and 82.8 MHz (65), register
+       clock 63.8 MHz (50)
+   * - Timing, speed grade 8, setup and hold
+     - every clock on every seed
+     - met on all four seeds, router 377 to 491 s; seed 2: worst link clock
+       139.4 MHz, pixel clocks 84.5 and 93.1 MHz, register clock 77.3 MHz
    * - Units alone at speed grade 7
      - a third faster than the clock
-     - link path 167.2 MHz (141), register domain 79.7 MHz (67), frame
+     - link path 154.6 MHz (141), register domain 74.7 MHz (67), frame
        lock 87.1 MHz (87), line selector 88.2 MHz (87)
    * - Clock crossings
      - every crossing listed and within its bound
-     - 4,188 crossings, 182 inputs and 376 dual-clock memories, seed 2 at
+     - 11,068 crossings, 182 inputs and 376 dual-clock memories, seed 2 at
        speed grade 7
    * - Synchronizers
      - both flops in one tile, MTBF of 3 x 10^7 years for the image
-     - 339 chains, each at least 10^10 years, the image 3.4 x 10^22 years
+     - 419 chains, each at least 1.3 x 10^10 years, the image 1.9 x 10^22
+       years
    * - Bitstream
      - packs
-     - 1,406,512 bytes, compressed, sha256
-       a455b94f2c029969ca7bc7a72d6ec239e304948b8f69de8bfb5a43254f14f95d
+     - 1,398,338 bytes, compressed, sha256
+       57bfd5fb0a8a37e4566cfb58195dcc524c59a35d56f55b61b019e657a97b6b49
    * - Full XGA runs (xga_steady, xga_disturbed)
      - both pass conditions on every display
      - both pass; latency -0.5 to 2.0 and -1.2 to 2.8 pixel clocks against
@@ -144,23 +144,22 @@ The figures below come from the release run on commit 85be6ad (run record
        the late read (344)
    * - Event load with all eight links toggling (xga_log_load8)
      - as xga_log_load, and LOCKED again in frame 13
-     - fails (known issue 14): backlog 212 (236) and 304 (344), no overflow,
-       every failed line logged, but four expected fail lines of frame 9 not
-       found on the panel
+     - pass; backlog 212 (236) and 304 (344), no overflow, every failed line
+       logged, every expectation met
    * - Short lines at the XGA line count (tall_lock), 400-line bitmap
        (bitmap_tall)
      - pass
-     - pass, 968 s and 1,090 s
+     - pass, 940 s and 1,076 s
    * - Short top-level scenarios
      - all pass
-     - 37 of 37 (CI on 85be6ad)
+     - 39 of 39 (CI on 7c668f5)
    * - Frame-lock unit testbench
      - all pass
-     - 271 of 285 checks (CI on 85be6ad), the failures being the listed
+     - 271 of 285 checks (CI on 7c668f5), the failures being the listed
        known misses of items 1 and 2 below
    * - Netlist smoke test (crc_a, zero-delay)
      - pass
-     - pass in 772 s
+     - pass in 732 s
    * - Four-state start-up run
      - no unknown control output after reset
      - 180 checks pass
@@ -170,10 +169,10 @@ The figures below come from the release run on commit 85be6ad (run record
      - 196 checks pass
    * - Slot-protocol models
      - pass
-     - 24.0 M states in 210 s and 8,281 states
+     - 24.0 M states in 195 s and 8,281 states
    * - RTL line coverage of the scenarios
      - 90%
-     - 98.1%, 2,114 of 2,154 lines
+     - 98.2%, 2,141 of 2,181 lines
 
 Known issues
 ============
@@ -199,78 +198,62 @@ These are the known issues of the README, with what each means for a panel.
      - Held rate in the first line of LOCKED
      - As for item 1. A loss of both copies in the first line of LOCKED
        holds frames 5 to 6 pixel clocks short of the source at 1.0 ppm and 3
-       short at 3.0 ppm.
+       short at 3.0 ppm. Three attempts at a fix were not taken.
    * - 3
      - The quantized held rate lost margin with the unbiased lag filter
      - None while it stays within the bound of 2 pixel clocks (1.76 in the
        case with the widest spread).
    * - 4
-     - Seed 1 routes slowly
-     - None. It concerns build time only.
-   * - 5
      - Limits of the SEQ_ID check
      - A foreign frame on a link can cost that copy one line, or a restarted
        source one container. The other copy covers it, and a line that is
        missing on both copies shows the fail pattern and is logged.
-   * - 6
+   * - 5
      - Thin margins of the frame lock alone at speed grade 7
      - None for this image, which is packed only from a committed seed that
-       meets every clock at speed grade 7. The frame lock placed alone meets
-       its 87 MHz with 0.01 ns to spare, and placement regions for the links
-       were tried and not taken, so the link clocks depend on the placement
-       that nextpnr chooses and another seed can miss a clock. An image must
-       not be built from a seed that misses a clock.
-   * - 7
-     - Link input hold rests on assumed figures
-     - If the real hold time or tap delay leaves no margin, link words are
+       meets every clock at speed grade 7. An image must not be built from a
+       seed that misses a clock.
+   * - 6
+     - Link input timing rests partly on assumed figures
+     - If the real delay line or clock tree leaves no margin, link words are
        captured with errors and the lines they carry fail their CRC. A line
        lost on one copy is shown from the other, but a margin problem of the
        board design affects both copies, and their lines then show the fail
-       pattern and are logged. The budget uses the data-sheet figures of
-       speed grade 8, because those of speed grade 7 were not found. The
-       figures must be confirmed for speed grade 7 and the chosen
-       deserializer.
-   * - 8
+       pattern and are logged. The input buffers and register now use the
+       speed grade 7 figures of the Trellis timing database, and the
+       delay line less the clock tree must be confirmed for speed grade 7
+       and the chosen deserializer.
+   * - 7
      - Panel figures are assumed
      - If the panel expects other sync polarities, another bit order or
        more skew margin, the picture can be shifted, miscoloured or not
        synchronized at all. These figures must be confirmed against the
        panel before the first unit is shown.
-   * - 9
+   * - 8
      - The eight-link load stays below its bound
-     - None. With all eight links toggling at once the backlog reached 212
-       records at a regular read and 304 at the late read, against 236 and
-       344, below the estimates of the specification's arithmetic because
-       the testbench empties the log at each read.
-   * - 10
+     - None. With all eight links toggling at once the backlog stays below
+       the bounds of 236 and 344 records, and below the estimates of the
+       specification's arithmetic because the testbench empties the log at
+       each read.
+   * - 9
      - Metastability figures are assumed
-     - Nothing visible at the assumed figures, which give an image MTBF of
-       3.4 x 10^22 years. Much worse real figures could let a crossing deliver
-       a wrong value on rare occasions.
+     - Nothing visible at the assumed figures. Much worse real figures could
+       let a crossing deliver a wrong value on rare occasions.
+   * - 10
+     - The reset release on the primary nets is timed up to the buffer
+     - None known. The release runs at about 5 ns against 20 ns, and a
+       late release would at worst leave one register-domain flop in reset
+       a clock longer than another at the end of a reset by ``reset_n``.
    * - 11
-     - Register-domain reset alone, two cases left
-     - None on the panel. After a reset of the register domain alone,
-       FOREIGN_LAST of a link and one foreign-frame record in the log can
-       name a foreign frame that arrived before the reset, and a link whose
-       clock paused across that reset can answer a counter snapshot asked
-       before it. In the device the register reset comes only with the image
-       reset, which resets the links too.
-   * - 12
      - Testbench limits
-     - None. A line whose DE rises 16 to 19 pixel clocks after a first lag
-       can be judged against either reference, and video from a copy not
-       yet admitted is caught only where a scenario expects the fail
-       pattern. Both concern what the top-level testbench can see.
-   * - 13
+     - None. The rule for a line whose DE rises 16 to 19 pixel clocks after
+       a first lag has never decided a line, and the reset cases of a paused
+       link clock run only in the unit testbenches.
+   * - 12
      - Start from configuration is simulated in the four-state run only
      - None known. The four-state run starts with ``reset_n`` high and
        passes, while the top-level scenarios still begin with a
        ``reset_n`` pulse.
-   * - 14
-     - xga_log_load8 fails on four of its own expectations
-     - None known. Its log checks pass, and the four lines that the testbench
-       did not find on the panel fall in a loss of both copies, where every
-       line shows the fail pattern. Not traced.
 
 Board requirements
 ==================
@@ -318,10 +301,11 @@ when the parts are chosen.
      - at most 0.3 ns
      - assumed
    * - Input register with the 59-tap input delay
-     - setup 1.2 ns and hold 0.0 ns at the pins, the speed grade 8 figures
-       taken for speed grade 7, which leaves 1.5 ns of setup and 1.2 ns of
-       hold margin
-     - data sheet, speed grade 8, assumed
+     - setup 1.29 ns and hold 0.06 ns at the pins at speed grade 7, which
+       leaves 1.41 ns of setup and 1.14 ns of hold margin
+     - Trellis timing database for the buffers and the register, the delay
+       line less the clock tree solved from the speed grade 8 data sheet,
+       assumed
 
 .. list-table:: Bank supplies
    :header-rows: 1
