@@ -95,7 +95,7 @@ release run. The committed seed is seed 2. The release run's summary passes ever
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | "246 passed, 0 failed" on 7c668f5 beside the release run (scenarios 1,914 s); about 21 min on c8aeb03 (file times) with one place and route beside it | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 22 min 09 s at 37e061b on an idle machine, "246 passed, 0 failed"; the 39 scenarios (1,297 s) set the time; 7c668f5 passed the same beside the release run | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
 43,687 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
