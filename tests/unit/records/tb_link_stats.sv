@@ -130,6 +130,42 @@ module tb_link_stats;
   endtask
 
   // no second reset, or one 2 or 6 register clocks after the first
+  // Requests after a reset or a pause
+  // The first answer must hold every frame up to four register clocks before
+  // its request, and the next ones every later frame exactly once and no line.
+  task automatic answers_after(input string what, input string event_name);
+    int frames_seen, mark;
+    bit answered;
+
+    mark = recent[3];
+    one_answer({what, ", request after the ", event_name}, answered);
+    frames_seen = 0;
+    if (answered) begin
+      frames_seen = frames_of(answer);
+      check(frames_seen >= mark && frames_seen > 0,
+            $sformatf("%s: answer after the %s holds %0d frames, expected at least %0d and one",
+                      what, event_name, frames_seen, mark));
+    end
+
+    // the next snapshots follow on without a gap
+    mark = recent[3];
+    one_answer({what, ", next request"}, answered);
+    if (answered) begin
+      check(frames_seen + frames_of(answer) >= mark && lines_of(answer) == 0,
+            $sformatf("%s: next answer holds %0d frames and %0d lines, expected at least %0d frames in all and no line",
+                      what, frames_of(answer), lines_of(answer), mark));
+      frames_seen += frames_of(answer);
+    end
+    frames_on = 1'b0;
+    reg_cycles(10);
+    one_answer({what, ", last request"}, answered);
+    if (answered) frames_seen += frames_of(answer);
+    check(frames_seen == frames_sent,
+          $sformatf("%s: answers after the %s hold %0d frames, %0d were sent", what, event_name, frames_seen, frames_sent));
+    reg_cycles(20);
+    check(answers == requests, $sformatf("%s: %0d answers to %0d requests at the end", what, answers, requests));
+  endtask
+
   int second_reset_gaps [3] = '{0, 2, 6};
 
   initial begin
@@ -177,8 +213,6 @@ module tb_link_stats;
         for (int length = 2; length <= 30; length += 28)
           for (int start = 0; start < 24; start++)
             for (int phase = 0; phase < 5; phase++) begin
-              int    answered_before, frames_seen, mark;
-              bit    answered;
               string what, requests_cut;
               if (cut == 1) requests_cut = "a request";
               else          requests_cut = $sformatf("two requests %0d clocks apart", 3 + phase);
@@ -214,34 +248,7 @@ module tb_link_stats;
                     $sformatf("%s: counters read %040h after the reset", what, snap_data));
               requests = answers;
 
-              // request after the reset
-              mark = recent[3];
-              one_answer({what, ", request after the reset"}, answered);
-              frames_seen = 0;
-              if (answered) begin
-                frames_seen = frames_of(answer);
-                check(frames_seen >= mark && frames_seen > 0,
-                      $sformatf("%s: answer after the reset holds %0d frames, expected at least %0d and one",
-                                what, frames_seen, mark));
-              end
-
-              // the next snapshots follow on without a gap
-              mark = recent[3];
-              one_answer({what, ", next request"}, answered);
-              if (answered) begin
-                check(frames_seen + frames_of(answer) >= mark && lines_of(answer) == 0,
-                      $sformatf("%s: next answer holds %0d frames and %0d lines, expected at least %0d frames in all and no line",
-                                what, frames_of(answer), lines_of(answer), mark));
-                frames_seen += frames_of(answer);
-              end
-              frames_on = 1'b0;
-              reg_cycles(10);
-              one_answer({what, ", last request"}, answered);
-              if (answered) frames_seen += frames_of(answer);
-              check(frames_seen == frames_sent,
-                    $sformatf("%s: answers after the reset hold %0d frames, %0d were sent", what, frames_seen, frames_sent));
-              reg_cycles(20);
-              check(answers == requests, $sformatf("%s: %0d answers to %0d requests at the end", what, answers, requests));
+              answers_after(what, "reset");
             end
 
     // Register domain reset alone in a pause of the link clock.
@@ -259,8 +266,7 @@ module tb_link_stats;
     for (int length = 2; length <= 10; length += 8)
       foreach (second_reset_gaps[round])
       for (int offset = 0; offset <= 10; offset++) begin
-        int    frames_seen, mark, gap;
-        bit    answered;
+        int    gap;
         string what;
         time   pause_start;
         gap = second_reset_gaps[round];
@@ -308,32 +314,7 @@ module tb_link_stats;
         check(snap_data === '0, $sformatf("%s: counters read %040h after the reset", what, snap_data));
         requests = answers;
 
-        // requests after the pause
-        mark = recent[3];
-        one_answer({what, ", request after the pause"}, answered);
-        frames_seen = 0;
-        if (answered) begin
-          frames_seen = frames_of(answer);
-          check(frames_seen >= mark && frames_seen > 0,
-                $sformatf("%s: answer after the pause holds %0d frames, expected at least %0d and one",
-                          what, frames_seen, mark));
-        end
-        mark = recent[3];
-        one_answer({what, ", next request"}, answered);
-        if (answered) begin
-          check(frames_seen + frames_of(answer) >= mark && lines_of(answer) == 0,
-                $sformatf("%s: next answer holds %0d frames and %0d lines, expected at least %0d frames in all and no line",
-                          what, frames_of(answer), lines_of(answer), mark));
-          frames_seen += frames_of(answer);
-        end
-        frames_on = 1'b0;
-        reg_cycles(10);
-        one_answer({what, ", last request"}, answered);
-        if (answered) frames_seen += frames_of(answer);
-        check(frames_seen == frames_sent,
-              $sformatf("%s: answers after the pause hold %0d frames, %0d were sent", what, frames_seen, frames_sent));
-        reg_cycles(20);
-        check(answers == requests, $sformatf("%s: %0d answers to %0d requests at the end", what, answers, requests));
+        answers_after(what, "pause");
       end
 
     $display("%0d passed, %0d failed", passed, failed);
