@@ -68,8 +68,9 @@ Outside CI:
 This is release 1.2 (VERSION). Every figure below comes from `make release`
 on a clean clone of commit 7c668f5 into an empty build folder
 (runs/2026-12-27-release-1.2.md), unless a row names another run. Later
-commits change only documents, run records and the tables generated from the
-release run. The committed seed is seed 2. The release run's summary passes every one of its 33 required stages, among them each of the four seeds at both speed grades and all six long runs.
+commits change only documents, run records, the tables generated from the
+release run and one testbench refactor (the link-stats bench, same checks and
+results). The committed seed is seed 2. The release run's summary passes every one of its 33 required stages, among them each of the four seeds at both speed grades and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |

@@ -71,6 +71,8 @@ four seeds side by side with other simulations on the machine:
 | 3 | 2,694 s | 368 s | 116.41 MHz | 76.85, 79.05 | 66.98 |
 | 4 | stopped after 4,780 s | 380 s | 117.86 MHz | 72.82, 80.28 | 65.31 |
 
+![Placement of seed 4 at speed grade 7 with the change, one colour per unit](img/seed4-routing-seed4-units.png)
+
 Every seed passes every clock with setup and hold (check_pnr 6 of 6) and
 the 160 input delays. The crossing check passes on seed 2. The sizes are
 48,003 LUT4 and 30,723 FF after packing on seed 2. The same synthesis at
