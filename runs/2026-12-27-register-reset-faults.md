@@ -204,3 +204,20 @@ module that holds the flops, and the epoch, request, acknowledge and data
 paths of the two handshakes now lie in `bus_sync_epoch`, which none of its
 kinds names yet. The top-level scenarios cannot make the fault either,
 because the testbench stops a link clock only in whole line periods.
+
+## Crossing check after routing
+
+Seed 2 at speed grade 7 was placed and routed on commit 3573485 (the one-bit
+epoch), router1 in 426 s with every clock met. The crossing check then
+failed on the stamp:
+
+    FAIL  unlisted crossing link>reg: g_link[0].u_path.u_stats.snap_transfer.hold_epoch (bus_sync) -> panel_en_LUT4_A_D_LUT4_Z_D_LUT4_Z_1_B_TRELLIS_FF_Q_1.CE (bus_sync)
+    FAIL  crossings: 1344 problems in 5580 crossings
+
+The stamp is held with its word and compared in the cycle that captures the
+word, so it reaches the capture enables of the receiving flops, a pin that
+the kind "bus_sync data, link counters" did not allow. That kind now allows
+CE as well, with the same bound of one destination period, and the same
+routed design then passed ("5580 crossings ... all listed and within their
+bounds"). With the five-bit epoch of bus_sync_epoch the release run of
+7c668f5 passed with 11,068 crossings.
