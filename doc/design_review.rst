@@ -930,9 +930,8 @@ committed with this table and the place-and-route runs recorded under runs/.
        SEQ_ID still loses that container, which the specification accepts
        under Header checks.
      - unit testbench linkcheck cases 68 to 72, link receiver bench header
-       latencies
-     - passed in the unit testbenches; no top-level scenario, because the
-       testbench cannot place a header between the halves of a line
+       latencies, scenario seq_id_between_halves
+     - passed
    * - LD-3
      - minor
      - xga_log_load8, second loss of both copies. The copies return in frame

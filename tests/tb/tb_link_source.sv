@@ -151,6 +151,7 @@ module tb_link_source #(
     int half_pixels = h_active / 2;
     bit faulted = 0;
     bit seq_id_header = 0;
+    int split_header = -1;
 
     frame_line = i;
     line_scheduled[K][i] = 1;
@@ -171,6 +172,13 @@ module tb_link_source #(
         seq_id_header = 1;
         foreign = -1;
       end
+      if (foreign == FOREIGN_SPLIT_SEQ_ID || foreign == FOREIGN_SPLIT_GEOMETRY) begin
+        if (half == 1)
+          error($sformatf("link %0d frame %0d line %0d: foreign kind %0d goes between the halves, so it takes half 0",
+                          K, frame, line, foreign));
+        else split_header = foreign;
+        foreign = -1;
+      end
       faulted = faulted | crc_error | dropped | (seq_fault >= 0);
       if (foreign >= 0 && !(break_mode != "" && scenario_break == "foreign")) faulted = 1;
       for (int p = 0; p < half_pixels; p++) begin
@@ -182,10 +190,15 @@ module tb_link_source #(
       if (dropped) put_gap(36 + 3 * half_pixels, tag);
       else if (foreign >= 0) put_foreign_half(payload, seq_cnt, count, last, tag, foreign);
       else put_frame(0, seq_cnt, count, payload, last, tag, crc_error, sent_seq_cnt);
+      if (half == 0 && split_header >= 0) put_split_header(frame, split_header);
     end
     if (foreign_header_after(K, frame, line)) put_foreign_header(frame);
     if (seq_id_header) put_seq_id_header(frame);
     line_faulted[K][i] = faulted;
+    line_abandoned[K][i] = split_header == FOREIGN_SPLIT_GEOMETRY;
+    if (split_header >= 0 && word_queue.size() > line_period() / LINK_PERIOD)
+      error($sformatf("link %0d frame %0d line %0d: the line and the header between its halves overrun the line slot",
+                      K, frame, line));
   endfunction
 
   // Words still queued when the link goes dark never arrive
@@ -332,6 +345,25 @@ module tb_link_source #(
   function automatic void put_seq_id_header(int frame);
     foreign_now = 6;
     put_container_header(frame);
+    foreign_now = -1;
+  endfunction
+
+  // A container header of the container's own count between the halves of a
+  // line: kind 11 with another SEQ_ID, kind 12 with its own SEQ_ID and word 15
+  // of the XGA geometry
+  function automatic void put_split_header(int frame, int kind);
+    logic [7:0] payload[] = new[88];
+    int count = container_count(K, frame);
+    for (int i = 0; i < 88; i++) payload[i] = 8'(i * 11 + DISPLAY);
+    {payload[0], payload[1], payload[2], payload[3]} = 32'(count);
+    if (kind == FOREIGN_SPLIT_SEQ_ID) begin
+      {payload[60], payload[61], payload[62], payload[63]} = 32'(3 * h_active * v_active);
+      foreign_now = 6;
+    end else begin
+      {payload[60], payload[61], payload[62], payload[63]} = 32'(3 * 1024 * 768);
+      foreign_now = FOREIGN_SPLIT_GEOMETRY;
+    end
+    put_frame(1, 0, count, payload, 0, -1, 0, 0);
     foreign_now = -1;
   endfunction
 

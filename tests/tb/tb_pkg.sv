@@ -456,6 +456,7 @@ package tb_pkg;
   bit  line_scheduled[8][MAX_LINES];
   bit  line_intact[8][MAX_LINES];
   bit  line_faulted[8][MAX_LINES];
+  bit  line_abandoned[8][MAX_LINES];
   real line_end[8][MAX_LINES];
   int  lines_sent[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
@@ -481,7 +482,14 @@ package tb_pkg;
   // -1 when nothing of it arrived
   function automatic real arrival(int link, int i);
     if (i < 0 || i >= MAX_LINES || !line_scheduled[link][i] || line_end[link][i] <= 0.0) return -1.0;
-    return line_end[link][i] - (delay_idles(link, i) - delay_idles(link, -1)) * 2.0 * LINK_PERIOD;
+    return line_end[link][i] - ((delay_idles(link, i) - delay_idles(link, -1)) * 2.0 + split_words(link, i)) *
+           LINK_PERIOD;
+  endfunction
+
+  // A line that the link posts complete. A container header that fails only
+  // its geometry between the halves abandons a line that arrived intact.
+  function automatic bit line_recorded(int link, int i);
+    return line_intact[link][i] && !line_abandoned[link][i];
   endfunction
 
   // Planned end of line i on a link with its own line delay, copy B placed by
@@ -721,6 +729,22 @@ package tb_pkg;
     return 0;
   endfunction
 
+  // Kinds 11 and 12 are container headers sent between the two halves of a
+  // line, after half 0. Half 1 and the line's record come a header frame
+  // (124 bytes and six idles) later, as for a `late` line.
+  localparam int FOREIGN_SPLIT_SEQ_ID = 11;
+  localparam int FOREIGN_SPLIT_GEOMETRY = 12;
+  localparam int HEADER_FRAME_WORDS = 74;
+
+  function automatic int split_words(int link, int i);
+    foreach (actions[j])
+      if (actions[j].kind == "foreign" && actions[j].arg[0] == link &&
+          actions[j].arg[1] * v_total + actions[j].arg[2] == i &&
+          (actions[j].arg[4] == FOREIGN_SPLIT_SEQ_ID || actions[j].arg[4] == FOREIGN_SPLIT_GEOMETRY))
+        return HEADER_FRAME_WORDS;
+    return 0;
+  endfunction
+
   // Idles sent ahead of a line: `line_delay` for every line of a link and
   // `late` for one line, in pairs of link words
   function automatic int delay_idles(int link, int i);
@@ -734,7 +758,7 @@ package tb_pkg;
   endfunction
 
   function automatic real delay_time(int link, int i);
-    return delay_idles(link, i) * 2.0 * LINK_PERIOD;
+    return (delay_idles(link, i) * 2.0 + split_words(link, i)) * LINK_PERIOD;
   endfunction
 
   // Every FC frame a source queued, with the time its last EOF word left

@@ -161,10 +161,12 @@ open work.
    (section Header checks), because such a header cannot be told from a
    foreign source on the same addresses. A foreign container header between
    the two halves of a line no longer abandons the line (design review SQ-1,
-   runs/2026-12-27-seq-id-between-halves.md), but there is no top-level
-   scenario of it, because the testbench cannot place a header between the
-   halves of a line. A container header that fails only its geometry check
-   still abandons a line left open.
+   runs/2026-12-27-seq-id-between-halves.md, scenario seq_id_between_halves).
+   A container header that fails only its geometry check still abandons a
+   line left open. When the other copy lost that line, the panel shows the
+   fail pattern and logs the line as failed although it arrived intact on the
+   copy with the header, so scenario geometry_between_halves_lost is a listed
+   known miss.
 5. **Thin margins of the frame lock alone at speed grade 7.** The frame lock
    placed alone reaches 87.10 MHz (seed 2, in the release runs of 1.1 and
    1.2) against the 87 MHz that leaves a third of its clock free, on the lag

@@ -73,6 +73,20 @@ truth counts such a line as not delivered by that copy.
 | 8 | half 0 eight pixels wider, half 1 eight pixels narrower | 0x80 |
 | 9 | line number 256 higher, so its low eight bits are unchanged | 0x80 |
 | 10 | container header of the scenario's own geometry, another SEQ_ID and the container's own count, sent after the line and replacing nothing | 0x40 |
+| 11 | container header of the scenario's own geometry, another SEQ_ID and the container's own count, sent between half 0 and half 1 of the line and replacing nothing (h is 0) | 0x40 |
+| 12 | container header of the XGA geometry and the container's own count and SEQ_ID, sent between half 0 and half 1 of the line and replacing nothing (h is 0) | 0x80 |
+
+Kinds 11 and 12 put a container header frame (74 link words) between the two
+halves of a line, so the line takes 518 of the 549 link words of its slot and
+its half 1 ends 74 link words late. The latency of that line and its configured
+skew leave those words out, as for the idles of a `late` line. The line still
+counts as delivered by that copy, because both of its frames arrived intact.
+The link holds the header of kind 11 back, and the line completes. The header
+of kind 12 fails only the geometry check, which is decided after the header has
+been passed on, so the specification (Header checks) has it abandon the open
+line. The expected link counters and skew figures therefore take that line as
+a bad line of its link, while the panel must still show it when the other copy
+lost it.
 
 ## Short-frame geometry
 
