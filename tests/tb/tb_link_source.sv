@@ -15,7 +15,10 @@ module tb_link_source #(
   localparam int FOREIGN_HEADER_SEQ_ID = 10;
 
   // recovered clock
+  // A short pause (clock_pause) holds the clock low in place of a number of
+  // its rising edges and then lets it run on in phase.
   real edge_time;
+  int  quiet_edges = 0;
 
   initial begin
     real ppm;
@@ -25,8 +28,15 @@ module tb_link_source #(
       ppm = link_ppm[K] + link_drift[K] * edge_time / 1.0e9;
       edge_time += 0.5 * LINK_PERIOD / (1.0 + ppm * 1.0e-6);
       #(longint'(edge_time) - $time);
-      if (link_clock_off[K]) clk = 0;
+      if (!clk && quiet_edges == 0 && clock_pause_due[K] > 0.0 && clock_pause_start[K] < 0.0 &&
+          edge_time > clock_pause_due[K] - 0.25 * LINK_PERIOD) begin
+        clock_pause_start[K] = $realtime;
+        quiet_edges = 2 * clock_pause_clocks[K];
+      end
+      if (quiet_edges > 0) quiet_edges--;
+      else if (link_clock_off[K]) clk = 0;
       else clk = ~clk;
+      if (clk && clock_pause_start[K] >= 0.0 && clock_pause_end[K] < 0.0) clock_pause_end[K] = $realtime;
     end
   end
 
@@ -201,6 +211,15 @@ module tb_link_source #(
                       K, frame, line));
   endfunction
 
+  // The head of the queue leaves at this edge, so the last word of line i,
+  // n places further on, reaches the link n + 1 clocks from now.
+  function automatic void plan_pause(real now, int i);
+    real ppm = link_ppm[K] + link_drift[K] * now / 1.0e9;
+    real period = LINK_PERIOD / (1.0 + ppm * 1.0e-6);
+    foreach (tag_queue[j])
+      if (tag_queue[j] == i) clock_pause_due[K] = now + (j + 1 + clock_pause_after[K]) * period;
+  endfunction
+
   // Words still queued when the link goes dark never arrive
   function automatic void flush();
     foreach (tag_queue[j])
@@ -231,6 +250,7 @@ module tb_link_source #(
       if (line < v_active) begin
         for (int n = 0; n < delay_idles(K, i); n++) put_idle(-1);
         put_line(i);
+        if (i == clock_pause_index(K)) plan_pause(now, i);
       end
       if (word_queue.size() > 0) break;
     end

@@ -177,6 +177,9 @@ package tb_pkg;
       "crc", "drop", "geometry": return 4;
       "seq": return 5;
       "clock_stop", "los", "link_reset", "display_reset": return 4;
+      "clock_pause": return 5;
+      "pause_reset": return 3;
+      "pause_snapshot", "link_snapshot": return 2;
       "count_restart": return 3;
       "link_start": return 2;
       "reg_reset": return 3;
@@ -277,6 +280,11 @@ package tb_pkg;
         "bit_offset": bit_offset[values[0]] = values[1];
         "poll_period": poll_period = values[0] * 1.0e6;
         "evlog_period": evlog_period = values[0] * 1.0e6;
+        "clock_pause": begin
+          if (!take_clock_pause(values)) error($sformatf("%s:%0d: second 'clock_pause' of link %0d", path,
+                                                         line_number, values[0]));
+          actions.push_back(action);
+        end
         "skew_change", "source_pause": begin
           if (!take_timeline_change(kind, values)) error($sformatf("%s:%0d: second '%s' of display %0d", path,
                                                                    line_number, kind, values[0]));
@@ -295,6 +303,11 @@ package tb_pkg;
     end
     $fclose(file);
     if (frames + 8 > MAX_FRAMES) error("too many frames for the reference model");
+    foreach (actions[j])
+      if ((actions[j].kind == "pause_reset" || actions[j].kind == "pause_snapshot") &&
+          clock_pause_frame[actions[j].arg[0] & 7] < 0)
+        error($sformatf("%s:%0d: '%s' of link %0d, which has no 'clock_pause'", path, actions[j].line_number,
+                        actions[j].kind, actions[j].arg[0]));
     foreach (skew_lines[d])
       if (skew_lines[d] > 4 || skew_lines[d] < -4 || skew_changed[d] > 4 || skew_changed[d] < -4)
         error("skew beyond four line periods");
@@ -803,6 +816,31 @@ package tb_pkg;
       pause_lines[d] = values[2];
     end
     return 1;
+  endfunction
+
+  // One short pause of a link clock per link (clock_pause). Its first missing
+  // rising edge is due a number of link clocks after a line has ended at the
+  // pins, and the source sets clock_pause_due once that line is queued.
+  int  clock_pause_frame[8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int  clock_pause_line[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int  clock_pause_after[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int  clock_pause_clocks[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  real clock_pause_due[8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+  real clock_pause_start[8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+  real clock_pause_end[8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+
+  function automatic bit take_clock_pause(int values[6]);
+    int k = values[0] & 7;
+    if (clock_pause_frame[k] >= 0) return 0;
+    clock_pause_frame[k] = values[1];
+    clock_pause_line[k] = values[2];
+    clock_pause_after[k] = values[3];
+    clock_pause_clocks[k] = values[4];
+    return 1;
+  endfunction
+
+  function automatic int clock_pause_index(int link);
+    return clock_pause_frame[link] < 0 ? -1 : clock_pause_frame[link] * v_total + clock_pause_line[link];
   endfunction
 
   function automatic int skew_at(int d, int i);

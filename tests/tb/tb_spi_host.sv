@@ -75,6 +75,64 @@ module tb_spi_host (
     frames_done++;
   endtask
 
+  // Write frame whose last rising SCK edge waits for last_edge_go, so that the
+  // word takes effect at a time that is known only late in the frame. The
+  // caller holds the bus, and the frame ends without the gap after it.
+  bit last_edge_go = 0;
+
+  task automatic write_word_held(input int address, input logic [31:0] value, output int status,
+                                 output real t_effect);
+    logic [55:0] sent = {1'b0, 7'(address >> 8), 8'(address), 8'h00, value};
+    logic [7:0]  rx;
+    cs_n = 0;
+    for (int i = 55; i >= 0; i--) begin
+      mosi = sent[i];
+      #(HALF);
+      if (i == 0) wait (last_edge_go);
+      sck = 1;
+      if (i >= 32 && i < 40) rx[i - 32] = miso;
+      if (i == 0) t_effect = $realtime;
+      #(HALF);
+      sck = 0;
+    end
+    #(HALF);
+    cs_n = 1;
+    status = int'(rx);
+    last_edge_go = 0;
+    frames_done++;
+  endtask
+
+  // One-word read that the host abandons once frame_cut is set. It ends the
+  // bit in progress at once and raises cs_n, and returns the bits it received.
+  bit frame_cut = 0;
+
+  task automatic wait_or_cut(longint span);
+    for (longint t = 0; t < span && !frame_cut; t += 10_000) #(10_000);
+  endtask
+
+  task automatic read_word_cut(input int address, output logic [55:0] received, output int bits,
+                               output real t_start);
+    logic [55:0] sent = {1'b1, 7'(address >> 8), 8'(address), 8'h00, 32'h0};
+    received = '0;
+    bits = 0;
+    cs_n = 0;
+    t_start = $realtime;
+    for (int i = 55; i >= 0 && !frame_cut; i--) begin
+      mosi = sent[i];
+      wait_or_cut(HALF);
+      if (frame_cut) break;
+      sck = 1;
+      received[i] = miso;
+      bits++;
+      wait_or_cut(HALF);
+      sck = 0;
+    end
+    if (!frame_cut) #(HALF);
+    cs_n = 1;
+    if (!frame_cut) #(2 * HALF);
+    frames_done++;
+  endtask
+
   task automatic read_words(input int address, input int count, output logic [31:0] values[$], output int status);
     logic [31:0] unused[$];
     real t_start, t_end;
@@ -296,6 +354,33 @@ module tb_spi_host (
     snapshot_running = 0;
   endtask
 
+  // One snapshot of a single link at its first quiet time from t_from, read
+  // at once (link_snapshot)
+  task automatic link_snapshot(int link, int round, real t_from, real t_last);
+    real target;
+
+    while (snapshot_running) #(10 * HALF);
+    snapshot_running = 1;
+    target = quiet_target(link, t_from > $realtime ? t_from : $realtime);
+    if (target >= 0.0) begin
+      wait_until(target - WRITE_EFFECT - BUS_LEAD);
+      acquire();
+      if ($realtime > target - WRITE_EFFECT) target = quiet_target(link, $realtime + WRITE_EFFECT + 1000.0);
+    end else begin
+      acquire();
+    end
+    if (target < 0.0) error($sformatf("link %0d: no quiet time left for a snapshot", link));
+    else begin
+      snapshot_write(link, round, target);
+      read_snapshot(link_snapshots.size() - 1);
+      note($sformatf("link %0d snapshot %0d taken at %0t and read", link, round,
+                     longint'(link_snapshots[link_snapshots.size() - 1].t_effect)));
+    end
+    release_bus();
+    if ($realtime > t_last) error($sformatf("link %0d snapshot %0d ended after the last frame", link, round));
+    snapshot_running = 0;
+  endtask
+
   // ---------------------------------------------------------------------
   // expected link figures
 
@@ -304,6 +389,7 @@ module tb_spi_host (
       "link_reset", "clock_stop", "los", "foreign", "late": return slot_time(a.arg[0], a.arg[1] * v_total + a.arg[2]);
       "display_reset": return frame_time(a.arg[0], a.arg[1], a.arg[2]);
       "reg_reset", "image_reset": return frame_time(0, a.arg[0], a.arg[1]);
+      "clock_pause", "pause_reset": return clock_pause_start[a.arg[0]];
       default: return -1.0;
     endcase
   endfunction
@@ -315,15 +401,44 @@ module tb_spi_host (
       real t = action_time(a);
       if (t < t0 - 2.0e9 || t > t1) continue;
       if ((a.kind == "link_reset" || a.kind == "clock_stop") && a.arg[0] == link) return 1;
-      if (a.kind == "reg_reset" || a.kind == "image_reset") return 1;
+      if (a.kind == "reg_reset" || a.kind == "image_reset" || a.kind == "pause_reset") return 1;
     end
     return 0;
   endfunction
 
+  // The link's clock paused across register-domain resets of its own
+  // pause_reset lines between two snapshots, with no other reset
+  function automatic bit pause_between(int link, real t0, real t1);
+    bit resets = 0;
+    real t_pause = clock_pause_start[link];
+    if (t_pause < 0.0 || t_pause <= t0 || t_pause > t1) return 0;
+    foreach (actions[j]) begin
+      action_t a = actions[j];
+      real t = action_time(a);
+      if (a.kind == "pause_reset" && a.arg[0] == link) begin
+        resets = 1;
+        continue;
+      end
+      if (t < t0 - 2.0e9 || t > t1) continue;
+      if ((a.kind == "link_reset" || a.kind == "clock_stop") && a.arg[0] == link) return 0;
+      if (a.kind == "reg_reset" || a.kind == "image_reset" || a.kind == "pause_reset") return 0;
+    end
+    return resets;
+  endfunction
+
+  // While two intervals are tried for one snapshot, its misses are only counted
+  bit quiet_judge = 0;
+  int quiet_misses = 0;
+
+  function automatic void miss(string message);
+    if (quiet_judge) quiet_misses++;
+    else error(message);
+  endfunction
+
   function automatic void check_range(string what, int link, int round, int got, int low, int high);
     if (got < low || got > high)
-      error($sformatf("link %0d snapshot %0d: %s is %0d, expected %0d%s", link, round, what, got, low,
-                      high != low ? $sformatf(" to %0d", high) : ""));
+      miss($sformatf("link %0d snapshot %0d: %s is %0d, expected %0d%s", link, round, what, got, low,
+                     high != low ? $sformatf(" to %0d", high) : ""));
   endfunction
 
   localparam real SKEW_TOLERANCE = 3.0;  // pixel clocks
@@ -456,19 +571,19 @@ module tb_spi_host (
     // skew extremes against the configured skew
     if (any == 0) begin
       if (skew_min != 32'h7FFFFFFF || skew_max != 32'h80000000)
-        error($sformatf("link %0d snapshot %0d: SKEW_MIN %0d and SKEW_MAX %0d with no line on both copies",
-                        link, s.round, skew_min, skew_max));
+        miss($sformatf("link %0d snapshot %0d: SKEW_MIN %0d and SKEW_MAX %0d with no line on both copies",
+                       link, s.round, skew_min, skew_max));
     end else if (!(sure == 0 && skew_min == 32'h7FFFFFFF && skew_max == 32'h80000000)) begin
       real min_low = min_any - SKEW_TOLERANCE;
       real min_high = (sure > 0 ? min_sure : max_any) + SKEW_TOLERANCE;
       real max_low = (sure > 0 ? max_sure : min_any) - SKEW_TOLERANCE;
       real max_high = max_any + SKEW_TOLERANCE;
       if (skew_min < min_low || skew_min > min_high)
-        error($sformatf("link %0d snapshot %0d: SKEW_MIN %0d, expected %0.1f to %0.1f pixel clocks", link,
-                        s.round, skew_min, min_low, min_high));
+        miss($sformatf("link %0d snapshot %0d: SKEW_MIN %0d, expected %0.1f to %0.1f pixel clocks", link,
+                       s.round, skew_min, min_low, min_high));
       if (skew_max < max_low || skew_max > max_high)
-        error($sformatf("link %0d snapshot %0d: SKEW_MAX %0d, expected %0.1f to %0.1f pixel clocks", link,
-                        s.round, skew_max, max_low, max_high));
+        miss($sformatf("link %0d snapshot %0d: SKEW_MAX %0d, expected %0.1f to %0.1f pixel clocks", link,
+                       s.round, skew_max, max_low, max_high));
     end
   endfunction
 
@@ -479,6 +594,8 @@ module tb_spi_host (
     int d = link % 4;
     int other = link < 4 ? link + 4 : link - 4;
     int last_reasons = 0;
+    bit last_unsure = 0;
+    real t_cleared = 0.0;
     bit link_resets = 0;
     bit first = 1;
 
@@ -494,13 +611,22 @@ module tb_spi_host (
           actions[j].kind == "image_reset")
         link_resets = 1;
 
-    // FOREIGN_LAST keeps the reasons of the last foreign frame since the link's reset
+    // FOREIGN_LAST keeps the reasons of the last foreign frame since the link's
+    // reset. A register-domain reset empties it, and a frame that ended before
+    // the reset, or within EDGE after it while the link may not yet have seen
+    // its end, is not reported after it.
+    foreach (tb_top.log_cleared_at[m])
+      if (tb_top.log_cleared_at[m] < s.t_read && tb_top.log_cleared_at[m] > t_cleared)
+        t_cleared = tb_top.log_cleared_at[m];
     foreach (sent_frames[link][j])
-      if (sent_frames[link][j].t_end > 0.0 && sent_frames[link][j].t_end < s.t_read - EDGE &&
-          !sent_frames[link][j].crc_bad && sent_frames[link][j].reasons != 0)
+      if (sent_frames[link][j].t_end > t_cleared && sent_frames[link][j].t_end < s.t_read - EDGE &&
+          !sent_frames[link][j].crc_bad && sent_frames[link][j].reasons != 0) begin
         last_reasons = sent_frames[link][j].reasons;
+        last_unsure = sent_frames[link][j].t_end < t_cleared + EDGE;
+      end
     if (!link_resets) begin
-      check_range("FOREIGN_LAST", link, s.round, s.value[11] & 'hFF, last_reasons, last_reasons);
+      if (!last_unsure)
+        check_range("FOREIGN_LAST", link, s.round, s.value[11] & 'hFF, last_reasons, last_reasons);
       check_range("RESETS", link, s.round, s.value[2] & 'hFFFF, 0, 1);
       check_range("forced resets", link, s.round, s.value[2] >> 16, 0, 0);
     end
@@ -530,43 +656,83 @@ module tb_spi_host (
   endfunction
 
   // Type 7 records: one per link and log window with a foreign frame,
-  // naming the reasons of the window's first foreign frame
+  // naming the reasons of the window's first foreign frame. Each register
+  // domain reset starts a log of its own, judged against the frames that
+  // ended after that reset. A record lost with a log that a reset emptied is
+  // not missed, and a window with a frame that ended within EDGE after the
+  // reset is left out, because the link may not have seen the reset end yet.
   function automatic void judge_foreign_records();
     localparam real WINDOW = 32768.0e6;
-    if (epoch != 0) begin
-      foreach (actions[j])
-        if (actions[j].kind == "foreign") begin
-          note("foreign-frame records not judged across a register domain reset");
-          break;
+    for (int e = 0; e <= epoch; e++) begin
+      real origin = epoch_origin[e];
+      real next = e < epoch ? epoch_origin[e + 1] : 1.0e30;
+      if (!epoch_calibrated[e]) continue;
+      for (int link = 0; link < 8; link++) begin
+        int first_reasons[int];
+        int records[int];
+        bit unsure[int];
+        foreach (sent_frames[link][j]) begin
+          sent_frame_t f = sent_frames[link][j];
+          int window;
+          if (f.t_end <= 0.0 || f.crc_bad || f.reasons == 0 || f.t_end <= origin || f.t_end >= next) continue;
+          window = int'((f.t_end - origin) / WINDOW - 0.5);
+          if (e > 0 && f.t_end < origin + EDGE) unsure[window] = 1;
+          if (!first_reasons.exists(window)) first_reasons[window] = f.reasons;
         end
-      return;
-    end
-    for (int link = 0; link < 8; link++) begin
-      int first_reasons[int];
-      int records[int];
-      foreach (sent_frames[link][j]) begin
-        sent_frame_t e = sent_frames[link][j];
-        int window;
-        if (e.t_end <= 0.0 || e.crc_bad || e.reasons == 0) continue;
-        window = int'((e.t_end - epoch_origin[0]) / WINDOW - 0.5);
-        if (!first_reasons.exists(window)) first_reasons[window] = e.reasons;
+        foreach (events[m])
+          if (events[m].source == link && events[m].kind == 7 && events[m].epoch == e) begin
+            int window = events[m].timestamp >> 15;
+            if (unsure.exists(window)) continue;
+            records[window] = records.exists(window) ? records[window] + 1 : 1;
+            if (records[window] > 1)
+              error($sformatf("link %0d: %0d foreign-frame records in log window %0d%s", link, records[window], window,
+                              e > 0 ? $sformatf(" after register reset %0d", e) : ""));
+            else if (!first_reasons.exists(window))
+              error($sformatf("link %0d: foreign-frame record in log window %0d%s, which had no foreign frame", link,
+                              window, e > 0 ? $sformatf(" after register reset %0d", e) : ""));
+            else if (events[m].aux != first_reasons[window] || events[m].payload != 0)
+              error($sformatf("link %0d: foreign-frame record with reasons 0x%02h and payload %0d, expected 0x%02h and 0",
+                              link, events[m].aux, events[m].payload, first_reasons[window]));
+          end
+        if (e == epoch)
+          foreach (first_reasons[window])
+            if (!records.exists(window) && !unsure.exists(window))
+              error($sformatf("link %0d: no foreign-frame record in log window %0d%s", link, window,
+                              e > 0 ? $sformatf(" after register reset %0d", e) : ""));
       end
-      foreach (events[m])
-        if (events[m].source == link && events[m].kind == 7) begin
-          int window = events[m].timestamp >> 15;
-          records[window] = records.exists(window) ? records[window] + 1 : 1;
-          if (records[window] > 1)
-            error($sformatf("link %0d: %0d foreign-frame records in log window %0d", link, records[window], window));
-          else if (!first_reasons.exists(window))
-            error($sformatf("link %0d: foreign-frame record in log window %0d, which had no foreign frame", link,
-                            window));
-          else if (events[m].aux != first_reasons[window] || events[m].payload != 0)
-            error($sformatf("link %0d: foreign-frame record with reasons 0x%02h and payload %0d, expected 0x%02h and 0",
-                            link, events[m].aux, events[m].payload, first_reasons[window]));
-        end
-      foreach (first_reasons[window])
-        if (!records.exists(window))
-          error($sformatf("link %0d: no foreign-frame record in log window %0d", link, window));
+    end
+  endfunction
+
+  // A request waiting in a paused link when a register-domain reset starts is
+  // either not served, so the counts run on from the snapshot before, or
+  // served after the pause and dropped with its counts, so they start again at
+  // the end of the pause. The snapshot after the pause must match one of the two.
+  function automatic void judge_after_pause(int index, real t0);
+    int link = link_snapshots[index].link;
+    int round = link_snapshots[index].round;
+    real t_resume = clock_pause_end[link];
+    int misses_before, misses_resume;
+
+    quiet_judge = 1;
+    quiet_misses = 0;
+    judge_snapshot(index, t0);
+    misses_before = quiet_misses;
+    quiet_misses = 0;
+    if (t_resume > 0.0) judge_snapshot(index, t_resume);
+    else quiet_misses = 1;
+    misses_resume = quiet_misses;
+    quiet_judge = 0;
+
+    if (misses_before == 0)
+      note($sformatf("link %0d snapshot %0d after the clock pause counts from the snapshot before it", link, round));
+    else if (misses_resume == 0)
+      note($sformatf("link %0d snapshot %0d after the clock pause counts from the end of the pause", link, round));
+    else begin
+      error($sformatf("link %0d snapshot %0d after the clock pause matches neither interval; from %s:", link, round,
+                      t0 > 0.0 ? "the snapshot before" : "the start-up"));
+      judge_snapshot(index, t0);
+      error($sformatf("link %0d snapshot %0d, from the end of the pause at %0t:", link, round, longint'(t_resume)));
+      if (t_resume > 0.0) judge_snapshot(index, t_resume);
     end
   endfunction
 
@@ -579,7 +745,9 @@ module tb_spi_host (
         for (int m = 0; m < j; m++)
           if (link_snapshots[m].link == link_snapshots[j].link && link_snapshots[m].t_effect > t0)
             t0 = link_snapshots[m].t_effect;
-      if (reset_between(link_snapshots[j].link, t0, link_snapshots[j].t_effect))
+      if (pause_between(link_snapshots[j].link, t0, link_snapshots[j].t_effect))
+        judge_after_pause(j, t0);
+      else if (reset_between(link_snapshots[j].link, t0, link_snapshots[j].t_effect))
         note($sformatf("link %0d snapshot %0d: counts not judged across a reset", link_snapshots[j].link,
                        link_snapshots[j].round));
       else

@@ -395,6 +395,197 @@ module tb_top;
   endtask
 
   // -----------------------------------------------------------------------
+  // register-domain resets inside a short pause of a link clock
+
+  localparam real REG_PERIOD = 20000.0;
+
+  // Pins of the register domain during its reset, checked at every register clock
+  function automatic void check_pins_in_reset(int round);
+    if (spi_miso !== 1'b0 || host_irq !== 1'b0 || panel_en !== 4'hF)
+      error($sformatf("register reset %0d in the clock pause: spi_miso %b, host_irq %b, panel_en 0x%h", round,
+                      spi_miso, host_irq, panel_en));
+  endfunction
+
+  // A one-word read of ID whose frame may be cut by the next reset. A frame
+  // that runs to its end must read the ready status and the ID. The reset
+  // abandons a cut frame and holds MISO low, so every bit received must be 0.
+  task automatic pause_id_read(int round, bit last);
+    logic [55:0] received;
+    int  bits;
+    real t_start;
+    host.read_word_cut(REG_ID, received, bits, t_start);
+    if (bits == 56) begin
+      check_status($sformatf("ID read in the first cycle after register reset %0d in the clock pause", round),
+                   int'(received[39:32]), first_answer(STATUS_READY));
+      if (received[39:32] == STATUS_READY && received[31:0] !== ID_VALUE)
+        error($sformatf("ID reads 0x%08h after register reset %0d in the clock pause", received[31:0], round));
+    end else if (last) begin
+      error($sformatf("ID read after the last register reset in the clock pause cut after %0d bits", bits));
+    end else begin
+      note($sformatf("ID read after register reset %0d cut by the next reset after %0d bits", round, bits));
+      if (received != '0)
+        error($sformatf("ID read cut by register reset %0d received 0x%014h in its first %0d bits", round + 1,
+                        received, bits));
+    end
+  endtask
+
+  // Resets of the register domain alone inside a pause of link k's clock. The
+  // host writes SNAPSHOT of the link so that the word takes effect `lead`
+  // register clocks before the first register clock edge of the pause, and
+  // each reset starts 1 ns after the given edge of the pause, counted from
+  // that first edge as 1. A read of ID starts in the first register clock
+  // after every reset, and the host then reads the link block and the
+  // configuration.
+  task automatic pause_action(int link);
+    action_t resets[$];
+    int  lead = -1;
+    int  i = clock_pause_index(link);
+    real t_end_planned = steady_end(link, i, i) + clock_pause_after[link] * LINK_PERIOD;
+    real t_effect, t_target, t_pause;
+    int  status;
+    int  count;
+    logic [31:0] unused[$];
+    logic [31:0] values[$];
+    logic [31:0] expected[$];
+    real t_start, t_end;
+
+    foreach (actions[j]) begin
+      if (actions[j].kind == "pause_reset" && actions[j].arg[0] == link) resets.push_back(actions[j]);
+      if (actions[j].kind == "pause_snapshot" && actions[j].arg[0] == link) lead = actions[j].arg[1];
+    end
+    resets.sort() with (item.arg[1]);
+    foreach (resets[r])
+      if (resets[r].arg[1] < 1 || resets[r].arg[2] < 2 ||
+          (r > 0 && resets[r].arg[1] <= resets[r - 1].arg[1] + resets[r - 1].arg[2]))
+        error($sformatf("scenario line %0d: register resets in a clock pause start at edge 1 or later, last two clocks or more and do not overlap",
+                        resets[r].line_number));
+
+    // The write's last bit waits for the pause, so the bus is taken early.
+    wait_until(t_end_planned - 60.0 * US);
+    host.acquire();
+    if ($realtime > t_end_planned - 16.0 * US)
+      error($sformatf("link %0d: SPI bus not free in time for the clock pause", link));
+    // The write's frame ends after the pause has started, so it runs beside
+    // the resets below.
+    if (lead >= 0) begin
+      wait_until(t_end_planned - 16.0 * US);
+      fork
+        begin
+          real deadline = $realtime + 40.0 * US;
+          while (clock_pause_due[link] < 0.0 && $realtime < deadline) #(10000);
+          if (clock_pause_due[link] >= 0.0) begin
+            wait_until(clock_pause_due[link] - lead * REG_PERIOD);
+            @(posedge osc_clk);
+            #1000;
+            t_target = $realtime;
+          end
+          host.last_edge_go = 1;
+        end
+        begin
+          int write_status;
+          host.write_word_held(link_block(link) + 1, 32'h1, write_status, t_effect);
+          check_status($sformatf("link %0d SNAPSHOT write before the clock pause", link), write_status, STATUS_READY);
+          if (clock_pause_due[link] < 0.0 || t_effect != t_target)
+            error($sformatf("link %0d: SNAPSHOT write before the clock pause took effect at %0t, not %0d register clocks ahead of it",
+                            link, longint'(t_effect), lead));
+        end
+      join_none
+    end
+
+    // Register clock edges are counted from the time the source planned for
+    // the pause, so that none is missed while waiting for it.
+    begin
+      real deadline = t_end_planned + 40.0 * US;
+      while (clock_pause_due[link] < 0.0 && $realtime < deadline) #(10000);
+    end
+    if (clock_pause_due[link] < 0.0) begin
+      error($sformatf("link %0d: line %0d of frame %0d was never queued, so its clock did not pause", link,
+                      clock_pause_line[link], clock_pause_frame[link]));
+      host.release_bus();
+      return;
+    end
+    t_pause = clock_pause_due[link];
+    if ($realtime > t_pause) error($sformatf("link %0d: clock pause due at %0t, before the host was ready", link,
+                                             longint'(t_pause)));
+    wait_until(t_pause);
+
+    // resets, counted in register clock edges from the pause
+    count = 0;
+    foreach (resets[r]) begin
+      int round = r + 1;
+      while (count < resets[r].arg[1]) begin
+        @(posedge osc_clk);
+        count++;
+      end
+      #1000;
+      if (clock_pause_start[link] < t_pause - 1000.0 || clock_pause_start[link] > t_pause + 1000.0)
+        error($sformatf("link %0d: clock pause started at %0t, planned for %0t", link,
+                        longint'(clock_pause_start[link]), longint'(t_pause)));
+      host.frame_cut = 1;
+      force `TB_REG_RST = 1'b1;
+      note($sformatf("register domain reset %0d asserted at register clock edge %0d of the pause of link %0d", round,
+                     resets[r].arg[1], link));
+      while (count < resets[r].arg[1] + resets[r].arg[2]) begin
+        @(posedge osc_clk);
+        count++;
+        check_pins_in_reset(round);
+      end
+      #1000;
+      release `TB_REG_RST;
+      note($sformatf("register domain reset %0d released", round));
+      log_cleared_at.push_back($realtime);
+      epoch++;
+      epoch_origin[epoch] = $realtime;
+      epoch_calibrated[epoch] = 1;
+      if (spi_cs_n !== 1'b1) error($sformatf("host frame still open at the end of register reset %0d", round));
+      @(posedge osc_clk);
+      count++;
+      #1000;
+      host.frame_cut = 0;
+      if (r < resets.size() - 1)
+        fork
+          pause_id_read(round, 0);
+        join_none
+      else
+        pause_id_read(round, 1);
+    end
+    while (clock_pause_end[link] < 0.0) #(10000);
+    note($sformatf("link %0d clock paused from %0t to %0t (%0d link clocks), line %0d of frame %0d ended %0d link clocks before it at %0t%s",
+                   link, longint'(clock_pause_start[link]), longint'(clock_pause_end[link]), clock_pause_clocks[link],
+                   clock_pause_line[link], clock_pause_frame[link], clock_pause_after[link], longint'(line_end[link][i]),
+                   lead >= 0 ? $sformatf(", SNAPSHOT took effect at %0t", longint'(t_effect)) : ""));
+
+    // The link block answers, nothing of the snapshot or the foreign frame is
+    // left, and the configuration is kept.
+    host.transfer(1, link_block(link), 16, unused, values, status, t_start, t_end);
+    check_status($sformatf("link %0d block read after the clock pause", link), status, STATUS_READY);
+    if (status == STATUS_READY) begin
+      expected = '{32'h1B, 32'h0, 32'h0, values[3], 32'h0, 32'h0, 32'h0, 32'h0, HDR_EXPECT_VALUE, 32'(link_d_id(link)),
+                   32'(link_s_id(link)), 32'h0, 32'h7FFFFFFF, 32'h80000000, 32'h0, 32'h0};
+      foreach (expected[w])
+        if (values[w] !== expected[w])
+          error($sformatf("link %0d offset 0x%0h reads 0x%08h after the register reset in its clock pause, expected 0x%08h",
+                          link, w, values[w], expected[w]));
+    end
+    expected = '{32'(h_active), 32'(h_total), 32'(v_active), 32'(v_total), 32'(lock_window), 32'(admit_frames),
+                 32'h0000000F | {24'h0, jeida[3], jeida[2], jeida[1], jeida[0], 4'h0}, 32'h0, 32'h0, 32'h0,
+                 32'(link_reset_shadow), 32'(display_reset_shadow), 32'hFF};
+    host.transfer(1, REG_H_ACTIVE, 7, unused, values, status, t_start, t_end);
+    check_status("configuration read after the clock pause", status, STATUS_READY);
+    for (int w = 0; w < 7; w++)
+      if (status == STATUS_READY && values[w] !== expected[w])
+        error($sformatf("register 0x%03h reads 0x%08h after the register reset in a clock pause, set to 0x%08h",
+                        REG_H_ACTIVE + w, values[w], expected[w]));
+    host.transfer(1, REG_LINK_RESET, 3, unused, values, status, t_start, t_end);
+    check_status("reset registers read after the clock pause", status, STATUS_READY);
+    for (int w = 0; w < 3; w++)
+      if (status == STATUS_READY && values[w] !== expected[10 + w])
+        error($sformatf("register 0x%03h reads 0x%08h after the register reset in a clock pause, set to 0x%08h",
+                        REG_LINK_RESET + w, values[w], expected[10 + w]));
+    host.release_bus();
+  endtask
+
+  // -----------------------------------------------------------------------
   // whole image reset through reset_n
 
   // Under the reset break, the first access after a reset expects the other answer
@@ -595,6 +786,17 @@ module tb_top;
           t = frame_time(0, a.arg[0], a.arg[1]);
           fork
             image_reset_action(t, a.arg[2] * line_period());
+          join_none
+        end
+        "clock_pause": begin
+          fork
+            pause_action(a.arg[0]);
+          join_none
+        end
+        "link_snapshot": begin
+          t = slot_time(a.arg[0], a.arg[1] * v_total);
+          fork
+            host.link_snapshot(a.arg[0], a.arg[1], t, frame_time(0, frames, 0));
           join_none
         end
         "snapshot": begin

@@ -130,7 +130,9 @@ keeps the bus between writes that close together. It reads offsets 0x1 to 0xF
 of every link in one 15-word burst each, repeated while SNAPSHOT [0] reads 1,
 in the gaps between writes and the rest at the end of the round with the bus
 held. A round takes about eight frames and waits for the one before it, so that
-no figure is overwritten before it is read.
+no figure is overwritten before it is read. A `link_snapshot` writes SNAPSHOT of
+one link at its quiet time in the same way, reads it at once and also waits for
+a round in progress.
 
 The poller, the scenario actions and the snapshot rounds get the SPI bus in the
 order they asked for it.
@@ -288,8 +290,8 @@ The checks are:
 | `expect_offsets` | every copy admitted while the other copy is in learns the count offset of the other one, corrected by the difference of their container counts |
 | Link snapshot | each count equals the source's events between the link's two snapshots: frames ended, CRC errors, good lines, bad lines, sequence gaps, foreign frames, sync lost and sync acquired (the first snapshot counts from the start-up release, with one sync acquired); invalid words 0 to 3 per loss of signal; overruns 0 |
 | Link skew | late lines, SKEW_MIN and SKEW_MAX of each snapshot and the live SKEW against the configured skew, within +-3 pixel clocks |
-| Link registers | HDR_EXPECT, HDR_D_ID and HDR_S_ID read back as loaded; FOREIGN_LAST holds the reasons of the link's last foreign frame; RESETS 0 or 1 on a link never reset by the scenario |
-| Foreign-frame records | exactly one type 7 record per link and log window with a foreign frame, with the reasons of the window's first one and payload 0, and none in other windows |
+| Link registers | HDR_EXPECT, HDR_D_ID and HDR_S_ID read back as loaded; FOREIGN_LAST holds the reasons of the link's last foreign frame since the last register domain reset; RESETS 0 or 1 on a link never reset by the scenario |
+| Foreign-frame records | exactly one type 7 record per link and log window with a foreign frame, with the reasons of the window's first one and payload 0, and none in other windows. After a register domain reset the windows start again from the reset and hold only the frames that ended after it |
 
 The window check places the events of a link from the scenario: reset released
 and sync acquired at the start-up release, and sync lost and sync acquired at
@@ -311,7 +313,8 @@ while a copy is not established may fall in either interval. Bad lines and
 sequence gaps are judged only in an interval without foreign frames, because the
 specification leaves open whether a foreign frame opens a line or continues the
 SEQ_CNT order. A snapshot interval with a reset of the link or of the register
-domain is not judged.
+domain is not judged, except one across a short pause of the link's clock
+(Resets, below).
 
 The tolerance of +-16 pixel clocks is `LATENCY_TOLERANCE` in `tb_pkg.sv`, the
 specification's bound of half the default lock window. The image takes its own
@@ -362,10 +365,12 @@ actions happen at its own copy of that timeline.
 | `drop` | k, f, l, h | leave out half h of line l |
 | `seq` | k, f, l, h, v | send half h of line l with the line number v in SEQ_CNT |
 | `clock_stop`, `los` | k, f, l, lines | stop the clock, or assert loss of signal, for a number of line periods |
+| `clock_pause` | k, f, l, after, clocks | the clock of link k leaves out `clocks` rising edges, the first of them `after` link clocks after line l has ended at the pins |
 | `link_start` | k, f | link k stays dark until shortly before frame f |
 | `count_restart` | k, f, value | the count of link k restarts at value from frame f |
 | `link_reset`, `display_reset` | k or d, f, l, lines | host reset through LINK_RESET or DISPLAY_RESET |
 | `reg_reset` | f, l, lines | register domain reset alone (forced on `reg_rst`) |
+| `pause_reset` | k, start, length | register domain reset alone inside the `clock_pause` of link k, from register clock `start` of the pause for `length` register clocks |
 | `expect_locked` | d, f1, f2 | every poll of display d in frames f1 to f2 reads LOCKED |
 | `expect_video`, `expect_fail` | d, f, l | that line must appear on the panel as video, or as the logged fail pattern |
 | `expect_event` | source, type, min, max | records after warm-up (source -1 for any) |
@@ -376,6 +381,8 @@ actions happen at its own copy of that timeline.
 | `line_delay` | k, pixels | every line of link k starts that many pixel clocks into its slot |
 | `late` | k, f, l, pixels | that line of link k starts that many more pixel clocks into its slot |
 | `snapshot` | f | a snapshot round from the vertical blanking after frame f |
+| `link_snapshot` | k, f | a snapshot of link k alone at its first quiet time after the lines of frame f, read at once |
+| `pause_snapshot` | k, lead | a SNAPSHOT write of link k that takes effect `lead` register clocks before its `clock_pause` |
 | `image_reset` | f, l, lines | `reset_n` low for a number of line periods, then the host sets the image up again |
 | `poll_period` | us | time between STATUS polls (default 64) |
 | `evlog_period` | us | the host reads the log empty once per period (default 0, a few records at every poll) |
@@ -411,6 +418,50 @@ first register clock after the reset ends must answer 0xA5 (a display block may
 answer 0x3C until its first status snapshot, for at most 50 us). During a register
 domain reset the port must stay silent (status 0x00), and a frame starting in the
 first register clock after it must read the ID.
+
+A link clock can also pause for less than the watchdog's 64 register clocks
+across one or more register domain resets (`clock_pause`, `pause_reset`). The
+source holds its clock low in place of the given number of rising edges and then
+runs on in phase. We count register clock edges from the start of the pause, the
+first edge after it being edge 1. A reset from edge s for n clocks is forced
+1 ns after edge s and released 1 ns after edge s + n. With `pause_snapshot` the
+host sends the SNAPSHOT write early and holds `spi_sck` low before its last bit,
+so that the word takes effect 1 ns after the edge that lies `lead` clocks before
+edge 1. The host keeps the bus from before the write until it has read the link
+block after the last reset.
+
+During each of these resets `spi_miso` and `host_irq` must be low and `panel_en`
+must keep its value at every register clock. An ID read starts in the first
+register clock after each reset, as for `reg_reset`, and must read the ID. When
+the next reset cuts it, the host raises `spi_cs_n` at once, and every bit it
+received must be 0. The interface document (Where requests meet) says only that
+such a frame is abandoned with MISO low, so nothing else is judged of it. After
+the last reset the link block must answer 0xA5 with LINK_STATUS 0x1B, SNAPSHOT,
+RESETS, COUNTERS0 to COUNTERS5 and FOREIGN_LAST zero, SKEW_MIN and SKEW_MAX
+empty and the headers as loaded, and the configuration registers must hold what
+the host set. The link must not be reset, which the scenarios check with
+`expect_event`.
+
+A request that waits in the paused link when a reset starts is either not
+served, or served after the pause and dropped with its counts. The next
+snapshot of the link must therefore count exactly the events since the
+snapshot before the pause or exactly those since the end of the pause, and the
+log says which. A foreign frame that ended before a register domain reset must
+not show in FOREIGN_LAST or in a type 7 record after it. The deframer sends its
+report 13 link clocks after the EOF of the frame reaches the link (RTL of
+release 1.2), and a frame still inside the deframer when its clock stops is
+reported after the pause as usual, so a foreign frame must end 14 or more link
+clocks before the pause.
+
+In `clock_pause_reset` and `clock_pause_two_resets` the foreign frame ends 14
+link clocks before the pause, the SNAPSHOT word takes effect 5 register clocks
+before edge 1 and the first reset starts at edge 1. With the RTL of release
+1.2 the request toggles in the register domain at edge 1, so it is still on
+its way into the stopped link. The report's request rose at the last link
+clock edge before the pause, and when the reset starts it has passed both
+synchronizer flops and would be taken at the next register clock edge. The
+second scenario resets again at edge 20, 8 register clocks after the ID read
+began.
 
 The whole image is reset through `reset_n` (`image_reset`). While it is low the
 port must answer 0x00 with zero data, and `panel_en` and `host_irq` must be low.
