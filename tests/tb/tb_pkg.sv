@@ -189,6 +189,7 @@ package tb_pkg;
       "poll_period", "evlog_period": return 1;
       "evlog_late": return 3;
       "expect_window_limit": return 2;
+      "expect_first_lag_window": return 2;
       "skew_change", "source_pause": return 3;
       "lose_both": return 4;
       "crc_lines": return 5;

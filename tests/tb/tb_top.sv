@@ -857,8 +857,10 @@ module tb_top;
     return (p.value >> display_lock_lsb) & 3;
   endfunction
 
-  // Lock state across [t0, t1]: LOCKED when the last poll before and the
-  // first poll after both read LOCKED and no lock-state record falls between.
+  // Lock state across [t0, t1]: the state that the last poll before and the
+  // first poll after both read, when no lock-state record falls between. A
+  // busy log spaces the polls out, so a whole LOCKED spell can lie between two
+  // SLEW polls.
   function automatic int bracket_state(int display, real t0, real t1);
     int prior = -1;
     int later = -1;
@@ -869,13 +871,12 @@ module tb_top;
     if (prior < 0 || later < 0) return -1;
     if (polls[display][prior].status != STATUS_READY || polls[display][later].status != STATUS_READY) return -1;
     if (lock_state(polls[display][prior]) != lock_state(polls[display][later])) return -1;
-    if (lock_state(polls[display][prior]) == LOCKED)
-      foreach (events[j])
-        if (events[j].source == 8 + display && events[j].kind == EV_LOCK_STATE) begin
-          real te = event_time(events[j]);
-          if (te >= polls[display][prior].t_start - 2.0 * US && te <= polls[display][later].t_end + 2.0 * US)
-            return -1;
-        end
+    foreach (events[j])
+      if (events[j].source == 8 + display && events[j].kind == EV_LOCK_STATE) begin
+        real te = event_time(events[j]);
+        if (te >= polls[display][prior].t_start - 2.0 * US && te <= polls[display][later].t_end + 2.0 * US)
+          return -1;
+      end
     return lock_state(polls[display][prior]);
   endfunction
 
@@ -919,6 +920,7 @@ module tb_top;
   real latency_min[4];
   real latency_max[4];
   real latency_sum[4];
+  int  window_lines[4] = '{0, 0, 0, 0};
 
   function automatic void judge_panel_lines();
     real t_last[4] = '{0.0, 0.0, 0.0, 0.0};
@@ -945,7 +947,7 @@ module tb_top;
       real delta;
       int state;
       int i;
-      int primary, secondary, chosen;
+      int primary, secondary, chosen, window;
       string where;
 
       if (p.t_start > t_last[dd]) t_last[dd] = p.t_start;
@@ -969,17 +971,21 @@ module tb_top;
       end
 
       judge_unlocked_line(p);
-      references_at(dd, p.t_start, primary, secondary);
+      references_at(dd, p.t_start, primary, secondary, window);
       if (primary < 0) continue;
       chosen = primary;
       best = nearest_source_frame(dd, primary, p.line, p.t_start, nominal, best_distance);
+      if (window >= 0 && references[dd][window].link != references[dd][primary].link) begin
+        window_lines[dd]++;
+        if (trace_reference)
+          $display("display %0d: panel line %0d at %0t, %s, %0.1f pixel clocks after the first lag, judged against reference %0d, not %0d",
+                   dd, p.line, longint'(p.t_start),
+                   p.is_fail ? "fail pattern" : (p.video_frame >= 0 ? $sformatf("video of frame %0d", p.video_frame) : "neither"),
+                   (p.t_start - references[dd][window].t_from + RECORD_PATH_MIN) / PIX_PERIOD, primary, window);
+      end
 
-      // A first lag moves no timing by itself. A larger move ends LOCKED and a
-      // smaller one waits for the next step point, so a line whose DE rises
-      // within the record path of the lag keeps the reference in force at its
-      // start. In other changes, video goes with the reference that puts its
-      // own frame nearest, and any other line with the new reference.
-      if (secondary >= 0 && references[dd][secondary].first_lag) secondary = -1;
+      // In a change other than a first lag, video goes with the reference
+      // that puts its own frame nearest, and any other line with the new one.
       if (secondary >= 0) begin
         real distance;
         int  frame = nearest_source_frame(dd, secondary, p.line, p.t_start, nominal, distance);
@@ -1208,6 +1214,13 @@ module tb_top;
           if (count < a.arg[2] || count > a.arg[3])
             error($sformatf("%0d records of source %0d type %0d after warm-up, expected %0d to %0d, scenario line %0d",
                             count, a.arg[0], a.arg[1], a.arg[2], a.arg[3], a.line_number));
+        end
+        "expect_first_lag_window": begin
+          if (a.arg[0] < 0 || a.arg[0] > 3)
+            error($sformatf("no display %0d, scenario line %0d", a.arg[0], a.line_number));
+          else if (window_lines[a.arg[0]] < a.arg[1])
+            error($sformatf("display %0d: %0d lines in the record path after a first lag, expected %0d or more, scenario line %0d",
+                            a.arg[0], window_lines[a.arg[0]], a.arg[1], a.line_number));
         end
         "expect_state": begin
           bit seen = 0;
@@ -1467,12 +1480,30 @@ module tb_top;
         endcase
       end
       if (trace_reference)
-        foreach (references[dd][m])
+        foreach (references[dd][m]) begin
           $display("display %0d reference %0d: from %0t, sure %0t, copy %s timed by link %0d, lag line %0d, shift %0.1f",
                    dd, m, longint'(references[dd][m].t_from), longint'(references[dd][m].t_sure),
                    references[dd][m].link < 4 ? "A" : "B", references[dd][m].timed_by, references[dd][m].lag_line,
                    references[dd][m].shift / PIX_PERIOD);
+          if (m > 0 && references[dd][m].first_lag && references[dd][m].link != references[dd][m - 1].link)
+            trace_rises_near(dd, references[dd][m].t_from - RECORD_PATH_MIN);
+        end
     end
+  endfunction
+
+  // DE rises on either side of a first lag that moves the reference
+  function automatic void trace_rises_near(int display, real t_lag);
+    real earlier = -1.0e18;
+    real later = 1.0e18;
+    foreach (panel_lines[j])
+      if (panel_lines[j].display == display) begin
+        real away = panel_lines[j].t_start - t_lag;
+        if (away < RECORD_PATH_MIN && away > earlier) earlier = away;
+        if (away >= RECORD_PATH_MIN && away < later) later = away;
+      end
+    $display("display %0d: first lag at %0t, DE rises %0.1f and %0.1f pixel clocks after it (window %0.0f to %0.0f)",
+             display, longint'(t_lag), earlier / PIX_PERIOD, later / PIX_PERIOD, RECORD_PATH_MIN / PIX_PERIOD,
+             RECORD_PATH_MAX / PIX_PERIOD);
   endfunction
 
   // The reference left before the lag of the copy that stayed was measured,
@@ -1540,16 +1571,26 @@ module tb_top;
   endfunction
 
   // References that a DE rise at time t may be judged against: the one in
-  // force, and the next one while its change is under way
-  function automatic void references_at(int display, real t, output int primary, output int secondary);
+  // force, and the next one while its change is under way. A first lag moves
+  // no timing by itself, because a larger move ends LOCKED and a smaller one
+  // waits for the next step point. A DE rise within the record path after it
+  // therefore keeps the reference in force at its start, and window returns
+  // the reference left out.
+  function automatic void references_at(int display, real t, output int primary, output int secondary,
+                                        output int window);
     primary = -1;
     secondary = -1;
+    window = -1;
     foreach (references[display][m])
       if (references[display][m].t_sure <= t) primary = m;
     if (primary < 0 && references[display].size() > 0 && references[display][0].t_from <= t) primary = 0;
     else if (primary >= 0 && primary + 1 < references[display].size() &&
              references[display][primary + 1].t_from <= t)
       secondary = primary + 1;
+    if (secondary >= 0 && references[display][secondary].first_lag) begin
+      window = secondary;
+      secondary = -1;
+    end
   endfunction
 
   // Frame whose line, timed from reference m, is due nearest to time t
@@ -1571,9 +1612,9 @@ module tb_top;
   // or -1 when there is none
   function automatic real due_time(int display, int i, real nominal);
     foreach (references[display][m]) begin
-      int primary, secondary;
+      int primary, secondary, window;
       real t = reference_arrival(references[display][m], i) + nominal;
-      references_at(display, t, primary, secondary);
+      references_at(display, t, primary, secondary, window);
       if (primary == m && secondary < 0) return t;
     end
     return -1.0;
@@ -1933,6 +1974,8 @@ module tb_top;
       if (phase_frames[dd] > 0)
         $display("display %0d: phase moved by at most %0.1f pixel clocks per frame over %0d frames, %0d in SLEW", dd,
                  phase_step_max[dd], phase_frames[dd], slew_frames[dd]);
+      $display("display %0d: %0d lines in the record path after a first lag, judged against the reference before it",
+               dd, window_lines[dd]);
       foreach (kinds[t]) kinds[t] = 0;
       foreach (events[j])
         if (events[j].source == 8 + dd) kinds[events[j].kind]++;

@@ -202,7 +202,33 @@ may therefore come before or after the frame lock has seen the lag. The lag
 never moves the timing by itself, though. A move beyond the move limit ends
 LOCKED, and a smaller one waits for the next step point, so the panel still
 runs at the old phase. Such a line is judged against the reference in force
-at its start, which is the old one, whether it shows video or not.
+at its start, which is the old one, whether it shows video or not. A line
+lost on both copies and due in that window is looked for at the old phase too.
+
+Steady timing never puts a DE in that window. The reference changes at a first
+lag only when the admitted copy is the earlier one, so the lag is the arrival
+of the lag line j on the old reference, and the panel runs 6 T behind that
+copy. The DE of line j - 6 rises within a pixel clock or two of the lag and
+that of line j - 5 one line period (336 pixel clocks) after it. A `line_delay`
+of the old reference moves its lines and the panel together, and one of the new
+copy does not move the lag, nor does a late line of that copy. A rate offset
+adds a phase error of about 6 pixel clocks at 300 ppm (specification, Frame
+lock, Latency), too little to reach the window. What remains is a late lag line
+on the old reference. With x pixel clocks of `late` idles and a latency of d
+(-1 to +2 pixel clocks), the DE of line j - 5 rises 336 + d - x pixel clocks
+after the lag, so x must lie near 318. The idles go out in pairs of link words
+(1.22 pixel clocks), and such a line fills the slot of the next one, which is
+then lost on that copy.
+
+In `first_lag_window`, copy A of display 0 is one line ahead of B, starts late
+and is admitted with line 5 of frame 7, because its lines 0 to 4 are bad. Line
+5 of B comes 319 pixel clocks late (261 pairs, 319.3 pixel clocks). The DE of
+line 0 of frame 7 then rises 17.0 pixel clocks after the lag and shows video
+from B, at the old phase. Displays 1 and 2 repeat the case with lateness 318
+and 320 and A one and two lines ahead, and on display 3 copy B is ahead and A
+brings the late line. `move_first_lag` is the same case with a lateness of
+312 pixel clocks, where the DE rises 23 to 25 pixel clocks after the lag and
+falls outside the window.
 
 When the reference leaves, the new reference may take over at any time from
 the start of the disturbance to 5 us later, or to 100 us later for a host link
@@ -231,7 +257,10 @@ lines after it show the fail pattern while the display slews to B.
 A display counts as LOCKED for a panel line when the last STATUS poll before the
 line and the first one after it both read LOCKED and the log holds no lock-state
 record of that display between the two polls. It counts as slewing when both
-polls read SLEW. Only LOCKED shows video, so a video line whose polls do not
+polls read SLEW, again with no lock-state record between them. While the log
+is busy, each poll also pops up to 12 records and the polls come several
+hundred microseconds apart, so a whole LOCKED spell can lie between two SLEW
+polls. Only LOCKED shows video, so a video line whose polls do not
 both read LOCKED is still held to the latency tolerance, for example when
 LOCKED ends between two polls. Such a line does not count towards the spread of
 the display's latency.
@@ -334,17 +363,19 @@ frame or its six trailing idles (69.8% on short frames, 69.2% at XGA), and its
 sync and reset records. For each
 display it prints the length of its panel frames in LOCKED and the frame rate
 they give against the source's, the latency spread of its locked lines, the
-largest phase movement per frame where `expect_phase_rate` applies, and its
-records by type, and for each link its records in every log window. With
+largest phase movement per frame where `expect_phase_rate` applies, the
+number of its lines judged in the window after a first lag, and its records
+by type, and for each link its records in every log window. With
 `evlog_period` it also prints the largest backlog at a read one period after
 the last and the backlog at the late read. A panel frame runs from the first
 active pixel of one line 0 to the next, and its lock state is taken from the
 polls inside it and on either side. `+frame_trace` prints every panel frame.
 `+reference_trace` prints the references of every display as the scoreboard
 follows them, the slew steps it credits when both copies leave as described
-above, and for each `expect_video` and `expect_fail` line the panel lines of
-that number near it, with their distance from the due time on each reference
-in line periods.
+above, the DE rises on either side of each first lag that moves the
+reference and every line judged in its window, and for each `expect_video`
+and `expect_fail` line the panel lines of that number near it, with their
+distance from the due time on each reference in line periods.
 
 ## Scenario files
 
@@ -396,6 +427,7 @@ actions happen at its own copy of that timeline.
 | `expect_held_length`, `expect_nominal_length`, `expect_phase_rate` | d, f1, f2 | panel frames of display d shown from frame f1 + 6 T to frame f2 + 6 T (checks table) |
 | `expect_log_rate` | d, f1, f2, n | display d logs at most n records per frame in frames f1 to f2 |
 | `expect_offsets` | d | the admission records of display d's two copies name consistent count offsets |
+| `expect_first_lag_window` | d, n | at least n panel lines of display d rise 16 to 19 pixel clocks after a first lag that moves the reference |
 | `break` | mode | expectation broken under `--break`, one of the modes below |
 
 Under `--break` the scenario's own mode is applied. `content` changes one expected
