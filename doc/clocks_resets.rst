@@ -199,8 +199,8 @@ crossing through such a buffer like any other path.
        a ``sync_bit`` and takes no figures while it is asserted. The pixel
        side of the display events sees it in the same way and confirms the
        last event once when it ends. A link sees its end as a change of the
-       reset epoch of a ``bus_sync_epoch`` and drops a snapshot request or a
-       foreign-frame report still waiting
+       reset epoch of a ``bus_sync`` with RESET_EPOCH and drops a snapshot
+       request or a foreign-frame report still waiting
    * - start-up reset
      - ``reg_clk``
      - ``reset_n`` low. It resets the serializer start-up sequence
@@ -294,18 +294,20 @@ example, would log one sync record too many). The destination realigns after
 its own reset and ignores changes in its first three clocks, so a pulse that
 arrives in that time is lost.
 
-The counter snapshots and foreign-frame reports cross in a ``bus_sync_epoch``,
-whose register side counts its own resets in a five-bit Gray code (the reset
-epoch). The link stamps every word with the epoch it last saw, and the register
-side drops a word with an older stamp. The link takes any change of its copy of
-the epoch as the end of a register-domain reset and drops a request or report
-still waiting, so several resets inside one pause of the link clock are seen as
-one. A toggle would miss an even number of them. Each bit has its own
-synchronizer, which is safe because one bit changes per step and steps are at
-least three register clocks apart (a reset of two clocks and the clock after
-it). A pause shorter than the 64 register clocks of the watchdog, with two
-synchronizer clocks on either side, holds at most 23 steps, so the 32 values
-never wrap. A longer pause resets the link, which drops its waiting work anyway.
+The counter snapshots and foreign-frame reports cross in a ``bus_sync`` with
+RESET_EPOCH set, whose register side counts its own resets in a five-bit Gray
+code (the reset epoch). The epoch takes its Gray conversion from ``gray_pkg``,
+as the record FIFO pointers do. The link stamps every word with the epoch it
+last saw, and the register side drops a word with an older stamp. The link
+takes any change of its copy of the epoch as the end of a register-domain reset
+and drops a request or report still waiting, so several resets inside one pause
+of the link clock are seen as one. A toggle would miss an even number of them.
+Each bit has its own synchronizer, which is safe because one bit changes per
+step and steps are at least three register clocks apart (a reset of two clocks
+and the clock after it). A pause shorter than the 64 register clocks of the
+watchdog, with two synchronizer clocks on either side, holds at most 23 steps,
+so the 32 values never wrap. A longer pause resets the link, which drops its
+waiting work anyway.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -358,9 +360,10 @@ never wrap. A longer pause resets the link, which drops its waiting work anyway.
    * - link
      - register
      - foreign frame and its reasons, 8 bits
-     - ``bus_sync_epoch`` handshake, the frame's reasons sent again once
-       the handshake is free if it was busy. Its destination leaves its
-       reset acknowledging and drops a word stamped before its last reset
+     - ``bus_sync`` handshake with RESET_EPOCH, the frame's reasons sent
+       again once the handshake is free if it was busy. Its destination
+       leaves its reset acknowledging and drops a word stamped before its
+       last reset
      - as the counter snapshot
    * - register
      - link
@@ -371,13 +374,13 @@ never wrap. A longer pause resets the link, which drops its waiting work anyway.
      - link
      - reset epoch of the counter-snapshot and foreign-frame handshakes, 5
        bits, whose change is the end of ``reg_rst`` for the link
-     - ``sync_bit`` for each bit inside ``bus_sync_epoch``
+     - ``sync_bit`` for each bit inside ``bus_sync``
      - one destination period, 9.41 ns
    * - link
      - register
      - counter snapshot, 160 bits
-     - ``bus_sync_epoch`` handshake whose destination leaves its reset
-       acknowledging, as for the skew snapshot, and drops a word stamped
+     - ``bus_sync`` handshake with RESET_EPOCH, whose destination leaves its
+       reset acknowledging, as for the skew snapshot, and drops a word stamped
        before its last reset. The stamp travels with the word and gates its
        capture, so it reaches the enables of the receiving flops
      - request and acknowledge: one destination period (1.15 ns); data and

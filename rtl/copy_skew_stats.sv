@@ -120,6 +120,9 @@ module copy_skew_stats (
         .src_valid (asked),
         .src_data  ({empty, late, maximum, minimum}),
         .src_ready (ready),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .src_reset_seen (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .dst_clk   (reg_clk),
         .dst_rst   (reg_rst),
         .dst_valid (arrived),

@@ -1,3 +1,4 @@
+rtl/gray_pkg.sv
 rtl/cdc.sv
 rtl/link_capture.sv
 rtl/crc32_step.sv

@@ -78,7 +78,7 @@ module link_stats (
   // The receiving half is held acknowledging in a register-domain reset, so
   // counters in transfer or taken during the reset are dropped, not delivered
   // after it.
-  bus_sync_epoch #(.W(160)) snap_transfer (
+  bus_sync #(.W(160), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) snap_transfer (
     .src_clk (link_clk), .src_rst (link_rst),
     .src_valid (snap_offer), .src_data (counters), .src_ready (snap_ready),
     .src_reset_seen (register_reset_ended),

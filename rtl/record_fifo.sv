@@ -26,23 +26,14 @@ module record_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
-    return b ^ (b >> 1);
-  endfunction
-
-  function automatic logic [PW-1:0] to_binary(input logic [PW-1:0] g);
-    logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   logic [PW-1:0] wr_ptr;
+  logic [PW-1:0] wr_ptr_next;
   logic [PW-1:0] wr_ptr_gray;
   logic [PW-1:0] rd_ptr_gray_wr;
   logic [PW-1:0] rd_ptr_wr;
   logic [PW-1:0] used;
   logic [PW-1:0] rd_ptr;
+  logic [PW-1:0] rd_ptr_next;
   logic [PW-1:0] rd_ptr_gray;
   logic [PW-1:0] wr_ptr_gray_rd;
   logic          wr_rst_rd;
@@ -54,13 +45,15 @@ module record_fifo #(
   always_ff @(posedge wr_clk)
     if (wr_en) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
+  assign wr_ptr_next = wr_ptr + 1'b1;
+
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_ptr      <= '0;
       wr_ptr_gray <= '0;
     end else if (wr_en) begin
-      wr_ptr      <= wr_ptr + 1'b1;
-      wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+      wr_ptr      <= wr_ptr_next;
+      wr_ptr_gray <= PW'(gray_pkg::to_gray(gray_pkg::WORD_W'(wr_ptr_next)));
     end
 
   for (genvar i = 0; i < PW; i++) begin : g_rd_ptr_sync
@@ -69,7 +62,7 @@ module record_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) rd_ptr_wr <= '0;
-    else        rd_ptr_wr <= to_binary(rd_ptr_gray_wr);
+    else        rd_ptr_wr <= PW'(gray_pkg::to_binary(gray_pkg::WORD_W'(rd_ptr_gray_wr)));
 
   // A pointer distance above DEPTH can only be a stale read pointer just after a reset,
   // so it counts as full.
@@ -99,6 +92,8 @@ module record_fifo #(
       discarding <= 1'b0;
     end
 
+  assign rd_ptr_next = rd_ptr + 1'b1;
+
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_ptr      <= '0;
@@ -107,8 +102,8 @@ module record_fifo #(
     end else begin
       rd_valid <= not_empty && !discarding && !rd_hold && !wr_rst_rd;
       if (not_empty) begin
-        rd_ptr      <= rd_ptr + 1'b1;
-        rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_next;
+        rd_ptr_gray <= PW'(gray_pkg::to_gray(gray_pkg::WORD_W'(rd_ptr_next)));
       end
     end
 

@@ -178,7 +178,7 @@ module reg_domain #(
       // taken before it, so a report in transfer when the register domain is
       // reset is not delivered after it, also when the link clock pauses
       // across the reset.
-      bus_sync_epoch #(.W(8)) u_foreign_sync (
+      bus_sync #(.W(8), .DROP_IN_DST_RESET(1'b1), .RESET_EPOCH(1'b1)) u_foreign_sync (
         .src_clk        (link_clk[k]),
         .src_rst        (link_rst[k]),
         .src_valid      (foreign_waiting || link_ev_foreign[k]),
@@ -231,6 +231,9 @@ module reg_domain #(
         .src_valid (disp_status_valid[d]),
         .src_data  (disp_status_data[STATUS_W*d +: STATUS_W]),
         .src_ready (status_ready),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .src_reset_seen (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .dst_clk   (reg_clk),
         .dst_rst   (reg_rst),
         .dst_valid (status_valid[d]),
@@ -245,6 +248,9 @@ module reg_domain #(
         .src_valid (disp_event_valid[d]),
         .src_data  (disp_event_data[46*d +: 46]),
         .src_ready (disp_event_ready[d]),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .src_reset_seen (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .dst_clk   (reg_clk),
         .dst_rst   (reg_rst),
         .dst_valid (event_arrived),

@@ -461,6 +461,9 @@ module vashon_top (
         .src_data  ({cfg_jeida[d], cfg_link_enable[d+4], cfg_link_enable[d], cfg_admit_frames,
                      cfg_lock_window, cfg_v_total, cfg_h_total, cfg_v_active, cfg_h_active}),
         .src_ready (cfg_src_ready),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .src_reset_seen (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .dst_clk   (pix_clk[d]),
         .dst_rst   (rst),
         .dst_valid (cfg_pix_valid),

@@ -91,7 +91,7 @@ PATH_KINDS = [
      one_destination_period, "one destination period"),
     ("pulse_sync toggle", {"pulse_sync"}, {"sync_bit"}, FIRST_FLOP, "link>reg reg>link reg>pix",
      one_destination_period, "one destination period"),
-    ("bus_sync request and acknowledge", {"bus_sync", "bus_sync_epoch"}, {"sync_bit"}, FIRST_FLOP,
+    ("bus_sync request and acknowledge", {"bus_sync"}, {"sync_bit"}, FIRST_FLOP,
      "reg>pix pix>reg link>reg reg>link",
      one_destination_period, "one destination period"),
     ("record FIFO Gray pointer", {"record_fifo"}, {"sync_bit"}, FIRST_FLOP, "link>pix pix>link",
@@ -101,7 +101,7 @@ PATH_KINDS = [
     ("bus_sync data, display status and events", {"bus_sync"}, {"bus_sync"}, FIRST_FLOP, "pix>reg",
      one_destination_period, "one destination period"),
     # The reset epoch stamped on a word travels with it and gates its capture.
-    ("bus_sync data, link counters", {"bus_sync", "bus_sync_epoch"}, {"bus_sync", "bus_sync_epoch"},
+    ("bus_sync data, link counters", {"bus_sync"}, {"bus_sync"},
      FIRST_FLOP + ("CE",), "link>reg",
      one_destination_period, "one destination period"),
     ("configuration shadow", {"vashon_top"}, {"vashon_top"}, FIRST_FLOP, "reg>link",

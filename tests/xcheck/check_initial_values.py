@@ -14,11 +14,11 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 
 # top, its files, parameters
 UNITS = [
-    ("reset_sync", ["rtl/cdc.sv"], {}),
-    ("sync_bit", ["rtl/cdc.sv"], {}),
-    ("sync_bit", ["rtl/cdc.sv"], {"RESET_VALUE": "1'b1"}),
-    ("clock_reset", ["rtl/cdc.sv", "rtl/clock_reset.sv"], {}),
-    ("link_reset_ctrl", ["rtl/cdc.sv", "rtl/link_reset_ctrl.sv"], {}),
+    ("reset_sync", ["rtl/gray_pkg.sv", "rtl/cdc.sv"], {}),
+    ("sync_bit", ["rtl/gray_pkg.sv", "rtl/cdc.sv"], {}),
+    ("sync_bit", ["rtl/gray_pkg.sv", "rtl/cdc.sv"], {"RESET_VALUE": "1'b1"}),
+    ("clock_reset", ["rtl/gray_pkg.sv", "rtl/cdc.sv", "rtl/clock_reset.sv"], {}),
+    ("link_reset_ctrl", ["rtl/gray_pkg.sv", "rtl/cdc.sv", "rtl/link_reset_ctrl.sv"], {}),
 ]
 
 FLOP_TYPES = ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce")

@@ -128,7 +128,7 @@ frame_lock_run rtl/frame_lock.sv tests/unit/display/tb_frame_lock.sv
 verilator_run tb_output_formatter $primitives rtl/output_formatter.sv tests/unit/display/tb_output_formatter.sv
 icarus_run tb_output_formatter $primitives rtl/output_formatter.sv tests/unit/display/tb_output_formatter.sv
 
-verilator_run tb_clock_reset $primitives rtl/cdc.sv rtl/clock_reset.sv tests/unit/display/tb_clock_reset.sv
-icarus_run tb_clock_reset $primitives rtl/cdc.sv rtl/clock_reset.sv tests/unit/display/tb_clock_reset.sv
+verilator_run tb_clock_reset $primitives rtl/gray_pkg.sv rtl/cdc.sv rtl/clock_reset.sv tests/unit/display/tb_clock_reset.sv
+icarus_run tb_clock_reset $primitives rtl/gray_pkg.sv rtl/cdc.sv rtl/clock_reset.sv tests/unit/display/tb_clock_reset.sv
 
 exit $status

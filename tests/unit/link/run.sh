@@ -46,9 +46,9 @@ bench() {
   fi
 }
 
-bench tb_link_rx rtl/cdc.sv rtl/crc32_step.sv rtl/link_capture.sv rtl/fc_deframer.sv \
+bench tb_link_rx rtl/gray_pkg.sv rtl/cdc.sv rtl/crc32_step.sv rtl/link_capture.sv rtl/fc_deframer.sv \
   tests/unit/common/link_model_pkg.sv tests/unit/link/tb_link_rx.sv
-bench tb_link_monitor rtl/cdc.sv rtl/link_clock_monitor.sv rtl/link_stats.sv \
+bench tb_link_monitor rtl/gray_pkg.sv rtl/cdc.sv rtl/link_clock_monitor.sv rtl/link_stats.sv \
   tests/unit/link/tb_link_monitor.sv
 
 exit $status

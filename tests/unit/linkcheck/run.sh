@@ -9,7 +9,7 @@ out=build/linktests/linkcheck
 mkdir -p "$out"
 status=0
 
-sources="rtl/cdc.sv rtl/crc32_step.sv rtl/link_capture.sv rtl/fc_deframer.sv rtl/record_fifo.sv
+sources="rtl/gray_pkg.sv rtl/cdc.sv rtl/crc32_step.sv rtl/link_capture.sv rtl/fc_deframer.sv rtl/record_fifo.sv
   rtl/line_store.sv rtl/link_stats.sv rtl/link_path.sv tests/unit/common/link_model_pkg.sv
   tests/unit/linkcheck/tb_linkcheck.sv"
 

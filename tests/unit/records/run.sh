@@ -12,7 +12,7 @@ out=${UNIT_OUT:-build/linktests/records}
 mkdir -p "$out"
 status=0
 
-sources="rtl/cdc.sv rtl/spi_port.sv rtl/reg_bank.sv rtl/event_log.sv rtl/link_reset_ctrl.sv
+sources="rtl/gray_pkg.sv rtl/cdc.sv rtl/spi_port.sv rtl/reg_bank.sv rtl/event_log.sv rtl/link_reset_ctrl.sv
   rtl/reg_domain.sv rtl/copy_skew_stats.sv tests/unit/records/tb_records.sv"
 
 # The last result line decides. A missing line, a crash or a time-out fails.
@@ -75,8 +75,8 @@ snapshot_bench() {
 }
 
 snapshot_bench tb_copy_skew_stats skew "skew snapshots" \
-  rtl/cdc.sv rtl/copy_skew_stats.sv tests/unit/records/tb_copy_skew_stats.sv
+  rtl/gray_pkg.sv rtl/cdc.sv rtl/copy_skew_stats.sv tests/unit/records/tb_copy_skew_stats.sv
 snapshot_bench tb_link_stats counters "link counter snapshots" \
-  rtl/cdc.sv rtl/link_stats.sv tests/unit/records/tb_link_stats.sv
+  rtl/gray_pkg.sv rtl/cdc.sv rtl/link_stats.sv tests/unit/records/tb_link_stats.sv
 
 exit $status

@@ -8,7 +8,7 @@ out=${OUT_DIR:-$root/build/regs/tb}
 sim=${SIM:-verilator}
 mkdir -p "$out"
 
-sources="$rtl/cdc.sv $rtl/spi_port.sv $rtl/reg_bank.sv $rtl/event_log.sv $rtl/link_reset_ctrl.sv
+sources="$rtl/gray_pkg.sv $rtl/cdc.sv $rtl/spi_port.sv $rtl/reg_bank.sv $rtl/event_log.sv $rtl/link_reset_ctrl.sv
   $rtl/display_status_tx.sv $rtl/reg_domain.sv $root/tests/unit/regs/tb_regs.sv"
 
 case $sim in

@@ -15,7 +15,7 @@ command -v verilator >/dev/null || fail "verilator not found"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
   --top-module tb_line_selector -Mdir "$out/obj" -o tb \
-  rtl/cdc.sv "$rtl" tests/unit/selector/tb_line_selector.sv > "$out/build.log" 2>&1 \
+  rtl/gray_pkg.sv rtl/cdc.sv "$rtl" tests/unit/selector/tb_line_selector.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; fail "build failed"; }
 
 status=0

@@ -7,7 +7,7 @@ out=build/slot/unit
 mkdir -p "$out"
 rm -f "$out/sim.log"
 
-sources="rtl/cdc.sv rtl/record_fifo.sv rtl/line_store.sv tests/unit/slot/tb_line_store.sv"
+sources="rtl/gray_pkg.sv rtl/cdc.sv rtl/record_fifo.sv rtl/line_store.sv tests/unit/slot/tb_line_store.sv"
 
 if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal --top-module tb_line_store \
      -Mdir "$out/verilator" -o tb_line_store -j 2 $sources > "$out/build.log" 2>&1; then
