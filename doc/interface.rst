@@ -685,11 +685,11 @@ Where requests meet
    * - Host writes HDR_EXPECT, HDR_D_ID or HDR_S_ID
      - status 0xA5 and the register takes the value at once, also while the
        link is in reset. The link uses it from its next reset, as for H_ACTIVE
-   * - A container header of the current count with another SEQ_ID arrives
-       between the two halves of a line
-     - the header is foreign (COUNTERS5, FOREIGN_LAST bit 6) and the line
-       completes. A container header that passes the SEQ_ID check ends the
-       open line as bad (COUNTERS3)
+   * - A container header of the current count with another SEQ_ID, a wrong
+       geometry or a bad CRC arrives between the two halves of a line
+     - the header is foreign (COUNTERS5, FOREIGN_LAST bit 6 or 7) or a CRC
+       error (COUNTERS1), and the line completes. A container header that
+       passes every check ends the open line as bad (COUNTERS3)
    * - A source restarts with its last container count and a new SEQ_ID
      - the header and every line frame of that count are foreign, and the
        lines come from the next count on

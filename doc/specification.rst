@@ -366,13 +366,18 @@ are kept in FOREIGN_LAST, and it is logged as a type 7 record at most once per
 log window (32.768 ms, about two frame periods) of its link.
 
 The SEQ_ID check of a container header frame needs the count in word 0 of
-its payload, so the deframer passes a container header on only once that word
-has arrived, two link clocks later than the header of a line frame. A
-container header with a foreign SEQ_ID is then held back like any other
-failed header, and a line whose two halves it separates still completes.
-The geometry check needs the whole payload and is decided after the header
-has been passed on, so a container header frame that fails only its geometry
-still abandons a line left open, as any container header frame does.
+its payload, and the geometry check needs the whole payload. The deframer
+therefore passes a container header on only at the end of its frame, in the
+same clock as the frame end and cont_valid, and only when the frame has a
+good CRC and passes every check. The line-store writer never sees a container
+header that is foreign or has a bad CRC, so a line whose two halves it
+separates still completes. For example, when half 0 of line 5 is followed by
+a header of the current count and SEQ_ID whose word 15 is wrong, the header is
+counted as foreign with bit 7 in FOREIGN_LAST, and half 1 still completes
+line 5. A container header that passes every check ends an open line as bad.
+The writer takes that header and its own frame end in one clock and acts on
+the header alone, which is safe because the frame end of a container header
+frame has nothing to close.
 
 .. list-table:: Header checks on frames with a good CRC
    :header-rows: 1

@@ -6,7 +6,7 @@
 // The header is also checked against the profile and the link's expected values. A frame that
 // fails a check decided inside its header is never passed on as a header, and one with a good
 // CRC that fails any check is reported as foreign at its end. A container header is passed on
-// only after the count in its payload, and so its SEQ_ID, has been checked.
+// only at its frame end, once its payload length, geometry and CRC have been checked too.
 
 module fc_deframer (
   input  logic        clk, rst,
@@ -204,8 +204,7 @@ module fc_deframer (
   logic [7:0] frame_seq_id;
 
   // The count of a container header is payload word 0 (words 12 and 13), which follows the
-  // header, so its SEQ_ID is judged at word 13. One that fails only its geometry is still
-  // passed on as a header.
+  // header, so its SEQ_ID is judged at word 13.
   assign seq_id_differs = known_valid && count_high_match && count_low_ok && !seq_id_match;
   assign seq_id_bad     = !frame_sof_i && seq_id_differs;
 
@@ -268,26 +267,21 @@ module fc_deframer (
   // Header decision
   // The checks of words 0 to 7 are summed a clock ahead, which is safe because reasons does
   // not change again before the decision. Only the SEQ_ID verdict of the decision word itself
-  // meets the sum. A container header is decided at word 13 rather than 11, so that one with
-  // a foreign SEQ_ID never abandons a line left open between its two halves.
-  logic header_clean, header_word;
+  // meets the sum. A container header is passed on with cont_valid at its frame end instead,
+  // so that one failing any check never abandons a line left open between its two halves.
+  logic header_clean, header_word, line_header_pass;
 
-  assign header_word = word_count == (frame_sof_i ? 12'(HEADER_WORDS + 1) : 12'(HEADER_WORDS - 1));
+  assign header_word      = word_count == 12'(HEADER_WORDS - 1);
+  assign line_header_pass = data_word && header_word && !frame_sof_i && header_clean && !seq_id_differs;
 
   always_ff @(posedge clk)
     header_clean <= reasons == '0;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      hdr_valid <= 1'b0;
+    if (rst)
       hdr_sof_i <= 1'b0;
-    end else begin
-      // A header that failed a field check is held back, so the line store never claims a
-      // slot for its frame.
-      hdr_valid <= data_word && header_word && header_clean && !seq_id_differs;
-      if (data_word && header_word)
-        hdr_sof_i <= frame_sof_i;
-    end
+    else if (data_word && header_word)
+      hdr_sof_i <= frame_sof_i;
   end
 
   // Payload, two words behind the input
@@ -365,6 +359,7 @@ module fc_deframer (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      hdr_valid       <= 1'b0;
       frm_end         <= 1'b0;
       frm_good        <= 1'b0;
       frm_eof_t       <= 1'b0;
@@ -377,6 +372,9 @@ module fc_deframer (
       known_valid     <= 1'b0;
       order_valid     <= 1'b0;
     end else begin
+      // A header that failed a field check is held back, so the line store never claims a
+      // slot for its frame.
+      hdr_valid  <= line_header_pass || (end_pending && frame_accepted && end_sof_i);
       frm_end    <= end_pending;
       frm_good   <= end_pending && frame_good;
       frm_eof_t  <= end_pending && end_eof && end_eof_t;

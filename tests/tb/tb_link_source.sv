@@ -205,7 +205,6 @@ module tb_link_source #(
     if (foreign_header_after(K, frame, line)) put_foreign_header(frame);
     if (seq_id_header) put_seq_id_header(frame);
     line_faulted[K][i] = faulted;
-    line_abandoned[K][i] = split_header == FOREIGN_SPLIT_GEOMETRY;
     if (split_header >= 0 && word_queue.size() > line_period() / LINK_PERIOD)
       error($sformatf("link %0d frame %0d line %0d: the line and the header between its halves overrun the line slot",
                       K, frame, line));

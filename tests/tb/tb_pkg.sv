@@ -470,7 +470,6 @@ package tb_pkg;
   bit  line_scheduled[8][MAX_LINES];
   bit  line_intact[8][MAX_LINES];
   bit  line_faulted[8][MAX_LINES];
-  bit  line_abandoned[8][MAX_LINES];
   real line_end[8][MAX_LINES];
   int  lines_sent[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
@@ -498,12 +497,6 @@ package tb_pkg;
     if (i < 0 || i >= MAX_LINES || !line_scheduled[link][i] || line_end[link][i] <= 0.0) return -1.0;
     return line_end[link][i] - ((delay_idles(link, i) - delay_idles(link, -1)) * 2.0 + split_words(link, i)) *
            LINK_PERIOD;
-  endfunction
-
-  // A line that the link posts complete. A container header that fails only
-  // its geometry between the halves abandons a line that arrived intact.
-  function automatic bit line_recorded(int link, int i);
-    return line_intact[link][i] && !line_abandoned[link][i];
   endfunction
 
   // Planned end of line i on a link with its own line delay, copy B placed by

@@ -500,14 +500,14 @@ module tb_spi_host (
         high[FRAMES]++;
         high[CRC] += e.crc_bad;
         high[FOREIGN] += !e.crc_bad && e.reasons != 0;
-        high[BAD] += e.claims && e.line >= 0 && !line_recorded(link, e.line);
+        high[BAD] += e.claims && e.line >= 0 && !line_intact[link][e.line];
         high[GAPS] += gap;
       end
       if (counted) begin
         low[FRAMES]++;
         low[CRC] += e.crc_bad;
         low[FOREIGN] += !e.crc_bad && e.reasons != 0;
-        low[BAD] += e.claims && e.line >= 0 && !line_recorded(link, e.line);
+        low[BAD] += e.claims && e.line >= 0 && !line_intact[link][e.line];
         low[GAPS] += gap;
       end
     end
@@ -518,9 +518,9 @@ module tb_spi_host (
       real configured;
       real t_measured;
       bit sure_line;
-      if (line_recorded(link, i) && line_end[link][i] > t_high && line_end[link][i] <= t1) low[GOOD]++;
-      if (line_recorded(link, i) && line_end[link][i] > t_low && line_end[link][i] <= t1) high[GOOD]++;
-      if (!line_recorded(link, i) || !line_recorded(other, i)) continue;
+      if (line_intact[link][i] && line_end[link][i] > t_high && line_end[link][i] <= t1) low[GOOD]++;
+      if (line_intact[link][i] && line_end[link][i] > t_low && line_end[link][i] <= t1) high[GOOD]++;
+      if (!line_intact[link][i] || !line_intact[other][i]) continue;
       own = (line_end[link][i] - line_end[other][i]) / PIX_PERIOD;
       configured = (skew_at(d, i) * h_total * PIX_PERIOD + delay_time(d + 4, i) - delay_time(d, i)) / PIX_PERIOD;
       if (link < 4) configured = -configured;
@@ -636,7 +636,7 @@ module tb_spi_host (
       int i_last = -1;
       bit steady = 1;
       for (int i = 0; i < MAX_LINES; i++)
-        if (line_recorded(link, i) && line_recorded(other, i) && line_end[link][i] < s.t_read &&
+        if (line_intact[link][i] && line_intact[other][i] && line_end[link][i] < s.t_read &&
             line_end[other][i] < s.t_read)
           i_last = i;
       for (int i = i_last - 32; i <= i_last && steady; i++)

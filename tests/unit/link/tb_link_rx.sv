@@ -323,7 +323,11 @@ module tb_link_rx;
           check(frm_good == exp_good[0],
                 $sformatf("frame good %b, expected %b", frm_good, exp_good[0]));
           if (exp_checked[0]) begin
-            check(header_seen, "no header before frame end");
+            // A container header is passed on only with the frame end of a good frame.
+            if (exp_sof_i[0])
+              check(header_seen == exp_cont[0], $sformatf("container header passed on %b", header_seen));
+            else
+              check(header_seen, "no header before frame end");
             check(frm_eof_t == exp_eof_t[0], "EOF type");
             check(frm_pay_words == 12'(exp_words[0]),
                   $sformatf("payload words %0d, expected %0d", frm_pay_words, exp_words[0]));
@@ -427,8 +431,8 @@ module tb_link_rx;
     check(frames_good == 7, $sformatf("%0d good frames, expected 7", frames_good));
     check(first_set_cycle - mark_cycle == 9,
           $sformatf("capture latency %0d cycles, expected 9", first_set_cycle - mark_cycle));
-    // A container header is passed on once the count in its payload has been checked.
-    check(hdr_latency == 4, $sformatf("container header latency %0d cycles, expected 4", hdr_latency));
+    // A container header is passed on with its frame end, 48 words after word 11.
+    check(hdr_latency == 51, $sformatf("container header latency %0d cycles, expected 51", hdr_latency));
     check(end_latency == 3, $sformatf("frame end latency %0d cycles, expected 3", end_latency));
 
     // XGA sized line frame, with the latency marks

@@ -93,8 +93,8 @@ module tb_linkcheck;
 
   always @(posedge link_clk)
     if (!link_rst) begin
-      if (dut.u_deframer.data_word && dut.u_deframer.word_count
-          == 12'(dut.u_deframer.HEADER_WORDS + (dut.u_deframer.frame_sof_i ? 1 : -1))) begin
+      if (dut.u_deframer.data_word && !dut.u_deframer.frame_sof_i
+          && dut.u_deframer.word_count == 12'(dut.u_deframer.HEADER_WORDS - 1)) begin
         header_decisions++;
         if (dut.u_deframer.header_clean != (dut.u_deframer.reasons == '0)) header_early_errors++;
       end
@@ -627,7 +627,7 @@ module tb_linkcheck;
   // one, so the lines after the frame under test show whether they were disturbed.
   // The frame under test is the last frame of its container unless the case places
   // it elsewhere.
-  localparam int CASES = 73;
+  localparam int CASES = 76;
   localparam int HEADER_CASES = 8;
 
   int    header_fault [HEADER_CASES] = '{F_R_CTL, F_R_CTL, F_TYPE, F_F_CTL_TOP, F_WORD15, F_WORD15, F_LONG, F_LONG};
@@ -823,6 +823,21 @@ module tb_linkcheck;
           for (int seq = 0; seq <= 2 * V; seq++) plan_fault[seq] = F_SEQ_ID;
           case_restart = 1;
           case_name = "restart with the last count and a new SEQ_ID";
+        end
+        // A container header is passed on only at the end of a good frame, so one that
+        // fails its geometry or CRC between the halves of a line leaves the line alone.
+        73: begin
+          plan_header_again[11] = F_WORD15;
+          case_name = "container header word 15 between the halves of line 5";
+        end
+        74: begin
+          plan_header_again[11] = F_LONG;
+          case_name = "container header of 92 bytes between the halves of line 5";
+        end
+        75: begin
+          plan_header_again[11] = F_NONE;
+          plan_header_again_crc_bad = 1;
+          case_name = "container header with a bad CRC between the halves of line 5";
         end
         default: begin
           plan_drop[1] = 1;

@@ -162,11 +162,9 @@ open work.
    foreign source on the same addresses. A foreign container header between
    the two halves of a line no longer abandons the line (design review SQ-1,
    runs/2026-12-27-seq-id-between-halves.md, scenario seq_id_between_halves).
-   A container header that fails only its geometry check still abandons a
-   line left open. When the other copy lost that line, the panel shows the
-   fail pattern and logs the line as failed although it arrived intact on the
-   copy with the header, so scenario geometry_between_halves_lost is a listed
-   known miss.
+   Nor does one that fails only its geometry or its CRC, because a container
+   header is passed on only at the end of a good frame (scenarios
+   geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the frame lock alone at speed grade 7.** The frame lock
    placed alone reaches 87.10 MHz (seed 2, in the release runs of 1.1 and
    1.2) against the 87 MHz that leaves a third of its clock free, on the lag

@@ -81,12 +81,9 @@ halves of a line, so the line takes 518 of the 549 link words of its slot and
 its half 1 ends 74 link words late. The latency of that line and its configured
 skew leave those words out, as for the idles of a `late` line. The line still
 counts as delivered by that copy, because both of its frames arrived intact.
-The link holds the header of kind 11 back, and the line completes. The header
-of kind 12 fails only the geometry check, which is decided after the header has
-been passed on, so the specification (Header checks) has it abandon the open
-line. The expected link counters and skew figures therefore take that line as
-a bad line of its link, while the panel must still show it when the other copy
-lost it.
+The link holds both headers back, because a container header is passed on only
+at the end of a good frame (the specification, section Header checks), and the
+line completes on that copy.
 
 ## Short-frame geometry
 
