@@ -160,8 +160,8 @@ Global block
      - VERSION
      - [31:0]
      - RO
-     - 0x00010002
-     - release 1.2, major number in [31:16] and minor in [15:0]
+     - 0x00010003
+     - release 1.3, major number in [31:16] and minor in [15:0]
    * - 0x0002
      - LINK_RESET
      - [7:0] one bit per link
