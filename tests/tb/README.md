@@ -478,14 +478,14 @@ snapshot before the pause or exactly those since the end of the pause, and the
 log says which. A foreign frame that ended before a register domain reset must
 not show in FOREIGN_LAST or in a type 7 record after it. The deframer sends its
 report 13 link clocks after the EOF of the frame reaches the link (RTL of
-release 1.2), and a frame still inside the deframer when its clock stops is
+releases 1.2 and 1.3), and a frame still inside the deframer when its clock stops is
 reported after the pause as usual, so a foreign frame must end 14 or more link
 clocks before the pause.
 
 In `clock_pause_reset` and `clock_pause_two_resets` the foreign frame ends 14
 link clocks before the pause, the SNAPSHOT word takes effect 5 register clocks
-before edge 1 and the first reset starts at edge 1. With the RTL of release
-1.2 the request toggles in the register domain at edge 1, so it is still on
+before edge 1 and the first reset starts at edge 1. With the RTL of releases
+1.2 and 1.3 the request toggles in the register domain at edge 1, so it is still on
 its way into the stopped link. The report's request rose at the last link
 clock edge before the pause, and when the reset starts it has passed both
 synchronizer flops and would be taken at the next register clock edge. The
