@@ -216,6 +216,9 @@ module tb_linkcheck;
     return 8'(count * 5 + line * 37 + pixel * 3 + colour * 101 + 7);
   endfunction
 
+  int cut_bytes = -1;
+  bit cut_sync = 0;
+
   // Builds and queues one frame. SEQ_CNT 0 makes a container header frame.
   function automatic void send_frame(input logic [15:0] seq_cnt, input logic [31:0] count,
                                      input logic [7:0] seq_id, input int fault, input bit crc_bad,
@@ -275,6 +278,11 @@ module tb_linkcheck;
 
     send_char(8'hBC, 1); send_char(8'hB5);
     send_char(header_frame ? 8'h56 : 8'h36); send_char(header_frame ? 8'h56 : 8'h36);
+    if (cut_bytes >= 0) begin
+      for (int i = 0; i < cut_bytes; i++) send_char(frame_bytes[i]);
+      if (cut_sync) for (int i = 0; i < 4; i++) send_misplaced_comma();
+      return;
+    end
     foreach (frame_bytes[i]) send_char(frame_bytes[i]);
     send_char(8'hBC, 1);
     send_char(disparity_positive ? 8'hB5 : 8'h95);
@@ -300,6 +308,9 @@ module tb_linkcheck;
   int          plan_header_count_offset;
   int          plan_header_again[2*V + 2];  // fault of a header of the same count after frame i, or -1
   bit          plan_header_again_crc_bad;
+  int          plan_idles;
+  int          plan_cut_after;
+  bit          plan_cut_sync;
   int          plan_abandoned_line;
 
   task automatic clear_plan();
@@ -312,6 +323,9 @@ module tb_linkcheck;
     end
     plan_header_again_crc_bad = 0;
     plan_abandoned_line = -1;
+    plan_idles = 6;
+    plan_cut_after = -1;
+    plan_cut_sync = 0;
     plan_lines = geometry_v;
     plan_extra_fault = -1;
     plan_extra_crc_bad = 0;
@@ -362,7 +376,23 @@ module tb_linkcheck;
                                    (wrong_expectation && plan_fault[seq] == F_R_CTL ? 8'h80 : 8'h00));
         expected_delta[9]++;
       end
-      send_idles(6);
+      send_idles(plan_idles);
+
+      // container header cut after word 29
+      if (plan_cut_after == seq) begin
+        cut_bytes = 60;
+        cut_sync = plan_cut_sync;
+        send_frame(16'd0, count, seq_id, F_NONE, 0, 0);
+        cut_bytes = -1;
+        cut_sync = 0;
+        frames_queued++;
+        send_idles(plan_cut_sync ? 40 : 6);
+        if (plan_cut_sync) begin
+          expected_delta[0]++;
+          expected_delta[1]++;
+          expected_delta[2] += 4;
+        end
+      end
 
       // container header again, between two lines
       if (plan_header_again[seq] >= 0) begin
@@ -373,7 +403,7 @@ module tb_linkcheck;
           expected_foreign.push_back(fault_reasons(plan_header_again[seq]));
           expected_delta[9]++;
         end
-        send_idles(6);
+        send_idles(plan_idles);
       end
     end
     if (plan_extra_fault >= 0) begin
@@ -627,7 +657,7 @@ module tb_linkcheck;
   // one, so the lines after the frame under test show whether they were disturbed.
   // The frame under test is the last frame of its container unless the case places
   // it elsewhere.
-  localparam int CASES = 76;
+  localparam int CASES = 83;
   localparam int HEADER_CASES = 8;
 
   int    header_fault [HEADER_CASES] = '{F_R_CTL, F_R_CTL, F_TYPE, F_F_CTL_TOP, F_WORD15, F_WORD15, F_LONG, F_LONG};
@@ -838,6 +868,40 @@ module tb_linkcheck;
           plan_header_again[11] = F_NONE;
           plan_header_again_crc_bad = 1;
           case_name = "container header with a bad CRC between the halves of line 5";
+        end
+        76: begin plan_idles = 0; case_name = "no idles between frames"; end
+        77: begin
+          plan_idles = 0;
+          plan_header_again[11] = F_NONE;
+          plan_abandoned_line = 5;
+          case_bad = 1;
+          case_gaps = 1;
+          case_name = "good header between the halves of line 5, no idles";
+        end
+        78: begin
+          plan_idles = 0;
+          plan_header_again[0] = F_NONE;
+          case_name = "two good headers back to back before line 0, no idles";
+        end
+        79: begin
+          plan_idles = 0;
+          plan_header_again[11] = F_WORD15;
+          case_name = "header word 15 between the halves of line 5, no idles";
+        end
+        80: begin
+          plan_cut_after = 11;
+          case_name = "header cut after word 29 by an idle between the halves of line 5";
+        end
+        81: begin
+          plan_cut_after = 11;
+          plan_cut_sync = 1;
+          case_name = "header cut after word 29 by a loss of sync between the halves of line 5";
+        end
+        82: begin
+          plan_idles = 0;
+          plan_drop[2 * V] = 1;
+          case_bad = 1;
+          case_name = "last line open when the next header arrives, no idles";
         end
         default: begin
           plan_drop[1] = 1;
