@@ -511,12 +511,13 @@ speed grade 7 routing of seed 2 in the release run of commit 85be6ad
 (recorded as "Release 1.1") it passed with 4,188 crossings, the same inputs
 and memories, and 339 synchronizer chains, each within its share of the
 MTBF budget (at least 10^10 years each, the image 3.4 x 10^22 years against
-3 x 10^7). In the release run of commit 7c668f5 (recorded as "Release 1.2")
-it passed with 11,068 crossings, most of them the five-bit reset epoch
-stamped on each word of the counter snapshots and foreign-frame reports
-into the capture enables of the receiving flops, the same inputs and
-memories, and 419 synchronizer chains (at least 1.3 x 10^10 years each,
-the image 1.9 x 10^22 years).
+3 x 10^7). In the release runs of commits 7c668f5 and fd9e4cb (recorded as
+"Release 1.2" and "Release 1.3") it passed with 11,068 crossings, most of
+them the five-bit reset epoch stamped on each word of the counter snapshots
+and foreign-frame reports into the capture enables of the receiving flops,
+the same inputs and memories, and 419 synchronizer chains (at least 1.3 x
+10^10 years each, the image 1.9 x 10^22 years in release 1.2 and 2.4 x 10^22
+years in release 1.3).
 
 Synchronizer placement
 ======================

@@ -41,6 +41,21 @@ the changed logic and ran the counter snapshot and foreign-frame sweeps of the
 record testbenches again with more than one register-domain reset inside a
 pause of the link clock.
 
+SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
+fixes of release 1.2 into the top-level testbench. That testbench can now
+send a container header between the two halves of a line, pause a link
+clock for a number of its own clocks across register-domain resets, and
+reach the first-lag window of the scoreboard. A review of the two RTL
+changes of release 1.3 worked cases through them (a good container header
+whose end meets another writer action, line 0 right after a header, a header
+cut by loss of sync before its end, back-to-back headers, and every instance
+of the merged handshake), ran seven more link-check cases in a copy of that
+bench (12 of their checks fail on the deframer of release 1.2) and a
+co-simulation of the old and new handshake cells, and found no fault in the
+RTL. A container header cut before its end is now never passed on, so a
+line left open before it completes with its half 1, which the
+specification's Header checks allow.
+
 A finding is closed when the scenario or run named in its row has passed on
 the complete image. The status column records the scenario runs of the RTL
 committed with this table and the place-and-route runs recorded under runs/.
@@ -827,9 +842,14 @@ committed with this table and the place-and-route runs recorded under runs/.
      - passed, 37 short scenarios and xga_steady on 1c08dd1, every planted
        fault caught. The admission check fails scenario video_unadmitted on
        a planted admission after one clean frame (12 errors), which the old
-       scoreboard passed. The first-lag window rule has no failing case,
-       because in no scenario does a first lag reach the pins within 16 to
-       19 pixel clocks before a DE rise; open
+       scoreboard passed. The first-lag window rule decides a line of
+       each display in scenario first_lag_window (release 1.3), where the
+       old reference's line 5 is sent 318 to 320 pixel clocks late in its
+       slot, so that the DE of line 0 rises 17.0 to 18.2 pixel clocks after
+       the lag. With the opposite rule planted in a copy of the scoreboard
+       the scenario fails with 4 errors (latency off by 336 to 674 pixel
+       clocks), and ``expect_first_lag_window`` fails when the lateness is
+       312
    * - FL-29
      - major
      - A source 1.0 or 3.0 ppm off nominal without link-clock quantization.
@@ -915,8 +935,13 @@ committed with this table and the place-and-route runs recorded under runs/.
        SPI port cannot deliver a write that soon after its own reset.
      - unit testbench of the link statistics, the clock paused 0 to 10 link
        clocks after a request for 640 ns with a reset of 2 or 10 register
-       clocks inside the pause (12 failed checks on 85be6ad)
-     - passed in the unit testbenches
+       clocks inside the pause (12 failed checks on 85be6ad); scenario
+       clock_pause_reset, link 2 paused for 40 link clocks with a SNAPSHOT
+       request waiting and a foreign-frame report crossing, and a reset of
+       10 register clocks from the first edge of the pause (4 errors on
+       85be6ad, among them COUNTERS and FOREIGN_LAST read non-zero after
+       the reset)
+     - passed
    * - SQ-1
      - minor
      - With the addresses unchecked, a container header of the current count
@@ -928,7 +953,8 @@ committed with this table and the place-and-route runs recorded under runs/.
        clocks later, so one with a foreign SEQ_ID is held back and line 3
        completes. A source that restarts with the last count and a new
        SEQ_ID still loses that container, which the specification accepts
-       under Header checks.
+       under Header checks. Release 1.3 moved the hand-over of a container
+       header to its frame end (SQ-2), which keeps this case.
      - unit testbench linkcheck cases 68 to 72, link receiver bench header
        latencies, scenario seq_id_between_halves
      - passed
@@ -1034,5 +1060,61 @@ committed with this table and the place-and-route runs recorded under runs/.
      - pause sweeps of the link statistics and records unit testbenches with
        a second reset of 2 register clocks, 2 or 6 and 3 or 7 register
        clocks after the first (24 and 22 failed checks of these rounds on
-       85be6ad, 40 and 6 on the RTL before the fix)
-     - passed in the unit testbenches
+       85be6ad, 40 and 6 on the RTL before the fix); scenario
+       clock_pause_two_resets, link 5 paused for 80 link clocks with resets
+       from its first and twentieth register clock edges (4 errors on
+       85be6ad, 2 on c8aeb03, the counters read non-zero after the resets)
+     - passed
+   * - SQ-2
+     - minor
+     - A container header of the current count and SEQ_ID whose word 15
+       (or whose length, or CRC) is wrong arrives between half 0 and half 1
+       of line 5 while the other copy has lost line 5. The deframer passed
+       the header on at payload word 0, before its geometry and CRC were
+       known, so the writer abandoned line 5 and the panel showed the fail
+       pattern for a line that arrived intact on one copy.
+     - The deframer passes a container header on only at its frame end,
+       with cont_valid, and only when the frame has a good CRC and passes
+       every check, so a failing header never reaches the writer and half 1
+       completes the line. A good header still ends an open line as bad.
+       The link path alone went from 154.6 to 157.9 MHz at speed grade 7
+       in the release run, because the header decision lost its choice of
+       word.
+     - unit testbench linkcheck cases 73 to 75 (12 failed checks on the old
+       deframer), link receiver bench header latency (51 clocks);
+       scenarios geometry_between_halves and geometry_between_halves_lost
+       (good lines 263 against 264, and the fail pattern on an intact line,
+       on the old deframer)
+     - passed
+   * - TB-2
+     - minor
+     - A busy event log spaces the STATUS polls several hundred microseconds
+       apart. A display went from SLEW to LOCKED and back between two polls
+       that both read SLEW, and the scoreboard took the lines between them
+       as shown while slewing, so it demanded the fail pattern on lines
+       that were rightly shown as video.
+     - A poll pair gives a lock state only when no lock-state record of the
+       display falls between the two polls, for every state and no longer
+       only for LOCKED. Such a line is left unjudged as to its state and is
+       still held to the latency tolerance when it shows video.
+     - scenario first_lag_window (four false "video shown while slewing"
+       errors in a draft of display 3 before the change)
+     - passed
+   * - RV2-2
+     - minor
+     - bus_sync_epoch repeated the whole handshake of bus_sync (source
+       side, hold, request and acknowledge synchronizers, destination
+       capture) and wrote its Gray step inline, while record_fifo had Gray
+       functions of its own, so a fix to one handshake would not reach the
+       other.
+     - bus_sync takes the epoch as the option RESET_EPOCH (with
+       DROP_IN_DST_RESET, an elaboration error otherwise), and gray_pkg
+       holds one Gray conversion for bus_sync and record_fifo. A first
+       version of record_fifo converted the pointer plus one at 32 bits,
+       which the equivalence check caught at the pointer wrap. Rows RS-4,
+       RS-6 and RV2-1 name bus_sync_epoch as it stood in release 1.2.
+     - Yosys equivalence of every old cell with the new one (73, 36, 36
+       and 363 cells proven), unit testbenches and four-state runs with the
+       results of 7c668f5, routed crossing check of seed 2 (11,068
+       crossings, 419 chains)
+     - passed

@@ -10,11 +10,11 @@ works, and what the flow does fix. ``scripts/floorplan.py`` writes the tables
 from the routed design of the committed seed at each release, and the first
 line of the generated file (``doc/floorplan_tables.rst``) names that run.
 
-.. figure:: ../runs/img/release-1.2-seed2-units.png
+.. figure:: ../runs/img/release-1.3-seed2-units.png
    :alt: Placement of seed 2, coloured by unit
 
-   Placement of seed 2 at speed grade 7 in the run of release 1.2 (commit
-   7c668f5), one colour per unit. The register domain is red and fills the
+   Placement of seed 2 at speed grade 7 in the run of release 1.3 (commit
+   fd9e4cb), one colour per unit. The register domain is red and fills the
    middle, each display takes most of one quarter of the die, and the eight
    link paths are the smaller blocks toward the edges.
 
@@ -85,8 +85,8 @@ its clock pair. The paths from the formatter's lane registers into the
 serializers stay short all the same, as the table of routed delays in
 External interface timing shows. The register domain fills the middle,
 between the four displays whose configuration and status it carries. The
-clock and reset unit is small and sits at the left edge, around the edge
-clock cells at Y46 and below the PLL.
+clock and reset unit is small and sits at the left edge, at Y40 to Y42 near
+the edge clock cells at Y46, below the PLL.
 
 A link path is the least tied to one place. Its I/O registers are on the
 pins, but most of its logic is the deframer and the line-store writer, whose
@@ -107,13 +107,14 @@ runs from the line store's frame checks into its record FIFO, while the worst
 pixel path runs from the selector's admission flags into the frame lock's
 move bounds (run record "Release 1.1").
 
-Release 1.2 on seed 2 at speed grade 7 shows the same picture. The worst link
-clock is link 4 at 114.18 MHz, on a path of 8.76 ns (6.51 ns of it routing)
-from the line store's frame checks into the write enable of its record FIFO. The worst pixel clock
-is ``pix_clk[0]`` at 73.56 MHz, on a path of 13.60 ns (9.94 ns of routing)
-from a copy's valid flag in display 1's selector through the frame lock's
-offset update into its offset register (run record "Release 1.2"). The link
-path starts in the line store, not at an I/O register.
+Release 1.3 on seed 2 at speed grade 7 shows a similar picture. The worst
+link clock is link 2 at 115.61 MHz, on a path of 8.65 ns (6.37 ns of it
+routing) from the deframer's header sequence count through the line store's
+line start into the write enable of its record FIFO. The worst pixel clock
+is ``pix_clk[0]`` at 81.69 MHz, on a path of 12.24 ns (7.83 ns of routing)
+inside display 1's frame lock, from its lag sample through the adders of the
+lag filter into one of the filter's registers (run record "Release 1.3"). The link
+path starts in the deframer, not at an I/O register.
 
 Line stores
 ===========

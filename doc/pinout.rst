@@ -131,8 +131,8 @@ committed constraints, which must pass, and on the bad cases in
 ``tests/cases/pins/``, each of which must fail on the check it was written
 for. It also fails when the tables below are out of date. ``make
 lpf-compare`` compares the 430 pin, bank, I/O standard and drive statements
-of the constraints with those of release 1.0, and releases 1.1 and 1.2 keep
-every one of them.
+of the constraints with those of release 1.0, and releases 1.1, 1.2 and 1.3
+keep every one of them.
 
 .. list-table::
    :header-rows: 1

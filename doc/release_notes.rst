@@ -1,10 +1,10 @@
 =========================
-vashon-a818 release 1.2
+vashon-a818 release 1.3
 =========================
 
-Release 1.2 is the production image of the video receiver of a cockpit
+Release 1.3 is the production image of the video receiver of a cockpit
 display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
-with the pinout, rates and I/O standards of releases 1.0 and 1.1. It receives eight ARINC 818 links, two
+with the pinout, rates and I/O standards of releases 1.0 to 1.2. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -13,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010002.
+VERSION register reads 0x00010003.
 
 Delivered
 =========
@@ -63,33 +63,39 @@ and route that runs past 135 minutes fails.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.1 in these points, each with its row in the
+The RTL differs from release 1.2 in these points, each with its row in the
 design review:
 
-* The register reset and the image reset each run on a primary clock net
-  behind their synchronizers. On the fabric, nextpnr's router kept
-  re-routing the one net of 5,700 flops into which the two were merged, and
-  on seed 4 at speed grade 7 it never finished. Assertion, release and their
-  order are unchanged (RT-1).
-* The deframer passes a container header on only once its SEQ_ID has been
-  judged, two link clocks later, so a foreign container header between the
-  two halves of a line no longer abandons the line (SQ-1).
-* The counter snapshots and the foreign-frame reports that cross from a link
-  to the register domain carry a count of the register domain's resets, and
-  one taken before the last reset is dropped, also when the link clock
-  pauses across one or more resets (RS-4, RS-6, RV2-1).
+* The deframer passes a container header on only at the end of its frame,
+  and only when the frame has a good CRC and passes every header check. A
+  container header of the current count whose geometry or CRC is wrong,
+  sent between the two halves of a line, therefore no longer abandons that
+  line (SQ-2). On a panel, such a line is now shown from the copy that
+  carried it. Release 1.2 showed the fail pattern and logged the line when
+  the other copy had lost it too. A good container header still ends a
+  line left open, as before.
+* The reset epoch of the register-domain crossings is an option of the one
+  handshake module, and one Gray conversion serves the handshake and the
+  record FIFOs (RV2-2). Every changed cell was proved equal to that of
+  release 1.2, so nothing changes at the ports.
 
-None of these changes what a panel shows. The top-level testbench now keeps
-the reference across a second loss of both copies, which made xga_log_load8
-fail in release 1.1 although the panel was right (LD-3), and reports video
-shown from a copy that was not admitted at that line in every scenario
-(TB-1).
+The top-level testbench now drives the cases that release 1.2 covered only
+in unit testbenches. It sends a container header between the two halves of
+a line (scenarios seq_id_between_halves, geometry_between_halves and
+geometry_between_halves_lost, SQ-1 and SQ-2), pauses a link clock for a
+number of its own clocks across one or two register-domain resets with a
+snapshot request and a foreign-frame report in flight (clock_pause_reset
+and clock_pause_two_resets, RS-6 and RV2-1), and reaches the window after a
+first lag in which the scoreboard keeps the old reference
+(first_lag_window, TB-1). A poll pair with a lock-state record between the
+polls no longer gives the display a state, whichever state both polls read
+(TB-2).
 
 Results
 =======
 
-The figures below come from the release run on commit 7c668f5 (run record
-"Release 1.2"), except where a row names CI.
+The figures below come from the release run on commit fd9e4cb (run record
+"Release 1.3"), except where a row names CI.
 
 .. list-table:: Results
    :header-rows: 1
@@ -100,27 +106,27 @@ The figures below come from the release run on commit 7c668f5 (run record
      - Result
    * - Resources
      - fits the LFE5U-85F
-     - 48,283 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
+     - 48,281 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
        215 I/O and 13 primary clock nets after packing on seed 2
    * - Unit sizes
      - every unit, kind and the image at most a tenth above release 1.0
-     - 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats
-       +6.2% LUT4 and the frame lock +5.0% FF; flattened image +2.1% LUT4
+     - 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats[7]
+       +7.2% LUT4 and the frame lock +5.0% FF; flattened image +2.1% LUT4
    * - Pins
      - pin, bank and I/O buffer statements equal to those of release 1.0
      - 430 statements equal
    * - Timing, speed grade 7, setup and hold
      - every clock on every seed
-     - met on all four seeds, router 473 to 555 s; seed 2: worst link clock
-       114.2 MHz (106.25), pixel clocks 73.6 and 82.8 MHz (65), register
-       clock 63.8 MHz (50)
+     - met on all four seeds, router 287 to 354 s; seed 2: worst link clock
+       115.6 MHz (106.25), pixel clocks 81.7 and 82.2 MHz (65), register
+       clock 71.0 MHz (50)
    * - Timing, speed grade 8, setup and hold
      - every clock on every seed
-     - met on all four seeds, router 377 to 491 s; seed 2: worst link clock
-       139.4 MHz, pixel clocks 84.5 and 93.1 MHz, register clock 77.3 MHz
+     - met on all four seeds, router 264 to 318 s; seed 2: worst link clock
+       133.7 MHz, pixel clocks 88.0 and 94.7 MHz, register clock 79.9 MHz
    * - Units alone at speed grade 7
      - a third faster than the clock
-     - link path 154.6 MHz (141), register domain 74.7 MHz (67), frame
+     - link path 157.9 MHz (141), register domain 80.1 MHz (67), frame
        lock 87.1 MHz (87), line selector 88.2 MHz (87)
    * - Clock crossings
      - every crossing listed and within its bound
@@ -128,12 +134,12 @@ The figures below come from the release run on commit 7c668f5 (run record
        speed grade 7
    * - Synchronizers
      - both flops in one tile, MTBF of 3 x 10^7 years for the image
-     - 419 chains, each at least 1.3 x 10^10 years, the image 1.9 x 10^22
+     - 419 chains, each at least 1.3 x 10^10 years, the image 2.4 x 10^22
        years
    * - Bitstream
      - packs
-     - 1,398,338 bytes, compressed, sha256
-       57bfd5fb0a8a37e4566cfb58195dcc524c59a35d56f55b61b019e657a97b6b49
+     - 1,399,320 bytes, compressed, sha256
+       c2bd93ce0d28b921c8075f31af08845017907d6beb567ea5bc124511cfabe16e
    * - Full XGA runs (xga_steady, xga_disturbed)
      - both pass conditions on every display
      - both pass; latency -0.5 to 2.0 and -1.2 to 2.8 pixel clocks against
@@ -149,17 +155,18 @@ The figures below come from the release run on commit 7c668f5 (run record
    * - Short lines at the XGA line count (tall_lock), 400-line bitmap
        (bitmap_tall)
      - pass
-     - pass, 940 s and 1,076 s
+     - pass, 609 s and 704 s
    * - Short top-level scenarios
      - all pass
-     - 39 of 39 (CI on 7c668f5)
+     - 45 of 45 (CI on 9f638f7, the release commit with seven more
+       link-check cases)
    * - Frame-lock unit testbench
      - all pass
-     - 271 of 285 checks (CI on 7c668f5), the failures being the listed
+     - 271 of 285 checks (CI on 9f638f7), the failures being the listed
        known misses of items 1 and 2 below
    * - Netlist smoke test (crc_a, zero-delay)
      - pass
-     - pass in 732 s
+     - pass in 565 s
    * - Four-state start-up run
      - no unknown control output after reset
      - 180 checks pass
@@ -169,10 +176,10 @@ The figures below come from the release run on commit 7c668f5 (run record
      - 196 checks pass
    * - Slot-protocol models
      - pass
-     - 24.0 M states in 195 s and 8,281 states
+     - 24.0 M states in 146 s and 8,281 states
    * - RTL line coverage of the scenarios
      - 90%
-     - 98.2%, 2,141 of 2,181 lines
+     - 98.1%, 2,112 of 2,152 lines
 
 Known issues
 ============
@@ -205,9 +212,11 @@ These are the known issues of the README, with what each means for a panel.
        case with the widest spread).
    * - 4
      - Limits of the SEQ_ID check
-     - A foreign frame on a link can cost that copy one line, or a restarted
-       source one container. The other copy covers it, and a line that is
-       missing on both copies shows the fail pattern and is logged.
+     - A restarted source that sends its last count under a new SEQ_ID
+       loses that container on its link. The other copy covers it, and a
+       line that is missing on both copies shows the fail pattern and is
+       logged. A foreign container header between the two halves of a line
+       no longer costs the line.
    * - 5
      - Thin margins of the frame lock alone at speed grade 7
      - None for this image, which is packed only from a committed seed that
@@ -246,9 +255,9 @@ These are the known issues of the README, with what each means for a panel.
        a clock longer than another at the end of a reset by ``reset_n``.
    * - 11
      - Testbench limits
-     - None. The rule for a line whose DE rises 16 to 19 pixel clocks after
-       a first lag has never decided a line, and the reset cases of a paused
-       link clock run only in the unit testbenches.
+     - None. The scoreboard could report false spread errors after a small
+       first-lag move that stays within LOCKED, which no scenario makes, and
+       one check of an SPI frame cut by a reset was never seen to fail.
    * - 12
      - Start from configuration is simulated in the four-state run only
      - None known. The four-state run starts with ``reset_n`` high and

@@ -449,7 +449,7 @@ end of the header, before the CRC is known, so a corrupted header that fails a
 field check also keeps its frame out of the line store, as for a foreign
 frame. A line whose half 0 is lost this way is never claimed and not counted
 as a bad line. A line whose half 1 is lost this way stays open until the next
-header abandons it as bad.
+line header or good container header abandons it as bad.
 
 Line-store word
 ---------------
@@ -609,9 +609,10 @@ next one and the slot being written is always the oldest.
    with the slot, line = (SEQ_CNT - 1) >> 1 and count = Parameter[15:0], and
    advances the write pointer.
 #. A header that does not continue an open line, including a container
-   header frame, abandons that line without a record and counts it as bad. A
-   new half-0 frame then starts again in the same slot with a new
-   invalidate. A half-1 frame with no open line is ignored.
+   header frame passed on at its good end (section Header checks), abandons
+   that line without a record and counts it as bad. A new half-0 frame then
+   starts again in the same slot with a new invalidate. A half-1 frame with
+   no open line is ignored.
 
 A frame with a corrupted header can therefore only overwrite the slot at the
 write pointer, which holds the oldest line and is not needed any more. The

@@ -30,8 +30,8 @@ it at speed grade 7. It has no entry for the input delay line or for the
 primary clock network.
 
 In the budgets, "run" marks a figure that ``scripts/io_timing.py`` measured
-from the SDF of the routed design of the release run of commit 7c668f5,
-seed 2, speed grade 7 (recorded as "Release 1.2" under runs/). The run
+from the SDF of the routed design of the release run of commit fd9e4cb,
+seed 2, speed grade 7 (recorded as "Release 1.3" under runs/). The run
 figures of speed grade 8 no longer apply and are not quoted. "Derived"
 figures follow from the others or from the RTL, as the text shows. The table
 of routed delays below is rewritten by the same script at each release, and
@@ -342,16 +342,16 @@ up to one register clock late, the high phase must last two register clocks.
      - 10 ns
      - assumed
    * - ``spi_sck`` pin to its first synchronizer flop (t_sck)
-     - 2.03 ns
+     - 2.35 ns
      - run
    * - ``spi_mosi`` pin to its first synchronizer flop (t_mosi)
-     - 3.65 ns
+     - 2.89 ns
      - run
    * - ``spi_cs_n`` pin to its first synchronizer flop (t_cs)
      - 1.59 ns
      - run
    * - MISO flop clock-to-out and route to the pad (t_miso)
-     - 2.52 ns
+     - 4.85 ns
      - run
    * - LVCMOS33 output buffer, 8 mA
      - 3.0 ns
@@ -369,39 +369,39 @@ up to one register clock late, the high phase must last two register clocks.
      - 50 ns
      - derived
    * - MISO valid at the host after the falling edge at the host (1.0 + t_sck + 3 T + t_miso + 3.0 + 1.0)
-     - 69.55 ns
+     - 72.20 ns
      - derived
    * - Minimum low phase (MISO valid at the host + 10)
-     - 79.55 ns
+     - 82.20 ns
      - derived
    * - Low phase margin (100 - 10 - minimum low phase, or 15 - t_sck - t_miso)
-     - 10.45 ns
+     - 7.80 ns
      - derived
    * - MOSI setup before the rising edge of ``spi_sck`` (t_mosi - t_sck)
-     - 1.62 ns
+     - 0.54 ns
      - derived
    * - MOSI hold after the rising edge (T + t_sck - t_mosi)
-     - 18.38 ns
+     - 19.46 ns
      - derived
    * - MOSI setup and hold margins when the host changes MOSI on the falling edge (100 - 10 - MOSI setup, 100 - 10 - MOSI hold)
-     - 88.38 ns, 71.62 ns
+     - 89.46 ns, 70.54 ns
      - derived
    * - ``spi_cs_n`` low before the first rising edge of ``spi_sck``, at least (T)
      - 20 ns
      - derived
    * - ``spi_cs_n`` high after the last rising edge, at least (T + t_sck - t_cs)
-     - 20.44 ns
+     - 20.76 ns
      - derived
    * - ``spi_cs_n`` high between frames, at least (2 T)
      - 40 ns
      - derived
 
 The low phase sets the port's speed limit. With the assumed host and board
-figures the port runs at 5 MHz with 10.45 ns to spare, and it keeps a
+figures the port runs at 5 MHz with 7.80 ns to spare, and it keeps a
 margin as long as t_sck and t_miso add up to less than 15 ns. Both paths are
-longer in the run of the budgets than in release 1.1, so this margin has
-shrunk by 0.46 ns (from 10.91 ns) and the MOSI setup margin by 0.30 ns, but
-every SPI margin is still positive. A host that
+longer in the run of the budgets than in release 1.2, t_miso by 2.33 ns, so
+this margin has shrunk by 2.65 ns (from 10.45 ns) and the MOSI hold margin by
+1.08 ns (from 71.62 ns). Every SPI margin is still positive. A host that
 samples MISO late in the low phase, or one with a larger duty cycle error,
 needs a slower clock. Note that a gap of 40 ns with ``spi_cs_n`` high is the least that the
 port sees reliably, because a shorter pulse can fall between two register
@@ -441,7 +441,7 @@ clocks (1.31 ms).
      - Figure
      - Source
    * - ``link_los`` and ``link_lock`` pin to first synchronizer flop, worst of 16
-     - 2.56 ns
+     - 3.13 ns
      - run
    * - Shortest ``link_los`` or ``link_lock`` level that is always seen (2 link clocks)
      - 18.8 ns
@@ -450,7 +450,7 @@ clocks (1.31 ms).
      - about 3 link clocks
      - derived
    * - ``reset_n`` pin to the reset synchronizers, recovery included
-     - 2.44 ns
+     - 4.37 ns
      - run
    * - ``reset_n`` low time
      - at least 1 us, free of glitches

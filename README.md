@@ -22,7 +22,7 @@ RTL is SystemVerilog and builds with Yosys, nextpnr-ecp5 and ecppack.
 | doc/clocks_resets.rst | clock and reset plan, crossing table |
 | doc/pinout.rst | pin and bank plan, board requirements |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
-| doc/release_notes.rst | release 1.2: what is delivered, what changed since release 1.1, what is met, known issues and their effect on a panel, board requirements |
+| doc/release_notes.rst | release 1.3: what is delivered, what changed since release 1.2, what is met, known issues and their effect on a panel, board requirements |
 | doc/timing_budget.rst | timing budgets of the link inputs, LVDS outputs, SPI and slow inputs |
 | doc/floorplan.rst | where each unit sits on the routed device and why, and what the flow constrains |
 | runs/ | records of the runs that decided something |
@@ -65,43 +65,45 @@ Outside CI:
 
 ## Status
 
-This is release 1.2 (VERSION). Every figure below comes from `make release`
-on a clean clone of commit 7c668f5 into an empty build folder
-(runs/2026-12-27-release-1.2.md), unless a row names another run. Later
+This is release 1.3 (VERSION). Every figure below comes from `make release`
+on a clean clone of commit fd9e4cb into an empty build folder
+(runs/2026-12-27-release-1.3.md), unless a row names another run. Later
 commits change only documents, run records, the tables generated from the
-release run and one testbench refactor (the link-stats bench, same checks and
-results). The committed seed is seed 2. The release run's summary passes every one of its 33 required stages, among them each of the four seeds at both speed grades and all six long runs.
+release run and the link-check unit testbench (seven more cases, which pass
+on fd9e4cb). The committed seed is seed 2. The release run's summary passes
+every one of its 33 required stages, among them each of the four seeds at
+both speed grades and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 48,283 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats +6.2% LUT4, frame lock +5.0% FF; flattened image +2.1% LUT4 | release record |
+| All eight links and four displays at full width | built | 48,281 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats[7] +7.2% LUT4, frame lock +5.0% FF; flattened image +2.1% LUT4 | release record |
 | Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 114.2 MHz (106.25), pixel clocks 73.6 and 82.8 MHz (65), register clock 63.8 MHz (50); worst of the four: link 114.2, pixel 72.4, register 63.8 MHz; router 473 to 555 s | release record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 139.4 MHz, pixel clocks 84.5 and 93.1 MHz, register clock 77.3 MHz; router 377 to 491 s | release record |
-| Units alone at speed grade 7 | met | link path 154.6 MHz (141), register domain 74.7 MHz (67), frame lock 87.1 MHz (87), line selector 88.2 MHz (87) | release record |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 81.7 and 82.2 MHz (65), register clock 71.0 MHz (50); worst of the four: link 115.6, pixel 75.7, register 70.0 MHz; router 287 to 354 s | release record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 133.7 MHz, pixel clocks 88.0 and 94.7 MHz, register clock 79.9 MHz; router 264 to 318 s | release record |
+| Units alone at speed grade 7 | met | link path 157.9 MHz (141), register domain 80.1 MHz (67), frame lock 87.1 MHz (87), line selector 88.2 MHz (87) | release record |
 | Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
-| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 1.9e22 years against 3e7, with assumed flop figures | release record |
-| Bitstream | packs | 1,398,338 bytes, sha256 57bfd5fb0a8a37e4566cfb58195dcc524c59a35d56f55b61b019e657a97b6b49 | release record |
+| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2.4e22 years against 3e7, with assumed flop figures | release record |
+| Bitstream | packs | 1,399,320 bytes, sha256 c2bd93ce0d28b921c8075f31af08845017907d6beb567ea5bc124511cfabe16e | release record |
 | Full XGA runs | xga_steady and xga_disturbed pass, every display | xga_steady: every display LOCKED from 76.9 ms, latency -0.5 to 2.0 pixel clocks against 6 T, spread 1.4 to 1.6, 60.004 Hz; xga_disturbed: every expectation met, latency -1.2 to 2.8, spread 3.1 to 3.3, 1,001 records, 889 failed-line records | release record |
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344) | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog 212 (236) and 304 (344), no overflow, every failed line logged, every expectation met | release record |
-| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | 940 s and 1,076 s | release record |
-| Top-level scenarios, short frames | 39 of 39 pass | none on the known-miss list; the scoreboard reports video from a copy not admitted at the line in every scenario | CI on 7c668f5 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 285 checks, 14 of them known misses (held rate, known issues 1 and 2) | CI on 7c668f5 |
-| Smoke test on the synthesized netlist, zero-delay | pass | crc_a in 732 s | release record |
+| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | 609 s and 704 s | release record |
+| Top-level scenarios, short frames | 45 of 45 pass | none on the known-miss list; new in release 1.3: seq_id_between_halves, geometry_between_halves, geometry_between_halves_lost, clock_pause_reset, clock_pause_two_resets, first_lag_window | CI on 9f638f7 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 285 checks, 14 of them known misses (held rate, known issues 1 and 2); the link-check bench has 83 cases | CI on 9f638f7 |
+| Smoke test on the synthesized netlist, zero-delay | pass | crc_a in 565 s | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
-| Slot-protocol models | pass | 24.0 M states in 195 s, 8,281 states | release record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.2%, 2,141 of 2,181 lines, 39 scenarios | release record |
+| Slot-protocol models | pass | 24.0 M states in 146 s, 8,281 states | release record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.1%, 2,112 of 2,152 lines, 45 scenarios | release record |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 22 min 09 s at 37e061b on an idle machine, "246 passed, 0 failed"; the 39 scenarios (1,297 s) set the time; 7c668f5 passed the same beside the release run | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 16 min 41 s at 9f638f7, "252 passed, 0 failed", with the end of the release run's xga_disturbed beside it; the 45 scenarios (983 s) set the time | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
-43,687 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
+43,675 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
 some units above theirs: the frame lock takes 3,468 LUT4 alone (estimate
-1,100), and the register bus 7,000 (1,500, mostly the 32-bit read
+1,100), and the register bus 7,054 (1,500, mostly the 32-bit read
 multiplexer over the counter and snapshot bits). The link units stay under
 their estimates.
 
@@ -166,9 +168,9 @@ open work.
    header is passed on only at the end of a good frame (scenarios
    geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the frame lock alone at speed grade 7.** The frame lock
-   placed alone reaches 87.10 MHz (seed 2, in the release runs of 1.1 and
-   1.2) against the 87 MHz that leaves a third of its clock free, on the lag
-   filter and the loop error. Its RTL did not change in release 1.2. A further register stage in the lag
+   placed alone reaches 87.10 MHz (seed 2, in the release runs of 1.1 to
+   1.3) against the 87 MHz that leaves a third of its clock free, on the lag
+   filter and the loop error. Its RTL did not change in releases 1.2 and 1.3. A further register stage in the lag
    filter takes about 50 flops, which the growth limit of a tenth against
    release 1.0 does not leave (runs/2026-12-27-speed7-move-judgement.md).
    The decode table's block RAM runs without its output register, because
@@ -202,14 +204,19 @@ open work.
     with the net at zero. The worst release path to a buffer is about 5 ns
     against the register clock's 20 ns, and the clock reaches the same flops
     over the same kind of net (runs/2026-12-27-seed4-routing.md).
-11. **Testbench limits.** A line whose DE rises 16 to 19 pixel clocks after a
-    first lag is judged against the reference in force at its start, but no
-    scenario reaches that window (a first lag arrives at the pins within
-    about two pixel clocks of a DE rise), so the rule has never decided a
-    line and has no failing case (design review TB-1). The register-domain
-    reset cases of a paused link clock run only in the unit testbenches,
-    because the top-level testbench stops a link clock only for whole line
-    periods.
+11. **Testbench limits.** The scoreboard judges a line against a new
+    reference as soon as a first lag that stays within LOCKED has moved it,
+    while the panel keeps the old phase until the next step point. A move of
+    about 7 to 12 pixel clocks could therefore give false spread errors. No
+    scenario makes such a move, and the first-lag window rule is exercised
+    only by first_lag_window, where the move ends LOCKED. In
+    clock_pause_two_resets the ID read that the second reset cuts is judged
+    only on the bits that the interface document fixes (MISO low), and that
+    check was never seen to fail, because the bits it receives come from the
+    command byte before the reset. The two pause scenarios assume that the
+    deframer reports a foreign frame 13 link clocks after its EOF, so a
+    foreign frame ends 14 link clocks before the pause. A slower report would
+    make them fail although the image is right.
 12. **The start from configuration is simulated only.** The four-state run
     without a reset pulse starts from the initial values that Yosys maps to
     the flops; the device's global set and reset at the end of configuration

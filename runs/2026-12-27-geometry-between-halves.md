@@ -75,7 +75,9 @@ the release's clock script and targets (link 141, pixel 87, register 67 MHz),
 which passes 6 of 6 checks on both trees. The pixel clock of the same runs
 reached 113.88 and 110.36 MHz against 87, with no pixel-side RTL changed.
 Without the clock script the pixel clock is held to 141 MHz and fails on both
-trees.
+trees. Both trees were copies of 261eb5c, before the handshake merge. The
+release run of release 1.3 (fd9e4cb, with the merge) placed the link path
+alone at 157.90 MHz, so the gain over release 1.2 in the release is 3.3 MHz.
 
 `make unit-sizes` passes 50 units on the fixed tree. The deframers take 703
 to 760 LUT4 against release 1.0's 705 to 737, the largest growth is +4.0%
@@ -88,10 +90,13 @@ failed"), the lint is clean, and the scenarios seq_id_between_halves,
 geometry_between_halves, geometry_between_halves_lost, foreign_seq_id,
 foreign_frames, crc_a and crc_b pass (7 passed, 0 failed, `-j 3`), as do
 count_restart, dr2, dr3 and stopped_clock (4 passed, 0 failed, `-j 2`).
-The other 31 scenarios of tests/cases pass too (31 passed, 0 failed,
-`-j 4`), so every scenario of tests/cases passed, in three runs.
+The other 31 scenarios of that tree pass too (31 passed, 0 failed,
+`-j 4`), so all 42 of its scenarios passed, in three runs. The tree had
+neither the pause scenarios nor first_lag_window. All 45 scenarios passed
+together with this change in CI on a7598ed ("45 passed, 0 failed").
 
 ## Not run
 
 The full image's place and route, coverage, the netlist smoke test and the
-long runs were not run.
+long runs were not run for this change alone. The release run of release 1.3
+ran them all with it.

@@ -104,3 +104,14 @@ which follows the routed delays. 7c668f5 was not placed and routed again for
 this change, so its side of the comparison is the release record. Coverage,
 the netlist smoke test, the other seeds, the full runs and `make ci` as a
 whole were not run.
+
+The copy of 261eb5c had 39 scenarios, so the two scenarios that pause a link
+clock across register-domain resets, which exercise the epoch handshake at
+the top level, were not in these runs. They passed with this change in CI on
+a7598ed and again on fd9e4cb (clock_pause_reset 42 s, clock_pause_two_resets
+41 s). A co-simulation of the cells of 7c668f5 against the new ones in
+Icarus (the epoch handshake, both plain options and record_fifo, random
+clocks with source pauses and resets on either side, 20 ms) gave no mismatch
+in 4,242,873 compares, with 78,981 epoch arrivals and 5,326 `src_reset_seen`
+pulses, and 2,362 mismatches with the epoch check planted away. That bench is
+not in the repository.

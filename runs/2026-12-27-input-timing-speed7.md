@@ -41,8 +41,9 @@ delay and the fixed part of DELAYG, the clock tree, hence d - c and the speed
 grade 8 pin figures behind it (not checked against the data sheet), the
 deserializer window and the board skew.
 
-nextpnr does not use these figures. In the SDF of the release 1.1 run
-(85be6ad, seed 2, speed grade 7) every link data cell has
+nextpnr does not use these figures. In the SDF of the release 1.3 run
+(fd9e4cb, seed 2, speed grade 7, written by the crossing stage) every one of
+the 160 link data cells has
 
     (INTERCONNECT link_data\[9\]\$tr_io/O link_data\[9\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
     (INTERCONNECT link_data\[9\]\$tr_io\$IOL/INDD link_data\[9\]\$tr_io\$IOL/DI (100:100:100) (100:100:100))
@@ -50,8 +51,10 @@ nextpnr does not use these figures. In the SDF of the release 1.1 run
     (SETUPHOLD (posedge DI) (posedge CLK) (100:100:100) (0:0:0))
 
 and the TRELLIS_IO cells carry no delay. The clock pins reach their global
-buffers over 0.25 ns of routing (0.750 to 0.855 ns for `link_clk[2]`), and
-the global buffer reaches every register with 0. We placed and routed a probe
+buffers over 0.25 ns of routing (0.863 to 1.059 ns for `link_clk[2]`), and
+the global buffer reaches every register with 0. This record first quoted
+the SDF of the release 1.1 run (85be6ad), which has the same I/O logic
+lines, with 0.750 to 0.855 ns for `link_clk[2]`. We placed and routed a probe
 of one pin through DELAYG at 59 taps into an I/O register and one fabric flop
 at speed grades 7 and 8 (`nextpnr-ecp5 --85k --package CABGA756 --speed 7|8
 --sdf`). Both SDF files carry the same I/O logic lines as above, while the
@@ -60,8 +63,9 @@ fabric flop's clock to Q moved from (329:362:395) at speed grade 8 to
 every grade, so its table of routed delays confirms neither grade. Its 0.50 ns
 clock to output is 0.08 ns above the database's 0.419 ns, which overstates
 the hold slack of the 160 fabric flops behind the I/O registers by that much.
-The shortest such route is 0.321 ns into M, which leaves 0.47 ns against the
-database's largest M hold (0.269 ns) before any clock skew.
+The shortest such route in the release 1.3 run is 0.458 ns into M (0.321 ns
+in release 1.1), which leaves 0.61 ns (0.47 ns) against the database's
+largest M hold (0.269 ns) before any clock skew.
 
 `scripts/link_input_figures.py` writes the database table of the budget and,
 with `--check`, fails when the table is stale or the budget's rows marked
