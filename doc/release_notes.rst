@@ -72,8 +72,10 @@ design review:
   sent between the two halves of a line, therefore no longer abandons that
   line (SQ-2). On a panel, such a line is now shown from the copy that
   carried it. Release 1.2 showed the fail pattern and logged the line when
-  the other copy had lost it too. A good container header still ends a
-  line left open, as before.
+  the other copy had lost it too. A container header cut before its end,
+  by idles or a loss of sync, is not passed on either, so the line left
+  open before it completes with its half 1. A good container header still
+  ends a line left open, as before.
 * The reset epoch of the register-domain crossings is an option of the one
   handshake module, and one Gray conversion serves the handshake and the
   record FIFOs (RV2-2). Every changed cell was proved equal to that of
