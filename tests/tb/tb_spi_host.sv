@@ -394,11 +394,14 @@ module tb_spi_host (
     endcase
   endfunction
 
-  // A reset of the link's counters or of the register side between two snapshots
-  function automatic bit reset_between(int link, real t0, real t1);
+  // A reset of the link's counters or of the register side between two
+  // snapshots, leaving out the resets inside the link's own clock pause when
+  // asked
+  function automatic bit reset_between(int link, real t0, real t1, bit except_own_pause = 0);
     foreach (actions[j]) begin
       action_t a = actions[j];
       real t = action_time(a);
+      if (except_own_pause && a.kind == "pause_reset" && a.arg[0] == link) continue;
       if (t < t0 - 2.0e9 || t > t1) continue;
       if ((a.kind == "link_reset" || a.kind == "clock_stop") && a.arg[0] == link) return 1;
       if (a.kind == "reg_reset" || a.kind == "image_reset" || a.kind == "pause_reset") return 1;
@@ -412,18 +415,9 @@ module tb_spi_host (
     bit resets = 0;
     real t_pause = clock_pause_start[link];
     if (t_pause < 0.0 || t_pause <= t0 || t_pause > t1) return 0;
-    foreach (actions[j]) begin
-      action_t a = actions[j];
-      real t = action_time(a);
-      if (a.kind == "pause_reset" && a.arg[0] == link) begin
-        resets = 1;
-        continue;
-      end
-      if (t < t0 - 2.0e9 || t > t1) continue;
-      if ((a.kind == "link_reset" || a.kind == "clock_stop") && a.arg[0] == link) return 0;
-      if (a.kind == "reg_reset" || a.kind == "image_reset" || a.kind == "pause_reset") return 0;
-    end
-    return resets;
+    foreach (actions[j])
+      if (actions[j].kind == "pause_reset" && actions[j].arg[0] == link) resets = 1;
+    return resets && !reset_between(link, t0, t1, 1);
   endfunction
 
   // While two intervals are tried for one snapshot, its misses are only counted

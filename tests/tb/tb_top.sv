@@ -96,12 +96,17 @@ module tb_top;
       error($sformatf("%s: SPI status 0x%02h, expected 0x%02h", what, status, expected));
   endtask
 
+  // Geometry, LOCK_WINDOW, ADMIT_FRAMES and PANEL_CONTROL, from REG_H_ACTIVE on
+  function automatic void configuration_words(output logic [31:0] values[$]);
+    values = '{32'(h_active), 32'(h_total), 32'(v_active), 32'(v_total), 32'(lock_window),
+               32'(admit_frames), 32'h0000000F | {24'h0, jeida[3], jeida[2], jeida[1], jeida[0], 4'h0}};
+  endfunction
+
   task automatic write_configuration();
     logic [31:0] values[$];
     logic [31:0] readback[$];
     int status;
-    values = '{32'(h_active), 32'(h_total), 32'(v_active), 32'(v_total), 32'(lock_window),
-               32'(admit_frames), 32'h0000000F | {24'h0, jeida[3], jeida[2], jeida[1], jeida[0], 4'h0}};
+    configuration_words(values);
     host.write_words(REG_H_ACTIVE, values, status);
     check_status("geometry write", status, STATUS_READY);
     host.read_words(REG_H_ACTIVE, values.size(), readback, status);
@@ -367,10 +372,7 @@ module tb_top;
     wait_until(t + length);
     release `TB_REG_RST;
     note("register domain reset released");
-    log_cleared_at.push_back($realtime);
-    epoch++;
-    epoch_origin[epoch] = $realtime;
-    epoch_calibrated[epoch] = 1;
+    open_log_epoch($realtime);
     @(posedge osc_clk);
     #1000;
     host.transfer(1, REG_ID, 1, unused, values, status, t_start, t_end);
@@ -533,10 +535,7 @@ module tb_top;
       #1000;
       release `TB_REG_RST;
       note($sformatf("register domain reset %0d released", round));
-      log_cleared_at.push_back($realtime);
-      epoch++;
-      epoch_origin[epoch] = $realtime;
-      epoch_calibrated[epoch] = 1;
+      open_log_epoch($realtime);
       if (spi_cs_n !== 1'b1) error($sformatf("host frame still open at the end of register reset %0d", round));
       @(posedge osc_clk);
       count++;
@@ -567,21 +566,20 @@ module tb_top;
           error($sformatf("link %0d offset 0x%0h reads 0x%08h after the register reset in its clock pause, expected 0x%08h",
                           link, w, values[w], expected[w]));
     end
-    expected = '{32'(h_active), 32'(h_total), 32'(v_active), 32'(v_total), 32'(lock_window), 32'(admit_frames),
-                 32'h0000000F | {24'h0, jeida[3], jeida[2], jeida[1], jeida[0], 4'h0}, 32'h0, 32'h0, 32'h0,
-                 32'(link_reset_shadow), 32'(display_reset_shadow), 32'hFF};
+    configuration_words(expected);
     host.transfer(1, REG_H_ACTIVE, 7, unused, values, status, t_start, t_end);
     check_status("configuration read after the clock pause", status, STATUS_READY);
     for (int w = 0; w < 7; w++)
       if (status == STATUS_READY && values[w] !== expected[w])
         error($sformatf("register 0x%03h reads 0x%08h after the register reset in a clock pause, set to 0x%08h",
                         REG_H_ACTIVE + w, values[w], expected[w]));
+    expected = '{32'(link_reset_shadow), 32'(display_reset_shadow), 32'hFF};
     host.transfer(1, REG_LINK_RESET, 3, unused, values, status, t_start, t_end);
     check_status("reset registers read after the clock pause", status, STATUS_READY);
     for (int w = 0; w < 3; w++)
-      if (status == STATUS_READY && values[w] !== expected[10 + w])
+      if (status == STATUS_READY && values[w] !== expected[w])
         error($sformatf("register 0x%03h reads 0x%08h after the register reset in a clock pause, set to 0x%08h",
-                        REG_LINK_RESET + w, values[w], expected[10 + w]));
+                        REG_LINK_RESET + w, values[w], expected[w]));
     host.release_bus();
   endtask
 
@@ -624,10 +622,7 @@ module tb_top;
     reset_n = 1;
     t_rise = $realtime;
     note("reset_n released");
-    log_cleared_at.push_back(t_rise);
-    epoch++;
-    epoch_origin[epoch] = t_rise;
-    epoch_calibrated[epoch] = 1;
+    open_log_epoch(t_rise);
 
     // A frame starting in the first register clock after the reset is ignored.
     deadline = $realtime + 10.0 * US;
@@ -830,6 +825,15 @@ module tb_top;
   // A register-domain reset or reset_n clears the log, so a record due within
   // the match window before the reset ends may have been lost with it.
   real log_cleared_at[$];
+
+  // The register domain's log starts again at t, after a reset of the
+  // register domain alone or of the whole image
+  function automatic void open_log_epoch(real t);
+    log_cleared_at.push_back(t);
+    epoch++;
+    epoch_origin[epoch] = t;
+    epoch_calibrated[epoch] = 1;
+  endfunction
 
   function automatic bit log_cleared_near(real t);
     foreach (log_cleared_at[j])
