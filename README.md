@@ -69,8 +69,9 @@ This is release 1.3 (VERSION). Every figure below comes from `make release`
 on a clean clone of commit fd9e4cb into an empty build folder
 (runs/2026-12-27-release-1.3.md), unless a row names another run. Later
 commits change only documents, run records, the tables generated from the
-release run and the link-check unit testbench (seven more cases, which pass
-on fd9e4cb). The committed seed is seed 2. The release run's summary passes
+release run, the link-check unit testbench (seven more cases, which pass
+on fd9e4cb) and one top-level testbench refactor (shared configuration list,
+log-epoch step and reset test, same checks; 45 scenarios pass at 1453490). The committed seed is seed 2. The release run's summary passes
 every one of its 33 required stages, among them each of the four seeds at
 both speed grades and all six long runs.
 
