@@ -135,7 +135,9 @@ RESET_STATUS, and HDR_EXPECT, HDR_D_ID and HDR_S_ID of every link) are reset
 only by ``reset_n``. Everything else in the register
 domain, IRQ_STATUS and IRQ_ENABLE included, is also reset by a reset of the
 register domain alone.
-Addresses with no register read zero with status 0xA5 and ignore writes.
+Addresses with no register read zero with status 0xA5 and ignore writes. The
+unused offsets of a display block (0x9 to 0xF) belong to that block, so they
+answer 0x3C while it is in reset, like its registers.
 
 Global block
 ------------
@@ -455,7 +457,8 @@ display.
      - SWITCHES
      - [31:0]
      - RO
-     - copy changes
+     - copy changes, not counting the first line shown after a reset of
+       the display
    * - 0x7
      - TORN_WORDS
      - [31:0]
@@ -634,8 +637,8 @@ timestamp [13:0] in [31:18], source in [17:14], type in [13:10] and aux in
    * - 10
      - display
      - display frame number bits [9:0] of that frame
-     - copy changes in the frame just ended, payload = count, only if not
-       zero
+     - copy changes in the frame just ended, counted as SWITCHES, payload =
+       count, only if not zero
    * - 11
      - display
      - display frame number bits [9:0] of that frame
@@ -741,8 +744,9 @@ Where requests meet
    * - A record is written and a pop happens in one cycle, log not full
      - both take place and EVLOG_COUNT stays the same
    * - A link resets while it has sync events in flight to the log
-     - sync records of the link are discarded while its reset is requested,
-       because the reset of the pulse synchronizer can look like an event
+     - sync records of the link are discarded from the assertion of the link
+       reset (RESET_STATUS [k] set) to its release. Sync events during the
+       drain are logged
    * - Events from several domains in one register clock
      - one record is written per register clock. The log takes the lowest
        requesting port at or above its pointer (ports 0 to 7 are the links,

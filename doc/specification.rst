@@ -151,8 +151,9 @@ geometry must keep to these limits, which the design relies on:
 * H_ACTIVE is a multiple of 8 and at most 1024, the size of a slot, so that
   each half line fills whole link words;
 * H_TOTAL is above 128 and at most 4095, with H_TOTAL - H_ACTIVE of at least
-  160 for a complete HS pulse (the selector alone needs 43 clocks of
-  blanking to prepare a line);
+  161, so that a line that the loop shortens by one pixel clock still has a
+  complete HS pulse (the selector alone needs 43 clocks of blanking to
+  prepare a line);
 * V_ACTIVE is at least 9, more than the eight slots of a ring;
 * V_TOTAL is at most 2047, with V_TOTAL - V_ACTIVE of at least 3.
 
@@ -298,9 +299,10 @@ accepted. Header bytes are numbered from 0 in link order.
 
 A frame is good when it ends with a valid EOF, its CRC checks, it has at
 least the header and the CRC, no symbol in it was invalid, and none of its
-data words carries a K character. The deframer closes an open frame as bad
-when a second SOF arrives, when word sync is lost, or when anything but an
-EOF follows the K28.5 of an ordered set inside the frame.
+data words carries a K character. Which EOF ends a frame is not checked. The
+deframer closes an open frame as bad when a second SOF arrives, when word
+sync is lost, or when anything but an EOF follows the K28.5 of an ordered set
+inside the frame.
 
 CRC-32
 ------
@@ -337,7 +339,9 @@ source equipment before the image is used.
   along the line.
 * The container count rises by one per video frame, modulo 2^32.
 * Each active line is sent within its own source line period, and no line
-  frames are sent in the 38 lines of vertical blanking.
+  frames are sent in the 38 lines of vertical blanking. For the latency
+  figures to hold, every line frame of a source also ends at the same point
+  of its line period (section Latency).
 
 Inside the image, the line number of a frame is (SEQ_CNT - 1) >> 1 and its
 half is bit 0 of SEQ_CNT - 1. The container count is taken from the Parameter
@@ -358,7 +362,10 @@ header of every frame against the profile and against the link's own
 expected values, and a frame with a good CRC that fails any check is a
 foreign frame. A foreign frame never completes a line in the line store and
 never decodes a container count. A frame whose header fields fail is written
-nowhere, like a frame whose line number disagrees with the writer. A payload
+nowhere, like a frame whose line number disagrees with the writer, and so is
+a frame that ends before its 24 header bytes are complete. Unlike the frame
+with the wrong line number, these two leave a line that is open between its
+two halves open. A payload
 of the wrong length is only known at the EOF, so such a frame may have filled
 a slot, but that slot is never posted complete and is reused by the next
 line. It is counted in the link's COUNTERS5, its reasons
@@ -655,14 +662,16 @@ that line:
    qualifies, and the busy flag of a copy not chosen is dropped.
 #. It keeps the copy of the last line shown (A after a reset) if that copy
    still qualifies, takes the other one if it does not, and shows the fail
-   pattern if neither does. Video is shown only in the LOCKED state and only
-   if the preparation finished before DE rises, otherwise the whole line is
-   the fail pattern. Both conditions and the frame lock's ``video_ok`` are
-   registered in the clock in which DE rises, and the line is decided in the
-   clock after from those registers. The decision enters the pixel pipeline
-   at its first two stages, so the line's words and the latency are the same
-   as for a decision in the clock of the DE rise. The found slot stays busy
-   from the DE rise, and a refused line releases it one clock later.
+   pattern if neither does. The first line shown after a reset counts as no
+   copy change, whichever copy it comes from. Video is shown only in the
+   LOCKED state and only if the preparation finished before DE rises,
+   otherwise the whole line is the fail pattern. Both conditions and the frame
+   lock's ``video_ok`` are registered in the clock in which DE rises, and the
+   line is decided in the clock after from those registers. The decision
+   enters the pixel pipeline at its first two stages, so the line's words and
+   the latency are the same as for a decision in the clock of the DE rise. The
+   found slot stays busy from the DE rise, and a refused line releases it one
+   clock later.
 #. It reads the 1024 words of the chosen slot and keeps busy raised at least
    until the clock that registers the last read address. The tag bits of
    every word are compared with the expected line and count, and a mismatch
@@ -967,11 +976,21 @@ simulation model and is not documented for the silicon.
 In LOCKED the latency of every displayed line stays within 8064 plus or minus
 16 pixel clocks, half the default lock window, whichever link drops or
 returns, as long as the sources keep their skew. The latencies of the lines of
-one display also stay within 6 pixel clocks of their own mean. The loop
+one display also stay within 6 pixel clocks of their own mean between changes
+of the reference. The loop
 leaves a phase error that grows with the rate difference between source and
 oscillator, because the phase detector assumes nominal line lengths over the
 six lines to the due line. The top-level simulation showed about 6 pixel
 clocks at 300 ppm.
+
+These figures assume that every line frame of a source ends at the same
+point of its line period, within two link clocks, as in the top-level
+simulation. The loop follows the mean arrival of the lines, so a line frame
+that ends x pixel clocks later in its period is shown x pixel clocks sooner
+after its end, and a source whose line frames end at varying points widens
+the latency figures by that variation. In LOCKED a record outside the gate
+of 64 pixel clocks does not reach the loop, and any single record moves the
+filtered error by at most an eighth of the gate (8 pixel clocks).
 
 Phase samples and lags
 ----------------------
@@ -1142,7 +1161,13 @@ LOCKED is never left on one sample, with two exceptions that both concern a
 new reference. The first uses the move limit, which is half the lock window less the
 settling bound of 4 pixel clocks (12 pixel clocks at the default window of
 32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
-clocks leave room for the detector's bias at rates far off nominal. At -300
+clocks leave room for the detector's bias at rates far off nominal. That bias
+and the pipeline spread of -1 to +2 pixel clocks (section Latency) do not
+shrink with the window, so below a window of about 16 pixel clocks half the
+window no longer bounds the latency at the pins. By our estimate lines then
+lie up to about 8 pixel clocks from 6 T at 300 ppm whatever the window (the
+phase error of about 6 pixel clocks and 2 of the spread), for example up to
+6.5 pixel clocks beyond half of a window of 3. At -300
 ppm a move of 16 pixel clocks kept LOCKED showed lines 17 pixel clocks late.
 
 The first exception is an admission that moves the reference while LOCKED.
@@ -1565,16 +1590,16 @@ We budget the whole image at 0.01 expected synchronizer failures over 30
 years of continuous service of 10,000 units. The image MTBF must therefore
 be at least 30 x 10,000 / 0.01 = 3 x 10^7 years. Every chain gets an equal
 share, so with N chains each must reach N x 3 x 10^7 years, which is
-8.5 x 10^9 years for the 283 chains of the released design. For example, a
-link-clock chain fed at 106.25 MHz needs exp(t_r / tau) >= 6.05 x 10^22, so
-t_r >= 5.25 ns. With T = 9.41 ns, the 0.40 ns clock-to-out of a fabric flop
-and no setup at its M input, up to 3.76 ns of route between the two flops
+1.26 x 10^10 years for the 419 chains of the released design. For example, a
+link-clock chain fed at 106.25 MHz needs exp(t_r / tau) >= 8.96 x 10^22, so
+t_r >= 5.29 ns. With T = 9.41 ns, the 0.40 ns clock-to-out of a fabric flop
+and no setup at its M input, up to 3.72 ns of route between the two flops
 would meet the bound.
 
 The placement rule is stricter than that: the route between the two flops
 must stay within a tenth of the destination period (0.94 ns at
 ``link_clk``). That leaves t_r = 8.07 ns, which meets the bound for any tau
-up to 154 ps, so the rule still holds the budget if tau is half as large
+up to 152 ps, so the rule still holds the budget if tau is half as large
 again as assumed. The crossing check computes t_r and the MTBF of every
 chain from the routed delays and fails on either rule.
 
