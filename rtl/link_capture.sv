@@ -35,6 +35,19 @@ module link_capture #(
 
   assign link_ok = !los_sync && lock_sync;
 
+  // Acquisition waits until the signal has been back for as long as a word takes from the
+  // pins to set_q, so that no ordered set received during a loss of signal counts towards
+  // sync. A drop still follows link_ok at once.
+  localparam int PIPE_CLOCKS = 8;
+  logic [PIPE_CLOCKS-1:0] ok_history;
+  logic                   acquire_ok;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ok_history <= '0;
+    else     ok_history <= {ok_history[PIPE_CLOCKS-2:0], link_ok};
+
+  assign acquire_ok = link_ok && &ok_history;
+
   // Raw window and comma search
   logic [19:0] word_new, word_old;
   logic [39:0] window;
@@ -186,7 +199,7 @@ module link_capture #(
     if (!link_ok)
       sync_next = 1'b0;
     else if (!word_sync_q)
-      sync_next = set_q && !invalid && same_offset && set_count == 2'd2;
+      sync_next = acquire_ok && set_q && !invalid && same_offset && set_count == 2'd2;
     else if (invalid && bad_count == 3'd3)
       sync_next = 1'b0;
   end
@@ -206,7 +219,7 @@ module link_capture #(
       if (!word_sync_q) begin
         bad_count <= '0;
         good_run  <= '0;
-        if (!link_ok || invalid)
+        if (!acquire_ok || invalid)
           set_count <= '0;
         else if (!same_offset)
           set_count <= {1'b0, set_q};
