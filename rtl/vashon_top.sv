@@ -465,13 +465,14 @@ module vashon_top (
         .src_reset_seen (),
         /* verilator lint_on PINCONNECTEMPTY */
         .dst_clk   (pix_clk[d]),
-        .dst_rst   (rst),
+        .dst_rst   (side_rst[d]),
         .dst_valid (cfg_pix_valid),
         .dst_data  (cfg_pix_bus)
       );
 
-      // The pixel-side copy is reset with its side, not with the display, so
-      // a display reset alone restarts the display in the geometry it had.
+      // The handshake and the pixel-side copy are reset with their side, not
+      // with the display, so a display held in reset keeps taking the
+      // configuration and starts from what was written meanwhile.
       always_ff @(posedge pix_clk[d] or posedge side_rst[d])
         if (side_rst[d]) begin
           cfg_h_active_pix     <= 11'd1024;
