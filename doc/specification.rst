@@ -234,6 +234,10 @@ in symbol 0.
 
 Word sync is acquired after three ordered sets at the same offset with no
 invalid word between them, while the signal is present and the CDR locked.
+Only words that reached the pins after ``link_los`` fell and ``link_lock``
+rose count. The two pin synchronizers take about two link clocks and a word
+takes about eight to reach the sync logic, so acquisition also waits until
+both pins have been good for the last eight link clocks.
 While in sync the offset is frozen. An invalid word is a word with a code violation, a running-disparity error, or a comma
 that is not at the frozen offset, and a K28.5 in symbol 1 counts as invalid.
 
