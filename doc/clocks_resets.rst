@@ -154,7 +154,10 @@ reset and the first edge clock edge follows 0.33 us later.
 
 A reset of one display (DISPLAY_RESET) resets only the selector, frame lock
 and formatter logic of that display. It never touches the ECLKSYNCB, CLKDIVF or
-ODDR71B cells, so the other display of the side keeps its alignment.
+ODDR71B cells, so the other display of the side keeps its alignment. The
+configuration handshake into the display and its pixel-side copy are reset
+only with the side, so they keep taking the registers while the display is
+held.
 
 Resets
 ======

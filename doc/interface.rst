@@ -294,8 +294,10 @@ H_ACTIVE and V_ACTIVE reach a link only through a copy taken in the register
 domain while the reset of that link is requested, and the link loads that copy
 while its reset is asserted. The pixel side of each display receives every
 configuration register continuously through a handshake and uses a new value
-a few clocks after it is written. A changed geometry must therefore be written
-with the affected links and displays held in reset.
+a few clocks after it is written. The handshake keeps running while the
+display is held in reset, so a display starts from the values written while
+it was held. A changed geometry must therefore be written with the affected
+links and displays held in reset.
 
 Link block
 ----------
