@@ -527,6 +527,22 @@ module tb_link_rx;
     send_idles(8);
     run_out();
     expect_counts("LOS", lost_before + 1, gained_before + 1, -1);
+
+    // Idle sets keep arriving at the same boundary through LOS, and an invalid word follows
+    // the fall by three to five words. Sets received during LOS must not count towards sync,
+    // so that word falls before sync and is no code error in sync.
+    lost_before = sync_lost; gained_before = sync_gained; code_before = code_errors;
+    los = 1'b1;
+    repeat (40) @(posedge clk);
+    los = 1'b0;
+    send_bad_set(0);
+    send_idles(20);
+    run_out();
+    expect_counts("invalid word just after LOS", lost_before + 1, gained_before + 1, code_before);
+    send_bad_set(0);
+    send_idles(8);
+    run_out();
+    expect_counts("invalid word after reacquisition", lost_before + 1, gained_before + 1, code_before + 1);
     send_open_frame(40);
     run_out(0);
     cdr_lock = 1'b0;
