@@ -191,6 +191,7 @@ package tb_pkg;
       "expect_window_limit": return 2;
       "expect_first_lag_window": return 2;
       "skew_change", "source_pause": return 3;
+      "source_step": return 3;
       "lose_both": return 4;
       "crc_lines": return 5;
       "expect_held_length", "expect_nominal_length", "expect_phase_rate": return 3;
@@ -291,6 +292,11 @@ package tb_pkg;
                                                                    line_number, kind, values[0]));
           actions.push_back(action);
         end
+        "source_step": begin
+          if (!take_source_step(values)) error($sformatf("%s:%0d: second 'source_step' of display %0d", path,
+                                                         line_number, values[0]));
+          actions.push_back(action);
+        end
         "jeida": jeida[values[0] & 3] = 1;
         "default_pattern": default_fail[values[0] & 3] = 1;
         "geometry": begin
@@ -309,6 +315,10 @@ package tb_pkg;
           clock_pause_frame[actions[j].arg[0] & 7] < 0)
         error($sformatf("%s:%0d: '%s' of link %0d, which has no 'clock_pause'", path, actions[j].line_number,
                         actions[j].kind, actions[j].arg[0]));
+    foreach (step_frame[d])
+      if (step_frame[d] >= 0 && !step_fits(d))
+        error($sformatf("source_step of display %0d: frame %0d is not inside the run, or %0d pixel clocks do not fit in the vertical blanking",
+                        d, step_frame[d], step_pixels[d]));
     foreach (skew_lines[d])
       if (skew_lines[d] > 4 || skew_lines[d] < -4 || skew_changed[d] > 4 || skew_changed[d] < -4)
         error("skew beyond four line periods");
@@ -423,6 +433,7 @@ package tb_pkg;
       t = start + 5.0 * line_period();
       for (int i = 0; i < MAX_LINES; i++) begin
         if (i == pause_frame[d] * v_total) t += pause_lines[d] * line_period();
+        if (i == step_line(d)) t += step_pixels[d] * PIX_PERIOD;
         line_slot[d][i] = t;
         ppm = source_ppm[d] + source_drift[d] * (t - start) / 1.0e9;
         period = line_period() / (1.0 + ppm * 1.0e-6);
@@ -810,6 +821,31 @@ package tb_pkg;
       pause_lines[d] = values[2];
     end
     return 1;
+  endfunction
+
+  // One step of the line timing of both sources per display (source_step). It
+  // moves every line from two lines after the last active line of the frame
+  // before step_frame, so the container header and line 0 of step_frame come
+  // step_pixels pixel clocks late (negative: early) on both copies.
+  int  step_frame[4] = '{-1, -1, -1, -1};
+  int  step_pixels[4] = '{0, 0, 0, 0};
+
+  function automatic bit take_source_step(int values[6]);
+    int d = values[0] & 3;
+    if (step_frame[d] >= 0) return 0;
+    step_frame[d] = values[1];
+    step_pixels[d] = values[2];
+    return 1;
+  endfunction
+
+  function automatic int step_line(int d);
+    return step_frame[d] < 1 ? -1 : (step_frame[d] - 1) * v_total + v_active + 1;
+  endfunction
+
+  // The moved header slot must stay a line clear of the last active line
+  function automatic bit step_fits(int d);
+    int room = (v_total - v_active - 2) * h_total;
+    return step_frame[d] >= 1 && step_frame[d] < frames && step_pixels[d] <= room && step_pixels[d] >= -room;
   endfunction
 
   // One short pause of a link clock per link (clock_pause). Its first missing

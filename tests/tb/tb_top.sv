@@ -916,8 +916,24 @@ module tb_top;
     return 0;
   endfunction
 
+  // Source steps. Source line i comes after the step of display d when its
+  // slot has moved. The move limit is half the lock window less the
+  // settling bound of 4 pixel clocks (specification, Frame lock, States).
+  // A step within it keeps LOCKED and the loop pulls the panel over, so
+  // step_pull gives the step then and 0 for a larger one, which must end
+  // LOCKED before any line is shown at the old phase.
+  function automatic bit after_step(int display, int i);
+    return step_line(display) >= 0 && i >= step_line(display);
+  endfunction
+
+  function automatic real step_pull(int display);
+    int limit = lock_window / 2 - 4;
+    return step_pixels[display] <= limit && step_pixels[display] >= -limit ? real'(step_pixels[display]) : 0.0;
+  endfunction
+
   real   latencies[4][$];
   string latency_where[4][$];
+  int    latency_line[4][$];
   int  video_ok[4];
   int  fail_ok[4];
   int  latency_count[4];
@@ -1022,6 +1038,7 @@ module tb_top;
           if (delta > latency_max[dd]) latency_max[dd] = delta;
           latencies[dd].push_back(delta);
           latency_where[dd].push_back(where);
+          latency_line[dd].push_back(i);
           if (delta > latency_tolerance || delta < -latency_tolerance)
             error($sformatf("%s: latency off by %0.1f pixel clocks", where, delta));
           else video_ok[dd]++;
@@ -1054,6 +1071,12 @@ module tb_top;
             error($sformatf("%s: fail pattern shown for a line with no admitted intact copy, but not in the event log",
                             where));
           else fail_ok[dd]++;
+        end else if (after_step(dd, i) && p.t_start < run_end - 40.0 * T) begin
+          // The polls around a line can straddle the end of LOCKED, so a fail
+          // line after a source step is held to the log whatever they read.
+          if (!logged(dd, p.line, p.t_start))
+            error($sformatf("%s: fail pattern shown after the source step but not in the event log", where));
+          else fail_ok[dd]++;
         end
       end else begin
         error($sformatf("%s: neither video nor fail pattern (pixel %0d is 0x%06h, frame %0d has 0x%06h)",
@@ -1061,19 +1084,37 @@ module tb_top;
       end
     end
 
-    // the latency of a display must not wander
+    // The latency of a display must not wander. The mean is taken before a
+    // source step where there are lines, because a step within the move
+    // limit leaves the panel behind by the step until the loop has pulled it
+    // over. Those lines may lie that much further off, on the side of the
+    // old phase.
     for (int dd = 0; dd < 4; dd++) begin
       real mean = 0.0;
+      int counted = 0;
       int reported = 0;
       if (latencies[dd].size() == 0) continue;
-      foreach (latencies[dd][j]) mean += latencies[dd][j];
-      mean = mean / latencies[dd].size();
       foreach (latencies[dd][j])
-        if ((latencies[dd][j] - mean > LATENCY_SPREAD || mean - latencies[dd][j] > LATENCY_SPREAD) && reported < 5) begin
+        if (!after_step(dd, latency_line[dd][j])) begin
+          mean += latencies[dd][j];
+          counted++;
+        end
+      if (counted == 0)
+        foreach (latencies[dd][j]) begin
+          mean += latencies[dd][j];
+          counted++;
+        end
+      mean = mean / counted;
+      foreach (latencies[dd][j]) begin
+        real pulled = after_step(dd, latency_line[dd][j]) ? step_pull(dd) : 0.0;
+        real low = mean - LATENCY_SPREAD - (pulled > 0.0 ? pulled : 0.0);
+        real high = mean + LATENCY_SPREAD - (pulled < 0.0 ? pulled : 0.0);
+        if ((latencies[dd][j] > high || latencies[dd][j] < low) && reported < 5) begin
           error($sformatf("%s: latency %0.1f pixel clocks, %0.1f from the display's mean", latency_where[dd][j],
                           latencies[dd][j], latencies[dd][j] - mean));
           reported++;
         end
+      end
     end
 
     // every failed-line record must name lines that did show the fail pattern
@@ -1854,6 +1895,32 @@ module tb_top;
     end
   endfunction
 
+  // Line 0 of the stepped frame must reach the pins of both links one source
+  // frame plus the step after line 0 of the frame before it. Each end lies
+  // on a link clock edge, 0.6 pixel clock apart at most.
+  function automatic void judge_source_steps();
+    for (int dd = 0; dd < 4; dd++) begin
+      int i = step_frame[dd] * v_total;
+      if (step_line(dd) < 0) continue;
+      for (int c = 0; c < 2; c++) begin
+        int  link = dd + 4 * c;
+        real moved;
+        if (arrival(link, i) < 0.0 || arrival(link, i - v_total) < 0.0) begin
+          error($sformatf("display %0d: line 0 of frame %0d or %0d never reached link %0d, so its source step is not seen",
+                          dd, step_frame[dd] - 1, step_frame[dd], link));
+          continue;
+        end
+        moved = (arrival(link, i) - arrival(link, i - v_total)) / PIX_PERIOD -
+                source_frame_length(dd, arrival(link, i - v_total));
+        note($sformatf("display %0d: source step of %0d pixel clocks, %0.1f on link %0d", dd, step_pixels[dd], moved,
+                       link));
+        if (moved - step_pixels[dd] > 1.5 || moved - step_pixels[dd] < -1.5)
+          error($sformatf("display %0d: line 0 of frame %0d reached link %0d %0.1f pixel clocks off the source frame, not %0d",
+                          dd, step_frame[dd], link, moved, step_pixels[dd]));
+      end
+    end
+  endfunction
+
   // The first count of a log read is the backlog since the read before. The
   // specification bounds it at 236 records after a read period of 15 ms and
   // at 344 after a read up to 15 ms late.
@@ -2226,6 +2293,7 @@ module tb_top;
     judge_expectations();
     host.judge_link_figures();
     judge_timeline_expectations();
+    judge_source_steps();
     judge_log_limits();
     report();
     report_figures();

@@ -347,6 +347,27 @@ specification's bound of half the default lock window. The image takes its own
 fixed pipeline delays out with RECORD_DELAY (specification, Frame lock,
 Latency), so the latency is judged at the pins against 6 T directly.
 
+A `source_step` moves the line slots of both copies in the source timeline,
+so the line ends, the planned ends of lines lost on a copy and the configured
+skew all follow it, and each panel line is judged against the moved arrivals
+as usual. The move limit is half the lock window less 4 pixel clocks (12 at
+the default window). A step within it keeps LOCKED while the loop pulls the
+panel over, so the lines after it may lie off the display's mean latency by
+the step as well, on the side of the old phase. The mean is then taken from
+the lines before the step. A larger step must end LOCKED before a line of
+the moved frame is shown and gets no such allowance, so a video line shown
+at the old phase fails the spread or the tolerance. Every fail-pattern line
+after a step must be logged, whatever the polls around it read. The frame
+phase check and `expect_phase_rate` compare each panel frame with the source
+frame at the source's rate and leave the step out, because the panel has to
+make the step up by its own moves of at most one line per frame. The
+scoreboard also measures line 0 of the stepped frame on both links against
+line 0 of the frame before, and that distance must be the source frame plus
+the step, within 1.5 pixel clocks. In `phase_step` the four displays step by
++89, -57, -26 and -210 pixel clocks before frames 10 to 13 and must each go
+to SLEW and lock again, and in `phase_step_small` they step by +8, -8, +10
+and -10 and must stay LOCKED throughout.
+
 Event timestamps count microseconds from the register domain reset. The
 scoreboard fixes their origin from the first reset-released record after the
 start-up release, to about one microsecond, and starts a new origin after a
@@ -418,6 +439,7 @@ actions happen at its own copy of that timeline.
 | `expect_window_limit` | k, n | link k writes eight records and holds more back in at least n log windows |
 | `skew_change` | d, f, lines | copy B of display d lags copy A by lines from frame f on |
 | `source_pause` | d, f, lines | both sources of display d pause for that many line periods before frame f |
+| `source_step` | d, f, pixels | both sources of display d move their line timing by that many pixel clocks (negative: earlier) from two lines after the last active line of frame f - 1 on, and keep it |
 | `lose_both` | d, f, l, lines | loss of signal on both links of display d, each from line l of frame f of its own timeline |
 | `crc_lines` | k, f1, f2, first, step | flip a payload bit in half 0 of lines first, first + step, and so on, of frames f1 to f2 |
 | `expect_state_in` | d, f1, f2, state | every poll of display d in frames f1 to f2 reads that lock state |
