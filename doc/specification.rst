@@ -979,9 +979,12 @@ simulation model and is not documented for the silicon.
 
 In LOCKED the latency of every displayed line stays within 8064 plus or minus
 16 pixel clocks, half the default lock window, whichever link drops or
-returns, as long as the sources keep their skew. The latencies of the lines of
-one display also stay within 6 pixel clocks of their own mean between changes
-of the reference. The loop
+returns, as long as the sources keep their skew. When both sources move their
+line timing by more than the far limit (see States), LOCKED ends before the
+first moved line is due, and that line and the lines after it show the fail
+pattern until the display is LOCKED at the new phase. The latencies of the
+lines of one display also stay within 6 pixel clocks of their own mean between
+changes of the reference. The loop
 leaves a phase error that grows with the rate difference between source and
 oscillator, because the phase detector assumes nominal line lengths over the
 six lines to the due line. The top-level simulation showed about 6 pixel
@@ -1004,7 +1007,14 @@ keeps its lag behind the earlier copy, and the lag of the earlier copy is
 zero. The lag is measured from lines that arrive complete on both copies,
 from the first arrival of each of the last eight lines, so lags of up to
 seven lines can be measured. The first lag after an admission sets it, and
-each later measurement moves it by an eighth of the difference. The filter
+each later measurement moves it by an eighth of the difference. In LOCKED a
+measurement more than 32 pixel clocks from the filter is taken as 32 pixel
+clocks from it. A record 300 pixel clocks late then moves the lag by 4
+pixel clocks rather than 37, and the next samples of the later copy stay
+within the far limit (see States). In SLEW every measurement is taken in
+full, because a first lag from a late record would otherwise be worked off
+at 4 pixel clocks per line, a ramp that the integrator learns as a rate.
+The filter
 keeps nine fraction bits and rounds its step half away from zero, so it
 settles on the mean of its measurements, within 1/128 of a pixel clock: lags
 that alternate between 2,685 and 2,691 leave it at 2,688. The status register
@@ -1090,10 +1100,12 @@ the display never settled. By our estimate the drift carried across such a
 gap is then about 0.8 times the error that caused it, against 3.4 times at
 the gain of SLEW.
 
-In LOCKED the loop takes a sample only while the sample lies within the gate
-of 64 pixel clocks and the filtered error lies inside the lock window. An
-error beyond either means that the reference has moved, and the loop must not
-pull the panel towards it while video is still shown at the old phase.
+In LOCKED the loop takes a sample only while the sample lies within the far
+limit (see States) and the gate of 64 pixel clocks, and the filtered error
+lies inside the lock window. An error beyond any of them means that the
+reference has moved or that the record came late, and the loop must not pull
+the panel towards it while video is still shown at the old phase. The filter
+still takes every sample.
 
 States
 ------
@@ -1151,6 +1163,7 @@ States
    * - LOCKED
      - SLEW
      - the filtered error outside the window at 16 consecutive line ends, or
+       two successive phase samples of one copy beyond the far limit, or
        the first lag after an admission moving the filtered error beyond the
        move limit, or the reference leaving while no other admitted copy has
        a measured lag
@@ -1162,7 +1175,9 @@ States
      - a copy admitted, with the filter seeded from its first sample
 
 LOCKED is never left on one sample, with two exceptions that both concern a
-new reference. The first uses the move limit, which is half the lock window less the
+new reference. A move of the sources' own phase ends LOCKED at the second far
+sample of one copy (see below). The first exception uses the move limit,
+which is half the lock window less the
 settling bound of 4 pixel clocks (12 pixel clocks at the default window of
 32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
 clocks leave room for the detector's bias at rates far off nominal. That bias
@@ -1231,6 +1246,23 @@ admission and a loss of the reference within the few lines before the first
 lag. The loop runs in
 SLEW and LOCKED only. In ACQUIRE the line length is nominal, and in HOLDOVER
 it is the line length held in the integrator.
+
+A sample is far when its error lies beyond the far limit, which is the move
+limit but at least 8 pixel clocks (12 pixel clocks at the default window). At
+narrow windows the move limit would fall within the ordinary spread of the
+samples, which is why it has a floor. In LOCKED a far sample is kept from the
+loop, and a second far sample in a row from the same copy ends LOCKED. We need
+two samples of one copy because one late record, which the ADVB profile
+allows within the line period, gives one far sample of its copy and must not
+cost the display its lock. A move of the sources' phase gives far samples on
+every line of both copies, so LOCKED ends about a line after the first moved
+record, long before that line is due on the panel. The decision is
+registered. Video is refused from the clock after the second far sample, and
+the state reads SLEW a clock later, with the filter reseeded as on every exit
+from LOCKED to SLEW. For example, when both sources move by -26 pixel clocks
+in the vertical blanking, the display leaves LOCKED about five line periods
+before line 0 of the next frame is due, and a move of 8 pixel clocks stays
+LOCKED and is trimmed over by the loop.
 
 The settling condition on the way to LOCKED matters with sources off
 nominal. After a restart the integrator has to learn the rate, and LOCKED

@@ -24,6 +24,7 @@ module frame_lock #(
   parameter int SETTLE_ERROR  = 4,
   parameter int SLEW_MARGIN   = 128,
   parameter int LOOP_GATE     = 64,
+  parameter int FAR_FLOOR     = 8,
   parameter int KP            = 724,
   parameter int KI            = 1000   // a multiple of 8
 ) (
@@ -339,6 +340,7 @@ module frame_lock #(
   logic signed [2:0]  lag_frac;     // the filter in eighths less lag_diff
   logic signed [18:0] lag_eighths;  // the filter rounded to eighths, lag_diff * 8 + lag_frac
   logic signed [24:0] lag_fine;     // the filter, 9 fraction bits
+  logic signed [24:0] lag_fine_288, lag_fine_32;  // the filter plus 288 and plus 32
   assign joined = admitted & ~admitted_q;
 
   // Each measurement moves the filter by an eighth of the difference, and the step is rounded
@@ -349,14 +351,31 @@ module frame_lock #(
   logic signed [24:0] lag_fine_next;
   logic signed [22:0] lag_step;
   logic signed [18:0] lag_sum;
-  assign lag_error     = (26'(measurement) <<< 9) - 26'(lag_fine);
+  logic signed [15:0] lag_input;
+  assign lag_error     = (26'(lag_input) <<< 9) - 26'(lag_fine);
   assign lag_step      = 23'((lag_error + (lag_error[25] ? 26'sd3 : 26'sd4)) >>> 3);
   assign lag_fine_next = lag_fine + 25'(lag_step);
-  // eighths rounded, plus half a clock for rounding lag_diff
+  // Eighths rounded, plus half a clock for rounding lag_diff. The two offsets are kept in
+  // registers of their own beside the filter, which takes an adder off the filter's clock.
   logic signed [18:0] lag_eighths_next;
-  assign lag_sum          = 19'((lag_fine_next + 25'sd288) >>> 6);
-  assign lag_eighths_next = 19'((lag_fine_next + 25'sd32) >>> 6);
+  assign lag_sum          = 19'((lag_fine_288 + 25'(lag_step)) >>> 6);
+  assign lag_eighths_next = 19'((lag_fine_32 + 25'(lag_step)) >>> 6);
   assign relearn  = measured && !lag_fresh && joined == 2'b00;
+
+  // In LOCKED the filter takes a measurement more than 32 clocks from it as 32 clocks from it,
+  // a clock after the measurement. One late record would otherwise shift the next samples of
+  // the later copy by an eighth of its lateness, beyond the far limit for a record of about 100
+  // clocks or more. SLEW takes every measurement in full, because after a late first lag the
+  // bound would feed the loop a ramp of 4 clocks per line for tens of lines, which the
+  // integrator takes for a rate. The bound has its own clock because the filter's has no room.
+  logic signed [11:0] lag_gap;      // measurement less lag_diff, in units of 32 clocks
+  logic               lag_update;
+  assign lag_gap = 12'((17'(measurement) - 17'(lag_diff)) >>> 5);
+
+  always_ff @(posedge clk)
+    if (state != LOCKED || lag_gap == '0 || lag_gap == '1) lag_input <= measurement;
+    else if (!lag_gap[11])                                  lag_input <= lag_diff + 16'sd32;
+    else                                                    lag_input <= lag_diff - 16'sd32;
 
   // The first lag after an admission can move the reference, which shifts every later phase
   // sample by the new lag of the copy that set the phase so far. We move the offset and the
@@ -422,13 +441,17 @@ module frame_lock #(
       reference       <= 1'b0;
       reference_first <= 1'b0;
       lag_fresh       <= 1'b0;
+      lag_update      <= 1'b0;
       lag_diff        <= '0;
       lag_frac        <= '0;
       lag_eighths     <= '0;
       lag_fine        <= '0;
+      lag_fine_288    <= 25'sd288;
+      lag_fine_32     <= 25'sd32;
     end else begin
       admitted_q <= admitted;
       lag_known  <= lag_known_next;
+      lag_update <= measured && lag_fresh && joined == 2'b00;
       if (admitted == 2'b00) begin
         reference_first <= 1'b0;
         lag_fresh       <= 1'b0;
@@ -455,11 +478,15 @@ module frame_lock #(
           lag_frac        <= '0;
           lag_eighths     <= 19'(measurement) <<< 3;
           lag_fine        <= 25'(measurement) <<< 9;
+          lag_fine_288    <= (25'(measurement) <<< 9) + 25'sd288;
+          lag_fine_32     <= (25'(measurement) <<< 9) + 25'sd32;
           lag_fresh       <= 1'b1;
           reference       <= measurement < 0;
           reference_first <= 1'b0;
-        end else if (measured) begin
+        end else if (lag_update) begin
           lag_fine <= lag_fine_next;
+          lag_fine_288 <= lag_fine_288 + 25'(lag_step);
+          lag_fine_32  <= lag_fine_32 + 25'(lag_step);
           lag_diff <= 16'(lag_sum >>> 3);
           lag_frac <= 3'(lag_sum[2:0] - 3'd4);
           lag_eighths <= lag_eighths_next;
@@ -493,6 +520,7 @@ module frame_lock #(
   logic        error_valid;
   logic signed [20:0] error;
   logic signed [5:0]  frac_captured;               // phase_frac at the capture, eighths
+  logic               copy_captured;
   logic signed [3:0]  lag_frac_captured;           // the lag's fraction at the capture
   logic signed [24:0] constant_fine, error_fine;    // in eighths, with the owed part
 
@@ -534,6 +562,7 @@ module frame_lock #(
       error         <= '0;
       frac_captured <= '0;
       lag_frac_captured <= '0;
+      copy_captured <= 1'b0;
       constant_fine <= '0;
       error_fine    <= '0;
     end else begin
@@ -550,6 +579,7 @@ module frame_lock #(
         saturate_low  <= frame_distance[15];
         frac_captured <= phase_frac;
         lag_frac_captured <= lag_frac_of_copy;
+        copy_captured <= ph_copy;
       end else if (busy) begin
         if (take_step || restart || relearn || orphan_start) discard <= 1'b1;
         // the owed part joins the constant while the multiplier runs, so the result needs
@@ -607,7 +637,7 @@ module frame_lock #(
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
   logic signed [20:0] sample_error;
-  logic               sample_judge;
+  logic               sample_judge, sample_copy, sample_far;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -619,6 +649,7 @@ module frame_lock #(
     sample_gate_ok   <= gate_ok;
     sample_error     <= error;
     sample_judge     <= judge;
+    sample_copy      <= copy_captured;
   end
 
   // the two multipliers
@@ -704,6 +735,19 @@ module frame_lock #(
                          && filtered_low <= window && filtered_low >= -window;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
+  // far samples
+  logic signed [9:0] far_limit;
+  always_ff @(posedge clk) begin
+    far_limit  <= move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR);
+    sample_far <= error > 21'(far_limit) || error < -21'(far_limit);
+  end
+
+  // A far sample in LOCKED is kept from the loop, and a second far sample in a row from the
+  // same copy ends LOCKED. One late record is allowed by the ADVB profile and must not cost
+  // the display its lock, while a moved reference gives far samples on every line.
+  logic [1:0] far_seen;
+  logic       far_leave;
+
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
   // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
   // zero. Off-nominal sources need the integrator to learn the rate, which takes several hundred
@@ -774,7 +818,7 @@ module frame_lock #(
       LOCKED:
         if (admitted == 2'b00)
           next_state = HOLDOVER;
-        else if (leave_q || orphaned
+        else if (leave_q || far_leave || orphaned
                  || line_end && !in_window && lines_out == 5'(LOSS_LINES - 1))
           next_state = SLEW;
       default:
@@ -838,7 +882,7 @@ module frame_lock #(
   // Running mean of the proportional part, in integrator units, over about 256 lines.
   // HOLDOVER adds it into the integrator, because with a drifting source the loop carries a
   // steady share of the rate in the proportional part.
-  logic               p_load, p_fresh, p_loaded, p_settled, fold;
+  logic               p_load, p_fresh, p_loaded, p_settled, fold, slew_entered;
   logic [9:0]         lines_unsampled;
   logic               line_active;
   assign line_active = {2'b0, line} < v_active;
@@ -877,6 +921,8 @@ module frame_lock #(
       settle_start    <= '0;
       settle_capture  <= 1'b0;
       leave_q         <= 1'b0;
+      far_seen        <= '0;
+      far_leave       <= 1'b0;
       settled         <= 1'b0;
       unmeasured      <= 1'b0;
       remainder_small <= 1'b0;
@@ -889,6 +935,7 @@ module frame_lock #(
       locked_rate     <= '0;
       held_rate       <= '0;
       p_mean          <= '0;
+      slew_entered    <= 1'b0;
       frame_good      <= 1'b0;
       frame_seen      <= 1'b0;
       proportional    <= '0;
@@ -927,10 +974,18 @@ module frame_lock #(
         if (reseed && !judged) reseed <= 1'b0;
         if (!reseed && !judged) begin
           mult_valid   <= 1'b1;
-          mult_gate_ok <= sample_gate_ok;
+          mult_gate_ok <= sample_gate_ok && !(state == LOCKED && sample_far);
         end
       end
       if (orphan_start) reseed <= 1'b1;
+
+      far_leave <= 1'b0;
+      if (state != LOCKED || take_step || relearn || restart || orphan_start) begin
+        far_seen <= '0;
+      end else if (sample_used) begin
+        far_seen[sample_copy] <= sample_far;
+        far_leave             <= sample_far && far_seen[sample_copy];
+      end
 
       // a reference taken over without a lag, judged by its first sample
       if (usable && reference_first && (state == SLEW || state == LOCKED)) unmeasured <= 1'b1;
@@ -959,8 +1014,10 @@ module frame_lock #(
 
       // Mean proportional part, added into the integrator a clock into HOLDOVER. It starts
       // afresh at each entry to SLEW and leaves out lines beyond the settling bound, where the
-      // proportional part pulls the phase rather than carrying the rate.
-      if (next_state == SLEW && state != SLEW)
+      // proportional part pulls the phase rather than carrying the rate. It is cleared a clock
+      // into SLEW, which keeps the state decision off the enable of its 30 bits.
+      slew_entered <= next_state == SLEW && state != SLEW;
+      if (slew_entered)
         p_mean <= '0;
       else if (line_end && p_fresh && !p_loaded && (state == SLEW || state == LOCKED) && p_settled)
         p_mean <= p_mean + 30'(proportional) - (p_mean >>> 8);
@@ -1005,7 +1062,7 @@ module frame_lock #(
 
   assign lock_state = state;
   // a line whose DE rises in this clock may show video
-  assign video_ok   = state == LOCKED && !leave_now && !leave_q && !orphaned;
+  assign video_ok   = state == LOCKED && !leave_now && !leave_q && !far_leave && !orphaned;
 
   // ---------------------------------------------------------------------------
   // status and events

@@ -82,12 +82,17 @@ module tb_frame_lock;
   real    turn_per_line = 0.0;
   longint turn_from = 0;
 
+  // both copies moved by step_by clocks from line step_from on
+  longint step_from = -1;
+  real    step_by = 0.0;
+
   function automatic real line_end_time(int c, longint n);
     real m = real'(n - drift_from);
     real k = real'(n - turn_from);
     real t = t0 + real'(n) * period + skew[c];
     if (n > drift_from) t -= period * drift_per_line * 1.0e-6 * m * (m - 1.0) / 2.0;
     if (n > turn_from) t -= period * turn_per_line * 1.0e-6 * k * (k - 1.0) / 2.0;
+    if (step_from >= 0 && n >= step_from) t += step_by;
     return t;
   endfunction
 
@@ -404,6 +409,8 @@ module tb_frame_lock;
     skew = '{0.0, 0.0};
     drift_per_line = 0.0;
     turn_per_line = 0.0;
+    step_from = -1;
+    step_by = 0.0;
     lost_from = '{-1, -1};
     lost_to = '{-1, -1};
     movement_valid = 0;
@@ -430,18 +437,18 @@ module tb_frame_lock;
 
   // reset, admit A, and B two lines later 300 clocks into the slew, then wait for LOCKED; the
   // source drifts by drift ppm per ms from the reset on
-  task automatic lock_a_then_b(real ppm, real drift, string what);
+  task automatic lock_a_then_b(real ppm, real drift, string what, real later = 2.0 * H_TOTAL);
     int took;
     reset_all(ppm);
     reference = 0;
     anchor = 0;
     drift_from = longint'((real'(cycle) - t0) / period);
     drift_per_line = drift * H_TOTAL / 65.0e3;
-    skew[1] = 2.0 * H_TOTAL;
+    skew[1] = later;
     admit(0, 0.0);
     wait_state(SLEW, 2, took);
     repeat (300) @(negedge clk);
-    admit(1, 2.0 * H_TOTAL);
+    admit(1, later);
     wait_state(LOCKED, 6, took);
     check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
   endtask
@@ -612,6 +619,76 @@ module tb_frame_lock;
     wait_frames(2);
     rises_on = 0;
     judge_rises(drop_clock, what);
+  endtask
+
+  // Both sources move their line timing by step clocks from the third line of the vertical
+  // blanking on. A step beyond the far limit must end LOCKED before the first moved line is due
+  // at either phase, and a smaller one is trimmed over in LOCKED. B runs 1.5 lines after A here,
+  // because with B two whole lines later its records come a clock after those of A and find the
+  // phase detector busy, so B would give no phase samples.
+  task automatic reference_step(int step);
+    int     took, changes;
+    longint start, first_moved, due;
+    bit     leaves = step > WINDOW / 2 - 4 || step < -(WINDOW / 2 - 4);
+    string  what = $sformatf("both copies moved by %0d clocks in LOCKED", step);
+    lock_a_then_b(0.0, 0.0, $sformatf("%s: locked", what), 1.5 * H_TOTAL);
+    wait_frames(1);
+    wait_source_line(0, V_ACTIVE + 1);
+    start = cycle;
+    step_from = longint'((real'(cycle) - t0 - skew[0]) / period);
+    while (line_end_time(0, step_from) <= real'(cycle)) step_from++;
+    first_moved = step_from - step_from % V_TOTAL + V_TOTAL;
+    step_by = real'(step);
+    due = arrival(0, first_moved) + LATENCY - SEL_DELAY - (step > 0 ? step : 0);
+    changes = state_changes;
+    rises.delete();
+    rises_on = 1;
+    while (lock_state == LOCKED && cycle < due + 2 * H_TOTAL) @(negedge clk);
+    if (leaves) begin
+      check(lock_state == SLEW && cycle < due,
+            $sformatf("%s: SLEW %0d clocks before the first moved line is due (state %0d)", what, due - cycle,
+                      lock_state));
+      $display("%s: state %0d %0d clocks before the first moved line is due", what, lock_state, due - cycle);
+      wait_state(LOCKED, 6, took);
+      check(took >= 0, $sformatf("%s: LOCKED again (took %0d frames)", what, took));
+    end else begin
+      wait_frames(1);
+      check(lock_state == LOCKED && state_changes == changes,
+            $sformatf("%s: LOCKED kept (%0d state changes)", what, state_changes - changes));
+    end
+    wait_frames(2);
+    rises_on = 0;
+    judge_rises(start, what);
+  endtask
+
+  // One record of copy c comes late clocks late in LOCKED, as the ADVB profile allows within the
+  // line period, with B 1.5 lines after A as above. The display must stay LOCKED, and the line
+  // rate must not take the sample, which at 40 clocks or more would move it by over 0.4 clock
+  // per line.
+  task automatic late_record(int c, int late);
+    int     changes;
+    longint line, last;
+    real    rate_now, rate_worst = 0.0;
+    string  what = $sformatf("record of %s %0d clocks late in LOCKED", copy_name(c), late);
+    lock_a_then_b(0.0, 0.0, $sformatf("%s: locked", what), 1.5 * H_TOTAL);
+    wait_frames(1);
+    wait_source_line(c, 200);
+    line = longint'((real'(cycle) - t0 - skew[c]) / period) + 10;
+    moved_line[c] = line;
+    moved_by[c] = late;
+    changes = state_changes;
+    last = longint'(record_time(c, line)) + 40 * H_TOTAL;
+    while (cycle < last) begin
+      rate_now = real'($signed(dut.rate)) / 65536.0;
+      if (rate_now > rate_worst || -rate_now > rate_worst) rate_worst = rate_now < 0 ? -rate_now : rate_now;
+      @(negedge clk);
+    end
+    moved_line[c] = -1;
+    check(lock_state == LOCKED && state_changes == changes && rate_worst <= 0.25,
+          $sformatf("%s: state %0d, %0d state changes, line rate up to %0.3f clocks per line (limit 0.25)", what,
+                    lock_state, state_changes - changes, rate_worst));
+    $display("%s: %0d state changes, line rate up to %0.3f clocks per line, filtered error %0d", what,
+             state_changes - changes, rate_worst, st_phase_err);
   endtask
 
   // Drives line records on both copies, B later by the next gap of the list for each line, and
@@ -837,6 +914,7 @@ module tb_frame_lock;
   };
 
   int move_cases [2] = '{30, 12};
+  int step_cases [3] = '{40, -26, 8};
 
   typedef struct { real ppm; real drift; } holdover_case_t;
   holdover_case_t holdover_cases [2] = '{
@@ -1409,6 +1487,12 @@ module tb_frame_lock;
                                             what, outside_count, TOLERANCE, outside_worst));
       end
     end
+
+    // both sources moved in LOCKED, and one late record on either copy
+    foreach (step_cases[k]) reference_step(step_cases[k]);
+    late_record(1, 300);
+    late_record(0, 300);
+    late_record(1, 40);
 
     // lag filter after a first lag one clock above the rest
     reset_all(0.0);
