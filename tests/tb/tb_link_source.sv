@@ -270,11 +270,14 @@ module tb_link_source #(
       lock <= 0;
       data <= 20'($urandom);
     end else begin
-      los <= 0;
+      bit idle_start;
       lock <= 1;
+      idle_start = word_queue.size() == 0;
       if (word_queue.size() == 0) fill(now);
+      idle_start = idle_start && word_queue.size() == 2 && !busy_queue[0];
       word = word_queue.pop_front();
       tag = tag_queue.pop_front();
+      los <= code_los_step(now, idle_start, word);
       if (video_enabled && now >= slot_time(K, 0)) begin
         link_words[K]++;
         if (busy_queue.size() > 0 && busy_queue[0]) link_busy_words[K]++;
@@ -384,6 +387,82 @@ module tb_link_source #(
     end
     put_frame(1, 0, count, payload, 0, -1, 0, 0);
     foreign_now = -1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // loss of signal with the idles running on (los_code)
+
+  // link_los rises with the first word of an idle in a quiet time after the
+  // line, while the words run on at the same boundary and link_lock stays
+  // high. It falls `clocks` link clocks later, and the n-th word from the fall
+  // carries a code violation in its second symbol. Word 1 is the first one
+  // sampled with link_los low.
+  int code_action = -1;
+  int code_count = 0;
+  bit code_high = 0;
+  bit code_done[int];
+
+  // Next frame the queue will take, or a time far away
+  function automatic real next_frame_due();
+    for (int n = next_line; n < MAX_LINES; n++)
+      if (n % v_total < v_active || n % v_total == v_total - 1) return slot_time(K, n);
+    return 1.0e30;
+  endfunction
+
+  function automatic int code_action_due(real now);
+    foreach (actions[j])
+      if (actions[j].kind == "los_code" && actions[j].arg[0] == K && !code_done.exists(j)) begin
+        int i = actions[j].arg[1] * v_total + actions[j].arg[2];
+        if (i < MAX_LINES && line_end[K][i] > 0.0 && now > line_end[K][i] + 16.0 * LINK_PERIOD) return j;
+      end
+    return -1;
+  endfunction
+
+  // An invalid symbol of the same weight as the idle character it replaces,
+  // so that the running disparity after it is unchanged, and with no comma
+  // anywhere in the stream it makes
+  function automatic logic [19:0] code_violation(logic [19:0] word);
+    int weight = ones(word[19:10]);
+    if (weight == 5) return {10'h08F, word[9:0]};
+    if (weight == 4) return {10'h0F0, word[9:0]};
+    if (weight == 6) return {10'h30F, word[9:0]};
+    error($sformatf("link %0d: no code violation for the symbol 0x%03h", K, word[19:10]));
+    return word;
+  endfunction
+
+  function automatic bit code_los_step(real now, bit idle_start, ref logic [19:0] word);
+    if (code_action < 0 && idle_start && video_enabled) begin
+      int j = code_action_due(now);
+      if (j >= 0) begin
+        real needed = (actions[j].arg[3] + actions[j].arg[4] + 16) * LINK_PERIOD * 1.001;
+        code_done[j] = 1;
+        if (next_frame_due() < now + needed)
+          error($sformatf("link %0d: no quiet time for 'los_code' after line %0d of frame %0d, scenario line %0d", K,
+                          actions[j].arg[2], actions[j].arg[1], actions[j].line_number));
+        else begin
+          code_action = j;
+          code_count = 0;
+          code_high = 1;
+          los_code_rise[j] = now + LINK_PERIOD;
+        end
+      end
+    end else if (code_action >= 0 && code_high) begin
+      code_count++;
+      if (code_count == actions[code_action].arg[3]) begin
+        code_high = 0;
+        code_count = 0;
+        los_code_fall[code_action] = now + LINK_PERIOD;
+        add_disturbance(K, los_code_rise[code_action], los_code_fall[code_action], "loss of signal");
+      end
+    end
+    if (code_action >= 0 && !code_high) begin
+      code_count++;
+      if (code_count == actions[code_action].arg[4]) begin
+        word = code_violation(word);
+        code_action = -1;
+      end
+    end
+    return code_high;
   endfunction
 
 endmodule

@@ -121,7 +121,28 @@ module tb_lvds_monitor #(
     lines_seen++;
   endfunction
 
-  function automatic void take_pixel(logic [23:0] rgb, logic vs, logic de, real t);
+  // HS and VS rises and DE runs, kept for the geometry check after a release
+  logic hs_seen = 0;
+  logic vs_seen = 0;
+  logic de_seen = 0;
+  int   de_run = 0;
+
+  function automatic void take_timing(logic hs, logic vs, logic de, real t);
+    if (hs === 1'b1 && hs_seen !== 1'b1) hs_rises[D].push_back(t);
+    if (vs === 1'b1 && vs_seen !== 1'b1) vs_rises[D].push_back(t);
+    if (de === 1'b1 && de_seen !== 1'b1) begin
+      de_rises[D].push_back(t);
+      de_run = 0;
+    end
+    if (de === 1'b1) de_run++;
+    else if (de_seen === 1'b1) de_widths[D].push_back(de_run);
+    hs_seen = hs;
+    vs_seen = vs;
+    de_seen = de;
+  endfunction
+
+  function automatic void take_pixel(logic [23:0] rgb, logic hs, logic vs, logic de, real t);
+    take_timing(hs, vs, de, t);
     if (vs !== vs_last) vs_changed = 1;
     vs_last = vs;
     if (de === 1'b1) begin
@@ -195,7 +216,7 @@ module tb_lvds_monitor #(
         end
         count_run(mirrored, de);
         count_run(!mirrored, other_de);
-        take_pixel(rgb, vs, de, real'(t_rise) - 5.0 * bit_time);
+        take_pixel(rgb, hs, vs, de, real'(t_rise) - 5.0 * bit_time);
       end
       for (int l = 0; l < 4; l++) lane[l][4:0] = next_lane[l][4:0];
       have_low = 1;

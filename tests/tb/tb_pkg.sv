@@ -82,7 +82,7 @@ package tb_pkg;
 
   typedef struct {
     string kind;
-    int    arg[6];
+    int    arg[8];
     int    line_number;
   } action_t;
 
@@ -119,13 +119,13 @@ package tb_pkg;
     $display("[%0t] %s", $time, message);
   endfunction
 
-  function automatic int parse_args(string text, ref int values[6]);
+  function automatic int parse_args(string text, ref int values[8]);
     int count = 0;
     int position = 0;
     int sign;
     int value;
     bit digits;
-    while (position < text.len() && count < 6) begin
+    while (position < text.len() && count < 8) begin
       while (position < text.len() && (text[position] == " " || text[position] == "\t"))
         position++;
       if (position >= text.len()) break;
@@ -203,6 +203,8 @@ package tb_pkg;
       "image_reset": return 3;
       "line_delay": return 2;
       "late": return 4;
+      "los_code": return 5;
+      "geometry_reset": return 7;
       default: return -1;
     endcase
   endfunction
@@ -222,7 +224,7 @@ package tb_pkg;
     end
     while (!$feof(file)) begin
       int count;
-      int values[6];
+      int values[8];
       int split;
       action_t action;
       text = "";
@@ -256,7 +258,7 @@ package tb_pkg;
         else error($sformatf("%s:%0d: unknown fail_pattern mode '%s'", path, line_number, rest));
         continue;
       end
-      for (int i = 0; i < 6; i++) values[i] = 0;
+      for (int i = 0; i < 8; i++) values[i] = 0;
       count = parse_args(rest, values);
       if (expected_args(kind) < 0) begin
         error($sformatf("%s:%0d: unknown keyword '%s'", path, line_number, kind));
@@ -322,6 +324,8 @@ package tb_pkg;
     foreach (skew_lines[d])
       if (skew_lines[d] > 4 || skew_lines[d] < -4 || skew_changed[d] > 4 || skew_changed[d] < -4)
         error("skew beyond four line periods");
+    check_los_code(path);
+    check_geometry_reset(path);
     return errors == 0;
   endfunction
 
@@ -809,7 +813,7 @@ package tb_pkg;
   int  pause_frame[4] = '{-1, -1, -1, -1};
   int  pause_lines[4] = '{0, 0, 0, 0};
 
-  function automatic bit take_timeline_change(string kind, int values[6]);
+  function automatic bit take_timeline_change(string kind, int values[8]);
     int d = values[0] & 3;
     if (kind == "skew_change") begin
       if (skew_change_frame[d] >= 0) return 0;
@@ -830,7 +834,7 @@ package tb_pkg;
   int  step_frame[4] = '{-1, -1, -1, -1};
   int  step_pixels[4] = '{0, 0, 0, 0};
 
-  function automatic bit take_source_step(int values[6]);
+  function automatic bit take_source_step(int values[8]);
     int d = values[0] & 3;
     if (step_frame[d] >= 0) return 0;
     step_frame[d] = values[1];
@@ -859,7 +863,7 @@ package tb_pkg;
   real clock_pause_start[8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
   real clock_pause_end[8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
 
-  function automatic bit take_clock_pause(int values[6]);
+  function automatic bit take_clock_pause(int values[8]);
     int k = values[0] & 7;
     if (clock_pause_frame[k] >= 0) return 0;
     clock_pause_frame[k] = values[1];
@@ -892,5 +896,67 @@ package tb_pkg;
   // six trailing idles
   longint link_words[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   longint link_busy_words[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // ---------------------------------------------------------------------
+  // loss of signal with the idles running on (los_code)
+
+  // The word sync rule alone decides these positions of a code violation
+  // after link_los falls. Up to word 5 fewer than three ordered sets have
+  // arrived since the fall, and by word 32 sync is back for certain.
+  localparam int LOS_CODE_EARLY = 5;
+  localparam int LOS_CODE_LATE = 32;
+  localparam int LOS_CODE_LAST = 200;
+
+  // link_los rise and fall at the pins, by action index
+  real los_code_rise[int];
+  real los_code_fall[int];
+
+  function automatic void check_los_code(string path);
+    foreach (actions[j])
+      if (actions[j].kind == "los_code") begin
+        int word = actions[j].arg[4];
+        if (actions[j].arg[0] < 0 || actions[j].arg[0] > 7 || actions[j].arg[2] < 0 || actions[j].arg[2] >= v_active)
+          error($sformatf("%s:%0d: 'los_code' needs a link and an active line", path, actions[j].line_number));
+        if (actions[j].arg[3] < 2 || actions[j].arg[3] % 2 != 0)
+          error($sformatf("%s:%0d: 'los_code' holds link_los for an even number of link clocks, so that it falls at the start of an idle",
+                          path, actions[j].line_number));
+        if (word < 1 || (word > LOS_CODE_EARLY && word < LOS_CODE_LATE) || word > LOS_CODE_LAST)
+          error($sformatf("%s:%0d: a code violation in word %0d after the fall is not decided by the sync rule (1 to %0d or %0d to %0d)",
+                          path, actions[j].line_number, word, LOS_CODE_EARLY, LOS_CODE_LATE, LOS_CODE_LAST));
+      end
+  endfunction
+
+  // Invalid words that a los_code leaves in the counters: one for a violation
+  // from LOS_CODE_LATE on, none for an earlier one
+  function automatic int los_code_invalid(int j);
+    return actions[j].arg[4] >= LOS_CODE_LATE;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // geometry change with every link and display held (geometry_reset)
+
+  function automatic void check_geometry_reset(string path);
+    int count = 0;
+    foreach (actions[j])
+      if (actions[j].kind == "geometry_reset") begin
+        int ha = actions[j].arg[2], ht = actions[j].arg[3], va = actions[j].arg[4], vt = actions[j].arg[5];
+        count++;
+        if (count > 1) error($sformatf("%s:%0d: second 'geometry_reset'", path, actions[j].line_number));
+        if (ha % 8 != 0 || ha < 8 || ha > 1024 || ht > 4095 || ht - ha < 160 || va < 9 || vt > 2047 || vt - va < 3)
+          error($sformatf("%s:%0d: geometry %0d %0d %0d %0d outside the limits of the specification", path,
+                          actions[j].line_number, ha, ht, va, vt));
+        if (actions[j].arg[6] < 2 || actions[j].arg[6] > 20)
+          error($sformatf("%s:%0d: 'geometry_reset' releases the displays 2 to 20 us after the geometry write", path,
+                          actions[j].line_number));
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // panel timing at the pins, for the geometry check after a release
+
+  real hs_rises[4][$];
+  real vs_rises[4][$];
+  real de_rises[4][$];
+  int  de_widths[4][$];
 
 endpackage

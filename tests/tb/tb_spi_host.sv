@@ -454,6 +454,7 @@ module tb_spi_host (
     int low[7] = '{0, 0, 0, 0, 0, 0, 0};
     int high[7] = '{0, 0, 0, 0, 0, 0, 0};
     int los_starts = 0, los_ends = 0;
+    int code_starts = 0, code_ends = 0, code_invalid = 0;
     bit have_count = 0;
     int last_seq = 0;
     int current_count = 0;
@@ -544,9 +545,22 @@ module tb_spi_host (
       end
     if (first) los_ends++;
 
-    check_range("sync lost", link, s.round, s.value[4] & 'hFFFF, los_starts, los_starts);
-    check_range("sync acquired", link, s.round, s.value[4] >> 16, los_ends, los_ends);
-    check_range("invalid words", link, s.round, s.value[5] & 'hFFFF, 0, 3 * los_starts);
+    // A loss of signal with the idles running on leaves only the code
+    // violations placed after sync is back (los_code). The invalid break
+    // expects one more for each loss.
+    foreach (actions[j])
+      if (actions[j].kind == "los_code" && actions[j].arg[0] == link && los_code_fall.exists(j)) begin
+        real t_back = los_code_fall[j] + EDGE;
+        if (los_code_rise[j] > t0 && los_code_rise[j] <= t1) code_starts++;
+        if (t_back > t0 && t_back <= t1) begin
+          code_ends++;
+          code_invalid += los_code_invalid(j) + (break_mode != "" && scenario_break == "invalid");
+        end
+      end
+
+    check_range("sync lost", link, s.round, s.value[4] & 'hFFFF, los_starts + code_starts, los_starts + code_starts);
+    check_range("sync acquired", link, s.round, s.value[4] >> 16, los_ends + code_ends, los_ends + code_ends);
+    check_range("invalid words", link, s.round, s.value[5] & 'hFFFF, code_invalid, code_invalid + 3 * los_starts);
     check_range("CRC errors", link, s.round, s.value[5] >> 16, low[CRC], high[CRC]);
     check_range("frames ended", link, s.round, s.value[6] & 'hFFFF, low[FRAMES], high[FRAMES]);
     check_range("good lines", link, s.round, s.value[6] >> 16, low[GOOD], high[GOOD]);

@@ -79,6 +79,7 @@ module tb_top;
   bit  evlog_done = 0;
   real reset_release_time = 0.0;
   real run_end = 0.0;
+  real video_end = 1.0e30;   // a geometry change ends the checks that need video
 
   function automatic real ps_now();
     return $realtime;
@@ -159,6 +160,7 @@ module tb_top;
     host.write_word(REG_LINK_RESET, 32'hFF, status);
     check_status("LINK_RESET write", status, STATUS_READY);
     #10000000;
+    displays_held(4'hF);
     host.write_word(REG_DISPLAY_RESET, 32'hF, status);
     check_status("DISPLAY_RESET write", status, STATUS_READY);
     write_configuration();
@@ -170,6 +172,7 @@ module tb_top;
     // timestamps are calibrated against.
     wait_until(reset_release_time + 65536.0 * 20000.0 + 20.0 * US);
 
+    displays_released(4'hF, h_active, h_total, v_active, v_total);
     host.write_word(REG_DISPLAY_RESET, 32'h0, status);
     check_status("DISPLAY_RESET release", status, STATUS_READY);
     link_reset_shadow = 0;
@@ -323,6 +326,7 @@ module tb_top;
     wait_until(t);
     note($sformatf("display %0d reset requested", display));
     display_reset_shadow[display] = 1;
+    displays_held(4'(1 << display));
     host.write_word(REG_DISPLAY_RESET, 32'(display_reset_shadow), status);
     check_status("DISPLAY_RESET set", status, STATUS_READY);
     host.read_word(display_block(display), value, status);
@@ -336,6 +340,7 @@ module tb_top;
       logic [31:0] values[$];
       real t_start, t_end;
       values.push_back(32'(display_reset_shadow));
+      displays_released(4'(1 << display), h_active, h_total, v_active, v_total);
       host.transfer(0, REG_DISPLAY_RESET, 1, values, unused, status, t_start, t_end);
       check_status("DISPLAY_RESET clear", status, STATUS_READY);
       deadline = $realtime + 100.0 * US;
@@ -610,6 +615,7 @@ module tb_top;
       loaded[dd] = fail_loaded_at[dd];
       fail_loaded_at[dd] = -1.0;
     end
+    displays_held(4'hF);
     reset_n = 0;
     #2000000;
     host.transfer(1, REG_ID, 1, unused, values, status, t_start, t_end);
@@ -665,6 +671,7 @@ module tb_top;
     host.write_word(REG_LINK_RESET, 32'hFF, status);
     check_status("LINK_RESET write after reset_n", status, STATUS_READY);
     display_reset_shadow = 4'hF;
+    displays_held(4'hF);
     host.write_word(REG_DISPLAY_RESET, 32'hF, status);
     check_status("DISPLAY_RESET write after reset_n", status, STATUS_READY);
     write_configuration();
@@ -677,6 +684,7 @@ module tb_top;
     host.acquire();
     display_reset_shadow = 4'h0;
     values = '{32'h0};
+    displays_released(4'hF, h_active, h_total, v_active, v_total);
     host.transfer(0, REG_DISPLAY_RESET, 1, values, unused, status, t_start, t_end);
     check_status("DISPLAY_RESET clear after reset_n", status, STATUS_READY);
     deadline = $realtime + 100.0 * US;
@@ -713,6 +721,48 @@ module tb_top;
     note("links released after reset_n");
     for (int k = 0; k < 8; k++) add_disturbance(k, t, t_links, "image reset");
     foreach (loaded[dd]) fail_loaded_at[dd] = loaded[dd];
+  endtask
+
+  // -----------------------------------------------------------------------
+  // geometry change with every link and display held
+
+  // The host holds every link and display, writes the new geometry and lets
+  // the displays go a given time after that write. The links stay in reset to
+  // the end, so the displays run in ACQUIRE at the new nominal timing. The
+  // bus is kept throughout, so that no poll delays the release.
+  task automatic geometry_reset_action(action_t a, real t);
+    logic [31:0] unused[$];
+    logic [31:0] values[$];
+    int status;
+    real t_start, t_end, t_written;
+
+    wait_until(t);
+    host.acquire();
+    note($sformatf("links and displays held for the geometry %0d %0d %0d %0d", a.arg[2], a.arg[3], a.arg[4],
+                   a.arg[5]));
+    for (int k = 0; k < 8; k++) add_disturbance(k, $realtime, 1.0e30, "link reset");
+    link_reset_shadow = 8'hFF;
+    values = '{32'hFF};
+    host.transfer(0, REG_LINK_RESET, 1, values, unused, status, t_start, t_end);
+    check_status("LINK_RESET write before the geometry change", status, STATUS_READY);
+    display_reset_shadow = 4'hF;
+    displays_held(4'hF);
+    values = '{32'hF};
+    host.transfer(0, REG_DISPLAY_RESET, 1, values, unused, status, t_start, t_end);
+    check_status("DISPLAY_RESET write before the geometry change", status, STATUS_READY);
+    values = '{32'(a.arg[2]), 32'(a.arg[3]), 32'(a.arg[4]), 32'(a.arg[5])};
+    host.transfer(0, REG_H_ACTIVE, values.size(), values, unused, status, t_start, t_end);
+    check_status("geometry change", status, STATUS_READY);
+
+    t_written = t_end;
+    wait_until(t_written + a.arg[6] * US);
+    display_reset_shadow = 4'h0;
+    displays_released(4'hF, a.arg[2], a.arg[3], a.arg[4], a.arg[5], 1);
+    values = '{32'h0};
+    host.transfer(0, REG_DISPLAY_RESET, 1, values, unused, status, t_start, t_end);
+    check_status("DISPLAY_RESET release after the geometry change", status, STATUS_READY);
+    host.release_bus();
+    note($sformatf("displays released %0.1f us after the geometry write", (t_start - t_written) / US));
   endtask
 
   // Longest time the clock monitor holds a returning link in reset
@@ -775,6 +825,13 @@ module tb_top;
           t = frame_time(0, a.arg[0], a.arg[1]);
           fork
             reg_reset_action(t, a.arg[2] * line_period());
+          join_none
+        end
+        "geometry_reset": begin
+          t = frame_time(0, a.arg[0], a.arg[1]);
+          video_end = t;
+          fork
+            geometry_reset_action(a, t);
           join_none
         end
         "image_reset": begin
@@ -970,6 +1027,7 @@ module tb_top;
       int primary, secondary, chosen, window;
       string where;
 
+      if (p.t_start > video_end - T) continue;
       if (p.t_start > t_last[dd]) t_last[dd] = p.t_start;
       if (fail_loaded_at[dd] < 0.0 || p.t_start < fail_loaded_at[dd] + 2.0 * T) continue;
 
@@ -1166,6 +1224,7 @@ module tb_top;
         panel_line_t p = panel_lines[j];
         bit reset_near = 0;
         if (p.display != dd || p.line != 0) continue;
+        if (p.t_start > video_end) break;
         foreach (actions[m])
           if (actions[m].kind == "display_reset" && actions[m].arg[0] == dd) begin
             real t_reset = frame_time(dd, actions[m].arg[1], actions[m].arg[2]);
@@ -1206,6 +1265,13 @@ module tb_top;
     end
   endfunction
 
+  function automatic int last_poll_before(int display, real t);
+    int last = -1;
+    foreach (polls[display][m])
+      if (polls[display][m].t_end < t) last = m;
+    return last;
+  endfunction
+
   function automatic void judge_expectations();
     real warm = 0.0;
     for (int dd = 0; dd < 4; dd++) begin
@@ -1213,8 +1279,8 @@ module tb_top;
       if (t < 0.0 || t > frame_time(dd, lock_by, 0))
         error($sformatf("display %0d not LOCKED by frame %0d", dd, lock_by));
       if (t > warm) warm = t;
-      if (polls[dd].size() == 0 || lock_state(polls[dd][polls[dd].size() - 1]) != LOCKED)
-        error($sformatf("display %0d not LOCKED at the end", dd));
+      if (last_poll_before(dd, video_end) < 0 || lock_state(polls[dd][last_poll_before(dd, video_end)]) != LOCKED)
+        error($sformatf("display %0d not LOCKED at the end%s", dd, video_end < 1.0e30 ? " of the video" : ""));
       if (video_ok[dd] < 2 * v_active)
         error($sformatf("display %0d: only %0d lines judged as locked video", dd, video_ok[dd]));
     end
@@ -2066,6 +2132,159 @@ module tb_top;
   endfunction
 
   // -----------------------------------------------------------------------
+  // geometry after a display release
+
+  // Every release of a display by the host opens a window that ends at the
+  // next hold, or where the display could first leave ACQUIRE. Inside it the timing is nominal, so every line must have the
+  // geometry in force at the release.
+  typedef struct {
+    real t_release;
+    real t_hold;
+    int  geometry[4];   // H_ACTIVE, H_TOTAL, V_ACTIVE, V_TOTAL
+    bit  no_video;      // links held to the end, so the display stays in ACQUIRE
+  } release_t;
+
+  release_t releases[4][$];
+
+  // Both are called before the host's write, so that no line of the display
+  // after the hold and none before the release falls inside a window.
+  function automatic void displays_held(logic [3:0] mask);
+    for (int dd = 0; dd < 4; dd++)
+      if (mask[dd] && releases[dd].size() > 0 && releases[dd][$].t_hold >= 1.0e30)
+        releases[dd][$].t_hold = $realtime;
+  endfunction
+
+  function automatic void displays_released(logic [3:0] mask, int ha, int ht, int va, int vt, bit no_video = 0);
+    for (int dd = 0; dd < 4; dd++)
+      if (mask[dd]) begin
+        release_t item;
+        if (releases[dd].size() > 0 && releases[dd][$].t_hold >= 1.0e30) releases[dd][$].t_hold = $realtime;
+        item.t_release = $realtime;
+        item.t_hold = 1.0e30;
+        item.geometry = '{ha, ht, va, vt};
+        item.no_video = no_video;
+        releases[dd].push_back(item);
+      end
+  endfunction
+
+  // A copy is admitted no earlier than with the first record of the container
+  // that completes ADMIT_FRAMES clean frames, the first of which starts with a
+  // line 0 that the selector sees after the release (specification,
+  // Admission), and ACQUIRE ends no earlier than that admission (Frame lock,
+  // States). The start of that container's slot bounds it on either copy.
+  function automatic real acquire_end(int display, real t_release);
+    int  need = admit_frames == 0 ? 1 : admit_frames;
+    real bound = 1.0e30;
+    for (int c = 0; c < 2; c++) begin
+      int link = display + 4 * c;
+      for (int n = 0; (n + need + 1) * v_total < MAX_LINES; n++)
+        if (slot_time(link, n * v_total) + line_period() > t_release) begin
+          real t = slot_time(link, (n + need) * v_total);
+          if (t < bound) bound = t;
+          break;
+        end
+    end
+    return bound;
+  endfunction
+
+  function automatic void judge_release_geometry();
+    for (int dd = 0; dd < 4; dd++)
+      foreach (releases[dd][r]) begin
+        release_t item = releases[dd][r];
+        int  geometry[4] = item.geometry;
+        real t0 = item.t_release;
+        real t1 = item.t_hold;
+        real t_last = 0.0;
+        real starts[$];
+        int  lines = 0, wrong_lines = 0, runs = 0, wrong_runs = 0, frames_judged = 0;
+        string where;
+
+        // Under the release break the geometry of the reset values, or of the
+        // release before, is expected.
+        if (break_mode != "" && scenario_break == "release")
+          geometry = r > 0 ? releases[dd][r - 1].geometry : '{1024, 1344, 768, 806};
+        if (!item.no_video && acquire_end(dd, t0) < t1) t1 = acquire_end(dd, t0);
+        where = $sformatf("display %0d after the release at %0t (%0d %0d %0d %0d)", dd, longint'(t0), geometry[0],
+                          geometry[1], geometry[2], geometry[3]);
+
+        // HS rise to HS rise
+        for (int j = 0; j + 1 < hs_rises[dd].size(); j++) begin
+          real length;
+          if (hs_rises[dd][j] <= t0) continue;
+          if (hs_rises[dd][j + 1] > t1) break;
+          length = (hs_rises[dd][j + 1] - hs_rises[dd][j]) / PIX_PERIOD;
+          lines++;
+          t_last = hs_rises[dd][j + 1];
+          if (length - geometry[1] > 0.5 || length - geometry[1] < -0.5) begin
+            if (wrong_lines == 0)
+              error($sformatf("%s: line from the HS at %0t lasts %0.1f pixel clocks, H_TOTAL %0d", where,
+                              longint'(hs_rises[dd][j]), length, geometry[1]));
+            wrong_lines++;
+          end
+        end
+
+        // DE runs
+        foreach (de_rises[dd][j]) begin
+          if (de_rises[dd][j] <= t0 || j >= de_widths[dd].size()) continue;
+          if (de_rises[dd][j] + geometry[1] * PIX_PERIOD > t1) break;
+          runs++;
+          if (de_widths[dd][j] != geometry[0]) begin
+            if (wrong_runs == 0)
+              error($sformatf("%s: DE run at %0t of %0d pixels, H_ACTIVE %0d", where, longint'(de_rises[dd][j]),
+                              de_widths[dd][j], geometry[0]));
+            wrong_runs++;
+          end
+        end
+
+        // Frames start with line 0, the first DE run after the release and
+        // then the first after each VS rise.
+        foreach (de_rises[dd][j])
+          if (de_rises[dd][j] > t0) begin
+            starts.push_back(de_rises[dd][j]);
+            break;
+          end
+        if (starts.size() > 0)
+          foreach (vs_rises[dd][m])
+            if (vs_rises[dd][m] > starts[$] && vs_rises[dd][m] < t1)
+              foreach (de_rises[dd][j])
+                if (de_rises[dd][j] > vs_rises[dd][m]) begin
+                  starts.push_back(de_rises[dd][j]);
+                  break;
+                end
+        for (int k = 0; k + 1 < starts.size() && starts[k + 1] <= t1; k++) begin
+          real length = (starts[k + 1] - starts[k]) / PIX_PERIOD;
+          int  active = 0;
+          foreach (de_rises[dd][j])
+            if (de_rises[dd][j] >= starts[k] && de_rises[dd][j] < starts[k + 1]) active++;
+          frames_judged++;
+          if (length - geometry[1] * geometry[3] > 0.5 || length - geometry[1] * geometry[3] < -0.5 ||
+              active != geometry[2])
+            error($sformatf("%s: frame from %0t lasts %0.1f pixel clocks with %0d active lines, %0d x %0d with %0d",
+                            where, longint'(starts[k]), length, active, geometry[3], geometry[1], geometry[2]));
+        end
+
+        if (wrong_lines > 1 || wrong_runs > 1)
+          error($sformatf("%s: %0d of %0d lines and %0d of %0d DE runs off the geometry", where, wrong_lines, lines,
+                          wrong_runs, runs));
+        if (lines == 0 && (t1 < $realtime ? t1 : $realtime) - t0 > 3.0 * geometry[1] * PIX_PERIOD)
+          error($sformatf("%s: no panel line to judge before %0t", where, longint'(t1)));
+        note($sformatf("%s: %0d lines, %0d DE runs and %0d frames judged up to %0t", where, lines, runs,
+                       frames_judged, longint'(t_last)));
+      end
+  endfunction
+
+  // Every loss of signal with the idles running on must have taken place
+  function automatic void check_los_code_done();
+    foreach (actions[j])
+      if (actions[j].kind == "los_code" && !los_code_fall.exists(j))
+        error($sformatf("link %0d: 'los_code' after line %0d of frame %0d never took place, scenario line %0d",
+                        actions[j].arg[0], actions[j].arg[2], actions[j].arg[1], actions[j].line_number));
+      else if (actions[j].kind == "los_code")
+        note($sformatf("link %0d: link_los high from %0t to %0t, code violation in word %0d after the fall",
+                       actions[j].arg[0], longint'(los_code_rise[j]), longint'(los_code_fall[j]), actions[j].arg[4]));
+  endfunction
+
+  // -----------------------------------------------------------------------
   // link port window limit
 
   // A link port writes at most eight records in a log window of 32,768 us. The
@@ -2098,7 +2317,11 @@ module tb_top;
     real ends[$];
     foreach (actions[j]) begin
       action_t a = actions[j];
-      if (a.kind == "reg_reset" || a.kind == "image_reset") return 0;
+      if (a.kind == "reg_reset" || a.kind == "image_reset" || a.kind == "geometry_reset") return 0;
+      if (a.kind == "los_code" && a.arg[0] == link && los_code_fall.exists(j)) begin
+        starts.push_back(los_code_rise[j]);
+        ends.push_back(los_code_fall[j]);
+      end
       if ((a.kind == "clock_stop" || a.kind == "link_reset" || a.kind == "link_start") && a.arg[0] == link) return 0;
       if ((a.kind == "los" && a.arg[0] == link) || (a.kind == "lose_both" && a.arg[0] == link % 4)) begin
         real t = slot_time(link, a.arg[1] * v_total + a.arg[2]);
@@ -2295,6 +2518,8 @@ module tb_top;
     judge_timeline_expectations();
     judge_source_steps();
     judge_log_limits();
+    judge_release_geometry();
+    check_los_code_done();
     report();
     report_figures();
     if (!calibrated_by_release) note("no reset-released record; timestamps taken from the reset pin");

@@ -85,6 +85,28 @@ The link holds both headers back, because a container header is passed on only
 at the end of a good frame (the specification, section Header checks), and the
 line completes on that copy.
 
+A loss of signal from `los` flushes the source and sends random words with
+`link_lock` low. One from `los_code` keeps the source running instead. The
+source raises `link_los` with the first word of an idle at least 16 link words
+after the given line has ended, while `link_lock` stays high and the idles run
+on at the same word boundary. It lowers `link_los` the given number of link
+clocks later, an even number, so that the fall also comes at the start of an
+idle, and the n-th word from the fall carries a code violation in its second
+symbol. Word 1 is the first word sampled with `link_los` low, so ordered sets
+start in the odd words. The violation replaces D21.4 or D21.5 by an invalid
+symbol with the same number of ones (0x08F, 0x0F0 or 0x30F, bit a in bit 0),
+so the running disparity after it is the source's own and no comma appears
+anywhere in the stream. A loss that would meet an FC frame before its
+violation has gone out is an error. The vertical blanking after the last
+active line leaves about 1,700 link words in the short-frame geometry.
+
+Word sync decides only some positions of the violation (specification, Word
+sync). In words 1 to 5 fewer than three ordered sets have arrived since the
+fall, so sync cannot be back and the word must not count as an invalid word.
+The third set fills words 5 and 6, and the image may take a few more words to
+declare sync, so a violation from word 32 on must count exactly once. A
+scenario with a violation in words 6 to 31 does not parse.
+
 ## Short-frame geometry
 
 Every scenario runs H_ACTIVE 256, H_TOTAL 336, V_ACTIVE 24 and V_TOTAL 28, so a
@@ -145,6 +167,18 @@ starts exactly one period after that of the read before, and `evlog_late` holds
 one read back by a given time. The first count of a read is the backlog since
 the last read, and every read prints it.
 
+With `geometry_reset` the host changes the geometry as the interface document
+asks (Global block). At the given line of display 0 it takes the bus, holds
+every link and then every display in reset, writes H_ACTIVE, H_TOTAL, V_ACTIVE
+and V_TOTAL, and writes DISPLAY_RESET 0 the given number of microseconds after
+the end of that write. It keeps the bus throughout, so that no poll comes in
+between. The links stay in reset to the end of the run, so every display runs
+in ACQUIRE at the new nominal timing. The sources keep the scenario's own
+geometry, which no link takes in any more. The checks that need video (the
+panel lines, the frame steps, the failed-line records and their lines) end
+one line period before the change, and lock is judged on the last poll before
+it instead of at the end.
+
 ## Monitors
 
 An LVDS monitor (`tb_lvds_monitor.sv`) takes each rising edge of the clock pair
@@ -164,6 +198,8 @@ A line is a run of DE, and the first DE line after a change of VS is line 0. A
 line matches the fail pattern or the content of one video frame, or neither. The
 monitor also counts full-width lines with the slots read last to first, so that a
 serializer sending its slots in the other order shows up as one clear error.
+It keeps the time of every HS and VS rise and of every DE run with its width
+for the geometry check after a release.
 
 ## Scoreboard
 
@@ -304,7 +340,7 @@ The checks are:
 | Every failed-line record | names only lines that did show the fail pattern |
 | Any panel line after the first lock | full width, inside V_ACTIVE, either the fail pattern or video of the due frame |
 | Frame phase | each panel frame within one line plus the line trim of the nominal frame length |
-| Lock | every display LOCKED by the scenario's `lock_by` frame and at the end |
+| Lock | every display LOCKED by the scenario's `lock_by` frame and at the end, or at the last poll before a `geometry_reset` |
 | Log | no overflow and no lost-record report (type 12) |
 | Log backlog | the first count of a read at most 236 records when the read starts at most 15 ms after the last one, and at most 344 when it starts at most 30 ms after it (specification, Event log rate and capacity) |
 | Link log windows | at most eight records of a link in each log window (timestamp bits [21:15]), and a type 6 record only as the link's first record in the window after one with eight. In every full window the records written and the counts of the next type 6 record add up to the sync and reset events the scenario made there, and the type 6 record reports a foreign frame only if the window had one but no type 7 record |
@@ -314,18 +350,20 @@ The checks are:
 | `expect_phase_rate` | every panel frame outside ACQUIRE differs from the source frame by at most H_TOTAL + 1 pixel clocks |
 | `expect_log_rate` | at most n records of the display per frame |
 | `expect_offsets` | every copy admitted while the other copy is in learns the count offset of the other one, corrected by the difference of their container counts |
-| Link snapshot | each count equals the source's events between the link's two snapshots: frames ended, CRC errors, good lines, bad lines, sequence gaps, foreign frames, sync lost and sync acquired (the first snapshot counts from the start-up release, with one sync acquired); invalid words 0 to 3 per loss of signal; overruns 0 |
+| Link snapshot | each count equals the source's events between the link's two snapshots: frames ended, CRC errors, good lines, bad lines, sequence gaps, foreign frames, sync lost and sync acquired (the first snapshot counts from the start-up release, with one sync acquired); invalid words 0 to 3 per `los`, and for a `los_code` exactly one when its violation comes from word 32 on and none otherwise; overruns 0 |
 | Link skew | late lines, SKEW_MIN and SKEW_MAX of each snapshot and the live SKEW against the configured skew, within +-3 pixel clocks |
 | Link registers | HDR_EXPECT, HDR_D_ID and HDR_S_ID read back as loaded; FOREIGN_LAST holds the reasons of the link's last foreign frame since the last register domain reset; RESETS 0 or 1 on a link never reset by the scenario |
 | Foreign-frame records | exactly one type 7 record per link and log window with a foreign frame, with the reasons of the window's first one and payload 0, and none in other windows. After a register domain reset the windows start again from the reset and hold only the frames that ended after it |
+| Geometry after a release | in the release window after every display release, each line lasts H_TOTAL pixel clocks from HS rise to HS rise and each DE run is H_ACTIVE pixels wide, and each whole frame lasts V_TOTAL x H_TOTAL pixel clocks with V_ACTIVE DE runs, all within 0.5 pixel clock, for the geometry written before the release |
 
 The window check places the events of a link from the scenario: reset released
 and sync acquired at the start-up release, and sync lost and sync acquired at
 the start and the end of every loss of signal. An event may reach the log up to
 50 us after its cause. A full window is an error when it cannot be judged,
 because one of its events lies that close to its edge, because the link also
-has a stopped clock, a host reset, a late start or a reset of the image or the
-register domain, or because the run ends before the next window begins.
+has a stopped clock, a host reset, a late start, a geometry change or a reset of
+the image or the register domain, or because the run ends before the next
+window begins.
 
 The configured skew of a line is the display's `skew` (or `skew_change`) x
 H_TOTAL plus the `late` and `line_delay` idles of copy B less those of copy A.
@@ -373,6 +411,24 @@ scoreboard fixes their origin from the first reset-released record after the
 start-up release, to about one microsecond, and starts a new origin after a
 register domain reset.
 
+Every release of a display by the host (at start-up, after `display_reset`,
+`image_reset` and `geometry_reset`) opens a release window in which the display
+runs in ACQUIRE, where the line length is nominal (specification, Frame lock,
+States). The release window closes at the next hold of the display, or at the
+earliest time the display could leave ACQUIRE. A copy is admitted at the
+earliest with the first record of the container that completes ADMIT_FRAMES
+clean frames, and the first of those frames must start with a line 0 that the
+selector sees after the release (specification, Admission). ACQUIRE ends no
+earlier than that admission, so the release window closes at the start of that
+container's slot on whichever copy comes first, and a timing restart never falls
+inside it. After a `geometry_reset` the links stay in reset and the release
+window runs to the end. The timing starts from reset with a blank line of one
+clock, so the first DE run after the release is line 0, and each later frame
+starts with the first DE run after a VS rise. A release window longer than three
+lines in which no line was judged is an error. For example, the start-up release
+in the short-frame geometry gives each display a release window of 64 lines, 57
+DE runs and two whole frames.
+
 ## Run figures
 
 Every run ends with the figures a run record needs. For each link it prints the
@@ -385,7 +441,9 @@ largest phase movement per frame where `expect_phase_rate` applies, the
 number of its lines judged in the window after a first lag, and its records
 by type, and for each link its records in every log window. With
 `evlog_period` it also prints the largest backlog at a read one period after
-the last and the backlog at the late read. A panel frame runs from the first
+the last and the backlog at the late read. Every display release gets a note
+of the lines, DE runs and frames judged in its release window, and every
+`los_code` one of the times of its `link_los` pulse. A panel frame runs from the first
 active pixel of one line 0 to the next, and its lock state is taken from the
 polls inside it and on either side. `+frame_trace` prints every panel frame.
 `+reference_trace` prints the references of every display as the scoreboard
@@ -447,6 +505,8 @@ actions happen at its own copy of that timeline.
 | `expect_log_rate` | d, f1, f2, n | display d logs at most n records per frame in frames f1 to f2 |
 | `expect_offsets` | d | the admission records of display d's two copies name consistent count offsets |
 | `expect_first_lag_window` | d, n | at least n panel lines of display d rise 16 to 19 pixel clocks after a first lag that moves the reference |
+| `los_code` | k, f, l, clocks, word | loss of signal on link k after line l of frame f for an even number of link clocks, with the idles running on, and a code violation in that word after the fall (1 to 5, or 32 to 200) |
+| `geometry_reset` | f, l, H_ACTIVE, H_TOTAL, V_ACTIVE, V_TOTAL, us | every link and display held at line l of frame f, the geometry written, the displays released us (2 to 20) microseconds after that write and the links held to the end |
 | `break` | mode | expectation broken under `--break`, one of the modes below |
 
 Under `--break` the scenario's own mode is applied. `content` changes one expected
@@ -461,7 +521,9 @@ each reset. `length` expects every HOLDOVER and ACQUIRE frame 3 pixel clocks lon
 and `phase` allows a phase movement of only 8 pixel clocks per frame. `window`
 judges the link log windows against a limit of seven records, `summary` reads
 every type 6 record as holding nothing back, and `backlog` divides the backlog
-bounds by ten.
+bounds by ten. `invalid` expects one more invalid word for every `los_code`,
+and `release` expects the geometry of the release before (the reset values for
+the first one) in every window after a display release.
 
 Resets are checked through the host as well. During a link or display reset an
 access to that block must answer 0x3C, and an access whose frame starts in the
