@@ -1,10 +1,10 @@
 =========================
-vashon-a818 release 1.3
+vashon-a818 release 1.4
 =========================
 
-Release 1.3 is the production image of the video receiver of a cockpit
+Release 1.4 is the production image of the video receiver of a cockpit
 display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
-with the pinout, rates and I/O standards of releases 1.0 to 1.2. It receives eight ARINC 818 links, two
+with the pinout, rates and I/O standards of releases 1.0 to 1.3. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -13,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010003.
+VERSION register reads 0x00010004.
 
 Delivered
 =========
@@ -63,125 +63,61 @@ and route that runs past 135 minutes fails.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.2 in these points, each with its row in the
-design review:
+The RTL differs from release 1.3 in these points:
 
-* The deframer passes a container header on only at the end of its frame,
-  and only when the frame has a good CRC and passes every header check. A
-  container header of the current count whose geometry or CRC is wrong,
-  sent between the two halves of a line, therefore no longer abandons that
-  line (SQ-2). On a panel, such a line is now shown from the copy that
-  carried it. Release 1.2 showed the fail pattern and logged the line when
-  the other copy had lost it too. A container header cut before its end,
-  by idles or a loss of sync, is not passed on either, so the line left
-  open before it completes with its half 1. A good container header still
-  ends a line left open, as before.
-* The reset epoch of the register-domain crossings is an option of the one
-  handshake module, and one Gray conversion serves the handshake and the
-  record FIFOs (RV2-2). Every changed cell was proved equal to that of
-  release 1.2, so nothing changes at the ports.
-
-The top-level testbench now drives the cases that release 1.2 covered only
-in unit testbenches. It sends a container header between the two halves of
-a line (scenarios seq_id_between_halves, geometry_between_halves and
-geometry_between_halves_lost, SQ-1 and SQ-2), pauses a link clock for a
-number of its own clocks across one or two register-domain resets with a
-snapshot request and a foreign-frame report in flight (clock_pause_reset
-and clock_pause_two_resets, RS-6 and RV2-1), and reaches the window after a
-first lag in which the scoreboard keeps the old reference
-(first_lag_window, TB-1). A poll pair with a lock-state record between the
-polls no longer gives the display a state, whichever state both polls read
-(TB-2).
+* A move of the sources' own line timing while LOCKED ends LOCKED at the
+  second phase sample of one copy beyond the far limit (the move limit, at
+  least 8 pixel clocks), and a far sample no longer moves the loop. Release
+  1.3 stayed LOCKED for about 16 line ends and showed lines up to the step
+  away from the fixed latency, and a step of 17 to 32 pixel clocks never
+  left LOCKED. One late record still keeps LOCKED, and in LOCKED a lag
+  measurement counts at most 32 pixel clocks from the filter. On a panel,
+  the lines of a moved frame show the logged fail pattern until the display
+  is LOCKED at the new phase (scenario phase_step).
+* Word sync counts only ordered sets that arrived after ``link_los`` fell
+  and ``link_lock`` rose, so a code violation just after a loss of signal is
+  no longer counted as an invalid word in sync (scenario los_code_violation).
+* The configuration handshake into each display runs while the display is
+  held in reset, so the first line after a release has the geometry written
+  meanwhile. Release 1.3 began with one line of the old H_TOTAL, at power-up
+  the value after reset (scenario geometry_reset and a check after every
+  display release).
 
 Results
 =======
 
-The figures below come from the release run on commit fd9e4cb (run record
-"Release 1.3"), except where a row names CI.
+The figures come from the release run on commit fd49ba2 (run record
+"Release 1.4"), which passed every one of its 33 required stages.
 
-.. list-table:: Results
+.. list-table:: Release 1.4 figures
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 40 60
 
    * - Item
-     - Target
-     - Result
-   * - Resources
-     - fits the LFE5U-85F
-     - 48,281 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D,
-       215 I/O and 13 primary clock nets after packing on seed 2
-   * - Unit sizes
-     - every unit, kind and the image at most a tenth above release 1.0
-     - 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats[7]
-       +7.2% LUT4 and the frame lock +5.0% FF; flattened image +2.1% LUT4
+     - Figure
+   * - Size after packing, seed 2, speed grade 7
+     - 49,153 LUT4 (58.8%), 31,351 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
+   * - Speed grade 7, all four seeds, setup and hold
+     - met; seed 2 link 110.9 MHz (106.25), pixel 76.1 and 81.7 MHz (65),
+       register 71.7 MHz (50)
+   * - Speed grade 8, all four seeds, setup and hold
+     - met; seed 2 link 125.0 MHz, pixel 80.2 and 98.1 MHz, register 81.6 MHz
+   * - Units alone at speed grade 7, seed 2
+     - link path 167.7 MHz (141), register domain 80.4 (67), frame lock
+       90.7 (87), line selector 88.2 (87)
+   * - Unit sizes against release 1.0
+     - 50 units within a tenth, largest frame lock +9.9% FF
    * - Pins
-     - pin, bank and I/O buffer statements equal to those of release 1.0
-     - 430 statements equal
-   * - Timing, speed grade 7, setup and hold
-     - every clock on every seed
-     - met on all four seeds, router 287 to 354 s; seed 2: worst link clock
-       115.6 MHz (106.25), pixel clocks 81.7 and 82.2 MHz (65), register
-       clock 71.0 MHz (50)
-   * - Timing, speed grade 8, setup and hold
-     - every clock on every seed
-     - met on all four seeds, router 264 to 318 s; seed 2: worst link clock
-       133.7 MHz, pixel clocks 88.0 and 94.7 MHz, register clock 79.9 MHz
-   * - Units alone at speed grade 7
-     - a third faster than the clock
-     - link path 157.9 MHz (141), register domain 80.1 MHz (67), frame
-       lock 87.1 MHz (87), line selector 88.2 MHz (87)
-   * - Clock crossings
-     - every crossing listed and within its bound
-     - 11,068 crossings, 182 inputs and 376 dual-clock memories, seed 2 at
-       speed grade 7
-   * - Synchronizers
-     - both flops in one tile, MTBF of 3 x 10^7 years for the image
-     - 419 chains, each at least 1.3 x 10^10 years, the image 2.4 x 10^22
-       years
+     - the 430 statements of release 1.0
+   * - Crossings
+     - 11,068 listed and bounded, 419 chains, image MTBF 1.8e22 years
+       with assumed flop figures
+   * - Long runs, four-state runs, models, netlist smoke test
+     - all pass; 180 and 196 four-state checks
+   * - Top-level scenarios and coverage
+     - 49 of 49 pass; 98.5% of RTL lines
    * - Bitstream
-     - packs
-     - 1,399,320 bytes, compressed, sha256
-       c2bd93ce0d28b921c8075f31af08845017907d6beb567ea5bc124511cfabe16e
-   * - Full XGA runs (xga_steady, xga_disturbed)
-     - both pass conditions on every display
-     - both pass; latency -0.5 to 2.0 and -1.2 to 2.8 pixel clocks against
-       6 T, spread at most 1.6 and 3.3 pixel clocks
-   * - Worst event load at 60 Hz (xga_log_load)
-     - no overflow, every failed line logged, window limit of the link ports
-     - pass; backlog at most 144 records at a regular read (236) and 220 at
-       the late read (344)
-   * - Event load with all eight links toggling (xga_log_load8)
-     - as xga_log_load, and LOCKED again in frame 13
-     - pass; backlog 212 (236) and 304 (344), no overflow, every failed line
-       logged, every expectation met
-   * - Short lines at the XGA line count (tall_lock), 400-line bitmap
-       (bitmap_tall)
-     - pass
-     - pass, 609 s and 704 s
-   * - Short top-level scenarios
-     - all pass
-     - 45 of 45 (CI on 9f638f7, the release commit with seven more
-       link-check cases)
-   * - Frame-lock unit testbench
-     - all pass
-     - 271 of 285 checks (CI on 9f638f7), the failures being the listed
-       known misses of items 1 and 2 below
-   * - Netlist smoke test (crc_a, zero-delay)
-     - pass
-     - pass in 565 s
-   * - Four-state start-up run
-     - no unknown control output after reset
-     - 180 checks pass
-   * - Four-state start without a reset pulse
-     - no unknown control output, every domain released after its clock
-       starts
-     - 196 checks pass
-   * - Slot-protocol models
-     - pass
-     - 24.0 M states in 146 s and 8,281 states
-   * - RTL line coverage of the scenarios
-     - 90%
-     - 98.1%, 2,112 of 2,152 lines
+     - 1,412,810 bytes, sha256 53ffd9ad876284c453d05c9df7aa30c6468bfcb7c56e1ba208ca56562b243b0a
 
 Known issues
 ============
@@ -265,6 +201,13 @@ These are the known issues of the README, with what each means for a panel.
      - None known. The four-state run starts with ``reset_n`` high and
        passes, while the top-level scenarios still begin with a
        ``reset_n`` pulse.
+
+A step of both sources by more than one line period was not simulated, and
+a move of the later copy alone now ends LOCKED, which shows the logged fail
+pattern until the display locks again. The frame lock alone meets 87 MHz at
+speed grade 7 only on the committed seed. The short test frames run a
+blanking below the specification's HS limit, and no check judges the HS
+width.
 
 Board requirements
 ==================

@@ -22,7 +22,7 @@ RTL is SystemVerilog and builds with Yosys, nextpnr-ecp5 and ecppack.
 | doc/clocks_resets.rst | clock and reset plan, crossing table |
 | doc/pinout.rst | pin and bank plan, board requirements |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
-| doc/release_notes.rst | release 1.3: what is delivered, what changed since release 1.2, what is met, known issues and their effect on a panel, board requirements |
+| doc/release_notes.rst | release 1.4: what is delivered, what changed since release 1.3, what is met, known issues and their effect on a panel, board requirements |
 | doc/timing_budget.rst | timing budgets of the link inputs, LVDS outputs, SPI and slow inputs |
 | doc/floorplan.rst | where each unit sits on the routed device and why, and what the flow constrains |
 | runs/ | records of the runs that decided something |
@@ -65,46 +65,44 @@ Outside CI:
 
 ## Status
 
-This is release 1.3 (VERSION). Every figure below comes from `make release`
-on a clean clone of commit fd9e4cb into an empty build folder
-(runs/2026-12-27-release-1.3.md), unless a row names another run. Later
-commits change only documents, run records, the tables generated from the
-release run, the link-check unit testbench (seven more cases, which pass
-on fd9e4cb) and one top-level testbench refactor (shared configuration list,
-log-epoch step and reset test, same checks; 45 scenarios pass at 1453490). The committed seed is seed 2. The release run's summary passes
+This is release 1.4 (VERSION). Every figure below comes from `make release`
+on a clean clone of commit fd49ba2 into an empty build folder
+(runs/2026-12-28-release-1.4.md), unless a row names another run. Later
+commits change only documents, run records and the tables generated from the
+release run. The committed seed is seed 2. The release run's summary passes
 every one of its 33 required stages, among them each of the four seeds at
 both speed grades and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 48,281 LUT4 (57.7%), 31,107 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth skew_stats[2] +7.6% LUT4, link_stats[7] +7.2% LUT4, frame lock +5.0% FF; flattened image +2.1% LUT4 | release record |
+| All eight links and four displays at full width | built | 49,153 LUT4 (58.8%), 31,351 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.9% FF and +8.8% LUT4; flattened image +2.0% LUT4 | release record |
 | Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 81.7 and 82.2 MHz (65), register clock 71.0 MHz (50); worst of the four: link 115.6, pixel 75.7, register 70.0 MHz; router 287 to 354 s | release record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 133.7 MHz, pixel clocks 88.0 and 94.7 MHz, register clock 79.9 MHz; router 264 to 318 s | release record |
-| Units alone at speed grade 7 | met | link path 157.9 MHz (141), register domain 80.1 MHz (67), frame lock 87.1 MHz (87), line selector 88.2 MHz (87) | release record |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 110.9 MHz (106.25), pixel clocks 76.1 and 81.7 MHz (65), register clock 71.7 MHz (50); worst of the four: link 110.9, pixel 76.1, register 64.1 MHz | release record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 125.0 MHz, pixel clocks 80.2 and 98.1 MHz, register clock 81.6 MHz | release record |
+| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 80.4 MHz (67), frame lock 90.7 MHz (87), line selector 88.2 MHz (87) | release record |
 | Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
-| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2.4e22 years against 3e7, with assumed flop figures | release record |
-| Bitstream | packs | 1,399,320 bytes, sha256 c2bd93ce0d28b921c8075f31af08845017907d6beb567ea5bc124511cfabe16e | release record |
-| Full XGA runs | xga_steady and xga_disturbed pass, every display | xga_steady: every display LOCKED from 76.9 ms, latency -0.5 to 2.0 pixel clocks against 6 T, spread 1.4 to 1.6, 60.004 Hz; xga_disturbed: every expectation met, latency -1.2 to 2.8, spread 3.1 to 3.3, 1,001 records, 889 failed-line records | release record |
-| Worst event load at 60 Hz (xga_log_load) | pass | backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344) | release record |
-| All eight links toggling at once (xga_log_load8) | pass | backlog 212 (236) and 304 (344), no overflow, every failed line logged, every expectation met | release record |
-| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | 609 s and 704 s | release record |
-| Top-level scenarios, short frames | 45 of 45 pass | none on the known-miss list; new in release 1.3: seq_id_between_halves, geometry_between_halves, geometry_between_halves_lost, clock_pause_reset, clock_pause_two_resets, first_lag_window | CI on 9f638f7 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 285 checks, 14 of them known misses (held rate, known issues 1 and 2); the link-check bench has 83 cases | CI on 9f638f7 |
-| Smoke test on the synthesized netlist, zero-delay | pass | crc_a in 565 s | release record |
+| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 1.8e22 years against 3e7, with assumed flop figures | release record |
+| Bitstream | packs | 1,412,810 bytes, sha256 53ffd9ad876284c453d05c9df7aa30c6468bfcb7c56e1ba208ca56562b243b0a | release record |
+| Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release record |
+| Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
+| All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
+| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
+| Top-level scenarios, short frames | 49 of 49 pass | none on the known-miss list; new in release 1.4: phase_step, phase_step_small, los_code_violation, geometry_reset, and the geometry check after every display release | scenario run on fd49ba2 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 302 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | unit runs on fd49ba2 |
+| Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
-| Slot-protocol models | pass | 24.0 M states in 146 s, 8,281 states | release record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.1%, 2,112 of 2,152 lines, 45 scenarios | release record |
+| Slot-protocol models | pass | 8,281 states | release record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.5%, 2,151 of 2,183 lines, 49 scenarios | release record |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
 | CI | passes from a clean clone with an empty HOME | 17 min 23 s at cfcab84 on an idle machine, "252 passed, 0 failed"; the 45 scenarios (1,023 s) set the time; 9f638f7 passed the same in 16 min 41 s | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
-43,675 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
-some units above theirs: the frame lock takes 3,468 LUT4 alone (estimate
-1,100), and the register bus 7,054 (1,500, mostly the 32-bit read
+44,439 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
+some units above theirs: the frame lock takes 3,614 LUT4 alone (estimate
+1,100), and the register bus 7,158 (1,500, mostly the 32-bit read
 multiplexer over the counter and snapshot bits). The link units stay under
 their estimates.
 
@@ -169,11 +167,13 @@ open work.
    header is passed on only at the end of a good frame (scenarios
    geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the frame lock alone at speed grade 7.** The frame lock
-   placed alone reaches 87.10 MHz (seed 2, in the release runs of 1.1 to
-   1.3) against the 87 MHz that leaves a third of its clock free, on the lag
-   filter and the loop error. Its RTL did not change in releases 1.2 and 1.3. A further register stage in the lag
-   filter takes about 50 flops, which the growth limit of a tenth against
-   release 1.0 does not leave (runs/2026-12-27-speed7-move-judgement.md).
+   placed alone reaches 90.72 MHz on the committed seed 2 against the 87 MHz
+   that leaves a third of its clock free, but 85.03, 79.94 and 86.54 MHz on
+   seeds 1, 3 and 4 in runs outside the release (runs/2026-12-28-release-1.4.md),
+   so only the committed seed meets it. The far-sample exit and the lag bound
+   of release 1.4 added registers, and the frame lock now stands at +9.9% FF
+   against release 1.0, so a further register stage in the lag filter does
+   not fit within the tenth (runs/2026-12-27-speed7-move-judgement.md).
    The decode table's block RAM runs without its output register, because
    Yosys maps the inferred table without it
    (runs/2026-12-27-link-path-speed7.md). Placement regions per link were
@@ -222,3 +222,16 @@ open work.
     without a reset pulse starts from the initial values that Yosys maps to
     the flops; the device's global set and reset at the end of configuration
     is taken from the family's documentation and was not measured.
+13. **Phase moves and detector limits.** A step of both sources by more than
+    one line period was not simulated (phase_step covers -210 to +89 pixel
+    clocks at short frames), and a step later than about five line periods
+    would reach the panel before the second far sample ends LOCKED. A move
+    of the later copy alone, outside an admission, now ends LOCKED. The
+    phase detector takes one sample at a time, so when the two copies lie
+    a whole number of line periods apart less up to about 15 pixel clocks,
+    the later copy's records find it busy and give no samples (seen in the
+    frame-lock unit testbench at exactly 2 T).
+14. **Short-frame geometry below the HS limit.** The top-level scenarios run
+    H_ACTIVE 256 and H_TOTAL 336, a blanking of 80 pixel clocks, below the
+    specification's 161, so their HS pulses are cut at the line end. No check
+    judges the HS width; the phase_step scenarios run a blanking of 192.
