@@ -41,6 +41,8 @@ the changed logic and ran the counter snapshot and foreign-frame sweeps of the
 record testbenches again with more than one register-domain reset inside a
 pause of the link clock.
 
+PS-1, WS-1 and CF-1 come from faults seen at the ports in simulation of release 1.3 and were fixed in release 1.4. No separate review round was run on these changes.
+
 SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
 fixes of release 1.2 into the top-level testbench. That testbench can now
 send a container header between the two halves of a line, pause a link
@@ -1117,4 +1119,43 @@ committed with this table and the place-and-route runs recorded under runs/.
        and 363 cells proven), unit testbenches and four-state runs with the
        results of 7c668f5, routed crossing check of seed 2 (11,068
        crossings, 419 chains)
+     - passed
+   * - PS-1
+     - major
+     - Both sources of a LOCKED display move their line timing by -26 to
+       +89 pixel clocks in the vertical blanking and keep it. LOCKED was
+       left only after 16 line ends with the filtered error outside the
+       whole window, so 9 to 14 lines were shown up to the step from the
+       fixed latency, and a step of 17 to 32 pixel clocks never left
+       LOCKED while the loop pulled the panel over.
+     - A far sample (beyond the move limit, at least 8 pixel clocks) is
+       kept from the loop in LOCKED, and a second one in a row from the
+       same copy ends LOCKED with video refused. In LOCKED a lag
+       measurement counts at most 32 pixel clocks from the filter, so one
+       late record does not make the later copy's samples far.
+     - scenarios phase_step (78 errors on the old frame lock) and
+       phase_step_small; frame-lock bench step and late-record cases
+       (7 failed on the old frame lock)
+     - passed
+   * - WS-1
+     - minor
+     - Idles run on through a loss of signal, and a code violation follows
+       the fall by four words. Word sync counted ordered sets received
+       during the loss, because they reach the sync logic six link clocks
+       after link_ok, so sync was back before the violation and it counted
+       as an invalid word in sync.
+     - Acquisition also needs link_ok high for the last eight link clocks.
+       The drop of sync is unchanged.
+     - scenario los_code_violation, link receiver bench (each fails on the
+       old link capture)
+     - passed
+   * - CF-1
+     - minor
+     - A display is held in reset while a new geometry is written. The
+       configuration handshake had its destination on the display reset,
+       so line 0 after the release took the old H_TOTAL (1344 at
+       power-up).
+     - The handshake's destination is reset with the pixel side only.
+     - scenario geometry_reset and the geometry check after every display
+       release (fails at start-up in every scenario on the old RTL)
      - passed
