@@ -97,7 +97,7 @@ both speed grades and all six long runs.
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | fd49ba2: about 28 min of wall time, "256 passed, 0 failed"; the 49 scenarios (1,281 s) set the time; the machine was not idle | .ci/run |
+| CI | passes from a clean clone with an empty HOME | fd49ba2: about 28 min of wall time, "256 passed, 0 failed"; the 49 scenarios (1,281 s) set the time | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
 44,439 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
