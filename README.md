@@ -88,8 +88,8 @@ both speed grades and all six long runs.
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 49 of 49 pass | none on the known-miss list; new in release 1.4: phase_step, phase_step_small, los_code_violation, geometry_reset, and the geometry check after every display release | scenario run on fd49ba2 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 302 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | unit runs on fd49ba2 |
+| Top-level scenarios, short frames | 49 of 49 pass | none on the known-miss list; new in release 1.4: phase_step, phase_step_small, los_code_violation, geometry_reset, and the geometry check after every display release | CI on fd49ba2 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 302 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on fd49ba2 |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
 | Slot-protocol models | pass | 8,281 states | release record |

@@ -52,6 +52,28 @@ against 65.
 
 Placement of seed 2 by unit: runs/img/release-1.4-seed2-units.png.
 
+From build/pnr/check_seed2.txt (speed grade 7, seed 2):
+
+    PASS  setup
+    PASS  hold
+    $glbnet$link_clk[7]$TRELLIS_IO_IN                       110.89      106.26      0.39
+    $glbnet$osc_clk$TRELLIS_IO_IN                            71.65       50.00      6.04
+    $glbnet$pix_clk[0]                                       76.11       65.01      2.24
+    $glbnet$pix_clk[2]                                       81.74       65.01      3.15
+    LUT4               49153      83640  58.8%
+
+From build/ooc/frame_lock/check.txt and the unit-size log:
+
+    clk                                                      90.72       87.00      0.47
+    pass  kind frame lock         14,456/13,288 +8.8%    4,044/3,680 +9.9%
+
+From the crossing check:
+
+    PASS  crossings: 11068 crossings, 182 inputs and 376 dual-clock memories, all listed and within their bounds
+    MTBF with the assumed flop figures (tau 100 ps, T0 20 ps): 419 chains, each at least 1.3e+10 years, the image 1.8e+22 years against 3e+07 years.
+
+CI on a clean clone of fd49ba2 with an empty HOME: "256 passed, 0 failed", scenarios 1,281 s.
+
 ## Unchecked
 
 The widened latency spread that phase_step_small allows after a step within the move limit
