@@ -454,7 +454,8 @@ display.
      - LINES_FAILED
      - [31:0]
      - RO
-     - lines shown as the fail pattern
+     - lines shown as the fail pattern. A line that a restart from
+       ACQUIRE cuts short counts, and has its bit in the type 9 record.
    * - 0x6
      - SWITCHES
      - [31:0]
