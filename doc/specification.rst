@@ -979,10 +979,11 @@ simulation model and is not documented for the silicon.
 
 In LOCKED the latency of every displayed line stays within 8064 plus or minus
 16 pixel clocks, half the default lock window, whichever link drops or
-returns, as long as the sources keep their skew. When both sources move their
-line timing by more than the far limit (see States), LOCKED ends before the
-first moved line is due, and that line and the lines after it show the fail
-pattern until the display is LOCKED at the new phase. The latencies of the
+returns, as long as the earlier copy keeps its line timing. A move of the
+later copy alone keeps LOCKED while its lag is learnt again. When both sources
+move their line timing by more than the far limit (see States), LOCKED ends
+before the first moved line is due, and that line and the lines after it show
+the fail pattern until the display is LOCKED at the new phase. The latencies of the
 lines of one display also stay within 6 pixel clocks of their own mean between
 changes of the reference. The loop
 leaves a phase error that grows with the rate difference between source and
@@ -1011,7 +1012,9 @@ each later measurement moves it by an eighth of the difference. In LOCKED a
 measurement more than 32 pixel clocks from the filter is taken as 32 pixel
 clocks from it. A record 300 pixel clocks late then moves the lag by 4
 pixel clocks rather than 37, and the next samples of the later copy stay
-within the far limit (see States). In SLEW every measurement is taken in
+within the far limit (see States). When the later copy moves its line timing
+alone, the lag follows by up to 4 pixel clocks per line, so a move of 50
+pixel clocks is learnt to within the far limit in about 14 lines. In SLEW every measurement is taken in
 full, because a first lag from a late record would otherwise be worked off
 at 4 pixel clocks per line, a ramp that the integrator learns as a rate.
 The filter
@@ -1163,7 +1166,8 @@ States
    * - LOCKED
      - SLEW
      - the filtered error outside the window at 16 consecutive line ends, or
-       two successive phase samples of one copy beyond the far limit, or
+       two successive far samples of one copy that count, or one that counts
+       and lies more than a line period late (see below), or
        the first lag after an admission moving the filtered error beyond the
        move limit, or the reference leaving while no other admitted copy has
        a measured lag
@@ -1174,9 +1178,9 @@ States
      - SLEW
      - a copy admitted, with the filter seeded from its first sample
 
-LOCKED is never left on one sample, with two exceptions that both concern a
-new reference. A move of the sources' own phase ends LOCKED at the second far
-sample of one copy (see below). The first exception uses the move limit,
+LOCKED is never left on one sample, with three exceptions. Two concern a new
+reference, and the third is a sample more than a line period late (see below).
+The first exception uses the move limit,
 which is half the lock window less the
 settling bound of 4 pixel clocks (12 pixel clocks at the default window of
 32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
@@ -1251,18 +1255,40 @@ A sample is far when its error lies beyond the far limit, which is the move
 limit but at least 8 pixel clocks (12 pixel clocks at the default window). At
 narrow windows the move limit would fall within the ordinary spread of the
 samples, which is why it has a floor. In LOCKED a far sample is kept from the
-loop, and a second far sample in a row from the same copy ends LOCKED. We need
-two samples of one copy because one late record, which the ADVB profile
-allows within the line period, gives one far sample of its copy and must not
-cost the display its lock. A move of the sources' phase gives far samples on
-every line of both copies, so LOCKED ends about a line after the first moved
-record, long before that line is due on the panel. The decision is
-registered. Video is refused from the clock after the second far sample, and
-the state reads SLEW a clock later, with the filter reseeded as on every exit
-from LOCKED to SLEW. For example, when both sources move by -26 pixel clocks
-in the vertical blanking, the display leaves LOCKED about five line periods
-before line 0 of the next frame is due, and a move of 8 pixel clocks stays
-LOCKED and is trimmed over by the loop.
+loop.
+
+The panel follows the reference, so a far sample of the other copy that
+comes right after a near sample of the reference says only that the other
+copy has moved. Such a sample is kept from the filter as well and does not
+count, while the lag of that copy follows the move (see Phase samples and
+lags). For example, with B 1.5 line periods behind A, a move of B alone by 50
+pixel clocks gives far samples of B for about 14 lines, and the display stays
+LOCKED on the samples of A. Every other far sample counts, which includes
+those of the other copy when the reference has left or its record of the
+line before was missing.
+
+A second counting far sample in a row from one copy ends LOCKED. We need two
+samples of one copy because one late record, which the ADVB profile allows
+within the line period, gives one far sample of its copy and must not cost
+the display its lock. A move of the sources' phase gives far samples on every
+line of both copies, so LOCKED ends about a line after the first moved record.
+A counting far sample more than a line period late ends LOCKED on its own,
+because no late record is that late. This matters for a late move, whose
+first moved record can come less than a line period before its line is due,
+for example a move of 5 T with the copies together, or of 2 T with B 3 T
+ahead of A and out, where the samples come from A with B's lag. The second
+far sample would come after that line's DE rise. A move within a line period
+leaves the first moved line at least 6 T less the copy's lag less the move
+away, more than a line period unless the samples come from a copy about 4 T
+behind the reference, and the second sample, about 20 pixel clocks after a
+line period, ends LOCKED before that line is due.
+
+The decision is registered. Video is refused from the clock after the
+deciding far sample, and the state reads SLEW a clock later, with the filter
+reseeded as on every exit from LOCKED to SLEW. For example, when both sources
+move by -26 pixel clocks in the vertical blanking, the display leaves LOCKED
+about five line periods before line 0 of the next frame is due, and a move of
+8 pixel clocks stays LOCKED and is trimmed over by the loop.
 
 The settling condition on the way to LOCKED matters with sources off
 nominal. After a restart the integrator has to learn the rate, and LOCKED
@@ -1297,7 +1323,10 @@ of one clock, so that line 0 is a whole line.
 
 The filtered error is the one reported in PHASE_ERROR. Each sample moves it
 by an eighth of the difference, clamped to 64 pixel clocks, and a phase
-sample is taken at most once every 16 pixel clocks. The filter keeps three
+sample is taken at most once every 16 pixel clocks. In LOCKED a record of the
+reference that finds the detector busy with a sample of the other copy takes
+it over, and that sample is dropped, so that the reference gives a sample on
+every line whatever the skew. The filter keeps three
 fraction bits and rounds, so it follows an error of a few pixel clocks. A
 filter of whole pixel clocks would not move on a difference of under 8, and
 it read zero while the loop still pulled the panel by up to 7 pixel clocks.

@@ -23,7 +23,7 @@ module frame_lock #(
   parameter int SETTLE        = 2,
   parameter int SETTLE_ERROR  = 4,
   parameter int SLEW_MARGIN   = 128,
-  parameter int LOOP_GATE     = 64,
+  parameter int LOOP_GATE     = 64,    // a power of two
   parameter int FAR_FLOOR     = 8,
   parameter int KP            = 724,
   parameter int KI            = 1000   // a multiple of 8
@@ -341,6 +341,13 @@ module frame_lock #(
   logic signed [18:0] lag_eighths;  // the filter rounded to eighths, lag_diff * 8 + lag_frac
   logic signed [24:0] lag_fine;     // the filter, 9 fraction bits
   logic signed [24:0] lag_fine_288, lag_fine_32;  // the filter plus 288 and plus 32
+  // Adding 32 leaves the low 5 bits of the filter and adding 256 more the low 8, so those
+  // bits are taken from the register below rather than kept twice.
+  logic signed [24:8] lag_fine_288_high;
+  logic signed [24:5] lag_fine_32_high;
+  logic signed [24:0] lag_fine_288_sum, lag_fine_32_sum;
+  assign lag_fine_32  = {lag_fine_32_high, lag_fine[4:0]};
+  assign lag_fine_288 = {lag_fine_288_high, lag_fine_32[7:0]};
   assign joined = admitted & ~admitted_q;
 
   // Each measurement moves the filter by an eighth of the difference, and the step is rounded
@@ -358,8 +365,10 @@ module frame_lock #(
   // Eighths rounded, plus half a clock for rounding lag_diff. The two offsets are kept in
   // registers of their own beside the filter, which takes an adder off the filter's clock.
   logic signed [18:0] lag_eighths_next;
-  assign lag_sum          = 19'((lag_fine_288 + 25'(lag_step)) >>> 6);
-  assign lag_eighths_next = 19'((lag_fine_32 + 25'(lag_step)) >>> 6);
+  assign lag_fine_288_sum  = lag_fine_288 + 25'(lag_step);
+  assign lag_fine_32_sum   = lag_fine_32 + 25'(lag_step);
+  assign lag_sum           = 19'(lag_fine_288_sum >>> 6);
+  assign lag_eighths_next  = 19'(lag_fine_32_sum >>> 6);
   assign relearn  = measured && !lag_fresh && joined == 2'b00;
 
   // In LOCKED the filter takes a measurement more than 32 clocks from it as 32 clocks from it,
@@ -446,8 +455,8 @@ module frame_lock #(
       lag_frac        <= '0;
       lag_eighths     <= '0;
       lag_fine        <= '0;
-      lag_fine_288    <= 25'sd288;
-      lag_fine_32     <= 25'sd32;
+      lag_fine_288_high <= 17'sd1;
+      lag_fine_32_high  <= 20'sd1;
     end else begin
       admitted_q <= admitted;
       lag_known  <= lag_known_next;
@@ -478,15 +487,15 @@ module frame_lock #(
           lag_frac        <= '0;
           lag_eighths     <= 19'(measurement) <<< 3;
           lag_fine        <= 25'(measurement) <<< 9;
-          lag_fine_288    <= (25'(measurement) <<< 9) + 25'sd288;
-          lag_fine_32     <= (25'(measurement) <<< 9) + 25'sd32;
+          lag_fine_288_high <= {measurement, 1'b1};
+          lag_fine_32_high  <= {measurement, 4'b0001};
           lag_fresh       <= 1'b1;
           reference       <= measurement < 0;
           reference_first <= 1'b0;
         end else if (lag_update) begin
           lag_fine <= lag_fine_next;
-          lag_fine_288 <= lag_fine_288 + 25'(lag_step);
-          lag_fine_32  <= lag_fine_32 + 25'(lag_step);
+          lag_fine_288_high <= lag_fine_288_sum[24:8];
+          lag_fine_32_high  <= lag_fine_32_sum[24:5];
           lag_diff <= 16'(lag_sum >>> 3);
           lag_frac <= 3'(lag_sum[2:0] - 3'd4);
           lag_eighths <= lag_eighths_next;
@@ -538,8 +547,13 @@ module frame_lock #(
   logic signed [27:0] total;
   assign total = product + 28'(constant_part);
 
-  logic capture;
-  assign capture = usable && !busy && (state == SLEW || state == LOCKED);
+  // In LOCKED a record of the reference takes the detector from a sample of the other copy, so
+  // that copies a whole number of lines apart less a few clocks still give reference samples,
+  // which the far samples of the other copy are judged against.
+  logic capture, preempt;
+  assign preempt = busy && state == LOCKED && !reference_first && ph_copy == reference
+                   && copy_captured != reference;
+  assign capture = usable && (!busy || preempt) && (state == SLEW || state == LOCKED);
 
   // marks the first capture from a reference taken over without a lag, see the lock states
   logic unmeasured, judge;
@@ -620,24 +634,36 @@ module frame_lock #(
   logic signed [17:0] loop_in, filter_in;
   logic               gate_ok;
   localparam logic signed [24:0] GATE = 25'(LOOP_GATE * 8);    // loop and filter, in eighths
+  localparam int GATE_BIT = $clog2(LOOP_GATE * 8);
+
+  // Beyond the gate, from the bits above it rather than by two compares, because the loop
+  // error comes off a subtractor in the same clock. The gate is a power of two.
+  function automatic logic [1:0] beyond_gate(logic signed [24:0] value);
+    beyond_gate[1] = !value[24] && (|value[23:GATE_BIT + 1] || value[GATE_BIT] && |value[GATE_BIT - 1:0]);
+    beyond_gate[0] = value[24] && !(&value[23:GATE_BIT]);
+  endfunction
+
+  logic [1:0] loop_beyond, filter_beyond;
+  assign loop_beyond   = beyond_gate(loop_error);
+  assign filter_beyond = beyond_gate(filter_error);
   assign loop_error   = error_fine - (25'(offset) <<< 3);
   assign filter_error = error_fine - 25'(filtered_fine);
-  assign gate_ok      = loop_error <= GATE && loop_error >= -GATE;
+  assign gate_ok      = loop_beyond == 2'b00;
 
   always_comb begin
-    if (loop_error > GATE)       loop_in = 18'(GATE);
-    else if (loop_error < -GATE) loop_in = -18'(GATE);
-    else                         loop_in = 18'(loop_error);
-    if (filter_error > GATE)       filter_in = 18'(GATE);
-    else if (filter_error < -GATE) filter_in = -18'(GATE);
-    else                                filter_in = 18'(filter_error);
+    if (loop_beyond[1])      loop_in = 18'(GATE);
+    else if (loop_beyond[0]) loop_in = -18'(GATE);
+    else                     loop_in = 18'(loop_error);
+    if (filter_beyond[1])      filter_in = 18'(GATE);
+    else if (filter_beyond[0]) filter_in = -18'(GATE);
+    else                       filter_in = 18'(filter_error);
   end
 
   // one register stage between the detector and the loop
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
   logic signed [20:0] sample_error;
-  logic               sample_judge, sample_copy, sample_far;
+  logic               sample_judge, sample_copy, sample_far, sample_beyond;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -735,18 +761,27 @@ module frame_lock #(
                          && filtered_low <= window && filtered_low >= -window;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
-  // far samples
-  logic signed [9:0] far_limit;
+  // far samples, and samples later than a line period
+  logic [6:0]         far_limit;
+  logic signed [20:0] far_bound, line_period;
+  assign far_bound   = 21'(far_limit);
+  assign line_period = 21'(h_total);
   always_ff @(posedge clk) begin
-    far_limit  <= move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR);
-    sample_far <= error > 21'(far_limit) || error < -21'(far_limit);
+    far_limit     <= 7'(move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR));
+    sample_far    <= error > far_bound || error < -far_bound;
+    sample_beyond <= error < -line_period;
   end
 
-  // A far sample in LOCKED is kept from the loop, and a second far sample in a row from the
-  // same copy ends LOCKED. One late record is allowed by the ADVB profile and must not cost
-  // the display its lock, while a moved reference gives far samples on every line.
+  // A far sample in LOCKED is kept from the loop. The panel follows the reference, so a far
+  // sample of the other copy right after a near one of the reference only means that the other
+  // copy moved, and it is kept from the filter as well while its lag follows. Any other far
+  // sample counts. A second counting far sample in a row from one copy ends LOCKED, and so does
+  // a first one more than a line period late. One late record within the line period is
+  // allowed by the ADVB profile and must not cost the display its lock, while a moved
+  // reference gives far samples on every line.
   logic [1:0] far_seen;
-  logic       far_leave;
+  logic       far_leave, reference_near, sample_ignored;
+  assign sample_ignored = state == LOCKED && sample_far && sample_copy != reference && reference_near;
 
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
   // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
@@ -866,7 +901,7 @@ module frame_lock #(
     if (sample_used && (reseed || judged)) begin
       offset_next        = sample_error;
       filtered_fine_next = 24'(sample_error) <<< 3;
-    end else if (sample_used) begin
+    end else if (sample_used && !sample_ignored) begin
       filtered_fine_next = filtered_fine + 24'(filter_step);
     end
     if (take_step || relearn && (state == SLEW || state == LOCKED))
@@ -923,6 +958,7 @@ module frame_lock #(
       leave_q         <= 1'b0;
       far_seen        <= '0;
       far_leave       <= 1'b0;
+      reference_near  <= 1'b0;
       settled         <= 1'b0;
       unmeasured      <= 1'b0;
       remainder_small <= 1'b0;
@@ -981,10 +1017,12 @@ module frame_lock #(
 
       far_leave <= 1'b0;
       if (state != LOCKED || take_step || relearn || restart || orphan_start) begin
-        far_seen <= '0;
+        far_seen       <= '0;
+        reference_near <= 1'b0;
       end else if (sample_used) begin
         far_seen[sample_copy] <= sample_far;
-        far_leave             <= sample_far && far_seen[sample_copy];
+        far_leave             <= sample_far && !sample_ignored && (far_seen[sample_copy] || sample_beyond);
+        reference_near        <= sample_copy == reference && !sample_far;
       end
 
       // a reference taken over without a lag, judged by its first sample
