@@ -122,7 +122,7 @@ frame_lock_run() {
 
 primitives="sim/primitives/DCCA.v sim/primitives/EHXPLLL.v sim/primitives/ECLKSYNCB.v sim/primitives/ECLKBRIDGECS.v sim/primitives/CLKDIVF.v sim/primitives/ODDR71B.v"
 
-# frame lock runs about 560 million pixel clocks, so Verilator only
+# frame lock runs about 640 million pixel clocks, so Verilator only
 frame_lock_run rtl/frame_lock.sv tests/unit/display/tb_frame_lock.sv
 
 verilator_run tb_output_formatter $primitives rtl/output_formatter.sv tests/unit/display/tb_output_formatter.sv

@@ -662,12 +662,12 @@ module tb_frame_lock;
   endtask
 
   // One record of copy c comes late clocks late in LOCKED, as the ADVB profile allows within the
-  // line period, with B 1.5 lines after A as above. The display must stay LOCKED, and the line
-  // rate must not take the sample, which at 40 clocks or more would move it by over 0.4 clock
-  // per line.
+  // line period, with B 1.5 lines after A as above. The display must stay LOCKED and show every
+  // line, and the line rate must not take the sample, which at 40 clocks or more would move it
+  // by over 0.4 clock per line.
   task automatic late_record(int c, int late);
-    int     changes;
-    longint line, last;
+    int     changes, refused = 0;
+    longint line, last, start;
     real    rate_now, rate_worst = 0.0;
     string  what = $sformatf("record of %s %0d clocks late in LOCKED", copy_name(c), late);
     lock_a_then_b(0.0, 0.0, $sformatf("%s: locked", what), 1.5 * H_TOTAL);
@@ -677,18 +677,129 @@ module tb_frame_lock;
     moved_line[c] = line;
     moved_by[c] = late;
     changes = state_changes;
+    start = cycle;
+    rises.delete();
+    rises_on = 1;
     last = longint'(record_time(c, line)) + 40 * H_TOTAL;
     while (cycle < last) begin
       rate_now = real'($signed(dut.rate)) / 65536.0;
       if (rate_now > rate_worst || -rate_now > rate_worst) rate_worst = rate_now < 0 ? -rate_now : rate_now;
       @(negedge clk);
     end
+    rises_on = 0;
     moved_line[c] = -1;
+    foreach (rises[k]) if (!rises[k].ok) refused++;
+    check(refused == 0, $sformatf("%s: %0d of %0d lines refused", what, refused, rises.size()));
+    judge_rises(start, what);
     check(lock_state == LOCKED && state_changes == changes && rate_worst <= 0.25,
           $sformatf("%s: state %0d, %0d state changes, line rate up to %0.3f clocks per line (limit 0.25)", what,
                     lock_state, state_changes - changes, rate_worst));
     $display("%s: %0d state changes, line rate up to %0.3f clocks per line, filtered error %0d", what,
              state_changes - changes, rate_worst, st_phase_err);
+  endtask
+
+  // The later copy alone moves its line timing by move clocks in its vertical blanking and keeps
+  // it, and stays the later copy. Until its lag is learnt again its samples lie off by up to the
+  // move, beyond the far limit from 13 clocks on. The display must stay LOCKED and show every
+  // line at 6 T after the earlier copy meanwhile.
+  task automatic later_copy_move(int late, real lag, int move, real ppm);
+    int     took, changes, refused = 0;
+    longint start;
+    real    want;
+    int     early = 1 - late;
+    string  what = $sformatf("%s %0.0f clocks later moves by %0d at %0.0f ppm", copy_name(late), lag, move, ppm);
+    reset_all(ppm);
+    reference = early;
+    anchor = early;
+    skew[late] = lag;
+    admit(early, 0.0);
+    wait_state(SLEW, 2, took);
+    repeat (300) @(negedge clk);
+    admit(late, lag);
+    wait_state(LOCKED, 6, took);
+    check(took >= 0, $sformatf("%s: locked (took %0d frames)", what, took));
+    wait_frames(1);
+
+    wait_source_line(late, V_ACTIVE + 1);
+    skew[late] += real'(move);
+    start = cycle;
+    changes = state_changes;
+    rises.delete();
+    rises_on = 1;
+    wait_frames(2);
+    rises_on = 0;
+
+    foreach (rises[k]) if (!rises[k].ok) refused++;
+    check(lock_state == LOCKED && state_changes == changes && refused == 0,
+          $sformatf("%s: state %0d, %0d state changes, %0d of %0d lines refused", what, lock_state,
+                    state_changes - changes, refused, rises.size()));
+    judge_rises(start, what);
+    want = late == 1 ? lag + real'(move) : -(lag + real'(move));
+    check(real'(st_lag_b) - want <= 2.0 && want - real'(st_lag_b) <= 2.0,
+          $sformatf("%s: lag of B learnt again, %0d (want %0.0f)", what, st_lag_b, want));
+    $display("%s: %0d state changes, %0d lines refused, lag of B %0d, filtered error %0d", what,
+             state_changes - changes, refused, st_lag_b, st_phase_err);
+  endtask
+
+  // Both sources move their line timing later by step clocks from the vertical blanking on, so
+  // far that the record of line 0 comes less than a line period before line 0 is due at the old
+  // phase. That record is the first far sample, and line 0 and every line after it must show
+  // the fail pattern until LOCKED again. With dropped set, B leaves two frames before the move
+  // and the display keeps A's lag behind B on A alone, so the latency is still taken against B.
+  task automatic late_phase_step(real b_skew, bit dropped, real step, real ppm);
+    int     took, limit;
+    longint start, first_moved, left;
+    bit     line0_seen = 0, line0_ok = 0;
+    longint line0_at = 0;
+    int     early = b_skew < 0.0 ? 1 : 0;
+    string  side = b_skew < 0.0 ? $sformatf("%0.0f clocks ahead of A", -b_skew) : $sformatf("%0.0f clocks after A", b_skew);
+    string  what = $sformatf("both sources %0.2f T later in LOCKED at %0.0f ppm, B %s", step / H_TOTAL, ppm, side);
+    if (dropped) what = {what, " and dropped"};
+    reset_all(ppm);
+    reference = early;
+    anchor = early;
+    skew[1] = b_skew;
+    admit(early, 0.0);
+    wait_state(SLEW, 2, took);
+    repeat (300) @(negedge clk);
+    admit(1 - early, b_skew < 0.0 ? -b_skew : b_skew);
+    wait_state(LOCKED, 6, took);
+    check(took >= 0, $sformatf("%s: locked (took %0d frames)", what, took));
+    wait_frames(1);
+    if (dropped) begin
+      drop(1);
+      wait_frames(2);
+    end
+
+    wait_source_line(0, V_ACTIVE + 1);
+    start = cycle;
+    step_from = longint'((real'(cycle) - t0 - skew[0]) / period);
+    while (line_end_time(0, step_from) <= real'(cycle)) step_from++;
+    first_moved = step_from - step_from % V_TOTAL + V_TOTAL;
+    step_by = step;
+    rises.delete();
+    rises_on = 1;
+    while (lock_state == LOCKED && cycle - start < 2 * FRAME) @(negedge clk);
+    left = cycle;
+    limit = 3 + (int'(step) + H_TOTAL - 129) / (H_TOTAL - 128);
+    wait_state(LOCKED, limit, took);
+    rises_on = 0;
+
+    foreach (rises[k])
+      if (!line0_seen && rises[k].line == 0) begin
+        line0_seen = 1;
+        line0_ok = rises[k].ok;
+        line0_at = rises[k].at;
+      end
+    check(line0_seen && !line0_ok,
+          $sformatf("%s: line 0 of the first moved frame seen %0d, video_ok %0d at its DE rise, LOCKED left %0d clocks from it",
+                    what, line0_seen, line0_ok, left - line0_at));
+    $display("%s: first moved record at %0d, line 0 rises at %0d with video_ok %0d, LOCKED left at %0d",
+             what, arrival(0, first_moved), line0_at, line0_ok, left);
+    check(took >= 0, $sformatf("%s: LOCKED again within %0d frames (took %0d)", what, limit, took));
+    judge_rises(start, what);
+    if (took >= 0 && !dropped) check_latency(1, TOLERANCE, $sformatf("%s: relocked", what));
+    else $display("%s: latency error %0.1f against B when LOCKED again", what, error_now);
   endtask
 
   // Drives line records on both copies, B later by the next gap of the list for each line, and
@@ -914,6 +1025,25 @@ module tb_frame_lock;
   };
 
   int move_cases [2] = '{30, 12};
+
+  // The last case leaves B 2 T - 8 clocks after A, so the records of A two lines on come while
+  // the phase detector still works on the sample of B.
+  typedef struct { int late; real lag; int move; real ppm; } later_move_case_t;
+  later_move_case_t later_move_cases [5] = '{
+    '{1, 1.5 * H_TOTAL, 30, 0.0},
+    '{1, 2.5 * H_TOTAL, -45, 90.0},
+    '{0, 0.5 * H_TOTAL, 50, -100.0},
+    '{0, 2.75 * H_TOTAL, -20, 0.0},
+    '{1, 2.0 * H_TOTAL + 22.0, -30, 50.0}
+  };
+
+  typedef struct { real b_skew; bit dropped; real step; real ppm; } late_step_case_t;
+  late_step_case_t late_step_cases [3] = '{
+    '{40.0, 0, 5.1 * H_TOTAL, 0.0},
+    '{-60.0, 0, 5.18 * H_TOTAL, -80.0},
+    '{-3.02 * H_TOTAL, 1, 2.1 * H_TOTAL, 50.0}
+  };
+
   int step_cases [3] = '{40, -26, 8};
 
   typedef struct { real ppm; real drift; } holdover_case_t;
@@ -963,7 +1093,7 @@ module tb_frame_lock;
   // lines into the slew, or just after its last step
   int slew_losses [6] = '{20, 100, 400, V_TOTAL, 2 * V_TOTAL, -1};
 
-  // The bench runs in two halves of about 4.3 s of simulated time, which run.sh starts side by
+  // The bench runs in two halves of about 5 s of simulated time, which run.sh starts side by
   // side with +part=1 and +part=2. Without the argument both run in turn.
   int part = 0;
 
@@ -1195,6 +1325,11 @@ module tb_frame_lock;
             $sformatf("B %0d clocks earlier: %0d lines shown while LOCKED beyond %0d clocks against B, worst %0.1f",
                       earlier, outside_count, TOLERANCE, outside_worst));
     end
+
+    // the later copy alone moves in LOCKED
+    foreach (later_move_cases[k])
+      later_copy_move(later_move_cases[k].late, later_move_cases[k].lag, later_move_cases[k].move,
+                      later_move_cases[k].ppm);
 
     // one clock left to slew at +350 ppm, B admitted just after the restart on A
     foreach (frames_to_lock[k]) begin
@@ -1488,11 +1623,17 @@ module tb_frame_lock;
       end
     end
 
-    // both sources moved in LOCKED, and one late record on either copy
+    // both sources moved in LOCKED, also so late that line 0 is due less than a line after its
+    // record, and one late record on either copy
     foreach (step_cases[k]) reference_step(step_cases[k]);
+    foreach (late_step_cases[k])
+      late_phase_step(late_step_cases[k].b_skew, late_step_cases[k].dropped, late_step_cases[k].step,
+                      late_step_cases[k].ppm);
     late_record(1, 300);
     late_record(0, 300);
     late_record(1, 40);
+    late_record(1, 1000);
+    late_record(0, 1000);
 
     // lag filter after a first lag one clock above the rest
     reset_all(0.0);
