@@ -191,7 +191,8 @@ package tb_pkg;
       "expect_window_limit": return 2;
       "expect_first_lag_window": return 2;
       "skew_change", "source_pause": return 3;
-      "source_step": return 3;
+      "source_step", "link_step": return 3;
+      "link_enable": return 3;
       "lose_both": return 4;
       "crc_lines": return 5;
       "expect_held_length", "expect_nominal_length", "expect_phase_rate": return 3;
@@ -299,6 +300,11 @@ package tb_pkg;
                                                          line_number, values[0]));
           actions.push_back(action);
         end
+        "link_step": begin
+          if (!take_link_step(values)) error($sformatf("%s:%0d: 'link_step' of link %0d, which has one already or is no link",
+                                                       path, line_number, values[0]));
+          actions.push_back(action);
+        end
         "jeida": jeida[values[0] & 3] = 1;
         "default_pattern": default_fail[values[0] & 3] = 1;
         "geometry": begin
@@ -321,6 +327,11 @@ package tb_pkg;
       if (step_frame[d] >= 0 && !step_fits(d))
         error($sformatf("source_step of display %0d: frame %0d is not inside the run, or %0d pixel clocks do not fit in the vertical blanking",
                         d, step_frame[d], step_pixels[d]));
+    foreach (link_step_frame[k])
+      if (link_step_frame[k] >= 0 && !link_step_fits(k))
+        error($sformatf("link_step of link %0d: frame %0d is not inside the run, %0d pixel clocks do not fit in the vertical blanking, or the copy is not the later one before and after the move",
+                        k, link_step_frame[k], link_step_pixels[k]));
+    check_link_enable(path);
     foreach (skew_lines[d])
       if (skew_lines[d] > 4 || skew_lines[d] < -4 || skew_changed[d] > 4 || skew_changed[d] < -4)
         error("skew beyond four line periods");
@@ -450,7 +461,7 @@ package tb_pkg;
     int d = link % 4;
     real t = line_slot[d][i];
     if (link >= 4) t += skew_at(d, i) * line_period();
-    return t;
+    return t + link_shift(link, i);
   endfunction
 
   function automatic real frame_time(int d, int frame, int line);
@@ -519,7 +530,7 @@ package tb_pkg;
   function automatic real steady_end(int link, int i, int skew_line);
     int  d = link % 4;
     real period = LINK_PERIOD / (1.0 + link_ppm[link] * 1.0e-6);
-    real t = line_slot[d][i] + (link >= 4 ? skew_at(d, skew_line) * line_period() : 0.0);
+    real t = line_slot[d][i] + (link >= 4 ? skew_at(d, skew_line) * line_period() : 0.0) + link_shift(link, skew_line);
     return t + (2.0 * delay_idles(link, -1) + 50.0 + 1.5 * h_active) * period;
   endfunction
 
@@ -879,6 +890,65 @@ package tb_pkg;
 
   function automatic int skew_at(int d, int i);
     return skew_change_frame[d] >= 0 && i >= skew_change_frame[d] * v_total ? skew_changed[d] : skew_lines[d];
+  endfunction
+
+  // One step of the line timing of one link alone (link_step), from the same
+  // line as a source_step. The moved copy must be the later copy of its
+  // display before and after the step, so the earlier copy stays the
+  // reference and the display must stay LOCKED through it.
+  int  link_step_frame[8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int  link_step_pixels[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  function automatic bit take_link_step(int values[8]);
+    int k = values[0];
+    if (k < 0 || k > 7 || link_step_frame[k] >= 0) return 0;
+    link_step_frame[k] = values[1];
+    link_step_pixels[k] = values[2];
+    return 1;
+  endfunction
+
+  function automatic int link_step_line(int link);
+    return link_step_frame[link] < 1 ? -1 : (link_step_frame[link] - 1) * v_total + v_active + 1;
+  endfunction
+
+  function automatic real link_shift(int link, int i);
+    return link_step_line(link) >= 0 && i >= link_step_line(link) ? link_step_pixels[link] * PIX_PERIOD : 0.0;
+  endfunction
+
+  // Lag of copy B behind copy A planned for line i, without the extra idles
+  // of a `late` line or a split line
+  function automatic real planned_skew(int d, int i);
+    return skew_at(d, i) * line_period() + 2.0 * (delay_idles(d + 4, -1) - delay_idles(d, -1)) * LINK_PERIOD +
+           link_shift(d + 4, i) - link_shift(d, i);
+  endfunction
+
+  function automatic bit link_step_fits(int link);
+    int  room = (v_total - v_active - 2) * h_total;
+    int  i = link_step_line(link);
+    real sign = link >= 4 ? 1.0 : -1.0;
+    return link_step_frame[link] >= 1 && link_step_frame[link] < frames && link_step_pixels[link] <= room &&
+           link_step_pixels[link] >= -room && sign * planned_skew(link % 4, i - 1) > 0.0 &&
+           sign * planned_skew(link % 4, i) > 0.0;
+  endfunction
+
+  // Host writes of LINK_ENABLE (link_enable), at a line of display 0. A copy
+  // whose bit is clear is taken out and counts as disturbed until its bit is
+  // set again.
+  bit [7:0] link_enable_shadow = 8'hFF;
+
+  function automatic void check_link_enable(string path);
+    foreach (actions[j])
+      if (actions[j].kind == "link_enable") begin
+        if (actions[j].arg[2] < 0 || actions[j].arg[2] > 'hFF || actions[j].arg[0] < 0 || actions[j].arg[0] >= frames ||
+            actions[j].arg[1] < 0 || actions[j].arg[1] >= v_total)
+          error($sformatf("%s:%0d: 'link_enable' takes a frame, a line of it and a value of 0 to 0xFF", path,
+                          actions[j].line_number));
+        foreach (actions[m])
+          if (actions[m].kind == "reg_reset" || actions[m].kind == "image_reset" ||
+              actions[m].kind == "geometry_reset")
+            error($sformatf("%s:%0d: 'link_enable' with '%s', after which the host sets LINK_ENABLE to its reset value",
+                            path, actions[j].line_number, actions[m].kind));
+      end
   endfunction
 
   // CRC errors in half 0 of every step-th line from first, frames f1 to f2

@@ -517,7 +517,8 @@ module tb_spi_host (
       if (line_intact[link][i] && line_end[link][i] > t_low && line_end[link][i] <= t1) high[GOOD]++;
       if (!line_intact[link][i] || !line_intact[other][i]) continue;
       own = (line_end[link][i] - line_end[other][i]) / PIX_PERIOD;
-      configured = (skew_at(d, i) * h_total * PIX_PERIOD + delay_time(d + 4, i) - delay_time(d, i)) / PIX_PERIOD;
+      configured = (skew_at(d, i) * h_total * PIX_PERIOD + delay_time(d + 4, i) - delay_time(d, i) +
+                    link_shift(d + 4, i) - link_shift(d, i)) / PIX_PERIOD;
       if (link < 4) configured = -configured;
       t_measured = line_end[link][i] > line_end[other][i] ? line_end[link][i] : line_end[other][i];
       if (t_measured <= t_low - EDGE || t_measured > t1 + EDGE) continue;
@@ -650,11 +651,12 @@ module tb_spi_host (
       for (int i = i_last - 32; i <= i_last && steady; i++)
         if (i < 0 || !established(link, i) || !established(other, i) ||
             delay_time(link, i) != delay_time(link, i_last) || delay_time(other, i) != delay_time(other, i_last) ||
-            skew_at(d, i) != skew_at(d, i_last))
+            skew_at(d, i) != skew_at(d, i_last) || link_shift(link, i) != link_shift(link, i_last) ||
+            link_shift(other, i) != link_shift(other, i_last))
           steady = 0;
       if (steady) begin
         real configured = (skew_at(d, i_last) * h_total * PIX_PERIOD + delay_time(d + 4, i_last) -
-                           delay_time(d, i_last)) / PIX_PERIOD;
+                           delay_time(d, i_last) + link_shift(d + 4, i_last) - link_shift(d, i_last)) / PIX_PERIOD;
         int got = int'(s.value[3]);
         if (link < 4) configured = -configured;
         if (got < configured - SKEW_TOLERANCE || got > configured + SKEW_TOLERANCE)

@@ -401,6 +401,32 @@ module tb_top;
     link_signal_off[link] = 0;
   endtask
 
+  // A copy whose LINK_ENABLE bit a write clears is out from the end of the
+  // write's frame until a later write sets the bit again.
+  task automatic link_enable_action(int value, real t);
+    logic [31:0] unused[$];
+    logic [31:0] values[$];
+    int  status;
+    real t_start, t_end;
+
+    wait_until(t);
+    host.acquire();
+    values.push_back(32'(value));
+    host.transfer(0, REG_LINK_ENABLE, 1, values, unused, status, t_start, t_end);
+    host.release_bus();
+    check_status("LINK_ENABLE write", status, STATUS_READY);
+    note($sformatf("LINK_ENABLE 0x%02h written", value));
+
+    for (int k = 0; k < 8; k++) begin
+      if (link_enable_shadow[k] && !value[k]) add_disturbance(k, t_end, 1.0e30, "link disabled");
+      if (!link_enable_shadow[k] && value[k])
+        foreach (disturbances[k][j])
+          if (disturbances[k][j].reason == "link disabled" && disturbances[k][j].clear >= 1.0e30)
+            disturbances[k][j].clear = t_end;
+    end
+    link_enable_shadow = 8'(value);
+  endtask
+
   // -----------------------------------------------------------------------
   // register-domain resets inside a short pause of a link clock
 
@@ -578,7 +604,7 @@ module tb_top;
       if (status == STATUS_READY && values[w] !== expected[w])
         error($sformatf("register 0x%03h reads 0x%08h after the register reset in a clock pause, set to 0x%08h",
                         REG_H_ACTIVE + w, values[w], expected[w]));
-    expected = '{32'(link_reset_shadow), 32'(display_reset_shadow), 32'hFF};
+    expected = '{32'(link_reset_shadow), 32'(display_reset_shadow), 32'(link_enable_shadow)};
     host.transfer(1, REG_LINK_RESET, 3, unused, values, status, t_start, t_end);
     check_status("reset registers read after the clock pause", status, STATUS_READY);
     for (int w = 0; w < 3; w++)
@@ -827,6 +853,12 @@ module tb_top;
             reg_reset_action(t, a.arg[2] * line_period());
           join_none
         end
+        "link_enable": begin
+          t = frame_time(0, a.arg[0], a.arg[1]);
+          fork
+            link_enable_action(a.arg[2], t);
+          join_none
+        end
         "geometry_reset": begin
           t = frame_time(0, a.arg[0], a.arg[1]);
           video_end = t;
@@ -983,6 +1015,15 @@ module tb_top;
     return step_line(display) >= 0 && i >= step_line(display);
   endfunction
 
+  // A move of the later copy alone (link_step) leaves the reference where it
+  // was, so every line after it that an admitted copy brought intact must be
+  // shown as video, whatever the polls around it read.
+  function automatic bit after_link_step(int display, int i);
+    for (int c = 0; c < 2; c++)
+      if (link_step_line(display + 4 * c) >= 0 && i >= link_step_line(display + 4 * c)) return 1;
+    return 0;
+  endfunction
+
   function automatic real step_pull(int display);
     int limit = lock_window / 2 - 4;
     return step_pixels[display] <= limit && step_pixels[display] >= -limit ? real'(step_pixels[display]) : 0.0;
@@ -1117,6 +1158,10 @@ module tb_top;
         if (state == LOCKED && must_show(dd, i))
           error($sformatf("%s: fail pattern shown for a line intact on %s", where,
                           usable(dd, i) ? (usable(dd + 4, i) ? "both copies" : "copy A") : "copy B"));
+        else if (after_link_step(dd, i) && must_show(dd, i) && locked_at[dd] >= 0.0 && p.t_start > locked_at[dd] &&
+                 !before_relock(dd, p.t_start))
+          error($sformatf("%s: fail pattern shown in state %0d for a line intact on %s after the later copy alone moved",
+                          where, state, usable(dd, i) ? (usable(dd + 4, i) ? "both copies" : "copy A") : "copy B"));
         else if ((lost_on_both(dd, i) && locked_at[dd] >= 0.0 && p.t_start > locked_at[dd]) || state == SLEW) begin
           if (!logged(dd, p.line, p.t_start))
             error($sformatf("%s: fail pattern shown but not in the event log", where));
@@ -1961,29 +2006,47 @@ module tb_top;
     end
   endfunction
 
-  // Line 0 of the stepped frame must reach the pins of both links one source
-  // frame plus the step after line 0 of the frame before it. Each end lies
-  // on a link clock edge, 0.6 pixel clock apart at most.
+  // Line 0 of a stepped frame must reach the pins of a link one source frame
+  // plus the planned move after line 0 of the frame before it, the move
+  // being the display's source_step and the link's own link_step in that
+  // frame. Each end lies on a link clock edge, 0.6 pixel clock apart at most.
+  function automatic int planned_move(int link, int frame);
+    return (step_frame[link % 4] == frame ? step_pixels[link % 4] : 0) +
+           (link_step_frame[link] == frame ? link_step_pixels[link] : 0);
+  endfunction
+
+  function automatic void judge_line_zero(int link, int frame);
+    int  dd = link % 4;
+    int  i = frame * v_total;
+    real moved;
+    if (arrival(link, i) < 0.0 || arrival(link, i - v_total) < 0.0) begin
+      error($sformatf("display %0d: line 0 of frame %0d or %0d never reached link %0d, so its step is not seen",
+                      dd, frame - 1, frame, link));
+      return;
+    end
+    moved = (arrival(link, i) - arrival(link, i - v_total)) / PIX_PERIOD -
+            source_frame_length(dd, arrival(link, i - v_total));
+    note($sformatf("display %0d: line 0 of frame %0d moved by %0.1f pixel clocks on link %0d, planned %0d", dd, frame,
+                   moved, link, planned_move(link, frame)));
+    if (moved - planned_move(link, frame) > 1.5 || moved - planned_move(link, frame) < -1.5)
+      error($sformatf("display %0d: line 0 of frame %0d reached link %0d %0.1f pixel clocks off the source frame, not %0d",
+                      dd, frame, link, moved, planned_move(link, frame)));
+  endfunction
+
+  // Both links of the display are measured at every step, so a link_step
+  // must leave the other copy where it was.
   function automatic void judge_source_steps();
-    for (int dd = 0; dd < 4; dd++) begin
-      int i = step_frame[dd] * v_total;
-      if (step_line(dd) < 0) continue;
-      for (int c = 0; c < 2; c++) begin
-        int  link = dd + 4 * c;
-        real moved;
-        if (arrival(link, i) < 0.0 || arrival(link, i - v_total) < 0.0) begin
-          error($sformatf("display %0d: line 0 of frame %0d or %0d never reached link %0d, so its source step is not seen",
-                          dd, step_frame[dd] - 1, step_frame[dd], link));
-          continue;
+    bit judged[int];
+    for (int link = 0; link < 8; link++) begin
+      int frames_stepped[$];
+      if (step_line(link % 4) >= 0) frames_stepped.push_back(step_frame[link % 4]);
+      for (int c = 0; c < 2; c++)
+        if (link_step_line(link % 4 + 4 * c) >= 0) frames_stepped.push_back(link_step_frame[link % 4 + 4 * c]);
+      foreach (frames_stepped[n])
+        if (!judged.exists(link * MAX_FRAMES + frames_stepped[n])) begin
+          judged[link * MAX_FRAMES + frames_stepped[n]] = 1;
+          judge_line_zero(link, frames_stepped[n]);
         end
-        moved = (arrival(link, i) - arrival(link, i - v_total)) / PIX_PERIOD -
-                source_frame_length(dd, arrival(link, i - v_total));
-        note($sformatf("display %0d: source step of %0d pixel clocks, %0.1f on link %0d", dd, step_pixels[dd], moved,
-                       link));
-        if (moved - step_pixels[dd] > 1.5 || moved - step_pixels[dd] < -1.5)
-          error($sformatf("display %0d: line 0 of frame %0d reached link %0d %0.1f pixel clocks off the source frame, not %0d",
-                          dd, step_frame[dd], link, moved, step_pixels[dd]));
-      end
     end
   endfunction
 

@@ -153,6 +153,11 @@ no figure is overwritten before it is read. A `link_snapshot` writes SNAPSHOT of
 one link at its quiet time in the same way, reads it at once and also waits for
 a round in progress.
 
+A `link_enable` write takes out every copy whose bit it clears, from the
+end of its frame on, and the copy counts as disturbed until a later write
+sets the bit again. The host does not write LINK_ENABLE again after a reset
+of the register domain, so a scenario with both does not parse.
+
 The poller, the scenario actions and the snapshot rounds get the SPI bus in the
 order they asked for it.
 
@@ -406,6 +411,31 @@ the step, within 1.5 pixel clocks. In `phase_step` the four displays step by
 to SLEW and lock again, and in `phase_step_small` they step by +8, -8, +10
 and -10 and must stay LOCKED throughout.
 
+A `link_step` moves the line slots of one copy alone, and its line ends,
+planned ends and configured skew follow it in the same way. Line 0 of the
+stepped frame must then have moved by the step on that link and stayed put
+on the other one. The moved copy must stay the later copy, or the scenario
+does not parse, so the reference does not change and the display must stay
+LOCKED while it learns the new lag. A fail-pattern line after the move is
+therefore an error whenever an admitted copy brought the line intact, whatever
+the polls around it read, and every video line is held to 6 T after the
+earlier copy. In `later_copy_move` the later copy moves by +45, +35, -30
+and -50 pixel clocks at lags of 0.5 T to 3.1 T, with A later on two
+displays and B on the others. On display 2, B goes from 3 T + 20 to 3 T - 10
+behind A. A snapshot round after the moves reads the skew figures against
+the moved timing.
+
+In `late_step` both sources move two to five line periods later, so the
+moved line 0 arrives less than a line period before the old phase would show
+it. Display 0 steps by 5.1 T with its copies 12 pixel clocks apart. On
+displays 1 to 3, copy B runs 2.96 T, 3.04 T and 1.8 T ahead of A and is taken
+out through LINK_ENABLE two frames before steps of 2.0 T, 2.15 T and 3.15 T,
+so the display keeps B's lag on A alone. Line 0 and the lines after it must
+show the logged fail pattern, and a video line shown at the old phase is an
+error whatever the polls read. The slew moves the display by
+at most H_TOTAL - 128 pixel clocks per frame, so display 0 needs 11 frames
+to get there.
+
 Event timestamps count microseconds from the register domain reset. The
 scoreboard fixes their origin from the first reset-released record after the
 start-up release, to about one microsecond, and starts a new origin after a
@@ -498,6 +528,8 @@ actions happen at its own copy of that timeline.
 | `skew_change` | d, f, lines | copy B of display d lags copy A by lines from frame f on |
 | `source_pause` | d, f, lines | both sources of display d pause for that many line periods before frame f |
 | `source_step` | d, f, pixels | both sources of display d move their line timing by that many pixel clocks (negative: earlier) from two lines after the last active line of frame f - 1 on, and keep it |
+| `link_step` | k, f, pixels | link k alone moves its line timing in the same way, and must be the later copy of its display before and after the move |
+| `link_enable` | f, l, value | the host writes LINK_ENABLE at line l of frame f of display 0 |
 | `lose_both` | d, f, l, lines | loss of signal on both links of display d, each from line l of frame f of its own timeline |
 | `crc_lines` | k, f1, f2, first, step | flip a payload bit in half 0 of lines first, first + step, and so on, of frames f1 to f2 |
 | `expect_state_in` | d, f1, f2, state | every poll of display d in frames f1 to f2 reads that lock state |
