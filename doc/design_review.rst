@@ -42,6 +42,7 @@ record testbenches again with more than one register-domain reset inside a
 pause of the link clock.
 
 PS-1, WS-1 and CF-1 come from faults seen at the ports in simulation of release 1.3 and were fixed in release 1.4. No separate review round was run on these changes.
+PS-2 and PS-3 come from faults of the far-sample exit of release 1.4 seen at the ports in simulation and were fixed in release 1.5. No separate review round was run on these changes.
 
 SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
 fixes of release 1.2 into the top-level testbench. That testbench can now
@@ -1158,4 +1159,33 @@ committed with this table and the place-and-route runs recorded under runs/.
      - The handshake's destination is reset with the pixel side only.
      - scenario geometry_reset and the geometry check after every display
        release (fails at start-up in every scenario on the old RTL)
+     - passed
+   * - PS-2
+     - major
+     - The later copy alone moves its line timing by 20 to 50 pixel clocks
+       in a LOCKED display and keeps it. Its samples, formed with its old
+       lag, were far on every line until the lag followed, and the second
+       one ended LOCKED, so about three frames of lines intact on the
+       earlier copy showed the fail pattern.
+     - A far sample of the other copy that comes right after a near sample
+       of the reference neither counts nor moves the filter. In LOCKED a
+       record of the reference takes the phase detector from a sample of
+       the other copy, so the reference gives a sample on every line.
+     - scenario later_copy_move (388 errors on the old frame lock);
+       frame-lock bench lone-move cases (5 failed on the old frame lock)
+     - passed
+   * - PS-3
+     - major
+     - Both sources move their line timing 5 T later with the copies
+       together, or 2 T later with the samples from a copy 3 T behind an
+       absent reference. The first moved record came less than a line
+       period before its line was due, and LOCKED ended only at the second
+       far sample, after that line's DE rise, so the line was shown as video
+       away from the fixed latency.
+     - A counting far sample more than a line period late ends LOCKED on
+       its own, because the ADVB profile allows a late record only within
+       the line period.
+     - scenario late_step (4 errors on the old frame lock); frame-lock bench
+       late-step cases (6 failed on the old frame lock) and late records of
+       1,000 clocks that keep LOCKED
      - passed

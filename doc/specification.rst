@@ -1014,10 +1014,10 @@ clocks from it. A record 300 pixel clocks late then moves the lag by 4
 pixel clocks rather than 37, and the next samples of the later copy stay
 within the far limit (see States). When the later copy moves its line timing
 alone, the lag follows by up to 4 pixel clocks per line, so a move of 50
-pixel clocks is learnt to within the far limit in about 14 lines. In SLEW every measurement is taken in
-full, because a first lag from a late record would otherwise be worked off
-at 4 pixel clocks per line, a ramp that the integrator learns as a rate.
-The filter
+pixel clocks is learnt to within the far limit in about 12 lines. In SLEW
+every measurement is taken in full, because a first lag from a late record
+would otherwise be worked off at 4 pixel clocks per line, a ramp that the
+integrator learns as a rate. The filter
 keeps nine fraction bits and rounds its step half away from zero, so it
 settles on the mean of its measurements, within 1/128 of a pixel clock: lags
 that alternate between 2,685 and 2,691 leave it at 2,688. The status register
@@ -1262,7 +1262,7 @@ comes right after a near sample of the reference says only that the other
 copy has moved. Such a sample is kept from the filter as well and does not
 count, while the lag of that copy follows the move (see Phase samples and
 lags). For example, with B 1.5 line periods behind A, a move of B alone by 50
-pixel clocks gives far samples of B for about 14 lines, and the display stays
+pixel clocks gives far samples of B for about 12 lines, and the display stays
 LOCKED on the samples of A. Every other far sample counts, which includes
 those of the other copy when the reference has left or its record of the
 line before was missing.
