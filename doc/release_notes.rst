@@ -1,10 +1,10 @@
 =========================
-vashon-a818 release 1.4
+vashon-a818 release 1.5
 =========================
 
-Release 1.4 is the production image of the video receiver of a cockpit
+Release 1.5 is the production image of the video receiver of a cockpit
 display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
-with the pinout, rates and I/O standards of releases 1.0 to 1.3. It receives eight ARINC 818 links, two
+with the pinout, rates and I/O standards of releases 1.0 to 1.4. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -13,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010004.
+VERSION register reads 0x00010005.
 
 Delivered
 =========
@@ -63,50 +63,48 @@ and route that runs past 135 minutes fails.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.3 in these points:
+The RTL differs from release 1.4 in the frame lock and the VERSION value:
 
-* A move of the sources' own line timing while LOCKED ends LOCKED at the
-  second phase sample of one copy beyond the far limit (the move limit, at
-  least 8 pixel clocks), and a far sample no longer moves the loop. Release
-  1.3 stayed LOCKED for about 16 line ends and showed lines up to the step
-  away from the fixed latency, and a step of 17 to 32 pixel clocks never
-  left LOCKED. One late record still keeps LOCKED, and in LOCKED a lag
-  measurement counts at most 32 pixel clocks from the filter. On a panel,
-  the lines of a moved frame show the logged fail pattern until the display
-  is LOCKED at the new phase (scenario phase_step).
-* Word sync counts only ordered sets that arrived after ``link_los`` fell
-  and ``link_lock`` rose, so a code violation just after a loss of signal is
-  no longer counted as an invalid word in sync (scenario los_code_violation).
-* The configuration handshake into each display runs while the display is
-  held in reset, so the first line after a release has the geometry written
-  meanwhile. Release 1.3 began with one line of the old H_TOTAL, at power-up
-  the value after reset (scenario geometry_reset and a check after every
-  display release).
+* A move of the later copy alone no longer ends LOCKED. A far sample of the
+  other copy that comes right after a near sample of the reference neither
+  counts towards leaving LOCKED nor moves the filtered error, while the lag
+  of that copy follows the move. Release 1.4 went to SLEW and showed about
+  three frames of lines intact on the earlier copy as the fail pattern
+  (scenario later_copy_move).
+* A far sample more than a line period late ends LOCKED on its own, because
+  the ADVB profile allows a late record only within the line period. After a
+  move of both sources by about five line periods, or by two with the
+  samples from a copy three line periods behind an absent reference, release
+  1.4 showed the first moved line as video less than a line period after it
+  ended. It now shows the logged fail pattern (scenario late_step).
+* In LOCKED a record of the reference takes the phase detector from a sample
+  of the other copy, so the reference gives a sample on every line whatever
+  the skew.
 
 Results
 =======
 
-The figures come from the release run on commit fd49ba2 (run record
-"Release 1.4"), which passed every one of its 33 required stages.
+The figures come from the release run on commit 5bac71a (run record
+"Release 1.5"), which passed every one of its 33 required stages.
 
-.. list-table:: Release 1.4 figures
+.. list-table:: Release 1.5 figures
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Figure
    * - Size after packing, seed 2, speed grade 7
-     - 49,153 LUT4 (58.8%), 31,351 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
+     - 49,073 LUT4 (58.7%), 31,311 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
    * - Speed grade 7, all four seeds, setup and hold
-     - met; seed 2 link 110.9 MHz (106.25), pixel 76.1 and 81.7 MHz (65),
-       register 71.7 MHz (50)
+     - met; seed 2 link 111.5 MHz (106.25), pixel 75.1 and 83.7 MHz (65),
+       register 67.3 MHz (50)
    * - Speed grade 8, all four seeds, setup and hold
-     - met; seed 2 link 125.0 MHz, pixel 80.2 and 98.1 MHz, register 81.6 MHz
+     - met; seed 2 link 128.5 MHz, pixel 87.4 and 93.8 MHz, register 80.6 MHz
    * - Units alone at speed grade 7, seed 2
-     - link path 167.7 MHz (141), register domain 80.4 (67), frame lock
-       90.7 (87), line selector 88.2 (87)
+     - link path 167.7 MHz (141), register domain 82.3 (67), frame lock
+       93.9 (87), line selector 88.2 (87)
    * - Unit sizes against release 1.0
-     - 50 units within a tenth, largest frame lock +9.9% FF
+     - 50 units within a tenth, largest frame lock +8.8% FF and +7.2% LUT4
    * - Pins
      - the 430 statements of release 1.0
    * - Crossings
@@ -115,9 +113,11 @@ The figures come from the release run on commit fd49ba2 (run record
    * - Long runs, four-state runs, models, netlist smoke test
      - all pass; 180 and 196 four-state checks
    * - Top-level scenarios and coverage
-     - 49 of 49 pass; 98.5% of RTL lines
+     - 51 of 51 pass in CI on 8071f12, which adds later_copy_move and
+       late_step to the release commit; 98.5% of RTL lines over the 49
+       scenarios of the release commit
    * - Bitstream
-     - 1,412,810 bytes, sha256 53ffd9ad876284c453d05c9df7aa30c6468bfcb7c56e1ba208ca56562b243b0a
+     - 1,408,588 bytes, sha256 79aac40ae14ec8c60a8f89c7f2def8471431a1e351197378ea9a829425b236bf
 
 Known issues
 ============
@@ -156,7 +156,7 @@ These are the known issues of the README, with what each means for a panel.
        logged. A foreign container header between the two halves of a line
        no longer costs the line.
    * - 5
-     - Thin margins of the frame lock alone at speed grade 7
+     - Thin margins of the units alone at speed grade 7
      - None for this image, which is packed only from a committed seed that
        meets every clock at speed grade 7. An image must not be built from a
        seed that misses a clock.
@@ -202,12 +202,13 @@ These are the known issues of the README, with what each means for a panel.
        passes, while the top-level scenarios still begin with a
        ``reset_n`` pulse.
 
-A step of both sources by more than one line period was not simulated, and
-a move of the later copy alone now ends LOCKED, which shows the logged fail
-pattern until the display locks again. The frame lock alone meets 87 MHz at
-speed grade 7 only on the committed seed. The short test frames run a
-blanking below the specification's HS limit, and no check judges the HS
-width.
+A move of both sources just under a line period, with the samples from a
+copy about four line periods behind an absent reference, or with the record
+after the first moved one missing, can still show the first moved line as
+video off the latency, and a missing record of the reference during a lone
+move of the later copy ends LOCKED. These cases were not simulated. The short
+test frames run a blanking below the specification's HS limit, and no check
+judges the HS width.
 
 Board requirements
 ==================

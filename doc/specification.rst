@@ -1108,7 +1108,8 @@ limit (see States) and the gate of 64 pixel clocks, and the filtered error
 lies inside the lock window. An error beyond any of them means that the
 reference has moved or that the record came late, and the loop must not pull
 the panel towards it while video is still shown at the old phase. The filter
-still takes every sample.
+takes every sample except a far sample of the other copy that comes right
+after a near sample of the reference (see States).
 
 States
 ------

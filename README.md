@@ -22,7 +22,7 @@ RTL is SystemVerilog and builds with Yosys, nextpnr-ecp5 and ecppack.
 | doc/clocks_resets.rst | clock and reset plan, crossing table |
 | doc/pinout.rst | pin and bank plan, board requirements |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
-| doc/release_notes.rst | release 1.4: what is delivered, what changed since release 1.3, what is met, known issues and their effect on a panel, board requirements |
+| doc/release_notes.rst | release 1.5: what is delivered, what changed since release 1.4, what is met, known issues and their effect on a panel, board requirements |
 | doc/timing_budget.rst | timing budgets of the link inputs, LVDS outputs, SPI and slow inputs |
 | doc/floorplan.rst | where each unit sits on the routed device and why, and what the flow constrains |
 | runs/ | records of the runs that decided something |
@@ -65,44 +65,46 @@ Outside CI:
 
 ## Status
 
-This is release 1.4 (VERSION). Every figure below comes from `make release`
-on a clean clone of commit fd49ba2 into an empty build folder
-(runs/2026-12-28-release-1.4.md), unless a row names another run. Later
-commits change only documents, run records and the tables generated from the
-release run. The committed seed is seed 2. The release run's summary passes
-every one of its 33 required stages, among them each of the four seeds at
-both speed grades and all six long runs.
+This is release 1.5 (VERSION). Every figure below comes from `make release`
+on a clean clone of commit 5bac71a into an empty build folder
+(runs/2026-12-28-release-1.5.md), unless a row names another run. Later
+commits add the frame-lock bench cases and the scenarios later_copy_move and
+late_step with their testbench keywords, and change documents, run records
+and the tables generated from the release run. The RTL is that of 5bac71a.
+The committed seed is seed 2. The release run's summary passes every one of
+its 33 required stages, among them each of the four seeds at both speed
+grades and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 49,153 LUT4 (58.8%), 31,351 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.9% FF and +8.8% LUT4; flattened image +2.0% LUT4 | release record |
+| All eight links and four displays at full width | built | 49,073 LUT4 (58.7%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +8.8% FF and +7.2% LUT4; image +1.5% LUT4 | release record |
 | Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 110.9 MHz (106.25), pixel clocks 76.1 and 81.7 MHz (65), register clock 71.7 MHz (50); worst of the four: link 110.9, pixel 76.1, register 64.1 MHz | release record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 125.0 MHz, pixel clocks 80.2 and 98.1 MHz, register clock 81.6 MHz | release record |
-| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 80.4 MHz (67), frame lock 90.7 MHz (87), line selector 88.2 MHz (87) | release record |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 111.5 MHz (106.25), pixel clocks 75.1 and 83.7 MHz (65), register clock 67.3 MHz (50); worst of the four: link 108.4 (seed 4), pixel 72.3 (seed 1), register 65.2 MHz (seed 3) | release record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 128.5 MHz, pixel clocks 87.4 and 93.8 MHz, register clock 80.6 MHz | release record |
+| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 82.3 MHz (67), frame lock 93.9 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.5, 91.0 and 87.1 MHz | release record; other frame-lock seeds from runs on 5bac71a outside the release |
 | Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
 | Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 1.8e22 years against 3e7, with assumed flop figures | release record |
-| Bitstream | packs | 1,412,810 bytes, sha256 53ffd9ad876284c453d05c9df7aa30c6468bfcb7c56e1ba208ca56562b243b0a | release record |
+| Bitstream | packs | 1,408,588 bytes, sha256 79aac40ae14ec8c60a8f89c7f2def8471431a1e351197378ea9a829425b236bf | release record |
 | Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release record |
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 49 of 49 pass | none on the known-miss list; new in release 1.4: phase_step, phase_step_small, los_code_violation, geometry_reset, and the geometry check after every display release | CI on fd49ba2 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 302 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on fd49ba2 |
+| Top-level scenarios, short frames | 51 of 51 pass | none on the known-miss list; new in release 1.5: later_copy_move and late_step (both fail on the RTL of release 1.4) | CI on 8071f12 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 350 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 8071f12 |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
 | Slot-protocol models | pass | 8,281 states | release record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.5%, 2,151 of 2,183 lines, 49 scenarios | release record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.5%, 2,158 of 2,190 lines, the 49 scenarios of 5bac71a | release record |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | fd49ba2: about 28 min of wall time, "256 passed, 0 failed"; the 49 scenarios (1,281 s) set the time | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 8071f12: 32 min 44 s of wall time beside the release run, "258 passed, 0 failed"; the 51 scenarios (1,878 s) set the time | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
-44,439 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
-some units above theirs: the frame lock takes 3,614 LUT4 alone (estimate
-1,100), and the register bus 7,158 (1,500, mostly the 32-bit read
+44,415 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
+some units above theirs: the frame lock takes 3,561 LUT4 alone (estimate
+1,100), and the register bus 7,139 (1,500, mostly the 32-bit read
 multiplexer over the counter and snapshot bits). The link units stay under
 their estimates.
 
@@ -166,14 +168,13 @@ open work.
    Nor does one that fails only its geometry or its CRC, because a container
    header is passed on only at the end of a good frame (scenarios
    geometry_between_halves and geometry_between_halves_lost).
-5. **Thin margins of the frame lock alone at speed grade 7.** The frame lock
-   placed alone reaches 90.72 MHz on the committed seed 2 against the 87 MHz
-   that leaves a third of its clock free, but 85.03, 79.94 and 86.54 MHz on
-   seeds 1, 3 and 4 in runs outside the release (runs/2026-12-28-release-1.4.md),
-   so only the committed seed meets it. The far-sample exit and the lag bound
-   of release 1.4 added registers, and the frame lock now stands at +9.9% FF
-   against release 1.0, so a further register stage in the lag filter does
-   not fit within the tenth (runs/2026-12-27-speed7-move-judgement.md).
+5. **Thin margins of the units alone at speed grade 7.** The frame lock
+   placed alone meets the 87 MHz that leaves a third of its clock free on
+   every seed tried, but on seed 4 by 0.02 ns: 90.48, 93.86, 90.98 and 87.14
+   MHz on seeds 1 to 4 at 5bac71a, seed 2 in the release run and the others
+   in runs outside it (runs/2026-12-28-release-1.5.md). Its critical paths
+   differ from seed to seed and are mostly routing. The line selector alone
+   has 0.15 ns on the committed seed (88.18 MHz against 87).
    The decode table's block RAM runs without its output register, because
    Yosys maps the inferred table without it
    (runs/2026-12-27-link-path-speed7.md). Placement regions per link were
@@ -222,15 +223,23 @@ open work.
     without a reset pulse starts from the initial values that Yosys maps to
     the flops; the device's global set and reset at the end of configuration
     is taken from the family's documentation and was not measured.
-13. **Phase moves and detector limits.** A step of both sources by more than
-    one line period was not simulated (phase_step covers -210 to +89 pixel
-    clocks at short frames), and a step later than about five line periods
-    would reach the panel before the second far sample ends LOCKED. A move
-    of the later copy alone, outside an admission, now ends LOCKED. The
-    phase detector takes one sample at a time, so when the two copies lie
-    a whole number of line periods apart less up to about 15 pixel clocks,
-    the later copy's records find it busy and give no samples (seen in the
-    frame-lock unit testbench at exactly 2 T).
+13. **Phase moves near the limits of the far-sample exit.** A move of both
+    sources later than a line period ends LOCKED at its first moved record.
+    A move just under a line period leaves LOCKED at the second far sample,
+    which is in time unless the samples come from a copy about four line
+    periods behind the reference (the reference out), where the first moved
+    line is due about as soon as that sample. When the record after the
+    first moved one is missing, the second far sample comes a line later,
+    so a copy more than about three line periods behind can show its first
+    moved line as video off the latency. While the later copy's lag follows
+    a lone move, a missing record of the reference lets the next far sample
+    of the later copy count, and it ends LOCKED because the one before it
+    was far as well. None of these cases was simulated. In SLEW the phase detector still takes one sample
+    at a time, so when the copies lie a whole number of line periods apart
+    less up to about 15 pixel clocks the later copy's records give no
+    samples there. Steps of 5.1 T and of 2.0 to 3.15 T with the reference
+    out are simulated (late_step), and lone moves of the later copy of -50
+    to +45 pixel clocks (later_copy_move).
 14. **Short-frame geometry below the HS limit.** The top-level scenarios run
     H_ACTIVE 256 and H_TOTAL 336, a blanking of 80 pixel clocks, below the
     specification's 161, so their HS pulses are cut at the line end. No check
