@@ -853,14 +853,23 @@ package tb_pkg;
     return 1;
   endfunction
 
+  // first moved line of a step in frame f, or -1 without one
+  function automatic int first_moved_line(int f);
+    return f < 1 ? -1 : (f - 1) * v_total + v_active + 1;
+  endfunction
+
   function automatic int step_line(int d);
-    return step_frame[d] < 1 ? -1 : (step_frame[d] - 1) * v_total + v_active + 1;
+    return first_moved_line(step_frame[d]);
   endfunction
 
   // The moved header slot must stay a line clear of the last active line
-  function automatic bit step_fits(int d);
+  function automatic bit move_fits(int f, int pixels);
     int room = (v_total - v_active - 2) * h_total;
-    return step_frame[d] >= 1 && step_frame[d] < frames && step_pixels[d] <= room && step_pixels[d] >= -room;
+    return f >= 1 && f < frames && pixels <= room && pixels >= -room;
+  endfunction
+
+  function automatic bit step_fits(int d);
+    return move_fits(step_frame[d], step_pixels[d]);
   endfunction
 
   // One short pause of a link clock per link (clock_pause). Its first missing
@@ -908,7 +917,7 @@ package tb_pkg;
   endfunction
 
   function automatic int link_step_line(int link);
-    return link_step_frame[link] < 1 ? -1 : (link_step_frame[link] - 1) * v_total + v_active + 1;
+    return first_moved_line(link_step_frame[link]);
   endfunction
 
   function automatic real link_shift(int link, int i);
@@ -923,11 +932,9 @@ package tb_pkg;
   endfunction
 
   function automatic bit link_step_fits(int link);
-    int  room = (v_total - v_active - 2) * h_total;
     int  i = link_step_line(link);
     real sign = link >= 4 ? 1.0 : -1.0;
-    return link_step_frame[link] >= 1 && link_step_frame[link] < frames && link_step_pixels[link] <= room &&
-           link_step_pixels[link] >= -room && sign * planned_skew(link % 4, i - 1) > 0.0 &&
+    return move_fits(link_step_frame[link], link_step_pixels[link]) && sign * planned_skew(link % 4, i - 1) > 0.0 &&
            sign * planned_skew(link % 4, i) > 0.0;
   endfunction
 

@@ -435,22 +435,27 @@ module tb_frame_lock;
     while (line_end_time(c, n) > real'(cycle)) @(negedge clk);
   endtask
 
-  // reset, admit A, and B two lines later 300 clocks into the slew, then wait for LOCKED; the
-  // source drifts by drift ppm per ms from the reset on
-  task automatic lock_a_then_b(real ppm, real drift, string what, real later = 2.0 * H_TOTAL);
+  // reset, admit the earlier copy, and the other one with its lag 300 clocks into the slew, then
+  // wait for LOCKED; the source drifts by drift ppm per ms from the reset on
+  task automatic lock_pair(real ppm, real drift, string what, int early, real skew_a, real skew_b, real lag);
     int took;
     reset_all(ppm);
-    reference = 0;
-    anchor = 0;
+    reference = early;
+    anchor = early;
     drift_from = longint'((real'(cycle) - t0) / period);
     drift_per_line = drift * H_TOTAL / 65.0e3;
-    skew[1] = later;
-    admit(0, 0.0);
+    skew = '{skew_a, skew_b};
+    admit(early, 0.0);
     wait_state(SLEW, 2, took);
     repeat (300) @(negedge clk);
-    admit(1, later);
+    admit(1 - early, lag);
     wait_state(LOCKED, 6, took);
     check(took >= 0, $sformatf("%s: LOCKED (took %0d frames)", what, took));
+  endtask
+
+  // A first, B later by later
+  task automatic lock_a_then_b(real ppm, real drift, string what, real later = 2.0 * H_TOTAL);
+    lock_pair(ppm, drift, what, 0, 0.0, later, later);
   endtask
 
   // after a handover to B with no lag: SLEW at B's first sample, then LOCKED on B
@@ -703,21 +708,11 @@ module tb_frame_lock;
   // move, beyond the far limit from 13 clocks on. The display must stay LOCKED and show every
   // line at 6 T after the earlier copy meanwhile.
   task automatic later_copy_move(int late, real lag, int move, real ppm);
-    int     took, changes, refused = 0;
+    int     changes, refused = 0;
     longint start;
     real    want;
-    int     early = 1 - late;
     string  what = $sformatf("%s %0.0f clocks later moves by %0d at %0.0f ppm", copy_name(late), lag, move, ppm);
-    reset_all(ppm);
-    reference = early;
-    anchor = early;
-    skew[late] = lag;
-    admit(early, 0.0);
-    wait_state(SLEW, 2, took);
-    repeat (300) @(negedge clk);
-    admit(late, lag);
-    wait_state(LOCKED, 6, took);
-    check(took >= 0, $sformatf("%s: locked (took %0d frames)", what, took));
+    lock_pair(ppm, 0.0, what, 1 - late, late == 0 ? lag : 0.0, late == 1 ? lag : 0.0, lag);
     wait_frames(1);
 
     wait_source_line(late, V_ACTIVE + 1);
@@ -755,16 +750,7 @@ module tb_frame_lock;
     string  side = b_skew < 0.0 ? $sformatf("%0.0f clocks ahead of A", -b_skew) : $sformatf("%0.0f clocks after A", b_skew);
     string  what = $sformatf("both sources %0.2f T later in LOCKED at %0.0f ppm, B %s", step / H_TOTAL, ppm, side);
     if (dropped) what = {what, " and dropped"};
-    reset_all(ppm);
-    reference = early;
-    anchor = early;
-    skew[1] = b_skew;
-    admit(early, 0.0);
-    wait_state(SLEW, 2, took);
-    repeat (300) @(negedge clk);
-    admit(1 - early, b_skew < 0.0 ? -b_skew : b_skew);
-    wait_state(LOCKED, 6, took);
-    check(took >= 0, $sformatf("%s: locked (took %0d frames)", what, took));
+    lock_pair(ppm, 0.0, what, early, 0.0, b_skew, b_skew < 0.0 ? -b_skew : b_skew);
     wait_frames(1);
     if (dropped) begin
       drop(1);
