@@ -69,8 +69,9 @@ This is release 1.5 (VERSION). Every figure below comes from `make release`
 on a clean clone of commit 5bac71a into an empty build folder
 (runs/2026-12-28-release-1.5.md), unless a row names another run. Later
 commits add the frame-lock bench cases and the scenarios later_copy_move and
-late_step with their testbench keywords, and change documents, run records
-and the tables generated from the release run. The RTL is that of 5bac71a.
+late_step with their testbench keywords, share three testbench routines
+without changing a check, and change documents, run records and the tables
+generated from the release run. The RTL is that of 5bac71a.
 The committed seed is seed 2. The release run's summary passes every one of
 its 33 required stages, among them each of the four seeds at both speed
 grades and all six long runs.
@@ -90,8 +91,8 @@ grades and all six long runs.
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 51 of 51 pass | none on the known-miss list; new in release 1.5: later_copy_move and late_step (both fail on the RTL of release 1.4) | CI on 8071f12 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 350 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 8071f12 |
+| Top-level scenarios, short frames | 51 of 51 pass | none on the known-miss list; new in release 1.5: later_copy_move and late_step (both fail on the RTL of release 1.4) | CI on 69d655b |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 350 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 69d655b |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
 | Slot-protocol models | pass | 8,281 states | release record |
@@ -99,7 +100,7 @@ grades and all six long runs.
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 8071f12: 32 min 44 s of wall time beside the release run, "258 passed, 0 failed"; the 51 scenarios (1,878 s) set the time | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 69d655b: 23 min 32 s of wall time, "258 passed, 0 failed"; the 51 scenarios (1,389 s) set the time | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
 44,415 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
