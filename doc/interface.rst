@@ -163,7 +163,7 @@ Global block
      - [31:0]
      - RO
      - 0x00010005
-     - release 1.3, major number in [31:16] and minor in [15:0]
+     - major number in [31:16] and minor in [15:0]
    * - 0x0002
      - LINK_RESET
      - [7:0] one bit per link
