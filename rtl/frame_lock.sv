@@ -533,19 +533,31 @@ module frame_lock #(
   logic signed [3:0]  lag_frac_captured;           // the lag's fraction at the capture
   logic signed [24:0] constant_fine, error_fine;    // in eighths, with the owed part
 
+  // The frame term joins in the last adder, because the frame distance comes off a subtractor
+  // and two compares in the same clock.
   logic [15:0] frame_distance;
-  logic signed [14:0] line_distance;
+  logic signed [14:0] line_distance, line_base;
   logic signed [14:0] frame_lines;
   assign frame_distance = ph_frame - frame;
+  assign line_base      = 15'({3'b0, ph_line}) - 15'({2'b0, line}) - 15'(LATENCY_LINES);
   always_comb begin
     if (frame_distance == 16'd1)           frame_lines = 15'(v_total);
     else if (frame_distance == 16'hFFFF)   frame_lines = -15'(v_total);
     else                                   frame_lines = '0;
-    line_distance = frame_lines + 15'({3'b0, ph_line}) - 15'({2'b0, line}) - 15'(LATENCY_LINES);
+    line_distance = line_base + frame_lines;
   end
 
   logic signed [27:0] total;
   assign total = product + 28'(constant_part);
+
+  // Display lines until the sampled line is due, in four bits, taken from the line distance
+  // in the first clock of the multiplication. The counts move down a clock after the counters
+  // move on by one line, or by two at a skipped line, which keeps them off the line end. A
+  // count reaches zero in the clock in which its line's DE rises.
+  logic [1:0] line_step, step_q;
+  logic [3:0] due_captured;
+  assign line_step = restart || !line_end ? 2'd0
+                     : adjust_line && skip && !frame_end ? 2'd2 : 2'd1;
 
   // In LOCKED a record of the reference takes the detector from a sample of the other copy, so
   // that copies a whole number of lines apart less a few clocks still give reference samples,
@@ -577,10 +589,15 @@ module frame_lock #(
       frac_captured <= '0;
       lag_frac_captured <= '0;
       copy_captured <= 1'b0;
+      due_captured  <= '0;
       constant_fine <= '0;
       error_fine    <= '0;
     end else begin
-      error_valid <= 1'b0;
+      error_valid  <= 1'b0;
+      if (busy && bit_count == 4'd12)
+        due_captured <= multiplicand[3:0] + 4'(LATENCY_LINES) - 4'(step_q);
+      else
+        due_captured <= due_captured - 4'(step_q);
       if (capture) begin
         busy          <= 1'b1;
         discard       <= take_step || relearn || orphan_start;
@@ -662,8 +679,7 @@ module frame_lock #(
   // one register stage between the detector and the loop
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
-  logic signed [20:0] sample_error;
-  logic               sample_judge, sample_copy, sample_far, sample_beyond;
+  logic               sample_judge, sample_copy, sample_far, sample_beyond, sample_early;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -673,7 +689,6 @@ module frame_lock #(
     sample_loop_in   <= loop_in;
     sample_filter_in <= filter_in;
     sample_gate_ok   <= gate_ok;
-    sample_error     <= error;
     sample_judge     <= judge;
     sample_copy      <= copy_captured;
   end
@@ -761,7 +776,7 @@ module frame_lock #(
                          && filtered_low <= window && filtered_low >= -window;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
-  // far samples, and samples later than a line period
+  // far samples, and samples later or earlier than a line period
   logic [6:0]         far_limit;
   logic signed [20:0] far_bound, line_period;
   assign far_bound   = 21'(far_limit);
@@ -770,18 +785,61 @@ module frame_lock #(
     far_limit     <= 7'(move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR));
     sample_far    <= error > far_bound || error < -far_bound;
     sample_beyond <= error < -line_period;
+    sample_early  <= error > line_period;
   end
 
   // A far sample in LOCKED is kept from the loop. The panel follows the reference, so a far
-  // sample of the other copy right after a near one of the reference only means that the other
-  // copy moved, and it is kept from the filter as well while its lag follows. Any other far
-  // sample counts. A second counting far sample in a row from one copy ends LOCKED, and so does
-  // a first one more than a line period late. One late record within the line period is
-  // allowed by the ADVB profile and must not cost the display its lock, while a moved
-  // reference gives far samples on every line.
+  // sample of the other copy says only that the other copy moved while the last sample of the
+  // reference was near and at most one sample of the other copy lies between them, which lets
+  // one record of the reference go missing. Such a sample is kept from the filter as well while
+  // the lag follows. Any other far sample counts. A second counting far sample in a row from
+  // one copy ends LOCKED, and so does a first one more than a line period late. One late record
+  // within the line period is allowed by the ADVB profile and must not cost the display its
+  // lock, while a moved reference gives far samples on every line.
   logic [1:0] far_seen;
-  logic       far_leave, reference_near, sample_ignored;
+  logic       far_leave, reference_near, reference_gap, sample_ignored, far_counts;
   assign sample_ignored = state == LOCKED && sample_far && sample_copy != reference && reference_near;
+  assign far_counts     = sample_far && !sample_ignored;
+
+  // Until its copy's next sample decides, a counting far sample refuses video for its own line
+  // and the two after it, but not for the lines before it, which arrived before any move. The
+  // next sample of that copy may come after the sampled line is due when the copy lies about
+  // 4 T behind the reference or its next record is missing. A near sample of the copy or of the
+  // reference clears the refusal, and without one it ends three lines after the sampled line,
+  // by when a move has given the second far sample. A sample more than a line period early
+  // refuses nothing: its line is due long after the copy's next sample, and the count could wrap.
+  logic [3:0]      sample_due;
+  logic [1:0]      far_pending, far_refuse;
+  logic [1:0][3:0] far_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      step_q     <= '0;
+      sample_due <= '0;
+    end else begin
+      step_q     <= line_step;
+      sample_due <= (error_valid ? due_captured : sample_due) - 4'(step_q);
+    end
+
+  for (genvar c = 0; c < 2; c++) begin : g_far
+    assign far_refuse[c] = far_pending[c] && (far_due[c] == 4'd0 || far_due[c] >= 4'd14);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        far_pending[c] <= 1'b0;
+        far_due[c]     <= '0;
+      end else begin
+        far_due[c] <= far_due[c] - 4'(step_q);
+        if (state != LOCKED || !admitted[c] || far_pending[c] && far_due[c] == 4'd13
+            || sample_used && !sample_far && (sample_copy == c || sample_copy == reference)) begin
+          far_pending[c] <= 1'b0;
+        end else if (sample_used && sample_copy == c && far_counts && !sample_early && !far_pending[c]
+                     && !take_step && !relearn && !restart && !orphan_start) begin
+          far_pending[c] <= 1'b1;
+          far_due[c]     <= sample_due - 4'(step_q);
+        end
+      end
+  end
 
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
   // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
@@ -899,8 +957,10 @@ module frame_lock #(
     offset_next        = drop_remainder ? '0 : offset;
     filtered_fine_next = filtered_fine;
     if (sample_used && (reseed || judged)) begin
-      offset_next        = sample_error;
-      filtered_fine_next = 24'(sample_error) <<< 3;
+      // the detector holds its error for at least twelve clocks after error_valid, so the
+      // sample stage reads it there
+      offset_next        = error;
+      filtered_fine_next = 24'(error) <<< 3;
     end else if (sample_used && !sample_ignored) begin
       filtered_fine_next = filtered_fine + 24'(filter_step);
     end
@@ -959,6 +1019,7 @@ module frame_lock #(
       far_seen        <= '0;
       far_leave       <= 1'b0;
       reference_near  <= 1'b0;
+      reference_gap   <= 1'b0;
       settled         <= 1'b0;
       unmeasured      <= 1'b0;
       remainder_small <= 1'b0;
@@ -1019,11 +1080,21 @@ module frame_lock #(
       if (state != LOCKED || take_step || relearn || restart || orphan_start) begin
         far_seen       <= '0;
         reference_near <= 1'b0;
+        reference_gap  <= 1'b0;
       end else if (sample_used) begin
-        far_seen[sample_copy] <= sample_far;
-        far_leave             <= sample_far && !sample_ignored && (far_seen[sample_copy] || sample_beyond);
-        reference_near        <= sample_copy == reference && !sample_far;
+        far_seen[sample_copy] <= far_counts;
+        far_leave             <= far_counts && (far_seen[sample_copy] || sample_beyond);
+        if (sample_copy == reference) begin
+          reference_near <= !sample_far;
+          reference_gap  <= 1'b0;
+        end else begin
+          // a second sample of the other copy since the near one of the reference closes the gap
+          reference_near <= reference_near && !reference_gap;
+          reference_gap  <= reference_near && !reference_gap;
+        end
       end
+      // samples of a copy that stands in for a reference that has left always count
+      if (!admitted[reference]) reference_near <= 1'b0;
 
       // a reference taken over without a lag, judged by its first sample
       if (usable && reference_first && (state == SLEW || state == LOCKED)) unmeasured <= 1'b1;
@@ -1100,7 +1171,8 @@ module frame_lock #(
 
   assign lock_state = state;
   // a line whose DE rises in this clock may show video
-  assign video_ok   = state == LOCKED && !leave_now && !leave_q && !far_leave && !orphaned;
+  assign video_ok   = state == LOCKED && !leave_now && !leave_q && !far_leave && !orphaned
+                      && far_refuse == 2'b00;
 
   // ---------------------------------------------------------------------------
   // status and events
