@@ -383,8 +383,8 @@ module frame_lock #(
 
   always_ff @(posedge clk)
     if (state != LOCKED || lag_gap == '0 || lag_gap == '1) lag_input <= measurement;
-    else if (!lag_gap[11])                                  lag_input <= lag_diff + 16'sd32;
-    else                                                    lag_input <= lag_diff - 16'sd32;
+    else if (!lag_gap[11])                                  lag_input <= {lag_diff[15:5] + 11'd1, lag_diff[4:0]};
+    else                                                    lag_input <= {lag_diff[15:5] - 11'd1, lag_diff[4:0]};
 
   // The first lag after an admission can move the reference, which shifts every later phase
   // sample by the new lag of the copy that set the phase so far. We move the offset and the
@@ -556,6 +556,7 @@ module frame_lock #(
   // count reaches zero in the clock in which its line's DE rises.
   logic [1:0] line_step, step_q;
   logic [3:0] due_captured;
+  logic       due_near;             // the line distance lies within -8 to 7
   assign line_step = restart || !line_end ? 2'd0
                      : adjust_line && skip && !frame_end ? 2'd2 : 2'd1;
 
@@ -590,13 +591,15 @@ module frame_lock #(
       lag_frac_captured <= '0;
       copy_captured <= 1'b0;
       due_captured  <= '0;
+      due_near      <= 1'b0;
       constant_fine <= '0;
       error_fine    <= '0;
     end else begin
       error_valid  <= 1'b0;
-      if (busy && bit_count == 4'd12)
+      if (busy && bit_count == 4'd12) begin
         due_captured <= multiplicand[3:0] + 4'(LATENCY_LINES) - 4'(step_q);
-      else
+        due_near     <= multiplicand[14:3] == '0 || multiplicand[14:3] == '1;
+      end else
         due_captured <= due_captured - 4'(step_q);
       if (capture) begin
         busy          <= 1'b1;
@@ -679,7 +682,7 @@ module frame_lock #(
   // one register stage between the detector and the loop
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
-  logic               sample_judge, sample_copy, sample_far, sample_beyond, sample_early;
+  logic               sample_judge, sample_copy, sample_far, sample_beyond;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -776,70 +779,87 @@ module frame_lock #(
                          && filtered_low <= window && filtered_low >= -window;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
-  // far samples, and samples later or earlier than a line period
+  // far samples, and samples later than a line period
+  // The far limit is under 128 and the line period under 4096, so each compare takes the low
+  // bits of an error whose upper bits only extend the sign.
   logic [6:0]         far_limit;
-  logic signed [20:0] far_bound, line_period;
-  assign far_bound   = 21'(far_limit);
-  assign line_period = 21'(h_total);
+  logic signed [7:0]  error_low;
+  logic signed [12:0] error_mid;
+  logic               error_small, error_negative_mid;
+  assign error_low          = error[7:0];
+  assign error_mid          = error[12:0];
+  assign error_small        = error[20:7] == '0 || error[20:7] == '1;
+  assign error_negative_mid = error[20:12] == '1;
   always_ff @(posedge clk) begin
     far_limit     <= 7'(move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR));
-    sample_far    <= error > far_bound || error < -far_bound;
-    sample_beyond <= error < -line_period;
-    sample_early  <= error > line_period;
+    sample_far    <= !error_small || error_low > $signed({1'b0, far_limit})
+                     || error_low < -$signed({1'b0, far_limit});
+    sample_beyond <= error_negative_mid ? error_mid < -$signed({1'b0, cfg_h_total})
+                                        : error[20];
   end
 
   // A far sample in LOCKED is kept from the loop. The panel follows the reference, so a far
-  // sample of the other copy says only that the other copy moved while the last sample of the
-  // reference was near and at most one sample of the other copy lies between them, which lets
-  // one record of the reference go missing. Such a sample is kept from the filter as well while
-  // the lag follows. Any other far sample counts. A second counting far sample in a row from
-  // one copy ends LOCKED, and so does a first one more than a line period late. One late record
+  // sample of the other copy says only that the other copy moved when the reference's last
+  // sample was near and named the same line, a later one, or the line before, which lets one
+  // record of the reference go missing. Such a sample is kept from the filter as well while the
+  // lag follows. Any other far sample counts. A second counting far sample in a row from one
+  // copy ends LOCKED, and so does a first one more than a line period late. One late record
   // within the line period is allowed by the ADVB profile and must not cost the display its
   // lock, while a moved reference gives far samples on every line.
-  logic [1:0] far_seen;
-  logic       far_leave, reference_near, reference_gap, sample_ignored, far_counts;
-  assign sample_ignored = state == LOCKED && sample_far && sample_copy != reference && reference_near;
-  assign far_counts     = sample_far && !sample_ignored;
+  //
+  // Until a later decision, a counting far sample also refuses video for its own line and the
+  // two after it, but not for the lines before it, which arrived before any move. The next
+  // sample of its copy may come after the sampled line is due when the copy lies about 4 T
+  // behind the reference or its next record is missing. A near sample of the same line or a
+  // later one, from either copy, clears the refusal, and without one it ends three lines after
+  // the sampled line, by when a move has given the second far sample.
+  //
+  // Lines are named by counts of display lines until they are due, in four bits, where 13 to 15
+  // stand for -3 to -1. A sample whose line distance lies outside -8 to 7 is not counted in
+  // lines: it counts as far, names no line and clears nothing.
+  function automatic logic signed [4:0] lines_to(logic [3:0] count);
+    lines_to = {count >= 4'd13, count};
+  endfunction
 
-  // Until its copy's next sample decides, a counting far sample refuses video for its own line
-  // and the two after it, but not for the lines before it, which arrived before any move. The
-  // next sample of that copy may come after the sampled line is due when the copy lies about
-  // 4 T behind the reference or its next record is missing. A near sample of the copy or of the
-  // reference clears the refusal, and without one it ends three lines after the sampled line,
-  // by when a move has given the second far sample. A sample more than a line period early
-  // refuses nothing: its line is due long after the copy's next sample, and the count could wrap.
-  logic [3:0]      sample_due;
-  logic [1:0]      far_pending, far_refuse;
-  logic [1:0][3:0] far_due;
+  logic [1:0] far_seen;
+  logic       far_leave, reference_near, sample_ignored, far_counts;
+  logic [3:0] sample_due, reference_due;
+  logic       sample_due_near;
+  logic       far_pending, far_refuse, far_cleared;
+  logic [3:0] far_due;
+
+  assign sample_ignored = state == LOCKED && sample_far && sample_copy != reference && reference_near
+                          && sample_due_near && lines_to(sample_due) <= lines_to(reference_due) + 5'sd1;
+  assign far_counts     = sample_far && !sample_ignored;
+  assign far_refuse     = far_pending && (far_due == 4'd0 || far_due >= 4'd14);
+  assign far_cleared    = sample_used && !sample_far && sample_due_near
+                          && lines_to(sample_due) >= lines_to(far_due);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      step_q     <= '0;
-      sample_due <= '0;
+      step_q          <= '0;
+      sample_due      <= '0;
+      sample_due_near <= 1'b0;
+      reference_due   <= '0;
+      far_pending     <= 1'b0;
+      far_due         <= '0;
     end else begin
-      step_q     <= line_step;
-      sample_due <= (error_valid ? due_captured : sample_due) - 4'(step_q);
-    end
+      step_q        <= line_step;
+      sample_due    <= (error_valid ? due_captured : sample_due) - 4'(step_q);
+      reference_due <= reference_due - 4'(step_q);
+      far_due       <= far_due - 4'(step_q);
+      if (error_valid) sample_due_near <= due_near;
+      if (sample_used && sample_copy == reference) reference_due <= sample_due - 4'(step_q);
 
-  for (genvar c = 0; c < 2; c++) begin : g_far
-    assign far_refuse[c] = far_pending[c] && (far_due[c] == 4'd0 || far_due[c] >= 4'd14);
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        far_pending[c] <= 1'b0;
-        far_due[c]     <= '0;
-      end else begin
-        far_due[c] <= far_due[c] - 4'(step_q);
-        if (state != LOCKED || !admitted[c] || far_pending[c] && far_due[c] == 4'd13
-            || sample_used && !sample_far && (sample_copy == c || sample_copy == reference)) begin
-          far_pending[c] <= 1'b0;
-        end else if (sample_used && sample_copy == c && far_counts && !sample_early && !far_pending[c]
-                     && !take_step && !relearn && !restart && !orphan_start) begin
-          far_pending[c] <= 1'b1;
-          far_due[c]     <= sample_due - 4'(step_q);
-        end
+      if (state != LOCKED) begin
+        far_pending <= 1'b0;
+      end else if (sample_used && far_counts && sample_due_near && (!far_pending || far_due == 4'd13)) begin
+        far_pending <= 1'b1;
+        far_due     <= sample_due - 4'(step_q);
+      end else if (far_due == 4'd13 || far_cleared) begin
+        far_pending <= 1'b0;
       end
-  end
+    end
 
   // A frame counts towards LOCKED only if, at every line end, the filtered error stays within
   // SETTLE of where it started (or of where the last step put it) and within SETTLE_ERROR of
@@ -945,27 +965,36 @@ module frame_lock #(
 
   // A remainder of up to SETTLE_ERROR is left to the loop rather than stepped, so that the
   // proportional part is not held at its limit for a frame by a clock or two of slew.
-  logic remainder_small, drop_remainder;
-  assign drop_remainder = state == SLEW && remainder_small && offset_moved == 2'b00 && !take_step
-                          && !relearn && !(sample_used && reseed) && !restart;
+  // The remainder is dropped only without a step, and the step joins in the last mux, so the
+  // line end does not pass the offset's adder.
+  logic remainder_small, drop_remainder, drop_unless_step;
+  assign drop_unless_step = state == SLEW && remainder_small && offset_moved == 2'b00
+                            && !relearn && !(sample_used && reseed) && !restart;
+  assign drop_remainder   = drop_unless_step && !take_step;
 
   logic offset_changes;
   assign offset_changes = drop_remainder || sample_used && (reseed || judged) || take_step
                           || relearn && (state == SLEW || state == LOCKED) || restart;
 
+  logic signed [20:0] offset_base, offset_stepped;
   always_comb begin
-    offset_next        = drop_remainder ? '0 : offset;
+    offset_base        = offset;
     filtered_fine_next = filtered_fine;
     if (sample_used && (reseed || judged)) begin
       // the detector holds its error for at least twelve clocks after error_valid, so the
       // sample stage reads it there
-      offset_next        = error;
+      offset_base        = error;
       filtered_fine_next = 24'(error) <<< 3;
     end else if (sample_used && !sample_ignored) begin
       filtered_fine_next = filtered_fine + 24'(filter_step);
     end
+    offset_stepped = offset_base + move;
     if (take_step || relearn && (state == SLEW || state == LOCKED))
-      offset_next = offset_next + move;
+      offset_next = offset_stepped;
+    else if (drop_unless_step && !(sample_used && judged))
+      offset_next = '0;
+    else
+      offset_next = offset_base;
     if (take_step || relearn && (state == SLEW || state == LOCKED))
       filtered_fine_next = filtered_fine_next + (relearn ? 24'(shift_fine) : 24'(step) <<< 3);
     if (restart) begin
@@ -1019,7 +1048,6 @@ module frame_lock #(
       far_seen        <= '0;
       far_leave       <= 1'b0;
       reference_near  <= 1'b0;
-      reference_gap   <= 1'b0;
       settled         <= 1'b0;
       unmeasured      <= 1'b0;
       remainder_small <= 1'b0;
@@ -1080,21 +1108,15 @@ module frame_lock #(
       if (state != LOCKED || take_step || relearn || restart || orphan_start) begin
         far_seen       <= '0;
         reference_near <= 1'b0;
-        reference_gap  <= 1'b0;
       end else if (sample_used) begin
         far_seen[sample_copy] <= far_counts;
         far_leave             <= far_counts && (far_seen[sample_copy] || sample_beyond);
-        if (sample_copy == reference) begin
-          reference_near <= !sample_far;
-          reference_gap  <= 1'b0;
-        end else begin
-          // a second sample of the other copy since the near one of the reference closes the gap
-          reference_near <= reference_near && !reference_gap;
-          reference_gap  <= reference_near && !reference_gap;
-        end
+        if (sample_copy == reference) reference_near <= !sample_far && sample_due_near;
       end
-      // samples of a copy that stands in for a reference that has left always count
-      if (!admitted[reference]) reference_near <= 1'b0;
+      // Samples of a copy that stands in for a reference that has left always count, and the
+      // reference's line is forgotten three lines after it was due.
+      if (!admitted[reference] || reference_due == 4'd13 && !(sample_used && sample_copy == reference))
+        reference_near <= 1'b0;
 
       // a reference taken over without a lag, judged by its first sample
       if (usable && reference_first && (state == SLEW || state == LOCKED)) unmeasured <= 1'b1;
@@ -1172,7 +1194,7 @@ module frame_lock #(
   assign lock_state = state;
   // a line whose DE rises in this clock may show video
   assign video_ok   = state == LOCKED && !leave_now && !leave_q && !far_leave && !orphaned
-                      && far_refuse == 2'b00;
+                      && !far_refuse;
 
   // ---------------------------------------------------------------------------
   // status and events
