@@ -1167,10 +1167,11 @@ committed with this table and the place-and-route runs recorded under runs/.
        lag, were far on every line until the lag followed, and the second
        one ended LOCKED, so about three frames of lines intact on the
        earlier copy showed the fail pattern.
-     - A far sample of the other copy that comes right after a near sample
-       of the reference neither counts nor moves the filter. In LOCKED a
-       record of the reference takes the phase detector from a sample of
-       the other copy, so the reference gives a sample on every line.
+     - A far sample of the other copy neither counts nor moves the filter
+       while the last sample of the reference was near and of the same
+       line, a later one or the line before. In LOCKED a record of the
+       reference takes the phase detector from a sample of the other copy,
+       so the reference gives a sample on every line.
      - scenario later_copy_move (388 errors on the old frame lock);
        frame-lock bench lone-move cases (5 failed on the old frame lock)
      - passed
@@ -1188,4 +1189,35 @@ committed with this table and the place-and-route runs recorded under runs/.
      - scenario late_step (4 errors on the old frame lock); frame-lock bench
        late-step cases (6 failed on the old frame lock) and late records of
        1,000 clocks that keep LOCKED
+     - passed
+   * - PS-4
+     - major
+     - Both sources move their line timing just under a line period later
+       with the samples from a copy about 4 T behind an absent reference,
+       or 0.83 to 0.91 T later with that copy 3.3 to 3.7 T behind and its
+       record of line 1 lost. The first moved line was due before the
+       second far sample of the copy, so it was shown as video in LOCKED
+       about a line period early.
+     - A counting far sample refuses video for its own line and the two
+       after it until a near sample of the same line or a later one, never
+       for the lines before it. A lone late record costs no line when the
+       copy's next record in the frame comes on time, or when the other
+       copy's record of that line is near.
+     - scenarios near_line_step and late_step_lost_record (4 errors each on
+       the old frame lock); frame-lock bench late-step cases with B 4 T
+       ahead and with line 1 lost (failed on the old frame lock), and late
+       records of 1,000 and 1,300 clocks that refuse no line
+     - passed
+   * - PS-5
+     - major
+     - The later copy alone moves 30 to 50 pixel clocks while the earlier
+       copy loses the record between the later copy's records of lines 1
+       and 2. The second far sample of the later copy then counted, and
+       the display left LOCKED and failed 48 to 96 lines intact on a copy.
+     - A far sample of the other copy is ignored when the reference's last
+       near sample was of the line before as well, and an ignored sample
+       clears the copy's far mark.
+     - scenario later_copy_move_lost (280 errors on the old frame lock);
+       frame-lock bench lone-move cases with a lost line (3 failed on the
+       old frame lock)
      - passed

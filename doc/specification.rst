@@ -981,11 +981,13 @@ In LOCKED the latency of every displayed line stays within 8064 plus or minus
 16 pixel clocks, half the default lock window, whichever link drops or
 returns, as long as the earlier copy keeps its line timing. A move of the
 later copy alone keeps LOCKED while its lag is learnt again. When both sources
-move their line timing by more than the far limit (see States), LOCKED ends
-before the first moved line is due, and that line and the lines after it show
-the fail pattern until the display is LOCKED at the new phase. The latencies of the
-lines of one display also stay within 6 pixel clocks of their own mean between
-changes of the reference. The loop
+move their line timing by more than the far limit (see States), the first
+moved line and the lines after it show the fail pattern until the display is
+LOCKED at the new phase. LOCKED ends at the second far sample of a copy, or
+at the first when it is more than a line period late, and video is refused
+from the first moved line on once that line's own far sample has arrived. The
+latencies of the lines of one display also stay within 6 pixel clocks of their
+own mean between changes of the reference. The loop
 leaves a phase error that grows with the rate difference between source and
 oscillator, because the phase detector assumes nominal line lengths over the
 six lines to the due line. The top-level simulation showed about 6 pixel
@@ -1108,8 +1110,8 @@ limit (see States) and the gate of 64 pixel clocks, and the filtered error
 lies inside the lock window. An error beyond any of them means that the
 reference has moved or that the record came late, and the loop must not pull
 the panel towards it while video is still shown at the old phase. The filter
-takes every sample except a far sample of the other copy that comes right
-after a near sample of the reference (see States).
+takes every sample except a far sample of the other copy that stands for a
+move of that copy alone (see States).
 
 States
 ------
@@ -1258,15 +1260,18 @@ narrow windows the move limit would fall within the ordinary spread of the
 samples, which is why it has a floor. In LOCKED a far sample is kept from the
 loop.
 
-The panel follows the reference, so a far sample of the other copy that
-comes right after a near sample of the reference says only that the other
-copy has moved. Such a sample is kept from the filter as well and does not
-count, while the lag of that copy follows the move (see Phase samples and
-lags). For example, with B 1.5 line periods behind A, a move of B alone by 50
-pixel clocks gives far samples of B for about 12 lines, and the display stays
-LOCKED on the samples of A. Every other far sample counts, which includes
-those of the other copy when the reference has left or its record of the
-line before was missing.
+The panel follows the reference, so a far sample of the other copy says only
+that the other copy has moved, as long as the last sample of the reference
+was near and was of the same line, a later one or the line before. Such a
+sample is kept from the filter as well and does not count, while the lag of
+that copy follows the move (see Phase samples and lags). The line before is
+allowed so that one record of the reference can go missing meanwhile, for
+example to a CRC error. For example, with B 1.5 line periods behind A, a move
+of B alone by 50 pixel clocks gives far samples of B for about 12 lines, and
+the display stays LOCKED on the samples of A, also when A loses one of those
+lines. Every other far sample counts, which includes those of the other copy
+when the reference is no longer admitted, when the last sample of the
+reference was far, or when two records of the reference in a row are missing.
 
 A second counting far sample in a row from one copy ends LOCKED. We need two
 samples of one copy because one late record, which the ADVB profile allows
@@ -1277,12 +1282,35 @@ A counting far sample more than a line period late ends LOCKED on its own,
 because no late record is that late. This matters for a late move, whose
 first moved record can come less than a line period before its line is due,
 for example a move of 5 T with the copies together, or of 2 T with B 3 T
-ahead of A and out, where the samples come from A with B's lag. The second
-far sample would come after that line's DE rise. A move within a line period
-leaves the first moved line at least 6 T less the copy's lag less the move
-away, more than a line period unless the samples come from a copy about 4 T
-behind the reference, and the second sample, about 20 pixel clocks after a
-line period, ends LOCKED before that line is due.
+ahead of A and out, where the samples come from A with B's lag.
+
+Until a later sample decides, a counting far sample also refuses video for
+its own line and the two lines after it, but not for the lines before it,
+which arrived before any move. A late move of less than a line period leaves
+the first moved line 6 T less the copy's lag less the move after its record,
+and the second far sample comes a line period after the first, or two when
+the record between them is missing. With the samples from a copy about 4 T
+behind the reference, for example B 4 T ahead of A and out and a move of
+0.98 T, or B 3.5 T ahead and out, a move of 0.9 T and the record of line 1
+lost, the first moved line is due before the second far sample, and it shows
+the fail pattern because of this refusal. A near sample of the same line or
+of a later one, from either copy, ends the refusal. One late record therefore
+costs no line when the next record of its copy comes on time within the
+frame, because that record comes at least a line period, less a few clocks,
+before the late line is due while the copy lies at most 4 T behind the
+reference. The other copy's sample of the same line ends it as well. Without
+such a sample the refusal ends three lines after the sampled line, by when a
+move has given its second far sample. A late record on the last active line
+of a frame, on a display with one copy admitted, is refused: the next record
+comes only after the vertical blanking, and until then a move of the sources
+from that line on looks the same.
+
+The frame lock names the lines of these decisions by the number of display
+lines until they are due, taken from the line distance of the phase detector
+and kept in four bits. A sample whose line distance lies outside -8 to 7 is
+far or not as before, but names no line, so it neither refuses video nor ends
+a refusal, and the reference's line is forgotten three lines after it was
+due.
 
 The decision is registered. Video is refused from the clock after the
 deciding far sample, and the state reads SLEW a clock later, with the filter

@@ -667,16 +667,26 @@ module tb_frame_lock;
   endtask
 
   // One record of copy c comes late clocks late in LOCKED, as the ADVB profile allows within the
-  // line period, with B 1.5 lines after A as above. The display must stay LOCKED and show every
-  // line, and the line rate must not take the sample, which at 40 clocks or more would move it
-  // by over 0.4 clock per line.
-  task automatic late_record(int c, int late);
+  // line period, with B 1.5 lines after A as above unless b_skew says otherwise. The display must
+  // stay LOCKED and show every line, and the line rate must not take the sample, which at 40
+  // clocks or more would move it by over 0.4 clock per line. With dropped set, B leaves two frames
+  // before and the samples come from A alone, with B's lag when B was the earlier copy.
+  task automatic late_record(int c, int late, real b_skew = 1.5 * H_TOTAL, bit dropped = 0);
     int     changes, refused = 0;
     longint line, last, start;
     real    rate_now, rate_worst = 0.0;
+    int     early = b_skew < 0.0 ? 1 : 0;
     string  what = $sformatf("record of %s %0d clocks late in LOCKED", copy_name(c), late);
-    lock_a_then_b(0.0, 0.0, $sformatf("%s: locked", what), 1.5 * H_TOTAL);
+    if (b_skew == 0.0)     what = {what, ", copies together"};
+    else if (b_skew < 0.0) what = {what, $sformatf(", B %0.2f T ahead of A", -b_skew / H_TOTAL)};
+    else if (b_skew != 1.5 * H_TOTAL) what = {what, $sformatf(", B %0.2f T after A", b_skew / H_TOTAL)};
+    if (dropped) what = {what, ", B dropped"};
+    lock_pair(0.0, 0.0, $sformatf("%s: locked", what), early, 0.0, b_skew, b_skew < 0.0 ? -b_skew : b_skew);
     wait_frames(1);
+    if (dropped) begin
+      drop(1);
+      wait_frames(2);
+    end
     wait_source_line(c, 200);
     line = longint'((real'(cycle) - t0 - skew[c]) / period) + 10;
     moved_line[c] = line;
@@ -706,16 +716,23 @@ module tb_frame_lock;
   // The later copy alone moves its line timing by move clocks in its vertical blanking and keeps
   // it, and stays the later copy. Until its lag is learnt again its samples lie off by up to the
   // move, beyond the far limit from 13 clocks on. The display must stay LOCKED and show every
-  // line at 6 T after the earlier copy meanwhile.
-  task automatic later_copy_move(int late, real lag, int move, real ppm);
+  // line at 6 T after the earlier copy meanwhile. With lost set, the earlier copy loses its record
+  // of that line in the first moved frame, so that two far samples of the later copy follow one
+  // near sample of the reference.
+  task automatic later_copy_move(int late, real lag, int move, real ppm, int lost = -1);
     int     changes, refused = 0;
     longint start;
     real    want;
     string  what = $sformatf("%s %0.0f clocks later moves by %0d at %0.0f ppm", copy_name(late), lag, move, ppm);
+    if (lost >= 0) what = $sformatf("%s, line %0d of %s lost", what, lost, copy_name(1 - late));
     lock_pair(ppm, 0.0, what, 1 - late, late == 0 ? lag : 0.0, late == 1 ? lag : 0.0, lag);
     wait_frames(1);
 
     wait_source_line(late, V_ACTIVE + 1);
+    if (lost >= 0) begin
+      lost_from[1 - late] = (longint'((real'(cycle) - t0 - skew[late]) / period) / V_TOTAL + 1) * V_TOTAL + lost;
+      lost_to[1 - late]   = lost_from[1 - late];
+    end
     skew[late] += real'(move);
     start = cycle;
     changes = state_changes;
@@ -729,6 +746,8 @@ module tb_frame_lock;
           $sformatf("%s: state %0d, %0d state changes, %0d of %0d lines refused", what, lock_state,
                     state_changes - changes, refused, rises.size()));
     judge_rises(start, what);
+    lost_from[1 - late] = -1;
+    lost_to[1 - late]   = -1;
     want = late == 1 ? lag + real'(move) : -(lag + real'(move));
     check(real'(st_lag_b) - want <= 2.0 && want - real'(st_lag_b) <= 2.0,
           $sformatf("%s: lag of B learnt again, %0d (want %0.0f)", what, st_lag_b, want));
@@ -741,7 +760,9 @@ module tb_frame_lock;
   // phase. That record is the first far sample, and line 0 and every line after it must show
   // the fail pattern until LOCKED again. With dropped set, B leaves two frames before the move
   // and the display keeps A's lag behind B on A alone, so the latency is still taken against B.
-  task automatic late_phase_step(real b_skew, bit dropped, real step, real ppm);
+  // With lose_next set, A's record of line 1 of the first moved frame is lost as well, so the
+  // second far sample comes a line later.
+  task automatic late_phase_step(real b_skew, bit dropped, real step, real ppm, bit lose_next = 0);
     int     took, limit;
     longint start, first_moved, left;
     bit     line0_seen = 0, line0_ok = 0;
@@ -750,6 +771,7 @@ module tb_frame_lock;
     string  side = b_skew < 0.0 ? $sformatf("%0.0f clocks ahead of A", -b_skew) : $sformatf("%0.0f clocks after A", b_skew);
     string  what = $sformatf("both sources %0.2f T later in LOCKED at %0.0f ppm, B %s", step / H_TOTAL, ppm, side);
     if (dropped) what = {what, " and dropped"};
+    if (lose_next) what = {what, ", line 1 of A lost"};
     lock_pair(ppm, 0.0, what, early, 0.0, b_skew, b_skew < 0.0 ? -b_skew : b_skew);
     wait_frames(1);
     if (dropped) begin
@@ -763,6 +785,10 @@ module tb_frame_lock;
     while (line_end_time(0, step_from) <= real'(cycle)) step_from++;
     first_moved = step_from - step_from % V_TOTAL + V_TOTAL;
     step_by = step;
+    if (lose_next) begin
+      lost_from[0] = first_moved + 1;
+      lost_to[0]   = first_moved + 1;
+    end
     rises.delete();
     rises_on = 1;
     while (lock_state == LOCKED && cycle - start < 2 * FRAME) @(negedge clk);
@@ -770,6 +796,8 @@ module tb_frame_lock;
     limit = 3 + (int'(step) + H_TOTAL - 129) / (H_TOTAL - 128);
     wait_state(LOCKED, limit, took);
     rises_on = 0;
+    lost_from[0] = -1;
+    lost_to[0]   = -1;
 
     foreach (rises[k])
       if (!line0_seen && rises[k].line == 0) begin
@@ -1012,22 +1040,31 @@ module tb_frame_lock;
 
   int move_cases [2] = '{30, 12};
 
-  // The last case leaves B 2 T - 8 clocks after A, so the records of A two lines on come while
-  // the phase detector still works on the sample of B.
-  typedef struct { int late; real lag; int move; real ppm; } later_move_case_t;
-  later_move_case_t later_move_cases [5] = '{
-    '{1, 1.5 * H_TOTAL, 30, 0.0},
-    '{1, 2.5 * H_TOTAL, -45, 90.0},
-    '{0, 0.5 * H_TOTAL, 50, -100.0},
-    '{0, 2.75 * H_TOTAL, -20, 0.0},
-    '{1, 2.0 * H_TOTAL + 22.0, -30, 50.0}
+  // The fifth case leaves B 2 T - 8 clocks after A, so the records of A two lines on come while
+  // the phase detector still works on the sample of B. In the last three, A loses its record that
+  // comes between the records of lines 1 and 2 of B.
+  typedef struct { int late; real lag; int move; real ppm; int lost; } later_move_case_t;
+  later_move_case_t later_move_cases [8] = '{
+    '{1, 1.5 * H_TOTAL, 30, 0.0, -1},
+    '{1, 2.5 * H_TOTAL, -45, 90.0, -1},
+    '{0, 0.5 * H_TOTAL, 50, -100.0, -1},
+    '{0, 2.75 * H_TOTAL, -20, 0.0, -1},
+    '{1, 2.0 * H_TOTAL + 22.0, -30, 50.0, -1},
+    '{1, 0.5 * H_TOTAL, 40, 0.0, 2},
+    '{1, 1.35 * H_TOTAL, -50, 60.0, 3},
+    '{1, 2.65 * H_TOTAL, 30, -60.0, 4}
   };
 
-  typedef struct { real b_skew; bit dropped; real step; real ppm; } late_step_case_t;
-  late_step_case_t late_step_cases [3] = '{
-    '{40.0, 0, 5.1 * H_TOTAL, 0.0},
-    '{-60.0, 0, 5.18 * H_TOTAL, -80.0},
-    '{-3.02 * H_TOTAL, 1, 2.1 * H_TOTAL, 50.0}
+  // In the fourth case the samples come from A 4 T after B, and a move of just under a line
+  // leaves line 0 due about ten clocks after the record of line 1, before its far sample can end
+  // LOCKED. The fifth loses the record of A after the first moved one.
+  typedef struct { real b_skew; bit dropped; real step; real ppm; bit lose_next; } late_step_case_t;
+  late_step_case_t late_step_cases [5] = '{
+    '{40.0, 0, 5.1 * H_TOTAL, 0.0, 0},
+    '{-60.0, 0, 5.18 * H_TOTAL, -80.0, 0},
+    '{-3.02 * H_TOTAL, 1, 2.1 * H_TOTAL, 50.0, 0},
+    '{-4.0 * H_TOTAL, 1, 1330.0, 0.0, 0},
+    '{-3.5 * H_TOTAL, 1, 0.87 * H_TOTAL, 0.0, 1}
   };
 
   int step_cases [3] = '{40, -26, 8};
@@ -1315,7 +1352,13 @@ module tb_frame_lock;
     // the later copy alone moves in LOCKED
     foreach (later_move_cases[k])
       later_copy_move(later_move_cases[k].late, later_move_cases[k].lag, later_move_cases[k].move,
-                      later_move_cases[k].ppm);
+                      later_move_cases[k].ppm, later_move_cases[k].lost);
+
+    // one late record of A alone, about 4 T after the timing of B or with the copies together
+    late_record(0, 1000, -3.98 * H_TOTAL, 1);
+    late_record(0, 1300, -3.98 * H_TOTAL, 1);
+    late_record(0, 1000, 0.0, 1);
+    late_record(0, 1300, 0.0, 1);
 
     // one clock left to slew at +350 ppm, B admitted just after the restart on A
     foreach (frames_to_lock[k]) begin
@@ -1614,12 +1657,13 @@ module tb_frame_lock;
     foreach (step_cases[k]) reference_step(step_cases[k]);
     foreach (late_step_cases[k])
       late_phase_step(late_step_cases[k].b_skew, late_step_cases[k].dropped, late_step_cases[k].step,
-                      late_step_cases[k].ppm);
+                      late_step_cases[k].ppm, late_step_cases[k].lose_next);
     late_record(1, 300);
     late_record(0, 300);
     late_record(1, 40);
     late_record(1, 1000);
     late_record(0, 1000);
+    late_record(0, 1300);
 
     // lag filter after a first lag one clock above the rest
     reset_all(0.0);

@@ -224,23 +224,26 @@ open work.
     without a reset pulse starts from the initial values that Yosys maps to
     the flops; the device's global set and reset at the end of configuration
     is taken from the family's documentation and was not measured.
-13. **Phase moves near the limits of the far-sample exit.** A move of both
-    sources later than a line period ends LOCKED at its first moved record.
-    A move just under a line period leaves LOCKED at the second far sample,
-    which is in time unless the samples come from a copy about four line
-    periods behind the reference (the reference out), where the first moved
-    line is due about as soon as that sample. When the record after the
-    first moved one is missing, the second far sample comes a line later,
-    so a copy more than about three line periods behind can show its first
-    moved line as video off the latency. While the later copy's lag follows
-    a lone move, a missing record of the reference lets the next far sample
-    of the later copy count, and it ends LOCKED because the one before it
-    was far as well. None of these cases was simulated. In SLEW the phase detector still takes one sample
-    at a time, so when the copies lie a whole number of line periods apart
-    less up to about 15 pixel clocks the later copy's records give no
-    samples there. Steps of 5.1 T and of 2.0 to 3.15 T with the reference
-    out are simulated (late_step), and lone moves of the later copy of -50
-    to +45 pixel clocks (later_copy_move).
+13. **Limits of the far-sample exit.** A record more than 12 pixel clocks
+    late on the last active line of a frame is refused although it arrived
+    intact, when only one copy is admitted or both copies bring it late,
+    because the next record comes after the vertical blanking and until the
+    line is due it cannot be told from a move of the sources. The same holds
+    for a late record on a copy about four line periods behind an absent
+    reference whose next record is lost as well. A copy that loses three or
+    more records in a row after a first moved one, with no other copy
+    sampled, can show the lines after the three refused ones at the old
+    phase until its next far sample ends LOCKED. During a lone move of the
+    later copy, three records of the reference lost in a row can end LOCKED.
+    None of these cases was simulated. In SLEW the phase detector still
+    takes one sample at a time, so when the copies lie a whole number of
+    line periods apart less up to about 15 pixel clocks the later copy's
+    records give no samples there. Moves just under a line period with the
+    samples from a copy 4 T behind an absent reference (near_line_step), with
+    a lost record after the first moved one (late_step_lost_record), and lone
+    moves of the later copy with a lost record of the reference
+    (later_copy_move_lost) are simulated, as are late_step and
+    later_copy_move.
 14. **Short-frame geometry below the HS limit.** The top-level scenarios run
     H_ACTIVE 256 and H_TOTAL 336, a blanking of 80 pixel clocks, below the
     specification's 161, so their HS pulses are cut at the line end. No check

@@ -436,6 +436,29 @@ error whatever the polls read. The slew moves the display by
 at most H_TOTAL - 128 pixel clocks per frame, so display 0 needs 11 frames
 to get there.
 
+`near_line_step` and `late_step_lost_record` move both sources by less than
+a line period, with copy B taken out through LINK_ENABLE two frames before
+the step, so the samples come from A with B's lag. In `near_line_step` B
+runs 3.96 T to 4.0 T ahead of A and the step is 250 to 254 pixel clocks.
+The second far sample of A then reaches the frame lock only after the DE
+rise of the moved line 0 at the old phase has been decided. In
+`late_step_lost_record` B runs 3.3 T to 3.7 T ahead, the step is 213 to 232
+pixel clocks, and A loses half 1 of line 1 of the moved frame, so the second
+far sample comes only from line 2, after line 0 is due. In both, line 0 must
+show the logged fail pattern like the lines after it. Line 0 shown as video
+at the old phase lies about a line period early and fails the latency
+tolerance whatever the polls read. `expect_fail` cannot name line 0, because
+it looks for the line within half a line period of its due time, and line 0
+comes at the old phase.
+
+In `later_copy_move_lost` copy B lies k + 0.3 T to k + 0.7 T behind A (k is
+0, 1 or 2) and alone moves 30 to 50 pixel clocks earlier or later, and A
+loses half 1 of line k + 2 of the moved frame. That record of A comes
+between B's records of lines 1 and 2, so B's far sample of line 2 follows
+its own sample of line 1 with no sample of A between them. It still means
+only that B has moved, so the display must stay LOCKED and show line k + 2
+as video from B.
+
 Event timestamps count microseconds from the register domain reset. The
 scoreboard fixes their origin from the first reset-released record after the
 start-up release, to about one microsecond, and starts a new origin after a
