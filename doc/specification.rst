@@ -1303,7 +1303,9 @@ such a sample the refusal ends three lines after the sampled line, by when a
 move has given its second far sample. A late record on the last active line
 of a frame, on a display with one copy admitted, is refused: the next record
 comes only after the vertical blanking, and until then a move of the sources
-from that line on looks the same.
+from that line on looks the same. So is a late record of the reference on
+that line when the other copy's record of it came first, as with the copies
+together, because only the reference's last near line is kept.
 
 The frame lock names the lines of these decisions by the number of display
 lines until they are due, taken from the line distance of the phase detector

@@ -230,12 +230,19 @@ open work.
     because the next record comes after the vertical blanking and until the
     line is due it cannot be told from a move of the sources. The same holds
     for a late record on a copy about four line periods behind an absent
-    reference whose next record is lost as well. A copy that loses three or
+    reference whose next record is lost as well. A late record of the
+    reference on the last active line is also refused when the other copy's
+    record of that line came before it, as with the copies together: the
+    frame lock keeps only the reference's last near line, and a record of
+    the other copy's as well did not fit the frame lock's tenth of LUTs
+    (3,670 and 3,692 LUT4 in two forms, against 3,654). The scenarios
+    late_last_line_refused and late_line_refused_without_reference show
+    these cases and are listed misses. A copy that loses three or
     more records in a row after a first moved one, with no other copy
     sampled, can show the lines after the three refused ones at the old
     phase until its next far sample ends LOCKED. During a lone move of the
     later copy, three records of the reference lost in a row can end LOCKED.
-    None of these cases was simulated. In SLEW the phase detector still
+    These two cases were not simulated. In SLEW the phase detector still
     takes one sample at a time, so when the copies lie a whole number of
     line periods apart less up to about 15 pixel clocks the later copy's
     records give no samples there. Moves just under a line period with the

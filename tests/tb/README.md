@@ -459,6 +459,13 @@ its own sample of line 1 with no sample of A between them. It still means
 only that B has moved, so the display must stay LOCKED and show line k + 2
 as video from B.
 
+`late_last_line_refused` and `late_line_refused_without_reference` bring one
+record late within the line period while the display is LOCKED, on the last
+active line of a frame or on a copy 4 T behind an absent reference whose next
+line is lost, and expect the late line as video. They are listed misses
+(tests/known_misses.txt): on displays where the frame lock cannot tell the
+late record from a move before the line is due, it shows the fail pattern.
+
 Event timestamps count microseconds from the register domain reset. The
 scoreboard fixes their origin from the first reset-released record after the
 start-up release, to about one microsecond, and starts a new origin after a
