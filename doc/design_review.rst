@@ -43,6 +43,7 @@ pause of the link clock.
 
 PS-1, WS-1 and CF-1 come from faults seen at the ports in simulation of release 1.3 and were fixed in release 1.4. No separate review round was run on these changes.
 PS-2 and PS-3 come from faults of the far-sample exit of release 1.4 seen at the ports in simulation and were fixed in release 1.5. No separate review round was run on these changes.
+PS-4 and PS-5 come from faults of the far-sample exit of release 1.5 seen at the ports in simulation and were fixed in release 1.6. One review round of the changed frame lock worked lone late records, moves with lost records, lone moves near the end of a frame and the count's alignment with the DE rise; it found that the first form refused a late record on the last active line of a frame (scenario geometry_between_halves among others). The line-based rules of release 1.6 show that line when the late record is the later copy's, or when the other copy's record of it comes after the late one, and the cases that remain stand in known issue 13 of the README.
 
 SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
 fixes of release 1.2 into the top-level testbench. That testbench can now

@@ -1,10 +1,10 @@
 =========================
-vashon-a818 release 1.5
+vashon-a818 release 1.6
 =========================
 
-Release 1.5 is the production image of the video receiver of a cockpit
+Release 1.6 is the production image of the video receiver of a cockpit
 display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
-with the pinout, rates and I/O standards of releases 1.0 to 1.4. It receives eight ARINC 818 links, two
+with the pinout, rates and I/O standards of releases 1.0 to 1.5. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -13,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010005.
+VERSION register reads 0x00010006.
 
 Delivered
 =========
@@ -63,61 +63,67 @@ and route that runs past 135 minutes fails.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.4 in the frame lock and the VERSION value:
+The RTL differs from release 1.5 in the frame lock and the VERSION value:
 
-* A move of the later copy alone no longer ends LOCKED. A far sample of the
-  other copy that comes right after a near sample of the reference neither
-  counts towards leaving LOCKED nor moves the filtered error, while the lag
-  of that copy follows the move. Release 1.4 went to SLEW and showed about
-  three frames of lines intact on the earlier copy as the fail pattern
-  (scenario later_copy_move).
-* A far sample more than a line period late ends LOCKED on its own, because
-  the ADVB profile allows a late record only within the line period. After a
-  move of both sources by about five line periods, or by two with the
-  samples from a copy three line periods behind an absent reference, release
-  1.4 showed the first moved line as video less than a line period after it
-  ended. It now shows the logged fail pattern (scenario late_step).
-* In LOCKED a record of the reference takes the phase detector from a sample
-  of the other copy, so the reference gives a sample on every line whatever
-  the skew.
+* A counting far sample refuses video for its own line and the two after it
+  until a near sample of that line or a later one, from either copy, or
+  until LOCKED ends. With the samples from a copy about four line periods
+  behind an absent reference, a move of both sources just under a line
+  period, or one of 0.83 to 0.91 line periods with the record after the
+  first moved one lost, showed the first moved line as video in release 1.5
+  about a line period early. It now shows the logged fail pattern
+  (scenarios near_line_step and late_step_lost_record).
+* A far sample of the other copy counts as a move of that copy alone when
+  the reference's last sample was near and of the same line, a later one or
+  the line before. During a lone move of the later copy, one lost record of
+  the reference ended LOCKED in release 1.5 and failed three to six frames
+  of intact lines. The display now stays LOCKED (scenario
+  later_copy_move_lost).
+* The price is a late record that the frame lock cannot tell from a move
+  before its line is due: more than 12 pixel clocks late on the last active
+  line of a frame with one copy admitted, or with the other copy's record
+  of that line before it, or on a copy four line periods behind an absent
+  reference whose next record is lost. Such a line shows the logged fail
+  pattern, while release 1.5 showed it (known issue 13).
 
 Results
 =======
 
-The figures come from the release run on commit 5bac71a (run record
-"Release 1.5"), which passed every one of its 33 required stages.
+The figures come from the release run on commit 6fcc940 (run record
+"Release 1.6"), which passed every one of its 33 required stages.
 
-.. list-table:: Release 1.5 figures
+.. list-table:: Release 1.6 figures
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Figure
    * - Size after packing, seed 2, speed grade 7
-     - 49,073 LUT4 (58.7%), 31,311 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
+     - 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
    * - Speed grade 7, all four seeds, setup and hold
-     - met; seed 2 link 111.5 MHz (106.25), pixel 75.1 and 83.7 MHz (65),
-       register 67.3 MHz (50)
+     - met; seed 2 link 115.6 MHz (106.25), pixel 78.0 and 85.0 MHz (65),
+       register 66.4 MHz (50)
    * - Speed grade 8, all four seeds, setup and hold
-     - met; seed 2 link 128.5 MHz, pixel 87.4 and 93.8 MHz, register 80.6 MHz
+     - met; seed 2 link 130.7 MHz, pixel 90.9 and 97.2 MHz, register 74.5 MHz
    * - Units alone at speed grade 7, seed 2
-     - link path 167.7 MHz (141), register domain 82.3 (67), frame lock
-       93.9 (87), line selector 88.2 (87)
+     - link path 167.7 MHz (141), register domain 81.2 (67), frame lock
+       93.3 (87), line selector 88.2 (87)
    * - Unit sizes against release 1.0
-     - 50 units within a tenth, largest frame lock +8.8% FF and +7.2% LUT4
+     - 50 units within a tenth, largest frame lock +9.3% LUT4 and +8.8% FF
    * - Pins
      - the 430 statements of release 1.0
    * - Crossings
-     - 11,068 listed and bounded, 419 chains, image MTBF 1.8e22 years
+     - 11,068 listed and bounded, 419 chains, image MTBF 2e22 years
        with assumed flop figures
    * - Long runs, four-state runs, models, netlist smoke test
      - all pass; 180 and 196 four-state checks
    * - Top-level scenarios and coverage
-     - 51 of 51 pass in CI on 8071f12, which adds later_copy_move and
-       late_step to the release commit; 98.5% of RTL lines over the 49
-       scenarios of the release commit
+     - 54 of 56 pass in CI on 2e2dbf4, which adds the two listed misses
+       late_last_line_refused and late_line_refused_without_reference to the
+       release commit; 98.6% of RTL lines over the 54 scenarios of the
+       release commit
    * - Bitstream
-     - 1,408,588 bytes, sha256 79aac40ae14ec8c60a8f89c7f2def8471431a1e351197378ea9a829425b236bf
+     - 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a
 
 Known issues
 ============
@@ -202,13 +208,12 @@ These are the known issues of the README, with what each means for a panel.
        passes, while the top-level scenarios still begin with a
        ``reset_n`` pulse.
 
-A move of both sources just under a line period, with the samples from a
-copy about four line periods behind an absent reference, or with the record
-after the first moved one missing, can still show the first moved line as
-video off the latency, and a missing record of the reference during a lone
-move of the later copy ends LOCKED. These cases were not simulated. The short
-test frames run a blanking below the specification's HS limit, and no check
-judges the HS width.
+Item 13 of the README, the limits of the far-sample exit, costs a panel the
+late records named above, each shown as the logged fail pattern, and with
+three or more records of a copy lost in a row after a move, or three of the
+reference during a lone move of the later copy, lines at the old phase or a
+slew. The short test frames run a blanking below the specification's HS
+limit, and no check judges the HS width.
 
 Board requirements
 ==================

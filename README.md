@@ -22,7 +22,7 @@ RTL is SystemVerilog and builds with Yosys, nextpnr-ecp5 and ecppack.
 | doc/clocks_resets.rst | clock and reset plan, crossing table |
 | doc/pinout.rst | pin and bank plan, board requirements |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
-| doc/release_notes.rst | release 1.5: what is delivered, what changed since release 1.4, what is met, known issues and their effect on a panel, board requirements |
+| doc/release_notes.rst | release 1.6: what is delivered, what changed since release 1.5, what is met, known issues and their effect on a panel, board requirements |
 | doc/timing_budget.rst | timing budgets of the link inputs, LVDS outputs, SPI and slow inputs |
 | doc/floorplan.rst | where each unit sits on the routed device and why, and what the flow constrains |
 | runs/ | records of the runs that decided something |
@@ -65,47 +65,46 @@ Outside CI:
 
 ## Status
 
-This is release 1.5 (VERSION). Every figure below comes from `make release`
-on a clean clone of commit 5bac71a into an empty build folder
-(runs/2026-12-28-release-1.5.md), unless a row names another run. Later
-commits add the frame-lock bench cases and the scenarios later_copy_move and
-late_step with their testbench keywords, share three testbench routines
-without changing a check, and change documents, run records and the tables
-generated from the release run. The RTL is that of 5bac71a.
+This is release 1.6 (VERSION). Every figure below comes from `make release`
+on a clean clone of commit 6fcc940 into an empty build folder
+(runs/2026-12-29-release-1.6.md), unless a row names another run. The later
+commit 2e2dbf4 adds the two listed-miss scenarios late_last_line_refused and
+late_line_refused_without_reference and changes documents, run records and
+the tables generated from the release run. The RTL is that of 6fcc940.
 The committed seed is seed 2. The release run's summary passes every one of
 its 33 required stages, among them each of the four seeds at both speed
 grades and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 49,073 LUT4 (58.7%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +8.8% FF and +7.2% LUT4; image +1.5% LUT4 | release record |
+| All eight links and four displays at full width | built | 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.3% LUT4 and +8.8% FF; image +2.0% LUT4 | release record |
 | Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 111.5 MHz (106.25), pixel clocks 75.1 and 83.7 MHz (65), register clock 67.3 MHz (50); worst of the four: link 108.4 (seed 4), pixel 72.3 (seed 1), register 65.2 MHz (seed 3) | release record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 128.5 MHz, pixel clocks 87.4 and 93.8 MHz, register clock 80.6 MHz | release record |
-| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 82.3 MHz (67), frame lock 93.9 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.5, 91.0 and 87.1 MHz | release record; other frame-lock seeds from runs on 5bac71a outside the release |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 78.0 and 85.0 MHz (65), register clock 66.4 MHz (50); worst of the four: link 108.6 (seed 1), pixel 75.9 (seed 4), register 65.7 MHz (seed 1) | release record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 130.7 MHz, pixel clocks 90.9 and 97.2 MHz, register clock 74.5 MHz | release record |
+| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 81.2 MHz (67), frame lock 93.3 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.8, 92.4 and 87.15 MHz | release record; other frame-lock seeds from runs of the RTL of 6fcc940 outside the release |
 | Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
-| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 1.8e22 years against 3e7, with assumed flop figures | release record |
-| Bitstream | packs | 1,408,588 bytes, sha256 79aac40ae14ec8c60a8f89c7f2def8471431a1e351197378ea9a829425b236bf | release record |
+| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2e22 years against 3e7, with assumed flop figures | release record |
+| Bitstream | packs | 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a | release record |
 | Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release record |
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 51 of 51 pass | none on the known-miss list; new in release 1.5: later_copy_move and late_step (both fail on the RTL of release 1.4) | CI on 69d655b |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 350 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 69d655b |
+| Top-level scenarios, short frames | 54 of 56 pass, the other two listed misses | late_last_line_refused and late_line_refused_without_reference (known issue 13); new in release 1.6: near_line_step, late_step_lost_record and later_copy_move_lost (each fails on the RTL of release 1.5) | CI on 2e2dbf4 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 390 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 2e2dbf4 |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
-| Slot-protocol models | pass | 8,281 states | release record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.5%, 2,158 of 2,190 lines, the 49 scenarios of 5bac71a | release record |
+| Slot-protocol models | pass | 8,281 and 24,023,273 states | release record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.6%, 2,198 of 2,229 lines, the 54 scenarios of 6fcc940 | release record |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 69d655b: 23 min 32 s of wall time, "258 passed, 0 failed"; the 51 scenarios (1,389 s) set the time | .ci/run |
+| CI | passes from a clean clone with an empty HOME | 2e2dbf4: 20 min 17 s of wall time, "261 passed, 2 failed", the two failures the listed misses; the 56 scenarios (1,198 s) set the time | .ci/run |
 
 The customer's LUT figures are estimates. The flattened image synthesizes to
-44,415 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
-some units above theirs: the frame lock takes 3,561 LUT4 alone (estimate
-1,100), and the register bus 7,139 (1,500, mostly the 32-bit read
+44,719 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
+some units above theirs: the frame lock takes 3,632 LUT4 alone (estimate
+1,100), and the register bus 7,094 (1,500, mostly the 32-bit read
 multiplexer over the counter and snapshot bits). The link units stay under
 their estimates.
 
@@ -171,10 +170,14 @@ open work.
    geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the units alone at speed grade 7.** The frame lock
    placed alone meets the 87 MHz that leaves a third of its clock free on
-   every seed tried, but on seed 4 by 0.02 ns: 90.48, 93.86, 90.98 and 87.14
-   MHz on seeds 1 to 4 at 5bac71a, seed 2 in the release run and the others
-   in runs outside it (runs/2026-12-28-release-1.5.md). Its critical paths
-   differ from seed to seed and are mostly routing. The line selector alone
+   every seed tried, but on seed 4 by 0.02 ns: 90.83, 93.27, 92.39 and 87.15
+   MHz on seeds 1 to 4 with the RTL of 6fcc940, seed 2 in the release run and
+   the others in runs outside it (runs/2026-12-29-release-1.6.md). Its
+   critical paths differ from seed to seed (the relearn shift into the
+   offset, the line end into the slew step) and are mostly routing. It also
+   stands at 3,632 LUT4 against its limit of 3,654, a tenth above release
+   1.0, and Yosys's mapping of the unit moved by up to 50 LUT4 between
+   equivalent forms of the RTL. The line selector alone
    has 0.15 ns on the committed seed (88.18 MHz against 87).
    The decode table's block RAM runs without its output register, because
    Yosys maps the inferred table without it
