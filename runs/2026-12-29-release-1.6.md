@@ -15,15 +15,15 @@ Three far-sample faults of release 1.5, all in the frame lock, seen at the top-l
 | The same with 0.83 to 0.91 T and the record after the first moved one lost | the second far sample came two lines later | as above | late_step_lost_record: 4 errors, -213.4 to -229.2; bench case fails |
 | Lone move of the later copy with one lost record of the reference | the later copy's next far sample counted, and two ended LOCKED | a far sample of the other copy is ignored while the reference's last near sample was of the same line, a later one or the line before | later_copy_move_lost: 280 errors, 48 to 96 fail lines per display; bench: 3 cases fail |
 
-The scenarios and bench cases were written from the fault descriptions by helpers who
-did not write the RTL. Each passes on 6fcc940, and each break mode fails as it says.
+The scenarios and bench cases were written from the fault descriptions, apart from the
+writing of the RTL. Each passes on 6fcc940, and each break mode fails as it says.
 
 The first form of the mend (23438d4: refusal cleared by a near sample of the same copy or
 of the reference, and one sample of the other copy allowed between the reference's near
 sample and an ignored one) failed geometry_between_halves in the whole scenario set (50
 passed, 1 failed): the later copy's last active line came late in the vertical blanking,
 counted, and nothing cleared the refusal before the line was due. A review of that form,
-by a helper who did not write it, found the same with probe scenarios and bench probes
+made apart from its writing, found the same with probe scenarios and bench probes
 (a late last active line of the reference refused, also at XGA). b19928a names lines by
 counts of display lines until they are due: the ignore rule compares the sample's line
 with the reference's last near line, and a near sample of the same or a later line from
