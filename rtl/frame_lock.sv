@@ -95,8 +95,12 @@ module frame_lock #(
   logic        skip;                // leave out the line after the adjust line
   logic signed [13:0] pending;      // frame length change not yet seen in the counters
 
+  // The line end is taken a clock ahead, where the next pixel meets pixel_last, because it starts
+  // the slew step and the sample gating. Every line starts below pixel_last (at pixel 0, at the
+  // restart pixel, or at most at H_ACTIVE after a shortened line end, while the geometry keeps
+  // H_ACTIVE well below H_TOTAL - 2) and counts up to it. The testbenches check it against
+  // stall == 0 && pixel >= pixel_last in every clock.
   logic line_end, frame_end, adjust_point, adjust_line;
-  assign line_end     = stall == 13'd0 && pixel >= pixel_last;
   assign frame_end    = line_end && {2'b0, line} >= v_total - 13'd1;
   assign adjust_point = line_end && {2'b0, line} == v_active - 13'd1;
   assign adjust_line  = {2'b0, line} == v_active;
@@ -163,6 +167,7 @@ module frame_lock #(
   // Reset starts on a blank line of one clock beyond the frame, so that line 0 is a whole line.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      line_end   <= 1'b1;
       pixel      <= '0;
       line       <= '1;
       frame      <= '1;
@@ -175,6 +180,7 @@ module frame_lock #(
       resync     <= 1'b0;
       vs_owed    <= 1'b0;
     end else if (restart) begin
+      line_end   <= 1'b0;
       pixel      <= 13'(2 + SEL_DELAY + RECORD_DELAY);
       line       <= restart_line;
       frame      <= restart_frame;
@@ -187,9 +193,12 @@ module frame_lock #(
       resync     <= 1'b1;
       vs_owed    <= restart_wraps;
     end else if (stall != 13'd0) begin
+      line_end <= 1'b0;
       stall   <= stall - 13'd1;
       pending <= pending - 14'sd1;
     end else if (line_end) begin
+      line_end <= 1'b0;
+
       // trim of the next line
       phase_frac <= 6'(rate_sum >>> 13);
       if (rate_sum >= 19'sd65536) begin
@@ -234,7 +243,8 @@ module frame_lock #(
         end
       end
     end else begin
-      pixel <= pixel + 13'd1;
+      line_end <= pixel + 13'd1 == pixel_last;
+      pixel    <= pixel + 13'd1;
     end
 
   // panel outputs, one clock after the counters
@@ -682,7 +692,7 @@ module frame_lock #(
   // one register stage between the detector and the loop
   logic               sample_ready, sample_gate_ok;
   logic signed [17:0] sample_loop_in, sample_filter_in;
-  logic               sample_judge, sample_copy, sample_far, sample_beyond;
+  logic               sample_judge, sample_copy, sample_far, sample_too_late;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sample_ready <= 1'b0;
@@ -779,61 +789,74 @@ module frame_lock #(
                          && filtered_low <= window && filtered_low >= -window;
   assign step_enable = (state == SLEW || state == LOCKED) && !reseed && offset != 21'sd0;
 
-  // far samples, and samples later than a line period
-  // The far limit is under 128 and the line period under 4096, so each compare takes the low
-  // bits of an error whose upper bits only extend the sign.
+  // far samples, and samples later than any record of the profile
+  // Both frames of a line end within its line period, and with the six idles between them they
+  // take at least 48 + 1.5 H_ACTIVE link clocks, 29.4 + 0.918 H_ACTIVE pixel clocks, so no record
+  // comes later than H_TOTAL less that after its place in the line timing. The bound takes
+  // 7/8 H_ACTIVE for the frames, in units of 8 pixel clocks as H_TOTAL / 8 - H_ACTIVE / 8 +
+  // H_ACTIVE / 64 - 1 with the quotients rounded down, and lies 9.8 to 65 pixel clocks beyond
+  // that figure over every geometry. A closer bound did not fit the unit's tenth of LUTs.
+  // The far limit is under 128 and the bound under 4096, so each compare takes the low bits of
+  // an error whose upper bits only extend the sign.
   logic [6:0]         far_limit;
+  logic [8:0]         late_bound;
+  logic signed [9:0]  error_eighths;
   logic signed [7:0]  error_low;
-  logic signed [12:0] error_mid;
   logic               error_small, error_negative_mid;
   assign error_low          = error[7:0];
-  assign error_mid          = error[12:0];
   assign error_small        = error[20:7] == '0 || error[20:7] == '1;
   assign error_negative_mid = error[20:12] == '1;
+  assign error_eighths      = error[12:3];
   always_ff @(posedge clk) begin
-    far_limit     <= 7'(move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR));
-    sample_far    <= !error_small || error_low > $signed({1'b0, far_limit})
-                     || error_low < -$signed({1'b0, far_limit});
-    sample_beyond <= error_negative_mid ? error_mid < -$signed({1'b0, cfg_h_total})
-                                        : error[20];
+    far_limit       <= 7'(move_limit > 10'(FAR_FLOOR) ? move_limit : 10'(FAR_FLOOR));
+    late_bound      <= 9'(cfg_h_total[11:3] - 9'(cfg_h_active[10:3]) + 9'(cfg_h_active[10:6]) - 9'd1);
+    sample_far      <= !error_small || error_low > $signed({1'b0, far_limit})
+                       || error_low < -$signed({1'b0, far_limit});
+    sample_too_late <= error_negative_mid ? error_eighths < -$signed({1'b0, late_bound})
+                                          : error[20];
   end
 
   // A far sample in LOCKED is kept from the loop. The panel follows the reference, so a far
-  // sample of the other copy says only that the other copy moved when the reference's last
-  // sample was near and named the same line, a later one, or the line before, which lets one
-  // record of the reference go missing. Such a sample is kept from the filter as well while the
-  // lag follows. Any other far sample counts. A second counting far sample in a row from one
-  // copy ends LOCKED, and so does a first one more than a line period late. One late record
+  // sample of the other copy while the reference's last sample was near says only that the
+  // other copy moved, and it is kept from the filter as well while the lag follows. Every other
+  // far sample counts, and a second one in a row from one copy ends LOCKED. One late record
   // within the line period is allowed by the ADVB profile and must not cost the display its
   // lock, while a moved reference gives far samples on every line.
   //
-  // Until a later decision, a counting far sample also refuses video for its own line and the
-  // two after it, but not for the lines before it, which arrived before any move. The next
-  // sample of its copy may come after the sampled line is due when the copy lies about 4 T
-  // behind the reference or its next record is missing. A near sample of the same line or a
-  // later one, from either copy, clears the refusal, and without one it ends three lines after
-  // the sampled line, by when a move has given the second far sample.
+  // A far sample also holds its own line and the two after it, but not the lines before it,
+  // which arrived before any move. A held line is refused once it is due only when the move is
+  // confirmed by then, by the sample itself lying beyond the bound or by a far sample of either
+  // copy of the same or a later line, and a near sample of the same line or a later one ends the
+  // hold. Without anything that tells a move from a late record, the line is shown. A far sample
+  // of the other copy whose line lies more than one past the reference's last near line, because
+  // records of the reference are missing, holds and confirms but does not count, since the
+  // reference's next record still comes before the line is due. The reference's last near line
+  // is forgotten three lines after it was due, but only while the display is in its active
+  // lines, so the vertical blanking does not make the next frame's samples of the other copy
+  // count.
   //
   // Lines are named by counts of display lines until they are due, in four bits, where 13 to 15
-  // stand for -3 to -1. A sample whose line distance lies outside -8 to 7 is not counted in
-  // lines: it counts as far, names no line and clears nothing.
+  // stand for -3 to -1, and the reference's count stops at -3. A sample whose line distance lies
+  // outside -8 to 7 is not counted in lines: it is far or not as before, but names no line, holds
+  // nothing, confirms nothing and ends nothing.
   function automatic logic signed [4:0] lines_to(logic [3:0] count);
     lines_to = {count >= 4'd13, count};
   endfunction
 
   logic [1:0] far_seen;
-  logic       far_leave, reference_near, sample_ignored, far_counts;
+  logic       far_leave, reference_near, sample_ignored, far_holds, far_counts, far_later;
   logic [3:0] sample_due, reference_due;
   logic       sample_due_near;
-  logic       far_pending, far_refuse, far_cleared;
+  logic       far_pending, far_confirmed, far_refuse, far_cleared;
   logic [3:0] far_due;
 
   assign sample_ignored = state == LOCKED && sample_far && sample_copy != reference && reference_near
-                          && sample_due_near && lines_to(sample_due) <= lines_to(reference_due) + 5'sd1;
+                          && sample_due_near;
+  assign far_holds      = sample_far && !(sample_ignored && lines_to(sample_due) <= lines_to(reference_due) + 5'sd1);
   assign far_counts     = sample_far && !sample_ignored;
-  assign far_refuse     = far_pending && (far_due == 4'd0 || far_due >= 4'd14);
-  assign far_cleared    = sample_used && !sample_far && sample_due_near
-                          && lines_to(sample_due) >= lines_to(far_due);
+  assign far_later      = sample_due_near && lines_to(sample_due) >= lines_to(far_due);
+  assign far_refuse     = far_pending && far_confirmed && (far_due == 4'd0 || far_due >= 4'd14);
+  assign far_cleared    = sample_used && !sample_far && far_later;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -842,22 +865,27 @@ module frame_lock #(
       sample_due_near <= 1'b0;
       reference_due   <= '0;
       far_pending     <= 1'b0;
+      far_confirmed   <= 1'b0;
       far_due         <= '0;
     end else begin
       step_q        <= line_step;
       sample_due    <= (error_valid ? due_captured : sample_due) - 4'(step_q);
-      reference_due <= reference_due - 4'(step_q);
+      if (reference_due == 4'd13 || reference_due == 4'd14 && step_q == 2'd2) reference_due <= 4'd13;
+      else                                                                    reference_due <= reference_due - 4'(step_q);
       far_due       <= far_due - 4'(step_q);
       if (error_valid) sample_due_near <= due_near;
       if (sample_used && sample_copy == reference) reference_due <= sample_due - 4'(step_q);
 
       if (state != LOCKED) begin
         far_pending <= 1'b0;
-      end else if (sample_used && far_counts && sample_due_near && (!far_pending || far_due == 4'd13)) begin
-        far_pending <= 1'b1;
-        far_due     <= sample_due - 4'(step_q);
+      end else if (sample_used && far_holds && sample_due_near && (!far_pending || far_due == 4'd13)) begin
+        far_pending   <= 1'b1;
+        far_confirmed <= sample_too_late;
+        far_due       <= sample_due - 4'(step_q);
       end else if (far_due == 4'd13 || far_cleared) begin
         far_pending <= 1'b0;
+      end else if (sample_used && far_holds && far_later) begin
+        far_confirmed <= 1'b1;
       end
     end
 
@@ -1110,12 +1138,12 @@ module frame_lock #(
         reference_near <= 1'b0;
       end else if (sample_used) begin
         far_seen[sample_copy] <= far_counts;
-        far_leave             <= far_counts && (far_seen[sample_copy] || sample_beyond);
+        far_leave             <= far_counts && far_seen[sample_copy];
         if (sample_copy == reference) reference_near <= !sample_far && sample_due_near;
       end
       // Samples of a copy that stands in for a reference that has left always count, and the
-      // reference's line is forgotten three lines after it was due.
-      if (!admitted[reference] || reference_due == 4'd13 && !(sample_used && sample_copy == reference))
+      // reference's line is forgotten three lines after it was due, in the active lines.
+      if (!admitted[reference] || reference_due == 4'd13 && line_active && !(sample_used && sample_copy == reference))
         reference_near <= 1'b0;
 
       // a reference taken over without a lag, judged by its first sample

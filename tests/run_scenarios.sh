@@ -42,9 +42,11 @@ if [ ${#names[@]} -eq 0 ]; then
 fi
 
 # build
+defines=()
 if [ "$stub" -eq 1 ]; then
   out=build/tb/stub
   sources=(tests/tb/stub/vashon_top_stub.sv)
+  defines=(-DTB_NO_RTL_PROBES)
 else
   out=build/tb/rtl
   if [ ! -f rtl/files.f ]; then
@@ -73,7 +75,7 @@ if [ "$stale" -eq 1 ]; then
   echo "run_scenarios: building $out"
   if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -O2 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-        -Irtl -Irtl/gen --top-module tb_top --Mdir "$out/obj" -o tb_top \
+        -Irtl -Irtl/gen --top-module tb_top --Mdir "$out/obj" -o tb_top "${defines[@]}" \
         "${testbench[@]:0:1}" "${sources[@]}" "${testbench[@]:1}" > "$out/build.log" 2>&1; then
     tail -30 "$out/build.log"
     echo "run_scenarios: build failed ($out/build.log)"

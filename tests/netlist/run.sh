@@ -95,7 +95,7 @@ if [ "$stale" -eq 1 ]; then
   rm -rf "$objects"
   if ! verilator --binary --timing -j "$jobs" --timescale 1ps/1ps -O2 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
-        -DNO_INCLUDES \
+        -DNO_INCLUDES -DTB_NO_RTL_PROBES \
         -DTB_DISPLAY_RST_REQUEST=dut.probes.display_rst_request -DTB_REG_RST=dut.probes.reg_rst \
         -Irtl/gen --top-module tb_top --Mdir "$objects" -o tb_top \
         "${testbench[@]:0:1}" "$netlist" "${models[@]}" "${testbench[@]:1}" > "$out/build_$variant.log" 2>&1 \

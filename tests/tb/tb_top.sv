@@ -2582,6 +2582,7 @@ module tb_top;
     judge_source_steps();
     judge_log_limits();
     judge_release_geometry();
+    judge_line_ends();
     check_los_code_done();
     report();
     report_figures();
@@ -2601,4 +2602,31 @@ module tb_top;
     $fatal(1, "TB FAIL simulation time limit");
   end
 
+
+  // The frame lock takes its line end a clock ahead of stall == 0 && pixel >= pixel_last, from
+  // how the pixel count runs. Both must agree in every clock out of reset. The netlist and the
+  // behavioural stand-in have no such signals and leave the check out.
+`ifndef TB_NO_RTL_PROBES
+  int line_end_mismatches [4] = '{0, 0, 0, 0};
+`define TB_LINE_END_PROBE(d) \
+  always @(posedge dut.g_display[d].u_frame_lock.clk) \
+    if (!dut.g_display[d].u_frame_lock.rst && dut.g_display[d].u_frame_lock.line_end != \
+        (dut.g_display[d].u_frame_lock.stall == 13'd0 \
+         && dut.g_display[d].u_frame_lock.pixel >= dut.g_display[d].u_frame_lock.pixel_last)) \
+      line_end_mismatches[d]++;
+  `TB_LINE_END_PROBE(0)
+  `TB_LINE_END_PROBE(1)
+  `TB_LINE_END_PROBE(2)
+  `TB_LINE_END_PROBE(3)
+
+  function automatic void judge_line_ends();
+    foreach (line_end_mismatches[d])
+      if (line_end_mismatches[d] != 0)
+        error($sformatf("display %0d: the frame lock's line end differed from stall and pixel in %0d clocks",
+                        d, line_end_mismatches[d]));
+  endfunction
+`else
+  function automatic void judge_line_ends();
+  endfunction
+`endif
 endmodule

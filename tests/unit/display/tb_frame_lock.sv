@@ -1724,10 +1724,18 @@ module tb_frame_lock;
     end
   endtask
 
+  // The line end is taken a clock ahead of its definition, from how the pixel count runs.
+  int line_end_mismatches = 0;
+  always @(posedge clk)
+    if (!rst && dut.line_end != (dut.stall == 13'd0 && dut.pixel >= dut.pixel_last)) line_end_mismatches++;
+
   initial begin
     void'($value$plusargs("part=%d", part));
     if (part != 2) first_half();
     if (part != 1) second_half();
+    check(line_end_mismatches == 0,
+          $sformatf("line end against stall == 0 and pixel >= pixel_last in every clock: %0d mismatches",
+                    line_end_mismatches));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -655,3 +655,10 @@ timestamps start a new origin at the rising edge of `reset_n`.
 The stand-in in `stub/` decodes the links and shows lines behaviourally, but takes
 its frame numbering from the reference model. It serves only to debug the
 testbench itself.
+
+One check looks inside the RTL. The frame lock takes its line end a clock
+ahead, from how its pixel count runs, and the testbench compares it with
+`stall == 0 && pixel >= pixel_last` in every pixel clock out of reset on each
+display; any difference is an error. The frame-lock unit testbench makes the
+same check. The netlist run and the stand-in have no such signals and are
+built with `TB_NO_RTL_PROBES`, which leaves the check out.
