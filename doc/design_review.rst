@@ -44,6 +44,7 @@ pause of the link clock.
 PS-1, WS-1 and CF-1 come from faults seen at the ports in simulation of release 1.3 and were fixed in release 1.4. No separate review round was run on these changes.
 PS-2 and PS-3 come from faults of the far-sample exit of release 1.4 seen at the ports in simulation and were fixed in release 1.5. No separate review round was run on these changes.
 PS-4 and PS-5 come from faults of the far-sample exit of release 1.5 seen at the ports in simulation and were fixed in release 1.6. One review round of the changed frame lock worked lone late records, moves with lost records, lone moves near the end of a frame and the count's alignment with the DE rise; it found that the first form refused a late record on the last active line of a frame (scenario geometry_between_halves among others). The line-based rules of release 1.6 show that line when the late record is the later copy's, or when the other copy's record of it comes after the late one, and the cases that remain stand in known issue 13 of the README.
+PS-6 and PS-7 come from faults of the far-sample rules of release 1.6 seen at the ports in simulation and were fixed in release 1.7. One review round of the changed frame lock worked the four faults, moves in the vertical blanking, late moves and lone moves of the later copy through the rules, checked the late bound's arithmetic over every geometry and probed doubts with scenarios of its own. It found that a lone move of the later copy still ended LOCKED when the reference lost the first lines of the next frame, because the reference's last line aged through the vertical blanking (fixed: that age is taken only in active lines), and that a far sample of an earlier line could confirm a hold (fixed: it must name the same line or a later one). It also found that moves between the profile's latest record and the bound are shown at the old phase where nothing else tells them from a late record, and that a line late on both copies is still refused. Both stand in known issue 13 of the README, the first because a closer bound did not fit the frame lock's tenth of LUTs.
 
 SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
 fixes of release 1.2 into the top-level testbench. That testbench can now
@@ -1184,9 +1185,10 @@ committed with this table and the place-and-route runs recorded under runs/.
        period before its line was due, and LOCKED ended only at the second
        far sample, after that line's DE rise, so the line was shown as video
        away from the fixed latency.
-     - A counting far sample more than a line period late ends LOCKED on
+     - A counting far sample more than a line period late ended LOCKED on
        its own, because the ADVB profile allows a late record only within
-       the line period.
+       the line period. Release 1.7 holds and refuses that line instead
+       (PS-6).
      - scenario late_step (4 errors on the old frame lock); frame-lock bench
        late-step cases (6 failed on the old frame lock) and late records of
        1,000 clocks that keep LOCKED
@@ -1221,4 +1223,41 @@ committed with this table and the place-and-route runs recorded under runs/.
      - scenario later_copy_move_lost (280 errors on the old frame lock);
        frame-lock bench lone-move cases with a lost line (3 failed on the
        old frame lock)
+     - passed
+   * - PS-6
+     - major
+     - A record 20 to 110 pixel clocks late, within its line period, on the
+       last active line of a frame with one copy admitted, or with the other
+       copy's on-time record of that line arriving first, or on a copy about
+       4 T behind an absent reference with its next record lost, showed the
+       logged fail pattern while LOCKED, because the hold of PS-4 refused
+       the line whenever no near sample came before it was due.
+     - A held line is refused only when a move is confirmed before it is
+       due, by a sample later than any record of the ADVB profile can be
+       (H_TOTAL less about 7/8 H_ACTIVE, specification, States) or by a
+       further far sample of either copy of the same line or a later one. A
+       counting far sample more than a line period late no longer ends
+       LOCKED on its own, since the hold refuses its line.
+     - scenarios late_last_line_refused (passes) and
+       late_line_refused_without_reference (displays 1 to 3 pass; display
+       0 sends a line outside the profile and stays a listed miss), both
+       failing on the old frame lock; near_line_step, late_step_lost_record
+       and late_step still pass
+     - passed
+   * - PS-7
+     - major
+     - The later copy alone moves 30 to 50 pixel clocks while the earlier
+       copy loses three records in a row. The later copy's far samples then
+       counted once the reference's last near line was two behind, and two
+       of them ended LOCKED, so about 64 intact lines showed the fail
+       pattern, although the reference's next record came before any of
+       them was due.
+     - A far sample of the other copy while the reference's last sample was
+       near holds and confirms but never counts towards leaving LOCKED, and
+       is kept from the filter. It counts once the reference's last near
+       line is three lines past due, an age taken only in the active lines,
+       so that the vertical blanking does not count.
+     - scenarios later_copy_move_three_lost (311 errors on the old frame
+       lock) and later_copy_move_first_lost (the reference loses the first
+       lines of the moved frame; 40 errors on the old frame lock)
      - passed

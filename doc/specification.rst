@@ -981,11 +981,12 @@ In LOCKED the latency of every displayed line stays within 8064 plus or minus
 16 pixel clocks, half the default lock window, whichever link drops or
 returns, as long as the earlier copy keeps its line timing. A move of the
 later copy alone keeps LOCKED while its lag is learnt again. When both sources
-move their line timing by more than the far limit (see States), the first
-moved line and the lines after it show the fail pattern until the display is
-LOCKED at the new phase. LOCKED ends at the second far sample of a copy, or
-at the first when it is more than a line period late, and video is refused
-from the first moved line on once that line's own far sample has arrived. The
+move their line timing by more than the far limit (see States), the lines
+after the first moved one show the fail pattern until the display is LOCKED
+at the new phase, and so does the first moved line whenever a sample that
+arrives before it is due tells the move from a late record. LOCKED ends at
+the second counting far sample of a copy. States names the cases of lost
+records in which a moved line is still shown at the old phase. The
 latencies of the lines of one display also stay within 6 pixel clocks of their
 own mean between changes of the reference. The loop
 leaves a phase error that grows with the rate difference between source and
@@ -1169,8 +1170,7 @@ States
    * - LOCKED
      - SLEW
      - the filtered error outside the window at 16 consecutive line ends, or
-       two successive far samples of one copy that count, or one that counts
-       and lies more than a line period late (see below), or
+       two successive far samples of one copy that count (see below), or
        the first lag after an admission moving the filtered error beyond the
        move limit, or the reference leaving while no other admitted copy has
        a measured lag
@@ -1181,9 +1181,8 @@ States
      - SLEW
      - a copy admitted, with the filter seeded from its first sample
 
-LOCKED is never left on one sample, with three exceptions. Two concern a new
-reference, and the third is a sample more than a line period late (see below).
-The first exception uses the move limit,
+LOCKED is never left on one sample, with two exceptions, which both concern a
+new reference. The first exception uses the move limit,
 which is half the lock window less the
 settling bound of 4 pixel clocks (12 pixel clocks at the default window of
 32). Half the window is the latency tolerance of LOCKED, and the 4 pixel
@@ -1262,57 +1261,84 @@ loop.
 
 The panel follows the reference, so a far sample of the other copy says only
 that the other copy has moved, as long as the last sample of the reference
-was near and was of the same line, a later one or the line before. Such a
-sample is kept from the filter as well and does not count, while the lag of
-that copy follows the move (see Phase samples and lags). The line before is
-allowed so that one record of the reference can go missing meanwhile, for
-example to a CRC error. For example, with B 1.5 line periods behind A, a move
-of B alone by 50 pixel clocks gives far samples of B for about 12 lines, and
-the display stays LOCKED on the samples of A, also when A loses one of those
-lines. Every other far sample counts, which includes those of the other copy
-when the reference is no longer admitted, when the last sample of the
-reference was far, or when two records of the reference in a row are missing.
+was near. Such a sample is kept from the filter as well and does not count
+towards leaving LOCKED, while the lag of that copy follows the move (see
+Phase samples and lags). For example, with B 1.5 line periods behind A, a
+move of B alone by 50 pixel clocks gives far samples of B for about 12 lines,
+and the display stays LOCKED on the samples of A, also when A loses three of
+those lines in a row. Every other far sample counts, which includes those of
+the other copy when the reference is no longer admitted, when the last sample
+of the reference was far, or when the reference's last near line is three
+lines past due. That age is taken only while the display is in its active
+lines, so a move of the later copy alone in the vertical blanking still
+stays LOCKED when the reference loses the first lines of the next frame.
 
 A second counting far sample in a row from one copy ends LOCKED. We need two
 samples of one copy because one late record, which the ADVB profile allows
 within the line period, gives one far sample of its copy and must not cost
 the display its lock. A move of the sources' phase gives far samples on every
 line of both copies, so LOCKED ends about a line after the first moved record.
-A counting far sample more than a line period late ends LOCKED on its own,
-because no late record is that late. This matters for a late move, whose
-first moved record can come less than a line period before its line is due,
-for example a move of 5 T with the copies together, or of 2 T with B 3 T
-ahead of A and out, where the samples come from A with B's lag.
 
-Until a later sample decides, a counting far sample also refuses video for
-its own line and the two lines after it, but not for the lines before it,
-which arrived before any move. A late move of less than a line period leaves
-the first moved line 6 T less the copy's lag less the move after its record,
-and the second far sample comes a line period after the first, or two when
-the record between them is missing. With the samples from a copy about 4 T
-behind the reference, for example B 4 T ahead of A and out and a move of
-0.98 T, or B 3.5 T ahead and out, a move of 0.9 T and the record of line 1
-lost, the first moved line is due before the second far sample, and it shows
-the fail pattern because of this refusal. A near sample of the same line or
-of a later one, from either copy, ends the refusal. One late record therefore
-costs no line when the next record of its copy comes on time within the
-frame, because that record comes at least a line period, less a few clocks,
-before the late line is due while the copy lies at most 4 T behind the
-reference. The other copy's sample of the same line ends it as well. Without
-such a sample the refusal ends three lines after the sampled line, by when a
-move has given its second far sample. A late record on the last active line
-of a frame, on a display with one copy admitted, is refused: the next record
-comes only after the vertical blanking, and until then a move of the sources
-from that line on looks the same. So is a late record of the reference on
-that line when the other copy's record of it came first, as with the copies
-together, because only the reference's last near line is kept.
+The first moved line can be due before that second sample, when the move is
+late and the samples come from a copy about 4 T behind the reference, when
+the next record of the copy is lost, or on the last active line of a frame.
+A far sample therefore also holds its own line and the two lines after it,
+but not the lines before it, which arrived before any move. A held line
+shows the fail pattern when it is due only if by then the move is
+confirmed, either by the sample itself being later than any record of the
+profile can be, or by a further far sample of either copy of the same line or
+a later one. Otherwise nothing has told a move from a late record, and the
+line, which arrived intact, is shown. A near sample of the same line or of a
+later one, from either copy, ends the hold, and without one the hold ends
+three lines after the sampled line, by when a move has given its second far
+sample. So a late record of one copy costs no line, on the last active line
+of a frame and on a copy 4 T behind an absent reference with its next record
+lost as well, and the other copy's on-time record of the same line, whether
+before or after it, changes nothing. When both copies bring the same line
+late and no near sample follows before it is due, as on the last active line,
+the two far samples look like a move, and the line shows the fail pattern.
+
+Both frames of a line end within its line period, and together with the six
+IDLE words between them they take at least 48 + 1.5 H_ACTIVE link clocks,
+about 29.4 + 0.918 H_ACTIVE pixel clocks. No record can therefore come later
+than H_TOTAL less that figure after its place in the line timing: 375 pixel
+clocks at XGA, 168 at H_ACTIVE 64 and H_TOTAL 256, and 72 at H_ACTIVE 256
+and H_TOTAL 336. The frame lock takes a sample as later than any record when
+its error lies beyond 8 (H_TOTAL / 8 - H_ACTIVE / 8 + H_ACTIVE / 64 - 1)
+pixel clocks late, with each quotient rounded down, which is 440, 192 and
+104 pixel clocks in those three geometries and lies 9.8 to 65 pixel clocks
+above the profile's figure for every geometry that the registers allow. For
+example, with B 4 T ahead of A and out, a move of both sources by 250 pixel
+clocks at H_TOTAL 256 brings line 0 on A about a line period before it is
+due and its second far sample only after, and line 0 shows the fail pattern
+because its own sample is beyond 192. A record that is late beyond the
+bound lies outside the profile, and it is shown only if a near sample of the
+same or a later line comes before it is due. A move that lies between the
+profile's figure and the bound (169 to 192 pixel clocks at H_ACTIVE 64 and
+H_TOTAL 256, 376 to 440 at XGA) is taken as a possible late record, and
+where nothing else tells it from one before its first moved line is due,
+that line is shown at the old phase. The margin above the profile's figure
+leaves room for the loop's phase error and the spread of the record path, and
+a bound that follows the profile's figure more closely did not fit the frame
+lock's tenth of LUTs.
+
+A far sample of the other copy whose line lies more than one past the
+reference's last near line, because records of the reference are missing,
+holds and confirms like any other, but it does not count towards leaving
+LOCKED, since the reference's next record still comes before the line is
+due. When both sources move while the reference loses five or more records
+in a row from the first moved line on, that line is shown at the old phase,
+because the other copy's sample of it is ignored as a possible move of that
+copy alone, and so can be the line four after it, before LOCKED ends once
+the reference's last near line is three lines past due. This follows from
+the rules and was not simulated.
 
 The frame lock names the lines of these decisions by the number of display
 lines until they are due, taken from the line distance of the phase detector
 and kept in four bits. A sample whose line distance lies outside -8 to 7 is
-far or not as before, but names no line, so it neither refuses video nor ends
-a refusal, and the reference's line is forgotten three lines after it was
-due.
+far or not as before, but names no line, so it neither holds, confirms nor
+ends a hold. The count of the reference's last near line stops at three
+lines past due.
 
 The decision is registered. Video is refused from the clock after the
 deciding far sample, and the state reads SLEW a clock later, with the filter

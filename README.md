@@ -227,33 +227,49 @@ open work.
     without a reset pulse starts from the initial values that Yosys maps to
     the flops; the device's global set and reset at the end of configuration
     is taken from the family's documentation and was not measured.
-13. **Limits of the far-sample exit.** A record more than 12 pixel clocks
-    late on the last active line of a frame is refused although it arrived
-    intact, when only one copy is admitted or both copies bring it late,
-    because the next record comes after the vertical blanking and until the
-    line is due it cannot be told from a move of the sources. The same holds
-    for a late record on a copy about four line periods behind an absent
-    reference whose next record is lost as well. A late record of the
-    reference on the last active line is also refused when the other copy's
-    record of that line came before it, as with the copies together: the
-    frame lock keeps only the reference's last near line, and a record of
-    the other copy's as well did not fit the frame lock's tenth of LUTs
-    (3,670 and 3,692 LUT4 in two forms, against 3,654). The scenarios
-    late_last_line_refused and late_line_refused_without_reference show
-    these cases and are listed misses. A copy that loses three or
-    more records in a row after a first moved one, with no other copy
-    sampled, can show the lines after the three refused ones at the old
-    phase until its next far sample ends LOCKED. During a lone move of the
-    later copy, three records of the reference lost in a row can end LOCKED.
-    These two cases were not simulated. In SLEW the phase detector still
-    takes one sample at a time, so when the copies lie a whole number of
-    line periods apart less up to about 15 pixel clocks the later copy's
-    records give no samples there. Moves just under a line period with the
-    samples from a copy 4 T behind an absent reference (near_line_step), with
-    a lost record after the first moved one (late_step_lost_record), and lone
-    moves of the later copy with a lost record of the reference
-    (later_copy_move_lost) are simulated, as are late_step and
-    later_copy_move.
+13. **Limits of the far-sample rules.** A far sample holds its own line
+    and the two after it, and a held line shows the fail pattern only when a
+    sample that arrives before it is due confirms a move: a far sample later
+    than any record of the ADVB profile can be, or a far sample of either
+    copy of the same or a later line (specification, States). The frame
+    lock takes that bound as H_TOTAL less 7/8 of H_ACTIVE in units of 8
+    pixel clocks, 9.8 to 65 pixel clocks beyond the latest record of the
+    profile (192 against 168 at H_ACTIVE 64 and H_TOTAL 256, 440 against 375
+    at XGA). Sixteen forms of a bound that follows the profile's figure more
+    closely were synthesized, and each was over the unit's limit of 3,654
+    LUT4 or 1,012 FF or left too little margin
+    (runs/2026-12-30-far-sample-bound.md), so a move of both sources between the
+    profile's figure and the bound that nothing else tells from a late
+    record before its first moved line is due shows that line at the old
+    phase. That is a move on the last active line with one copy admitted, or
+    on a copy about 4 T behind an absent reference whose next record is
+    lost. A record late beyond the bound is taken as a move: display 0 of
+    late_line_refused_without_reference sends line 10 200 pixel clocks late
+    at H_TOTAL 336, so its frames end about 130 pixel clocks past its line
+    period, outside the profile, and with its next record lost the line
+    shows the fail pattern; the scenario stays a listed miss for that
+    display alone. When both copies bring the same line late and no near
+    sample follows before it is due, as on the last active line, the line
+    shows the fail pattern like a move. When both sources move while the
+    reference loses five or more records in a row from the first moved line
+    on, that line, and possibly the one four after it, is shown at the old
+    phase. During a lone move of the later copy, seven lost records of the
+    reference in a row cost one line of the fail pattern, and eight or more
+    end LOCKED. A copy that loses three or more records in a row after a
+    first moved one, with no other copy sampled, can show the lines after
+    the three held ones at the old phase until its next far sample ends
+    LOCKED. These cases of lost records follow from the rules and were not
+    simulated. In SLEW the phase detector still takes one sample at a time,
+    so when the copies lie a whole number of line periods apart less up to
+    about 15 pixel clocks the later copy's records give no samples there.
+    Late records on the last active line and on a copy 4 T behind an absent
+    reference (late_last_line_refused, late_line_refused_without_reference
+    displays 1 to 3), moves just under a line period with the samples from a
+    copy 4 T behind an absent reference (near_line_step), with a lost record
+    after the first moved one (late_step_lost_record), and lone moves of the
+    later copy with one or three lost records of the reference
+    (later_copy_move_lost, later_copy_move_three_lost) are simulated, as are
+    late_step and later_copy_move.
 14. **Short-frame geometry below the HS limit.** The top-level scenarios run
     H_ACTIVE 256 and H_TOTAL 336, a blanking of 80 pixel clocks, below the
     specification's 161, so their HS pulses are cut at the line end. No check
