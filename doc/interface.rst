@@ -162,7 +162,7 @@ Global block
      - VERSION
      - [31:0]
      - RO
-     - 0x00010006
+     - 0x00010007
      - major number in [31:16] and minor in [15:0]
    * - 0x0002
      - LINK_RESET

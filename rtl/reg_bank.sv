@@ -104,7 +104,7 @@ module reg_bank #(
   localparam logic [4:0] A_EVLOG_DATA2    = 5'h1C;
 
   localparam logic [31:0] ID_VALUE      = 32'h5641_3831;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0006;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0007;
 
   // display snapshot fields, as packed by display_status_tx
   localparam int F_LOCK     = 0;

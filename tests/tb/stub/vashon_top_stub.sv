@@ -46,7 +46,7 @@ module vashon_top (
   function automatic void reset_registers();
     foreach (regs[i]) regs[i] = 0;
     regs[REG_ID] = ID_VALUE;
-    regs[1] = 32'h00010006;
+    regs[1] = 32'h00010007;
     regs[REG_LINK_ENABLE] = 32'hFF;
     regs[REG_H_ACTIVE] = 1024;
     regs[REG_H_ACTIVE + 1] = 1344;

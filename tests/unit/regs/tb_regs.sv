@@ -506,7 +506,7 @@ module tb_regs;
     // T1 identity and reset values
     $display("%0t T1", $time);
     expect_read(15'h0000, 32'h5641_3831, "ID");
-    expect_read(15'h0001, 32'h0001_0006, "VERSION");
+    expect_read(15'h0001, 32'h0001_0007, "VERSION");
     spi_transfer(1'b1, 15'h0008, 7);
     check(spi_status == 8'hA5 && spi_in[0] == 1024 && spi_in[1] == 1344 && spi_in[2] == 768
           && spi_in[3] == 806 && spi_in[4] == 32 && spi_in[5] == 2 && spi_in[6] == 0,
