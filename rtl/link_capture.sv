@@ -185,13 +185,16 @@ module link_capture #(
   end
 
   // Word sync
-  logic [4:0] candidate_offset;
+  // Out of sync, sync_offset follows the offset of the last word, and in sync it holds the one of
+  // the acquisition. The counters do not wait for the sync decision: set_count stays clear in
+  // sync, and the bad and good counts are cleared in the first clock out of it, which keeps the
+  // decision off every enable.
   logic [1:0] set_count;
   logic [2:0] bad_count;
   logic [3:0] good_run;
   logic       invalid, same_offset, sync_next;
 
-  assign same_offset = offset_q == (word_sync_q ? sync_offset : candidate_offset);
+  assign same_offset = offset_q == sync_offset;
   assign invalid     = err_q != '0 || (word_sync_q && !same_offset);
 
   always_comb begin
@@ -206,34 +209,31 @@ module link_capture #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      word_sync_q      <= 1'b0;
-      sync_offset      <= '0;
-      candidate_offset <= '0;
-      set_count        <= '0;
-      bad_count        <= '0;
-      good_run         <= '0;
+      word_sync_q <= 1'b0;
+      sync_offset <= '0;
+      set_count   <= '0;
+      bad_count   <= '0;
+      good_run    <= '0;
     end else begin
-      word_sync_q      <= sync_next;
-      candidate_offset <= offset_q;
+      word_sync_q <= sync_next;
 
       if (!word_sync_q) begin
-        bad_count <= '0;
-        good_run  <= '0;
+        sync_offset <= offset_q;
+        bad_count   <= '0;
+        good_run    <= '0;
         if (!acquire_ok || invalid)
           set_count <= '0;
         else if (!same_offset)
           set_count <= {1'b0, set_q};
         else if (set_q && set_count != 2'd3)
           set_count <= set_count + 2'd1;
-        if (sync_next)
-          sync_offset <= offset_q;
-      end else if (!sync_next) begin
-        set_count <= '0;
       end else if (invalid) begin
+        set_count <= '0;
         bad_count <= bad_count + 3'd1;
         good_run  <= '0;
       end else begin
-        good_run <= good_run + 4'd1;
+        set_count <= '0;
+        good_run  <= good_run + 4'd1;
         if (good_run == 4'd15 && bad_count != '0)
           bad_count <= bad_count - 3'd1;
       end
