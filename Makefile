@@ -111,7 +111,7 @@ release:
 
 # Stages in the order in which free job slots are handed out. Every seed at
 # both speed grades must finish routing within its time limit and pass.
-OOC_UNITS := link_path reg_domain frame_lock line_selector
+OOC_UNITS := link_path reg_domain $(SEEDS:%=frame_lock_seed%) line_selector
 RELEASE_STAGES := versions $(FULL_RUNS:%=full_%) xcheck xcheck_no_pulse model synth unit_sizes lpf_compare \
   $(SEEDS:%=seed7_%) $(SEEDS:%=seed8_%) seeds7 seeds8 netlist_smoke $(OOC_UNITS:%=ooc_%) \
   crossings tables pictures bitstream coverage
@@ -189,8 +189,9 @@ $(RELEASE)/ooc_reg_domain.status: | $(RELEASE)/synth.status
 	$(call stage,$(RELEASE_MAKE) ooc UNIT=reg_domain OOC_FREQ=67 OOC_PREPACK=flow/reg_domain_clocks.py \
 	  OOC_CLOCKS="reg_clk=67 link_clk=141x8 pix_clk=87x4")
 
-$(RELEASE)/ooc_frame_lock.status: | $(RELEASE)/synth.status
-	$(call stage,$(RELEASE_MAKE) ooc UNIT=frame_lock OOC_FREQ=87)
+# The frame lock alone on every seed of the release, each in its own folder
+$(RELEASE)/ooc_frame_lock_seed%.status: | $(RELEASE)/synth.status
+	$(call stage,$(RELEASE_MAKE) ooc UNIT=frame_lock OOC_FREQ=87 SEED=$* OOC=$(BUILD)/ooc/frame_lock_seed$*)
 
 $(RELEASE)/ooc_line_selector.status: | $(RELEASE)/synth.status
 	$(call stage,$(RELEASE_MAKE) ooc UNIT=line_selector OOC_FREQ=87)

@@ -44,7 +44,8 @@ pause of the link clock.
 PS-1, WS-1 and CF-1 come from faults seen at the ports in simulation of release 1.3 and were fixed in release 1.4. No separate review round was run on these changes.
 PS-2 and PS-3 come from faults of the far-sample exit of release 1.4 seen at the ports in simulation and were fixed in release 1.5. No separate review round was run on these changes.
 PS-4 and PS-5 come from faults of the far-sample exit of release 1.5 seen at the ports in simulation and were fixed in release 1.6. One review round of the changed frame lock worked lone late records, moves with lost records, lone moves near the end of a frame and the count's alignment with the DE rise; it found that the first form refused a late record on the last active line of a frame (scenario geometry_between_halves among others). The line-based rules of release 1.6 show that line when the late record is the later copy's, or when the other copy's record of it comes after the late one, and the cases that remain stand in known issue 13 of the README.
-PS-6 and PS-7 come from faults of the far-sample rules of release 1.6 seen at the ports in simulation and were fixed in release 1.7. One review round of the changed frame lock worked the four faults, moves in the vertical blanking, late moves and lone moves of the later copy through the rules, checked the late bound's arithmetic over every geometry and probed doubts with scenarios of its own. It found that a lone move of the later copy still ended LOCKED when the reference lost the first lines of the next frame, because the reference's last line aged through the vertical blanking (fixed: that age is taken only in active lines), and that a far sample of an earlier line could confirm a hold (fixed: it must name the same line or a later one). It also found that moves between the profile's latest record and the bound are shown at the old phase where nothing else tells them from a late record, and that a line late on both copies is still refused. Both stand in known issue 13 of the README, the first because a closer bound did not fit the frame lock's tenth of LUTs.
+PS-6 and PS-7 come from faults of the far-sample rules of release 1.6 seen at the ports in simulation and were fixed in release 1.7. One review round of the changed frame lock worked the four faults, moves in the vertical blanking, late moves and lone moves of the later copy through the rules, checked the late bound's arithmetic over every geometry and probed doubts with scenarios of its own. It found that a lone move of the later copy still ended LOCKED when the reference lost the first lines of the next frame, because the reference's last line aged through the vertical blanking (fixed: that age is taken only in active lines), and that a far sample of an earlier line could confirm a hold (fixed: it must name the same line or a later one). It also found that moves between the profile's latest record and the bound are shown at the old phase where nothing else tells them from a late record, and that a line late on both copies is still refused. The first is PS-8. A move within the bound of PS-8 still measures like a late record, and such moves and a line late on both copies stand in known issue 13 of the README.
+PS-8 comes from a move of both sources between the profile's latest record and the late bound of PS-6, seen at the ports in simulation, and was fixed in release 1.7. No separate review round was run on this change.
 
 SQ-2, TB-2 and RV2-2 come from the work for release 1.3, which brought the
 fixes of release 1.2 into the top-level testbench. That testbench can now
@@ -1234,7 +1235,8 @@ committed with this table and the place-and-route runs recorded under runs/.
        the line whenever no near sample came before it was due.
      - A held line is refused only when a move is confirmed before it is
        due, by a sample later than any record of the ADVB profile can be
-       (H_TOTAL less about 7/8 H_ACTIVE, specification, States) or by a
+       (8.0 to 9.7 pixel clocks beyond the profile's latest record,
+       specification, States) or by a
        further far sample of either copy of the same line or a later one. A
        counting far sample more than a line period late no longer ends
        LOCKED on its own, since the hold refuses its line.
@@ -1260,4 +1262,23 @@ committed with this table and the place-and-route runs recorded under runs/.
      - scenarios later_copy_move_three_lost (311 errors on the old frame
        lock) and later_copy_move_first_lost (the reference loses the first
        lines of the moved frame; 40 errors on the old frame lock)
+     - passed
+   * - PS-8
+     - major
+     - A move of both sources between the ADVB profile's latest record and
+       the late bound of PS-6, then 8 (H_TOTAL / 8 - H_ACTIVE / 8 +
+       H_ACTIVE / 64 - 1) pixel clocks (169 to 192 at H_ACTIVE 64 and
+       H_TOTAL 256), showed its first moved line at the old phase while
+       LOCKED when the next record of the sampled copy was lost, because
+       nothing confirmed the move before the line was due.
+     - The bound is H_TOTAL less two table entries chosen by H_ACTIVE, 8.0
+       to 9.7 pixel clocks beyond the profile's latest record at every
+       allowed geometry, the room of the loop's phase error and the record
+       path's spread; 176 at H_ACTIVE 64 and H_TOTAL 256. The serial
+       multiplier of the phase detector reads the bits of H_TOTAL from the
+       configuration instead of a shift register, which keeps the frame
+       lock within its tenth of release 1.0.
+     - scenario late_step_near_bound (steps of 181 to 188 pixel clocks;
+       displays 0 to 2 failed on the old frame lock); the late-bound check
+       of the flow checks over every allowed geometry
      - passed

@@ -1,10 +1,10 @@
 =========================
-vashon-a818 release 1.6
+vashon-a818 release 1.7
 =========================
 
-Release 1.6 is the production image of the video receiver of a cockpit
+Release 1.7 is the production image of the video receiver of a cockpit
 display unit, for the LFE5U-85F in the CABGA756 package at speed grade 7,
-with the pinout, rates and I/O standards of releases 1.0 to 1.5. It receives eight ARINC 818 links, two
+with the pinout, rates and I/O standards of releases 1.0 to 1.6. It receives eight ARINC 818 links, two
 redundant copies of the video of each of four XGA displays (1024 x 768, 60 Hz,
 24-bit), and shows every line from whichever copy delivered it intact, so a
 failing source does not tear or repeat a line on the panel. Each panel is
@@ -13,7 +13,7 @@ the earlier copy, and the image follows the sources by moving only blanking.
 A line that neither copy delivered, or that falls due while the display is
 not locked, shows the fail pattern and is recorded in the event log. A host
 configures and monitors the image through an SPI register port, and the
-VERSION register reads 0x00010006.
+VERSION register reads 0x00010007.
 
 Delivered
 =========
@@ -26,8 +26,8 @@ synthesis, the unit sizes against release 1.0, the comparison of the pins in
 the constraints with release 1.0, place and route of seeds 1 to 4 at speed
 grades 7 and 8 with their checks, the crossing check of the committed seed 2,
 the floorplan and I/O timing tables, the placement pictures, the bitstream,
-the link path, register domain, frame lock and line selector out of context
-at speed grade 7, the Murphi models of the slot protocol, the four-state
+the link path, register domain and line selector out of context at speed
+grade 7 on seed 2 and the frame lock on each of seeds 1 to 4, the Murphi models of the slot protocol, the four-state
 start-up runs with and without a reset pulse, the smoke test on the
 synthesized netlist, the six long runs and line coverage. Every stage must
 pass, each of the four seeds at both speed grades among them, and a place
@@ -63,67 +63,64 @@ and route that runs past 135 minutes fails.
        release rewrites the tables of the floorplan and of the external
        interface timing from its own routed seed 2.
 
-The RTL differs from release 1.5 in the frame lock and the VERSION value:
+The RTL differs from release 1.6 in the frame lock, the link capture and
+the VERSION value:
 
-* A counting far sample refuses video for its own line and the two after it
-  until a near sample of that line or a later one, from either copy, or
-  until LOCKED ends. With the samples from a copy about four line periods
-  behind an absent reference, a move of both sources just under a line
-  period, or one of 0.83 to 0.91 line periods with the record after the
-  first moved one lost, showed the first moved line as video in release 1.5
-  about a line period early. It now shows the logged fail pattern
-  (scenarios near_line_step and late_step_lost_record).
-* A far sample of the other copy counts as a move of that copy alone when
-  the reference's last sample was near and of the same line, a later one or
-  the line before. During a lone move of the later copy, one lost record of
-  the reference ended LOCKED in release 1.5 and failed three to six frames
-  of intact lines. The display now stays LOCKED (scenario
-  later_copy_move_lost).
-* The price is a late record that the frame lock cannot tell from a move
-  before its line is due: more than 12 pixel clocks late on the last active
-  line of a frame with one copy admitted, or with the other copy's record
-  of that line before it, or on a copy four line periods behind an absent
-  reference whose next record is lost. Such a line shows the logged fail
-  pattern, while release 1.5 showed it (known issue 13).
+* A far sample still holds its own line and the two after it, but a held
+  line shows the fail pattern only when a move is confirmed before it is
+  due: by the sample itself lying later than any record of the ADVB profile
+  can be, or by a far sample of either copy of the same or a later line. In
+  release 1.6 a record 20 to 110 pixel clocks late, within its line period,
+  showed the logged fail pattern while LOCKED on the last active line with
+  one copy admitted, or with the other copy's on-time record first, and on
+  a copy four line periods behind an absent reference whose next record was
+  lost. These lines are now shown (scenarios late_last_line_refused and
+  late_line_refused_without_reference). Moves beyond the bound still show
+  the fail pattern from the first moved line on (near_line_step,
+  late_step_lost_record, late_step_near_bound, late_step).
+* The bound is H_TOTAL less two table entries chosen by H_ACTIVE, 8.0 to
+  9.7 pixel clocks beyond the profile's latest record at every geometry
+  that the registers allow (176 at H_ACTIVE 64 and H_TOTAL 256, 383 at
+  XGA), the room of the loop's phase error and the record path's spread.
+  A move of both sources just beyond the profile's figure, 181 to 188 pixel
+  clocks at H_ACTIVE 64 and H_TOTAL 256 with the next record lost, now
+  shows its first moved line as the logged fail pattern
+  (late_step_near_bound). The serial multiplier of the phase detector reads
+  the bits of H_TOTAL from the configuration instead of a shift register,
+  which keeps the frame lock within its tenth of release 1.0.
+* A far sample of the other copy while the reference's last sample was
+  near no longer counts towards leaving LOCKED, and the reference's last
+  near line ages only in the active lines. During a lone move of the later
+  copy, three lost records of the reference in a row, or its first records
+  of a frame lost, ended LOCKED in release 1.6 and failed 48 to 96 intact
+  lines per display. The display now stays LOCKED (scenarios
+  later_copy_move_three_lost and later_copy_move_first_lost).
+* The price, in known issue 13: a move of both sources by no more than the
+  bound measures like a late record of the profile, so where nothing else
+  tells it from one before its first moved line is due, that line is shown
+  at the old phase, and a line late on both copies with no later sample
+  before it is due shows the fail pattern like a move.
+* The frame lock's line end is registered a clock ahead, which keeps the
+  unit alone at 87 MHz. Both testbenches compare it with its definition in
+  every clock.
+* The link capture's word-sync decision no longer feeds the enables of its
+  registers: one register follows the word offset while the capture is out
+  of word sync, the set count is cleared while it is in sync, and the
+  counters no longer wait for the next sync decision. With the decision on
+  those enables, two seeds of the first release run of this RTL missed the
+  link clock at speed grade 7.
 
 Results
 =======
 
-The figures come from the release run on commit 6fcc940 (run record
-"Release 1.6"), which passed every one of its 33 required stages.
-
-.. list-table:: Release 1.6 figures
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Figure
-   * - Size after packing, seed 2, speed grade 7
-     - 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
-   * - Speed grade 7, all four seeds, setup and hold
-     - met; seed 2 link 115.6 MHz (106.25), pixel 78.0 and 85.0 MHz (65),
-       register 66.4 MHz (50)
-   * - Speed grade 8, all four seeds, setup and hold
-     - met; seed 2 link 130.7 MHz, pixel 90.9 and 97.2 MHz, register 74.5 MHz
-   * - Units alone at speed grade 7, seed 2
-     - link path 167.7 MHz (141), register domain 81.2 (67), frame lock
-       93.3 (87), line selector 88.2 (87)
-   * - Unit sizes against release 1.0
-     - 50 units within a tenth, largest frame lock +9.3% LUT4 and +8.8% FF
-   * - Pins
-     - the 430 statements of release 1.0
-   * - Crossings
-     - 11,068 listed and bounded, 419 chains, image MTBF 2e22 years
-       with assumed flop figures
-   * - Long runs, four-state runs, models, netlist smoke test
-     - all pass; 180 and 196 four-state checks
-   * - Top-level scenarios and coverage
-     - 54 of 56 pass in CI on 2e2dbf4, which adds the two listed misses
-       late_last_line_refused and late_line_refused_without_reference to the
-       release commit; 98.6% of RTL lines over the 54 scenarios of the
-       release commit
-   * - Bitstream
-     - 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a
+No layout of the release 1.7 RTL has finished. The last finished layout is
+that of release 1.6 (commit 6fcc940, run record "Release 1.6"), whose RTL
+differs from this one in the frame lock, the link capture and the register
+bank, so none of its layout figures holds for release 1.7. On the release
+1.7 RTL, 58 of the 59 top-level scenarios pass, the other the listed display
+0 of late_line_refused_without_reference, and the frame lock alone at speed
+grade 7 met 87 MHz on seeds 1 to 4 (87.76, 91.14, 96.60 and 87.89 MHz) at
+3,649 LUT4 and 1,003 FF, in runs outside a release.
 
 Known issues
 ============
@@ -208,11 +205,15 @@ These are the known issues of the README, with what each means for a panel.
        passes, while the top-level scenarios still begin with a
        ``reset_n`` pulse.
 
-Item 13 of the README, the limits of the far-sample exit, costs a panel the
-late records named above, each shown as the logged fail pattern, and with
-three or more records of a copy lost in a row after a move, or three of the
-reference during a lone move of the later copy, lines at the old phase or a
-slew. The short test frames run a blanking below the specification's HS
+Item 13 of the README, the limits of the far-sample rules, can show the
+first moved line of a move of both sources at the old phase when the move
+lies within the late bound, 8.0 to 9.7 pixel clocks beyond the profile's
+latest record, and nothing else tells it from a late record before the line
+is due. It refuses a line that both copies
+bring late when no later sample comes before it is due, and with five or
+more lost records of the reference during a move of both sources, or seven
+during a lone move of the later copy, it can show lines at the old phase,
+refuse a line or slew. The short test frames run a blanking below the specification's HS
 limit, and no check judges the HS width.
 
 Board requirements

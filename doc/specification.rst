@@ -1303,24 +1303,27 @@ IDLE words between them they take at least 48 + 1.5 H_ACTIVE link clocks,
 about 29.4 + 0.918 H_ACTIVE pixel clocks. No record can therefore come later
 than H_TOTAL less that figure after its place in the line timing: 375 pixel
 clocks at XGA, 168 at H_ACTIVE 64 and H_TOTAL 256, and 72 at H_ACTIVE 256
-and H_TOTAL 336. The frame lock takes a sample as later than any record when
-its error lies beyond 8 (H_TOTAL / 8 - H_ACTIVE / 8 + H_ACTIVE / 64 - 1)
-pixel clocks late, with each quotient rounded down, which is 440, 192 and
-104 pixel clocks in those three geometries and lies 9.8 to 65 pixel clocks
-above the profile's figure for every geometry that the registers allow. For
-example, with B 4 T ahead of A and out, a move of both sources by 250 pixel
-clocks at H_TOTAL 256 brings line 0 on A about a line period before it is
-due and its second far sample only after, and line 0 shows the fail pattern
-because its own sample is beyond 192. A record that is late beyond the
-bound lies outside the profile, and it is shown only if a near sample of the
-same or a later line comes before it is due. A move that lies between the
-profile's figure and the bound (169 to 192 pixel clocks at H_ACTIVE 64 and
-H_TOTAL 256, 376 to 440 at XGA) is taken as a possible late record, and
-where nothing else tells it from one before its first moved line is due,
-that line is shown at the old phase. The margin above the profile's figure
-leaves room for the loop's phase error and the spread of the record path, and
-a bound that follows the profile's figure more closely did not fit the frame
-lock's tenth of LUTs.
+and H_TOTAL 336. A sample measures a record's lateness with the loop's phase
+error, about 6 pixel clocks at 300 ppm (see Latency), and with the spread of
+the record path, -1 to +2 pixel clocks, so a record of the profile can
+measure up to 8 pixel clocks later than that figure. The frame lock takes a
+sample as later than any record when its error lies beyond a bound of
+H_TOTAL less two table entries, one chosen by H_ACTIVE / 128 and one by the
+eighths of H_ACTIVE below 128, which together hold H_ACTIVE less its share of
+the bound. The bound is 383, 176 and 81 pixel clocks in those three
+geometries and lies 8.0 to 9.7 pixel clocks above the profile's figure for
+every geometry that the registers allow; scripts/late_bound.py makes the
+tables and checks that range over every such geometry. For example, with B
+about 3.5 T ahead of A and out, a move of both sources by 181 pixel clocks at
+H_ACTIVE 64 and H_TOTAL 256 with A's next record lost brings line 0 on A
+before it is due and the second far sample only after, and line 0 shows the
+fail pattern because its own sample is beyond 176. A record that is late
+beyond the bound lies outside the profile, and it is shown only if a near
+sample of the same or a later line comes before it is due. A move that lies
+within the bound (up to 176 pixel clocks at H_ACTIVE 64 and H_TOTAL 256, up
+to 383 at XGA) measures like a record that the profile allows, and where
+nothing else tells it from one before its first moved line is due, that line
+is shown at the old phase, about as many pixel clocks early as the move.
 
 A far sample of the other copy whose line lies more than one past the
 reference's last near line, because records of the reference are missing,

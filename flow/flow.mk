@@ -73,8 +73,10 @@ $(BUILD)/pack/vashon_top.bit: $(PNR)/checked_seed$(SEED)
 	mkdir -p $(@D)
 	ecppack --compress $(PNR)/vashon_top_seed$(SEED).config $@
 
-# Checker of the place-and-route results on its own cases
+# Checker of the place-and-route results on its own cases, and the frame
+# lock's late-bound tables
 .PHONY: flow-checks
 flow-checks:
 	tests/flow/run.sh
 	tests/flow/crossings.sh
+	tests/flow/late_bound.sh

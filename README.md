@@ -22,7 +22,7 @@ RTL is SystemVerilog and builds with Yosys, nextpnr-ecp5 and ecppack.
 | doc/clocks_resets.rst | clock and reset plan, crossing table |
 | doc/pinout.rst | pin and bank plan, board requirements |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
-| doc/release_notes.rst | release 1.6: what is delivered, what changed since release 1.5, what is met, known issues and their effect on a panel, board requirements |
+| doc/release_notes.rst | release 1.7: what is delivered, what changed since release 1.6, what is met, known issues and their effect on a panel, board requirements |
 | doc/timing_budget.rst | timing budgets of the link inputs, LVDS outputs, SPI and slow inputs |
 | doc/floorplan.rst | where each unit sits on the routed device and why, and what the flow constrains |
 | runs/ | records of the runs that decided something |
@@ -65,37 +65,36 @@ Outside CI:
 
 ## Status
 
-This is release 1.6 (VERSION). Every figure below comes from `make release`
-on a clean clone of commit 6fcc940 into an empty build folder
-(runs/2026-12-29-release-1.6.md), unless a row names another run. The later
-commit 2e2dbf4 adds the two listed-miss scenarios late_last_line_refused and
-late_line_refused_without_reference and changes documents, run records and
-the tables generated from the release run. The RTL is that of 6fcc940.
-The committed seed is seed 2. The release run's summary passes every one of
-its 33 required stages, among them each of the four seeds at both speed
-grades and all six long runs.
+This is release 1.7 (VERSION reads 0x00010007). Its RTL differs from that
+of release 1.6 (commit 6fcc940) in the frame lock, the link capture and the
+register bank. No layout of the release 1.7 RTL has finished: the last
+finished layout is that of release 1.6, from `make release` on a clean clone
+of commit 6fcc940 (runs/2026-12-29-release-1.6.md), and every row whose
+source is the release 1.6 record gives a figure of that RTL, not of this
+one. Rows whose source is a run of the release 1.7 RTL name it. The
+committed seed is seed 2.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.3% LUT4 and +8.8% FF; image +2.0% LUT4 | release record |
-| Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 78.0 and 85.0 MHz (65), register clock 66.4 MHz (50); worst of the four: link 108.6 (seed 1), pixel 75.9 (seed 4), register 65.7 MHz (seed 1) | release record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 130.7 MHz, pixel clocks 90.9 and 97.2 MHz, register clock 74.5 MHz | release record |
-| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 81.2 MHz (67), frame lock 93.3 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.8, 92.4 and 87.15 MHz | release record; other frame-lock seeds from runs of the RTL of 6fcc940 outside the release |
-| Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
-| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2e22 years against 3e7, with assumed flop figures | release record |
-| Bitstream | packs | 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a | release record |
-| Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release record |
-| Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release record |
-| All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release record |
-| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 54 of 56 pass, the other two listed misses | late_last_line_refused and late_line_refused_without_reference (known issue 13); new in release 1.6: near_line_step, late_step_lost_record and later_copy_move_lost (each fails on the RTL of release 1.5) | CI on 2e2dbf4 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 390 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on 2e2dbf4 |
-| Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
-| Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
-| Slot-protocol models | pass | 8,281 and 24,023,273 states | release record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.6%, 2,198 of 2,229 lines, the 54 scenarios of 6fcc940 | release record |
+| All eight links and four displays at full width | built | 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release 1.6 record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.3% LUT4 and +8.8% FF; image +2.0% LUT4 | release 1.6 record |
+| Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release 1.6 record |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 78.0 and 85.0 MHz (65), register clock 66.4 MHz (50); worst of the four: link 108.6 (seed 1), pixel 75.9 (seed 4), register 65.7 MHz (seed 1) | release 1.6 record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 130.7 MHz, pixel clocks 90.9 and 97.2 MHz, register clock 74.5 MHz | release 1.6 record |
+| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 81.2 MHz (67), frame lock 93.3 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.8, 92.4 and 87.15 MHz | release 1.6 record; other frame-lock seeds from runs of the RTL of 6fcc940 outside the release |
+| Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release 1.6 record |
+| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2e22 years against 3e7, with assumed flop figures | release 1.6 record |
+| Bitstream | packs | 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a | release 1.6 record |
+| Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release 1.6 record |
+| Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release 1.6 record |
+| All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release 1.6 record |
+| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release 1.6 record |
+| Top-level scenarios, short frames | 58 of 59 pass, the other a listed miss | late_line_refused_without_reference on display 0, a line outside the ADVB profile (known issue 13); new in release 1.7: later_copy_move_three_lost, later_copy_move_first_lost and late_step_near_bound (each fails on the RTL of release 1.6 or of the first release 1.7 frame lock), and late_last_line_refused passes | tests/run_scenarios.sh on the release 1.7 RTL |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 392 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | make unit on the release 1.7 RTL |
+| Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release 1.6 record |
+| Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release 1.6 record |
+| Slot-protocol models | pass | 8,281 and 24,023,273 states | release 1.6 record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 98.6%, 2,198 of 2,229 lines, the 54 scenarios of 6fcc940 | release 1.6 record |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
@@ -170,14 +169,12 @@ open work.
    geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the units alone at speed grade 7.** The frame lock
    placed alone meets the 87 MHz that leaves a third of its clock free on
-   every seed tried, but on seed 4 by 0.02 ns: 90.83, 93.27, 92.39 and 87.15
-   MHz on seeds 1 to 4 with the RTL of 6fcc940, seed 2 in the release run and
-   the others in runs outside it (runs/2026-12-29-release-1.6.md). Its
-   critical paths differ from seed to seed (the relearn shift into the
-   offset, the line end into the slew step) and are mostly routing. It also
-   stands at 3,632 LUT4 against its limit of 3,654, a tenth above release
-   1.0, and Yosys's mapping of the unit moved by up to 50 LUT4 between
-   equivalent forms of the RTL. The line selector alone
+   every seed tried, but on seed 1 by 0.10 ns: 87.76, 91.14, 96.60 and
+   87.89 MHz on seeds 1 to 4 with the release 1.7 RTL, in runs outside a
+   release; their critical paths were not read. It also stands at 3,649 LUT4 and 1,003 FF against its limits of
+   3,654 and 1,012, a tenth above release 1.0, and Yosys's mapping of the
+   unit moved by up to 100 LUT4 between equivalent forms of the RTL, among
+   them two that differ only in the order of two statements. The line selector alone
    has 0.15 ns on the committed seed (88.18 MHz against 87).
    The decode table's block RAM runs without its output register, because
    Yosys maps the inferred table without it
@@ -231,19 +228,19 @@ open work.
     and the two after it, and a held line shows the fail pattern only when a
     sample that arrives before it is due confirms a move: a far sample later
     than any record of the ADVB profile can be, or a far sample of either
-    copy of the same or a later line (specification, States). The frame
-    lock takes that bound as H_TOTAL less 7/8 of H_ACTIVE in units of 8
-    pixel clocks, 9.8 to 65 pixel clocks beyond the latest record of the
-    profile (192 against 168 at H_ACTIVE 64 and H_TOTAL 256, 440 against 375
-    at XGA). Sixteen forms of a bound that follows the profile's figure more
-    closely were synthesized, and each was over the unit's limit of 3,654
-    LUT4 or 1,012 FF or left too little margin
-    (runs/2026-12-30-far-sample-bound.md), so a move of both sources between the
-    profile's figure and the bound that nothing else tells from a late
-    record before its first moved line is due shows that line at the old
-    phase. That is a move on the last active line with one copy admitted, or
-    on a copy about 4 T behind an absent reference whose next record is
-    lost. A record late beyond the bound is taken as a move: display 0 of
+    copy of the same or a later line (specification, States). The bound is
+    H_TOTAL less two table entries chosen by H_ACTIVE, 8.0 to 9.7 pixel
+    clocks beyond the latest record of the profile at every allowed
+    geometry (176 against 168 at H_ACTIVE 64 and H_TOTAL 256, 383 against
+    375 at XGA), the room that the loop's phase error of about 6 pixel
+    clocks at 300 ppm and the record path's spread of -1 to +2 take. A move
+    of both sources by no more than the bound measures like a record that
+    the profile allows, so where nothing else tells it from a late record
+    before its first moved line is due, that line is shown at the old
+    phase, as early as the move: a move on the last active line with one
+    copy admitted, or on a copy about 4 T behind an absent reference whose
+    next record is lost. A record late beyond the bound is taken as a move:
+    display 0 of
     late_line_refused_without_reference sends line 10 200 pixel clocks late
     at H_TOTAL 336, so its frames end about 130 pixel clocks past its line
     period, outside the profile, and with its next record lost the line

@@ -436,7 +436,7 @@ error whatever the polls read. The slew moves the display by
 at most H_TOTAL - 128 pixel clocks per frame, so display 0 needs 11 frames
 to get there.
 
-`near_line_step` and `late_step_lost_record` move both sources by less than
+`near_line_step`, `late_step_lost_record` and `late_step_near_bound` move both sources by less than
 a line period, with copy B taken out through LINK_ENABLE two frames before
 the step, so the samples come from A with B's lag. In `near_line_step` B
 runs 3.96 T to 4.0 T ahead of A and the step is 250 to 254 pixel clocks.
@@ -444,10 +444,13 @@ The second far sample of A then reaches the frame lock only after the DE
 rise of the moved line 0 at the old phase has been decided. In
 `late_step_lost_record` B runs 3.3 T to 3.7 T ahead, the step is 213 to 232
 pixel clocks, and A loses half 1 of line 1 of the moved frame, so the second
-far sample comes only from line 2, after line 0 is due. In both, line 0 must
-show the logged fail pattern like the lines after it. Line 0 shown as video
-at the old phase lies about a line period early and fails the latency
-tolerance whatever the polls read. `expect_fail` cannot name line 0, because
+far sample comes only from line 2, after line 0 is due.
+`late_step_near_bound` is `late_step_lost_record` with steps of 181 to 188
+pixel clocks, just beyond the late bound of 176 at H_ACTIVE 64 and H_TOTAL
+256, so only line 0's own sample can confirm the move. In all three, line 0
+must show the logged fail pattern like the lines after it. Line 0 shown as
+video at the old phase lies as many pixel clocks early as the step and fails
+the latency tolerance whatever the polls read. `expect_fail` cannot name line 0, because
 it looks for the line within half a line period of its due time, and line 0
 comes at the old phase.
 
