@@ -233,7 +233,8 @@ open work.
     clocks beyond the latest record of the profile at every allowed
     geometry (176 against 168 at H_ACTIVE 64 and H_TOTAL 256, 383 against
     375 at XGA), the room that the loop's phase error of about 6 pixel
-    clocks at 300 ppm and the record path's spread of -1 to +2 take. A move
+    clocks at 300 ppm and the record path's spread of -1 to +2 take
+    (runs/2026-12-30-late-bound-tables.md). A move
     of both sources by no more than the bound measures like a record that
     the profile allows, so where nothing else tells it from a late record
     before its first moved line is due, that line is shown at the old
