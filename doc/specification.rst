@@ -1444,9 +1444,14 @@ carrying the rate.
 
 A held frame then lasts V_TOTAL lines of the source's line period at the end
 of the last line that arrived on either copy, within 2 pixel clocks in
-simulation. For a steady source that is the length of the locked frames. For
-a drifting source it is the length that the locked frames had reached,
-without any later drift.
+simulation, except after a loss early in LOCKED. LOCKED is declared while the
+loop may still be learning the rate (States: the filtered error within 2
+pixel clocks of its value at the start of the frame and within 4 of zero),
+so the locked frames can still lie further than that from the source's, and
+the held frames then keep the locked frames' length, a whole number of pixel
+clocks. For a steady source a held frame has the length of the locked
+frames. For a drifting source it is the length that the locked frames had
+reached, without any later drift.
 
 A loss in SLEW holds the line length of the last exit from LOCKED, which the
 unit keeps for that purpose. The requirement is that frames keep their
@@ -1455,7 +1460,8 @@ remains, the slew's integrator runs at four times KI against an offset seeded
 from one sample, and it follows that sample's bias: a loss 100 lines into a
 slew at 300 ppm held frames 3 pixel clocks long when the integrator was held.
 For a steady source the locked length is the source's length, so the bound
-of 2 pixel clocks holds at any point of a slew. For a drifting source the
+of 2 pixel clocks holds at any point of a slew, with the same exception when
+that exit from LOCKED came early in LOCKED. For a drifting source the
 held frames keep the length of the exit from LOCKED and leave out the drift
 since then, about 18 pixel clocks per XGA frame for each frame of slew at
 1 ppm per ms. A display that never locked has no locked length and goes to
