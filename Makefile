@@ -220,8 +220,8 @@ $(RELEASE)/bitstream.status: | $(RELEASE)/seed7_$(SEED).status
 	  && (cd $(BUILD)/pack && sha256sum vashon_top.bit) > $(RELEASE)/vashon_top.bit.sha256 \
 	  && cat $(RELEASE)/vashon_top.bit.sha256 && stat -c '%s bytes' $(BUILD)/pack/vashon_top.bit)
 
-# Coverage starts 33 simulations at once, more than the job limit allows for,
-# so it waits until only the long runs are left. Note that coverage and xcheck
+# Coverage runs a simulation on every core, more than the job limit allows
+# for, so it waits until only the long runs are left. Note that coverage and xcheck
 # write under build/ whatever BUILD is, so their stage logs hold the figures.
 $(RELEASE)/coverage.status: | $(patsubst %,$(RELEASE)/%.status,$(filter-out versions full_% coverage,$(RELEASE_STAGES)))
 	$(call stage,$(RELEASE_SUBMAKE) coverage)
