@@ -113,14 +113,44 @@ the VERSION value:
 Results
 =======
 
-No layout of the release 1.7 RTL has finished. The last finished layout is
-that of release 1.6 (commit 6fcc940, run record "Release 1.6"), whose RTL
-differs from this one in the frame lock, the link capture and the register
-bank, so none of its layout figures holds for release 1.7. On the release
-1.7 RTL, 58 of the 59 top-level scenarios pass, the other the listed display
-0 of late_line_refused_without_reference, and the frame lock alone at speed
-grade 7 met 87 MHz on seeds 1 to 4 (87.76, 91.14, 96.60 and 87.89 MHz) at
-3,649 LUT4 and 1,003 FF, in runs outside a release.
+The figures come from the release run on commit b7527a1 (run record
+"Release 1.7"), which passed every one of its 36 required stages.
+
+.. list-table:: Release 1.7 figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Size after packing, seed 2, speed grade 7
+     - 49,473 LUT4 (59.1%), 31,279 FF, 146 DP16KD, 8 MULT18X18D, 215 I/O
+   * - Speed grade 7, all four seeds, setup and hold
+     - met; seed 2 link 112.97 MHz (106.25), pixel 78.92 and 83.08 MHz (65),
+       register 63.85 MHz (50); worst of the four link 111.56 MHz (seed 4)
+       and pixel 77.34 MHz (seed 3)
+   * - Speed grade 8, all four seeds, setup and hold
+     - met; seed 2 link 137.19 MHz, pixel 93.96 and 94.19 MHz, register
+       79.85 MHz
+   * - Units alone at speed grade 7
+     - link path 161.71 MHz (141), register domain 77.62 (67) and line
+       selector 88.18 (87) on seed 2; frame lock 87.76, 91.14, 96.60 and
+       87.89 (87) on seeds 1 to 4
+   * - Unit sizes against release 1.0
+     - 50 units within a tenth, largest frame lock +9.8% LUT4 and +9.0% FF
+   * - Pins
+     - the 430 statements of release 1.0
+   * - Crossings
+     - 11,068 listed and bounded, 419 chains, image MTBF 2.2e22 years
+       with assumed flop figures
+   * - Long runs, four-state runs, models, netlist smoke test
+     - all pass; 180 and 196 four-state checks
+   * - Top-level scenarios and coverage
+     - 58 of 59 pass on the RTL of b7527a1, the other the listed miss
+       late_line_refused_without_reference (display 0); 97.4% of RTL lines
+       over 58 scenarios by the corrected coverage script on the same RTL,
+       97.3% over 48 in the release run's own stage
+   * - Bitstream
+     - 1,416,896 bytes, sha256 fafee13c4251ebdcda54fd693797fd8465d8a1c4b8836007f37b2d269933c1f7
 
 Known issues
 ============
@@ -214,7 +244,10 @@ bring late when no later sample comes before it is due, and with five or
 more lost records of the reference during a move of both sources, or seven
 during a lone move of the later copy, it can show lines at the old phase,
 refuse a line or slew. The short test frames run a blanking below the specification's HS
-limit, and no check judges the HS width.
+limit, and no check judges the HS width. Item 15 concerns a figure, not
+the image: the release run's coverage stage counted 48 of the 59 scenarios,
+because ten hit a time limit that its script did not report; the corrected
+script gives 97.4% of RTL lines over 58 scenarios on the same RTL.
 
 Board requirements
 ==================

@@ -57,7 +57,7 @@ Outside CI:
 | `make lpf-compare` | the LPF's pin, bank, I/O standard and drive statements against those of release 1.0 |
 | `make xcheck`, `make xcheck-no-pulse` | the four-state runs, after a reset pulse and from configuration with reset_n high |
 | `make coverage` | RTL line coverage of the top-level scenarios |
-| `make full-runs` | the long scenarios at full XGA size, side by side (about 100 min alone, 120 min in a release) |
+| `make full-runs` | the long scenarios at full XGA size, side by side (about 100 min alone; 166 min in the release run of b7527a1) |
 | `make floorplan` | the floorplan and routed pin-delay tables of a routed seed |
 | `make netlist-smoke` | scenario crc_a on the synthesized netlist, zero-delay (about 30 min) |
 | `make budget` | the link input figures of the timing budget against the installed Trellis timing database, and on bad copies |
@@ -65,45 +65,46 @@ Outside CI:
 
 ## Status
 
-This is release 1.7 (VERSION reads 0x00010007). Its RTL differs from that
-of release 1.6 (commit 6fcc940) in the frame lock, the link capture and the
-register bank. No layout of the release 1.7 RTL has finished: the last
-finished layout is that of release 1.6, from `make release` on a clean clone
-of commit 6fcc940 (runs/2026-12-29-release-1.6.md), and every row whose
-source is the release 1.6 record gives a figure of that RTL, not of this
-one. Rows whose source is a run of the release 1.7 RTL name it. The
-committed seed is seed 2.
+This is release 1.7 (VERSION reads 0x00010007). Every figure below comes
+from `make release` on a clean clone of commit b7527a1 into an empty build
+folder (runs/2027-01-01-release-1.7.md), unless a row names another run.
+Later commits change the coverage script (known issue 15), documents, run
+records and the tables generated from the release run; the RTL is that of
+b7527a1. The committed seed is seed 2.
+The release run's summary passes every one of its 36 required stages, among
+them each of the four seeds at both speed grades, the frame lock alone on
+each of seeds 1 to 4 and all six long runs.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| All eight links and four displays at full width | built | 49,443 LUT4 (59.1%), 31,311 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release 1.6 record |
-| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.3% LUT4 and +8.8% FF; image +2.0% LUT4 | release 1.6 record |
-| Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release 1.6 record |
-| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 115.6 MHz (106.25), pixel clocks 78.0 and 85.0 MHz (65), register clock 66.4 MHz (50); worst of the four: link 108.6 (seed 1), pixel 75.9 (seed 4), register 65.7 MHz (seed 1) | release 1.6 record |
-| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 130.7 MHz, pixel clocks 90.9 and 97.2 MHz, register clock 74.5 MHz | release 1.6 record |
-| Units alone at speed grade 7 | met on seed 2 | link path 167.7 MHz (141), register domain 81.2 MHz (67), frame lock 93.3 MHz (87), line selector 88.2 MHz (87); frame lock on seeds 1, 3 and 4: 90.8, 92.4 and 87.15 MHz | release 1.6 record; other frame-lock seeds from runs of the RTL of 6fcc940 outside the release |
-| Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release 1.6 record |
-| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2e22 years against 3e7, with assumed flop figures | release 1.6 record |
-| Bitstream | packs | 1,411,599 bytes, sha256 90e6b9490e3fc8a860c9cd4f3cd1c255cae2461496f3b9f7de5896596e6bc33a | release 1.6 record |
-| Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release 1.6 record |
-| Worst event load at 60 Hz (xga_log_load) | pass | backlog within 236 at a regular read and 344 at the late read | release 1.6 record |
-| All eight links toggling at once (xga_log_load8) | pass | backlog within 236 and 344, no overflow, every failed line logged | release 1.6 record |
-| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release 1.6 record |
-| Top-level scenarios, short frames | 58 of 59 pass, the other a listed miss | late_line_refused_without_reference on display 0, a line outside the ADVB profile (known issue 13); new in release 1.7: later_copy_move_three_lost, later_copy_move_first_lost and late_step_near_bound (each fails on the RTL of release 1.6 or of the first release 1.7 frame lock), and late_last_line_refused passes | tests/run_scenarios.sh on the release 1.7 RTL |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 392 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | make unit on the release 1.7 RTL |
-| Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release 1.6 record |
-| Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release 1.6 record |
-| Slot-protocol models | pass | 8,281 and 24,023,273 states | release 1.6 record |
-| RTL line coverage of the top-level scenarios | met (target 90%) | 98.6%, 2,198 of 2,229 lines, the 54 scenarios of 6fcc940 | release 1.6 record |
+| All eight links and four displays at full width | built | 49,473 LUT4 (59.1%), 31,279 FF, 146 DP16KD (70.2%), 8 MULT18X18D, 215 I/O, 13 primary clock nets after packing on seed 2 at speed grade 7 | release record |
+| Unit sizes against release 1.0 (a tenth at most) | met | 50 units pass; largest growth frame lock +9.8% LUT4 (3,649 of 3,654) and +9.0% FF (1,003 of 1,012); image +3.2% LUT4 | release record |
+| Pinout of release 1.0 | unchanged | 430 pin, bank, I/O standard and drive statements equal | release record |
+| Timing at speed grade 7, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 112.97 MHz (106.25), pixel clocks 78.92 and 83.08 MHz (65), register clock 63.85 MHz (50); worst of the four: link 111.56 (seed 4), pixel 77.34 (seed 3), register 63.85 MHz (seed 2) | release record |
+| Timing at speed grade 8, every clock, setup and hold | met on all four seeds | seed 2: worst link clock 137.19 MHz, pixel clocks 93.96 and 94.19 MHz, register clock 79.85 MHz; worst of the four: link 133.87 (seed 4), pixel 87.37 (seed 3), register 71.95 MHz (seed 1) | release record |
+| Units alone at speed grade 7 | met | link path 161.71 MHz (141), register domain 77.62 MHz (67) and line selector 88.18 MHz (87) on seed 2; frame lock 87.76, 91.14, 96.60 and 87.89 MHz (87) on seeds 1 to 4 | release record |
+| Clock crossings bounded in the routed delays, speed grade 7 | met on seed 2 | 11,068 crossings, 182 inputs and 376 dual-clock memories listed and within their bounds | release record |
+| Synchronizer flops in one tile, MTBF bounded | met | 419 chains each at least 1.3e10 years, the image 2.2e22 years against 3e7, with assumed flop figures | release record |
+| Bitstream | packs | 1,416,896 bytes, sha256 fafee13c4251ebdcda54fd693797fd8465d8a1c4b8836007f37b2d269933c1f7 | release record |
+| Full XGA runs | xga_steady and xga_disturbed pass, every display | every expectation met | release record |
+| Worst event load at 60 Hz (xga_log_load) | pass | backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344) | release record |
+| All eight links toggling at once (xga_log_load8) | pass | backlog at most 212 records at a regular read (bound 236) and 304 at the late read (bound 344), no overflow, every failed line logged | release record |
+| Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
+| Top-level scenarios, short frames | 58 of 59 pass, the other a listed miss | late_line_refused_without_reference on display 0, a line outside the ADVB profile (known issue 13); the scenarios of release 1.7 late_last_line_refused, later_copy_move_three_lost, later_copy_move_first_lost and late_step_near_bound pass | tests/run_scenarios.sh on the RTL of b7527a1 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 392 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | make unit on the RTL of b7527a1 |
+| Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
+| Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
+| Slot-protocol models | pass | 8,281 and 24,023,273 states | release record |
+| RTL line coverage of the top-level scenarios | met (target 90%) | 97.4%, 2,215 of 2,274 lines, 58 of the 59 scenarios (the other the listed miss) | `make coverage` on a clean clone of a91fb9d, whose RTL is that of b7527a1; the release's own stage counted 48 scenarios, see known issue 15 |
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | 2e2dbf4: 20 min 17 s of wall time, "261 passed, 2 failed", the two failures the listed misses; the 56 scenarios (1,198 s) set the time | .ci/run |
+| CI | passes from a clean clone with an empty HOME | b7527a1 passed at its landing in 1,451 s | .ci/run |
 
-The customer's LUT figures are estimates. The flattened image synthesizes to
-44,719 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
-some units above theirs: the frame lock takes 3,632 LUT4 alone (estimate
-1,100), and the register bus 7,094 (1,500, mostly the 32-bit read
+The customer's LUT figures are estimates. In the release record the
+flattened image synthesizes to 44,737 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with
+some units above theirs: the frame lock takes 3,649 LUT4 alone (estimate
+1,100), and the register bus 7,007 (1,500, mostly the 32-bit read
 multiplexer over the counter and snapshot bits). The link units stay under
 their estimates.
 
@@ -169,13 +170,16 @@ open work.
    geometry_between_halves and geometry_between_halves_lost).
 5. **Thin margins of the units alone at speed grade 7.** The frame lock
    placed alone meets the 87 MHz that leaves a third of its clock free on
-   every seed tried, but on seed 1 by 0.10 ns: 87.76, 91.14, 96.60 and
-   87.89 MHz on seeds 1 to 4 with the release 1.7 RTL, in runs outside a
-   release; their critical paths were not read. It also stands at 3,649 LUT4 and 1,003 FF against its limits of
-   3,654 and 1,012, a tenth above release 1.0, and Yosys's mapping of the
-   unit moved by up to 100 LUT4 between equivalent forms of the RTL, among
-   them two that differ only in the order of two statements. The line selector alone
-   has 0.15 ns on the committed seed (88.18 MHz against 87).
+   every seed of the release, but on seed 1 by 0.10 ns and on seed 4 by
+   0.12 ns: 87.76, 91.14, 96.60 and 87.89 MHz on seeds 1 to 4 (release
+   record). On seed 1 the critical path runs from the lag-known register
+   through the relearn shift and the offset adder into the loop error
+   register, 3.42 ns of logic and 7.97 ns of routing. The unit also stands
+   at 3,649 LUT4 and 1,003 FF against its limits of 3,654 and 1,012, a
+   tenth above release 1.0, and Yosys's mapping of the unit moved by up to
+   100 LUT4 between equivalent forms of the RTL, among them two that differ
+   only in the order of two statements. The line selector alone has 0.15 ns
+   on the committed seed (88.18 MHz against 87).
    The decode table's block RAM runs without its output register, because
    Yosys maps the inferred table without it
    (runs/2026-12-27-link-path-speed7.md). Placement regions per link were
@@ -264,11 +268,23 @@ open work.
     reference (late_last_line_refused, late_line_refused_without_reference
     displays 1 to 3), moves just under a line period with the samples from a
     copy 4 T behind an absent reference (near_line_step), with a lost record
-    after the first moved one (late_step_lost_record), and lone moves of the
-    later copy with one or three lost records of the reference
-    (later_copy_move_lost, later_copy_move_three_lost) are simulated, as are
-    late_step and later_copy_move.
+    after the first moved one (late_step_lost_record), a move of both
+    sources 181 to 188 pixel clocks with the next record lost
+    (late_step_near_bound), and lone moves of the later copy with one or
+    three lost records of the reference or its first records of a frame lost
+    (later_copy_move_lost, later_copy_move_three_lost,
+    later_copy_move_first_lost) are simulated, as are late_step and
+    later_copy_move.
 14. **Short-frame geometry below the HS limit.** The top-level scenarios run
     H_ACTIVE 256 and H_TOTAL 336, a blanking of 80 pixel clocks, below the
     specification's 161, so their HS pulses are cut at the line end. No check
     judges the HS width; the phase_step scenarios run a blanking of 192.
+15. **The release run's coverage stage counted 48 of 59 scenarios.** In the
+    release run of b7527a1 the coverage script started every scenario at
+    once with a limit of 900 s each, beside the long runs; ten scenarios hit
+    the limit and wrote no coverage, and the script did not report it, so
+    the stage passed at 97.3% over 48 scenarios. The script now runs one
+    scenario per core within an hour each and fails on a time-out, a crash
+    or a failure that is not a listed miss (a91fb9d); on the RTL of b7527a1
+    it gives 97.4% over 58 scenarios (runs/2027-01-01-release-1.7.md). No
+    whole release has run with the new script.

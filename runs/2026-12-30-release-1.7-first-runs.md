@@ -1,6 +1,6 @@
-# Release 1.7: the first release runs, on 70100d4 and c240494
+# Release 1.7: the first release runs, on 70100d4, c240494 and 9f0048f
 
-Three runs of `make release RELEASE_JOBS=11` on clean clones of the release 1.7 RTL as it
+Four runs of `make release` (RELEASE_JOBS=11, the last 12) on clean clones of the release 1.7 RTL as it
 stood then, each into an empty build folder. None of them finished with a summary, so none
 of them is a layout of a release. Their build folders were lost with the machine, and the
 figures below were read off their logs while they ran.
@@ -56,3 +56,22 @@ These are figures of c240494's RTL, whose late bound lay 9.8 to 65 pixel clocks 
 the ADVB profile's latest record. 9f0048f replaced that bound ("Far-sample rules of
 release 1.7" and the commit message of 9f0048f), so the release 1.7 layout is the run on
 the RTL of 9f0048f, in the run record "Release 1.7".
+
+## 9f0048f: cut off before its last long runs
+
+The run on a clean clone of 9f0048f (RELEASE_JOBS=12) started at 21:36 on 2026-12-30.
+At 22:35 every stage that had ended had passed, and full_xga_log_load8,
+full_xga_disturbed and coverage were still running when the session ended and took the
+run and its build folder with it. It has no summary, so it is not a finished layout.
+Read off its stage logs while it ran:
+
+| Item | Figure |
+| --- | --- |
+| Speed grade 7 and 8, all four seeds | pass; seed 2 at speed grade 7: worst link clock 112.97 MHz (link_clk[7], 106.26), pixel 78.92 and 83.08 MHz, register 63.85 MHz |
+| Packed, seed 2, speed grade 7 | 49,473 LUT4 (59.1%) |
+| Units alone | link path 161.71 MHz (141); frame lock seeds 1 to 4: 87.76, 91.14, 96.60 and 87.89 MHz (87); register domain and line selector passed |
+| Unit sizes | 50 pass; frame lock 3,649 LUT4 (+9.8% on 3,322) and 1,003 FF (+9.0% on 920); image 49,473 LUT4 by hierarchy (+3.2%), 44,737 flattened |
+| Long runs finished | bitmap_tall 1,048 s, tall_lock 1,182 s, xga_steady 2,494 s, xga_log_load 3,161 s; netlist smoke test 1,618 s |
+
+The RTL of b7527a1 is that of 9f0048f (b7527a1 adds run records and a README line), so
+the run record "Release 1.7" is that of the next run, on a clean clone of b7527a1.
