@@ -145,7 +145,7 @@ The figures come from the release run on commit b7527a1 (run record
    * - Long runs, four-state runs, models, netlist smoke test
      - all pass; 180 and 196 four-state checks
    * - Top-level scenarios and coverage
-     - 58 of 59 pass on the RTL of b7527a1, the other the listed miss
+     - 58 of 59 pass in CI on e2f568f (RTL of b7527a1), the other the listed miss
        late_line_refused_without_reference (display 0); 97.4% of RTL lines
        over 58 scenarios by the corrected coverage script on the same RTL,
        97.3% over 48 in the release run's own stage

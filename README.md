@@ -90,8 +90,8 @@ each of seeds 1 to 4 and all six long runs.
 | Worst event load at 60 Hz (xga_log_load) | pass | backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344) | release record |
 | All eight links toggling at once (xga_log_load8) | pass | backlog at most 212 records at a regular read (bound 236) and 304 at the late read (bound 344), no overflow, every failed line logged | release record |
 | Short lines at the XGA line count (tall_lock), 400-line bitmap (bitmap_tall) | pass | | release record |
-| Top-level scenarios, short frames | 58 of 59 pass, the other a listed miss | late_line_refused_without_reference on display 0, a line outside the ADVB profile (known issue 13); the scenarios of release 1.7 late_last_line_refused, later_copy_move_three_lost, later_copy_move_first_lost and late_step_near_bound pass | tests/run_scenarios.sh on the RTL of b7527a1 |
-| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 392 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | make unit on the RTL of b7527a1 |
+| Top-level scenarios, short frames | 58 of 59 pass, the other a listed miss | late_line_refused_without_reference on display 0, a line outside the ADVB profile (known issue 13); the scenarios of release 1.7 late_last_line_refused, later_copy_move_three_lost, later_copy_move_first_lost and late_step_near_bound pass | CI on e2f568f, whose RTL is that of b7527a1 |
+| Unit testbenches | pass with listed misses | 7 of 7; the frame lock runs 392 checks, 14 of them known misses (held rate, known issues 1 and 2); the link receiver 555 | CI on e2f568f |
 | Smoke test on the synthesized netlist, zero-delay | pass | crc_a | release record |
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
 | Slot-protocol models | pass | 8,281 and 24,023,273 states | release record |
@@ -99,7 +99,7 @@ each of seeds 1 to 4 and all six long runs.
 | Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
 | Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
 | Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
-| CI | passes from a clean clone with an empty HOME | b7527a1 passed at its landing in 1,451 s | .ci/run |
+| CI | passes from a clean clone with an empty HOME | e2f568f: 41 min 15 s of wall time, "265 passed, 1 failed", the failure the listed miss; the 59 scenarios (2,432 s at 8 at a time) set the time, over the aim of 20 min (b7527a1 took 1,451 s at its landing) | .ci/run |
 
 The customer's LUT figures are estimates. In the release record the
 flattened image synthesizes to 44,737 LUT4 (a CCU2C counted as two), under the 47,900 of the estimate, with

@@ -1,11 +1,12 @@
 # Release 1.7: make release on b7527a1
 
 `make release RELEASE_JOBS=12` ran on a clean clone of b7527a1 into an empty build
-folder, from 06:45 to 09:31 on 2027-01-01, 165 min 37 s of wall time, with rumur installed by
-apt-get beforehand and nothing else running on the machine. Its summary reads
-"release: passed, every one of 36 required stages", and every stage passed at its first run. The RTL of b7527a1 is that of
-9f0048f; the earlier runs of the release 1.7 RTL, none of which finished, are in the run
-record "Release 1.7: the first release runs".
+folder, from 06:45 to 09:31 on 2027-01-01, 165 min 37 s of wall time, with rumur installed
+by apt-get beforehand. Nothing else ran on the machine until about 08:42, when the first
+of the three coverage runs below started beside its last long runs. Its summary reads "release: passed,
+every one of 36 required stages", and every stage passed at its first run. The RTL of
+b7527a1 is that of 9f0048f; the earlier runs of the release 1.7 RTL, none of which
+finished, are in the run record "Release 1.7: the first release runs".
 
 ## What changed since release 1.6
 
@@ -43,9 +44,9 @@ The long runs (wall times beside the other stages):
 
 | Run | Result |
 | --- | --- |
-| tall_lock | pass, 26 min; 3 locked frames per display, latency spread within 2.4 pixel clocks |
+| tall_lock | pass, 26 min; 2 or 3 locked frames per display, latency spread 1.2 to 2.4 pixel clocks |
 | bitmap_tall | pass, 29 min |
-| xga_steady | pass, 69 min; locked frames of 1,083,263.9 to 1,083,264.9 pixel clocks, latency spread within 2.2 pixel clocks |
+| xga_steady | pass, 69 min; 3 locked frames per display of 1,083,263.9 to 1,083,264.9 pixel clocks, latency spread 1.5 to 2.2 pixel clocks |
 | xga_log_load | pass, 88 min; event-log backlog at most 144 records at a regular read (bound 236) and 220 at the late read (bound 344) |
 | xga_log_load8 | pass, 131 min; backlog at most 212 records at a regular read (bound 236) and 304 at the late read (bound 344), no overflow, every display's failed lines logged |
 | xga_disturbed | pass, 166 min; every expectation met on all four displays, latency -0.9 to 3.0 pixel clocks, spread 3.1 to 3.5; 1,001 records, 889 failed-line records, torn 0 |
@@ -101,6 +102,13 @@ From the crossing check:
 
     PASS  crossings: 11068 crossings, 182 inputs and 376 dual-clock memories, all listed and within their bounds
     MTBF with the assumed flop figures (tau 100 ps, T0 20 ps): 419 chains, each at least 1.3e+10 years, the image 2.2e+22 years against 3e+07 years.
+
+CI on a clean clone of e2f568f (RTL of b7527a1) with an empty HOME
+on the otherwise idle machine: "265 passed, 1 failed", every step passing, the failure
+being late_line_refused_without_reference as listed; 41 min 15 s (2,475 s), scenarios
+2,432 s (58 passed, 1 known miss; late_last_line_refused, later_copy_move_three_lost,
+later_copy_move_first_lost and late_step_near_bound pass), unit benches 703 s (frame lock
+378 passed and the 14 listed held-rate misses, link receiver 555 passed).
 
 Not run: a top-level scenario at XGA for the late-record cases (the scenarios run on
 short frames; scripts/late_bound.py checks the bound's tables against the profile at
