@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench once and runs the scenarios of tests/cases in parallel
 #
-# usage: tests/run_scenarios.sh [-j N] [--timeout SECONDS] [--stub] [--break] [--plusarg ARG] [scenario ...]
+# usage: tests/run_scenarios.sh [-j N] [--timeout SECONDS] [--stub] [--break] [--coverage] [--plusarg ARG] [scenario ...]
 #   --stub   build against the behavioural stand-in in tests/tb/stub instead of rtl/files.f
 #   --break  run with each scenario's broken expectation; a scenario then passes only
 #            when the testbench reports a failed check
+#   --coverage  build with Verilator's line coverage, and have each run write
+#            DIR/coverage/NAME.dat (default folder build/tb/cov)
 #   --plusarg  pass a diagnostic plusarg to every run (+lvds_mirror, +latency_tolerance=N)
 #   --out DIR  build and log folder (default build/tb/rtl or build/tb/stub)
 set -uo pipefail
@@ -14,6 +16,7 @@ jobs=8
 limit=600
 stub=0
 broken=0
+coverage=0
 names=()
 extra=()
 out_dir=
@@ -23,6 +26,7 @@ while [ $# -gt 0 ]; do
     --timeout) limit="$2"; shift 2 ;;
     --stub) stub=1; shift ;;
     --break) broken=1; shift ;;
+    --coverage) coverage=1; shift ;;
     --plusarg) extra+=("$2"); shift 2 ;;
     --out) out_dir="$2"; shift 2 ;;
     -*) echo "run_scenarios: unknown option $1"; exit 2 ;;
@@ -43,6 +47,7 @@ fi
 
 # build
 defines=()
+build_flags=()
 if [ "$stub" -eq 1 ]; then
   out=build/tb/stub
   sources=(tests/tb/stub/vashon_top_stub.sv)
@@ -57,8 +62,13 @@ else
   mapfile -t sources < <(grep -v '^\s*$' rtl/files.f)
   sources+=(sim/primitives/*.v)
 fi
+if [ "$coverage" -eq 1 ]; then
+  [ "$stub" -eq 1 ] && out=build/tb/cov-stub || out=build/tb/cov
+  build_flags=(--coverage-line)
+fi
 [ -n "$out_dir" ] && out="$out_dir"
 mkdir -p "$out/logs"
+[ "$coverage" -eq 1 ] && mkdir -p "$out/coverage"
 testbench=(tests/tb/tb_pkg.sv tests/tb/tb_link_source.sv tests/tb/tb_spi_host.sv
            tests/tb/tb_lvds_monitor.sv tests/tb/tb_top.sv)
 
@@ -73,7 +83,7 @@ if [ -x "$binary" ]; then
 fi
 if [ "$stale" -eq 1 ]; then
   echo "run_scenarios: building $out"
-  if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -O2 \
+  if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -O2 "${build_flags[@]}" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
         -Irtl -Irtl/gen --top-module tb_top --Mdir "$out/obj" -o tb_top "${defines[@]}" \
         "${testbench[@]:0:1}" "${sources[@]}" "${testbench[@]:1}" > "$out/build.log" 2>&1; then
@@ -91,6 +101,7 @@ run_one() {
   mkdir -p "$(dirname "$log")"
   local args=("+scenario=tests/cases/$name.scn")
   [ "$broken" -eq 1 ] && args+=("+break")
+  [ "$coverage" -eq 1 ] && args+=("+verilator+coverage+file+$out/coverage/$name.dat")
   args+=("${extra[@]}")
   local start end code verdict
   start=$(date +%s)
@@ -150,7 +161,8 @@ done
 # Known misses are failing scenarios listed with their reason in
 # tests/known_misses.txt and in the README. They still count as failed. The run
 # passes only when the failures are exactly the listed misses, so a new failure
-# and a listed miss that now passes both fail it.
+# and a listed miss that now passes both fail it. A listed miss must fail its
+# checks: a time-out or a crash of it fails the run too.
 unexpected=0
 if [ "$broken" -eq 0 ] && [ -f tests/known_misses.txt ]; then
   mapfile -t known < <(grep -v '^\s*#' tests/known_misses.txt | grep -v '^\s*$' | cut -d: -f1)
@@ -162,7 +174,7 @@ for name in "${names[@]}"; do
   [ -f "$out/logs/$name.result" ] && read -r _ verdict _ < "$out/logs/$name.result"
   listed=0
   for miss in "${known[@]}"; do [ "$miss" = "$name" ] && listed=1; done
-  if [ "$verdict" != "pass" ] && [ "$listed" -eq 1 ]; then
+  if [ "$verdict" = "fail" ] && [ "$listed" -eq 1 ]; then
     echo "$name: known miss, $(grep "^$name:" tests/known_misses.txt | cut -d: -f2- | sed 's/^ *//')"
   elif [ "$verdict" != "pass" ]; then
     unexpected=$((unexpected + 1))

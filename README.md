@@ -96,9 +96,9 @@ each of seeds 1 to 4 and all six long runs.
 | Four-state runs (Icarus) | pass | after a reset pulse 180 checks; from configuration with reset_n high 196 checks | release record |
 | Slot-protocol models | pass | 8,281 and 24,023,273 states | release record |
 | RTL line coverage of the top-level scenarios | met (target 90%) | 97.4%, 2,215 of 2,274 lines, 58 of the 59 scenarios (the other the listed miss) | `make coverage` on a clean clone of a91fb9d, whose RTL is that of b7527a1; the release's own stage counted 48 scenarios, see known issue 15 |
-| Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst |
-| Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins |
-| Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv |
+| Link input budget at speed grade 7 | met with assumed figures | 1.41 ns setup and 1.14 ns hold margin; buffers and input register from the Trellis timing database | doc/timing_budget.rst; `make budget` in CI on e2f568f |
+| Pin check against the Trellis database | pass, seen to fail on eight bad LPFs | | make pins, in CI on e2f568f |
+| Planted faults | 4 of 4 caught, one in the constraints | rows 1, 2, 5, 6 equivalent | tests/faults/table.csv; make faults in CI on e2f568f |
 | CI | passes from a clean clone with an empty HOME | e2f568f: 41 min 15 s of wall time, "265 passed, 1 failed", the failure the listed miss; the 59 scenarios (2,432 s at 8 at a time) set the time, over the aim of 20 min (b7527a1 took 1,451 s at its landing) | .ci/run |
 
 The customer's LUT figures are estimates. In the release record the
@@ -285,6 +285,8 @@ open work.
     the limit and wrote no coverage, and the script did not report it, so
     the stage passed at 97.3% over 48 scenarios. The script now runs one
     scenario per core within an hour each and fails on a time-out, a crash
-    or a failure that is not a listed miss (a91fb9d); on the RTL of b7527a1
-    it gives 97.4% over 58 scenarios (runs/2027-01-01-release-1.7.md). No
-    whole release has run with the new script.
+    or a failure that is not a listed miss (a91fb9d; it now runs them
+    through the scenario runner and takes its verdicts); on the RTL of
+    b7527a1 it gives 97.4% over 58 scenarios
+    (runs/2027-01-01-release-1.7.md). No whole release has run with the
+    new script.

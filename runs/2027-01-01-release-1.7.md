@@ -77,6 +77,16 @@ no scenario wrote coverage"), and at 150 s ten of the 59 did, and the script end
 
 in 33 min 12 s, beside the release's last two long runs.
 
+The next commit runs the scenarios of the coverage script through tests/run_scenarios.sh
+(its new --coverage builds with line coverage and has each run write its own file), so the
+verdicts and the known-miss list are judged by one piece of code, and that runner now
+takes a listed miss only when it fails its checks, not when it times out or crashes. In
+the working tree of that change, coverage.sh gave the same 58 of 59 scenarios and 2,215
+of 2,274 lines (97.4%) in 38 min 35 s; a limit of 60 s failed it ("0 passed, 59 failed",
+"coverage: FAIL, the scenarios did not pass as listed"); the listed miss with a limit of
+5 s failed the runner, and without one passed it as the known miss; steady and
+late_step_near_bound passed through the runner's normal build.
+
 Placement of seed 2 by unit: runs/img/release-1.7-seed2-units.png.
 
 From the speed grade 7 check of seed 2:
